@@ -16,6 +16,9 @@
     "rtl/frgw_tmr_reg.sv",
     "rtl/frgw_poc.sv",
     "rtl/frgw_timebase.sv",
+    "rtl/frgw_crc11.sv",
+    "rtl/frgw_crc24.sv",
+    "rtl/frgw_bit_strobe.sv",
     "rtl/frgw_codec.sv",
     "rtl/frgw_pe.sv",
     "rtl/frgw_rx_writer.sv",
@@ -31,24 +34,56 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "clk_cfg", "period_ns": 16.666, "target_ns": 16.666},
-    {"port": "clk_pe", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 16.666,
+      "target_ns": 16.666
+    },
+    {
+      "port": "clk_pe",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false},
-    {"port": "rst_pe_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_pe_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "frgw_tb",
-    "files": ["tb/frgw_tb.sv"],
+    "files": [
+      "tb/frgw_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/frgw_ref.py",
@@ -58,7 +93,18 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/frgw_func.sdc"]},
-  "goal": {"figure": "bench_rx_to_tx_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/frgw_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rx_to_tx_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -702,6 +702,13 @@ module frgw #(
   );
 
   // TRANSMIT SCHEDULERS
+  // A channel that CFG4 leaves disabled never fetches, so its claims are refused.
+  logic        channel_a_enable;
+  logic        channel_b_enable;
+
+  assign channel_a_enable = cfg_words[4*32 + 18];
+  assign channel_b_enable = cfg_words[4*32 + 19];
+
   logic        qa_req;
   logic [10:0] qa_slot;
   logic [5:0]  qa_cycle;
@@ -733,7 +740,7 @@ module frgw #(
     .scan_en      (scan_en),
     .pe_clr_n     (pe_clr_core_n),
     .snap         (snap),
-    .snap_valid   (snap_valid),
+    .snap_valid   (snap_valid & channel_a_enable),
     .snap_new     (snap_new),
     .cfg_words    (cfg_words[127:0]),
     .fetch_lead   (fetch_lead),
@@ -769,7 +776,7 @@ module frgw #(
     .scan_en      (scan_en),
     .pe_clr_n     (pe_clr_core_n),
     .snap         (snap),
-    .snap_valid   (snap_valid),
+    .snap_valid   (snap_valid & channel_b_enable),
     .snap_new     (snap_new),
     .cfg_words    (cfg_words[127:0]),
     .fetch_lead   (fetch_lead),

@@ -1,4 +1,4 @@
-// Shared widths, codes and field positions of the FlexRay gateway.
+// Common widths, codes and field positions of the FlexRay gateway.
 package frgw_pkg;
 
   // SIZES
