@@ -386,8 +386,8 @@ module frgw_axi #(
   logic [31:0] cfg_regs [8];
 
   // Defined fields of CFG0 to CFG7; other bits read 0 and ignore writes
-  localparam logic [31:0] CFG_FIELDS [8] = '{32'hFFFF_0FFF, 32'h007F_07FF, 32'h07FF_1FFF, 32'h03FF_3FFF,
-                                             32'h000F_07FF, 32'h001F_FFFF, 32'h0000_FFFF, 32'h0000_0000};
+  localparam logic [255:0] CFG_FIELDS = {32'h0000_0000, 32'h0000_FFFF, 32'h001F_FFFF, 32'h000F_07FF,
+                                          32'h03FF_3FFF, 32'h07FF_1FFF, 32'h007F_07FF, 32'hFFFF_0FFF};
 
   for (genvar i = 0; i < 8; i++) begin : g_cfg
     logic        cfg_clk;
@@ -404,7 +404,7 @@ module frgw_axi #(
       if (!rst_n) begin
         word <= (i == 0) ? CFG0_RESET : 32'd0;
       end else begin
-        word <= ((word & ~byte_mask) | (w_data & byte_mask)) & CFG_FIELDS[i];
+        word <= ((word & ~byte_mask) | (w_data & byte_mask)) & CFG_FIELDS[32*i +: 32];
       end
     end
 
