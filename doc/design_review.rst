@@ -1,0 +1,197 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work started, against the requirements
+and the locked limits, by working concrete cases through it. The findings
+and their fixes are folded into ``spec.rst`` and ``interface.rst``. Each row
+names the test (``+test=NAME`` of the testbench) or the run that covers it.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - 1
+     - Fabric ingress had no room for payload. With ``fab_in_ready`` always
+       high, words 1 to 4 arrive during the lookup, and the backlog grows
+       by one word whenever the transmit bank serves a read or a copy.
+     - high
+     - ``fab_in_ready`` is low from the header until lookup, claim and
+       buffer are settled, and whenever the bank write is not granted.
+       Ingress ranks below transmit reads and above the copy. A miss is
+       drained at full rate.
+     - ``fabric_ingress``
+   * - 2
+     - A route into the next slot always missed. The scheduler queried a
+       slot ahead at slot start, before a frame ending late in slot 10 had
+       been copied, so slot 11 went out empty.
+     - high
+     - The snapshot carries the macrotick and the scheduler queries at
+       ``FETCH_LEAD`` before the destination action point. The least gap
+       from frame end to that point is 0.7 us.
+     - ``next_slot``
+   * - 3
+     - The set index ignored the cycle count, so four PDUs multiplexed on
+       one slot over four cycles fell into one set of two ways.
+     - high
+     - The index hashes the two low cycle bits, and the host writes a route
+       with repetition below 4 into every set it matches.
+     - ``cycle_multiplex``
+   * - 4
+     - A maximum frame did not fit its slot. Header, 64 payload words and
+       status made 66 words in a 64-word slot and overwrote the next one.
+     - medium
+     - The slot holds payload only. Header and status stay in the receive
+       descriptor.
+     - ``max_frames``
+   * - 5
+     - No room for a timestamp. The one-word egress header and the 32-bit
+       log word could not hold one, and the core had no time finer than a
+       slot.
+     - medium
+     - Timestamps are cycle and macrotick (20 bits) at frame end. Egress
+       sends two header words. A log word holds kind, route index and
+       timestamp.
+     - ``fabric_egress``
+   * - 6
+     - A reset of clk_cfg alone loaded configuration into the running core.
+       Resetting one side of the toggle synchronizer showed an edge, so the
+       POC took reset-value configuration and a phantom command. A reset of
+       clk_pe alone replayed the last command.
+     - high
+     - Both ends of every crossing are reset by either domain's reset, and
+       the configuration transfer uses a four-phase level handshake, so a
+       reset can only drop a request. Command 0 is a no-op. Configuration
+       is applied only in POC config.
+     - ``reset_cfg``, ``reset_pe_command``
+   * - 7
+     - A message buffer could be rewritten while transmitted. A second PDU
+       on the same route rewrote it while the scheduler streamed it, and
+       the codec sent a mixed frame with a valid CRC.
+     - high
+     - A buffer that is claimed, pending or transmitting is never written.
+       The newer PDU is dropped and counted. The rule is model-checked.
+     - ``buffer_busy``
+   * - 8
+     - Nothing on the core side was cleared when the core stopped sending.
+       Words for slot 31 left in the transmit FIFO went out in the next
+       slot after normal passive, and entries pending at a halt came back
+       after restart when the 6-bit cycle wrapped.
+     - high
+     - Transmit FIFO words carry first and last marks and the header
+       carries target cycle and slot, which the codec checks. When the POC
+       leaves normal active or clk_pe is reset, both schedulers reset and
+       every entry is retired and logged.
+     - ``reset_pe_tx``, ``passive_pending``, ``halt_restart``
+   * - 9
+     - Fabric back-pressure stopped bus-to-bus routing. With
+       ``fab_out_ready`` low, eight fabric-bound frames held every receive
+       slot and the next A to B frame was lost.
+     - high
+     - Fabric-bound frames hold at most six of the eight slots and are
+       dropped and counted beyond that.
+     - ``fabric_stall``
+   * - 10
+     - Synthesis would merge the triplicated registers, since the copies
+       have equal inputs. The voter becomes a wire and every check still
+       passes.
+     - high
+     - Each copy sits in its own kept module.
+     - TMR register count on each netlist, ``tmr_upset``
+   * - 11
+     - The cells limit is twice the planned size, so 96,000 synthesized
+       cells would pass.
+     - high as raised
+     - No change. The limit is the synthesis ceiling, set at twice the plan
+       because synthesis settings alone move the count by half. The placed
+       count is held to 32,000 by ``DEADLINE_ENTRIES``.
+     - cell count of every synthesis and placed count in the runs table
+   * - 12
+     - The floorplan drawing was wider than the core. Strip, two buffers
+       and a routing way side by side came to 2,018 um with halos against
+       1,760 um.
+     - medium
+     - The routing ways moved to a south band under the buffer block,
+       facing each other, with the timestamp macro beside them.
+     - first floorplan, checked for macro overlap and halos
+   * - 13
+     - The central channel and the protocol-core strip were overfilled. At
+       84 um2 a scan flop the channel reached 89% at placement and passed
+       100% after the clock tree.
+     - medium
+     - Channel of about 285 um and strip of 400 um on the larger core.
+     - density map of the first placement
+   * - 14
+     - The 53% utilization left scan replacement out. It adds about
+       113,000 um2, so the placed design would read 59%.
+     - medium
+     - Utilization counts the placed cells with scan flops, and the core
+       grows to about 1,850 x 1,233 um.
+     - floorplan check in CI, utilization on the placed design
+
+A smaller correction was folded in too. The routing ways' data and mask pins
+need 1.05 ns of hold at slow and 0.41 ns at fast, where the plan had 0.91
+and 0.36 ns.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 40 20
+
+   * - #
+     - failing case
+     - fix
+     - test
+   * - 1
+     - A reset asserted asynchronously in one domain reset its side of a
+       crossing between clock edges while the far side still ran, so the
+       far side sampled a Gray pointer that jumped to 0 and took words that
+       were never written.
+     - Every reset asserts and releases on a clock edge. The own-domain
+       reset asserts late (8, 4 and 6 stages) and the crossing clears of
+       the neighbours within three periods, so the neighbours clear first.
+     - ``reset_core``, ``reset_cfg``, ``reset_pe_command``,
+       ``first_access``
+   * - 2
+     - A PDU longer than its route's buffer was written past the buffer
+       into the next one.
+     - The copy drops a PDU whose words exceed the buffer size, or whose
+       size is 0, and counts it. Ingress checks the header length before
+       the claim, stops writing at the buffer size, drains to
+       ``fab_in_last``, aborts the claim and counts the drop.
+     - ``oversize``
+   * - 3
+     - After a clk_pe reset the core side took the tail of a broken frame
+       as a new one.
+     - Receive words carry first and last marks. On the clear the rx
+       writer aborts the open frame and frees its slot. After its own
+       reset or a clear it discards words until one arrives with first set.
+     - ``rx_abort``
+   * - 4
+     - A clk_core reset during a host window access left the AXI response
+       hanging.
+     - While the core clear is asserted in clk_cfg, window and
+       ``ROUTE_CMD`` accesses answer SLVERR, one outstanding then answers
+       SLVERR too, and a late reply is dropped.
+     - ``core_reset_host``
+   * - 5
+     - A fabric PDU and a bus frame with equal slot, channel and cycle
+       matched each other's route.
+     - The origin bit is part of the key, the tag and the set hash.
+     - ``origin``
+   * - 6
+     - A registered ``fab_out_ready`` sent one word twice or dropped one
+       when the switch toggled ready.
+     - ``fab_out_ready`` drives the advance of a two-entry output buffer
+       directly, and the outputs stay registered.
+     - ``fabric_ready``

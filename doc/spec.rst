@@ -1,0 +1,1178 @@
+======================================
+Suricate-FRGW gateway block (``frgw``)
+======================================
+
+Design
+======
+
+``frgw`` is a dual-channel FlexRay gateway controller for one FlexRay
+cluster. The automotive central gateway microcontroller carries two of them.
+A protocol core runs channels A and B at 10 Mbit/s. Received frames cross to
+the core clock, their payload is written into a receive buffer, and each
+frame is looked up in a two-way routing table by slot ID, cycle count,
+channel and origin. A hit is copied into a transmit message buffer within the
+same communication cycle and timestamped, or sent to the Ethernet switch over
+the fabric port. PDUs from the switch are looked up the same way and written
+into a transmit message buffer. A deadline unit holds every routed PDU until
+its transmit slot and retires those that miss it.
+
+The block is one level laid out flat in IHP SG13G2. It closes at 120 MHz at
+the slow corner (1.08 V, 125 C) with about 32,000 placed instances and seven
+SRAM macros. The sizing parameter is ``DEADLINE_ENTRIES``, the number of
+routed PDUs that may wait for their slot. It was planned at 32, with 16 to
+48 accepted, and is set to bring the placed count nearest 32,000. The first
+placement held 51,446 instances at 32 entries, so it is set to 16, the
+lowest accepted value.
+
+Ports, registers, word formats and the outcome of every collision on a
+common resource are specified in ``interface.rst``. Integration with the chip
+is described in ``integration.rst``.
+
+What the block leaves out
+-------------------------
+
+The protocol core implements the static, dynamic, symbol window and network
+idle time segments, the macrotick time base with offset correction from sync
+frames, and startup as coldstarter and as integrating node. We leave out:
+
+* rate correction, so the macrotick length is fixed by the configuration and
+  only the offset is corrected,
+* wakeup, so the POC never enters the wakeup state (state code 3),
+* all symbols. Nothing is sent in the symbol window, and a collision
+  avoidance or media test symbol on the bus is taken as a coding error,
+* coldstart collision resolution and the coldstart attempt count,
+* the network management vector and message ID (the payload preamble bit is
+  sent as 0 and passed through on reception),
+* a channel idle delimiter before a frame start (it is awaited only after a
+  coding error),
+* static slots owned by the node other than the key slot, which carry
+  nothing unless a PDU is routed into them,
+* checks of the static payload length. A PDU is sent with its own length,
+  and a received frame of any length is passed on.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 42 12 12
+
+   * - unit
+     - clock
+     - function
+     - flops, plan
+     - flops, unit synthesis
+   * - ``frgw_pe``
+     - clk_pe
+     - protocol core: POC, time base, segment schedule, two codecs
+     - 1,700
+     - 1,306
+   * - ``frgw_poc`` (in ``frgw_pe``)
+     - clk_pe
+     - protocol state machine, state and cycle counter in three kept copies
+       (``frgw_tmr_reg``) with a voter
+     - 60
+     - (30 in the copies)
+   * - ``frgw_codec`` x2 (in ``frgw_pe``)
+     - clk_pe
+     - RxD synchronizer, eight-sample bit strobing, decoder, encoder,
+       header CRC-11, frame CRC-24
+     - 2 x 450
+     -
+   * - ``frgw_async_fifo`` x4
+     - clk_pe, clk_core
+     - receive A and B, transmit A and B, 8 entries of 36 bits, Gray pointers
+     - 4 x 310
+     -
+   * - ``frgw_rx_writer`` x2
+     - clk_core
+     - payload into a receive slot, 8 receive descriptors, lookup request,
+       copy and egress job queues
+     - 2 x 350
+     - 2 x 1,041
+   * - ``frgw_route``
+     - clk_core
+     - lookup arbiter, two-way tag compare, destination decision
+     - 450
+     - 164
+   * - ``frgw_copy``
+     - clk_core
+     - receive-to-transmit copy at one word a cycle, latency monitor
+     - 300
+     - 369
+   * - ``frgw_deadline``
+     - clk_core
+     - ``DEADLINE_ENTRIES`` pending PDUs, buffer ownership, transmit query,
+       retire, the only log writer
+     - 1,400 at 32
+     - 1,026 at 16, 1,939 at 32
+   * - ``frgw_tx_sched`` x2
+     - clk_core
+     - fetches the PDU of the coming slot into the transmit FIFO
+     - 2 x 200
+     - 2 x 290
+   * - ``frgw_bank_arb`` x7
+     - clk_core
+     - one per SRAM, fixed priority, grant in the cycle of the request
+     - 7 x 15
+     - 8 (4 clients)
+   * - ``frgw_fab_in``, ``frgw_fab_out``
+     - clk_core
+     - fabric ingress and egress
+     - 350
+     - 362, 279
+   * - ``frgw_host_bridge``
+     - clk_core
+     - host access to the memory windows and the routing table
+     - (with AXI)
+     -
+   * - ``frgw_axi``
+     - clk_cfg
+     - AXI4-Lite slave, registers, counters, memory windows
+     - 1,100
+     -
+   * - ``frgw_cfg_xfer``, ``frgw_time_xfer``
+     - crossings
+     - configuration and commands to clk_pe, time and status back
+     - 250
+     -
+
+The plan adds up to about 8,000 flops and 22,000 synthesized cells, and
+clock tree, repair and hold buffers bring it to about 30,000 placed
+instances. The last column comes from Yosys runs of single units before
+integration. The receive descriptors (8 of 89 bits a channel) and the
+deadline entries (about 57 flops each) came out larger than planned.
+
+SRAMs, clock gates, clock muxes, synchronizers and reset synchronizers sit
+behind wrappers (``frgw_sram_*``, ``frgw_clock_gate``, ``frgw_clock_mux``,
+``frgw_sync``, ``frgw_reset_sync``). Every register bank of 8 bits or more
+with a load enable is clocked through ``frgw_clock_gate``
+(``sg13g2_slgcp_1``), whose test enable is ``scan_en``.
+
+The POC state and cycle counter are triplicated, as the fault-injection
+results of *Investigation and Reduction of Fault Sensitivity in the FlexRay
+Communication Controller Registers* (sections 4.2 and 5.1) advise for
+registers whose upset acts at once. The three copies are rewritten from the
+voted value every clk_pe cycle. A disagreement sets a sticky status bit and
+counts, so a single upset is corrected and seen. Each copy sits in its own
+kept module, because synthesis merges flops with equal inputs and would
+leave one copy with the voter reduced to a wire.
+
+Data flow
+=========
+
+Time
+----
+
+The protocol core sends a snapshot to clk_core at every macrotick: cycle
+count, macrotick in the cycle, slot counter of each channel, segment and POC
+state. A timestamp is the cycle count (6 bits) and the macrotick (14 bits),
+20 bits in all. Received frames are stamped at frame end by the codec, and
+retires are stamped with the core-side snapshot.
+
+Receive
+-------
+
+* The codec strobes RxD at eight samples a bit, checks the header CRC and
+  pushes header, payload and status words into its receive FIFO.
+* The codec holds the last payload word until the frame CRC has been
+  checked, so the last payload word written into the buffer means a valid
+  frame. A frame that fails ends with its status word.
+* The rx writer keeps header and status in one of 8 receive descriptors and
+  writes only the payload into the lowest free receive slot of 64 words. A
+  frame of 254 bytes (64 words) therefore fits its slot.
+* The lookup is requested in the cycle after the header, so its result is
+  known long before the payload ends. Each rx writer has one lookup in
+  flight, which costs nothing at bus rate.
+* At the last payload word the rx writer queues a copy job (destination
+  transmit A or B), an egress job (destination fabric) or frees the slot
+  (miss, discard, routing disabled, null or empty frame). Copy jobs and
+  egress jobs wait in separate queues, so a stalled fabric never delays a
+  copy.
+
+Lookup
+------
+
+The routing table has 256 sets of two ways, one SRAM per way. The set index
+is a hash of slot ID, channel, origin and the two low bits of the cycle
+count. A route with a repetition below 4 is written by the host into every
+set that it matches, so one slot can carry up to eight routed PDUs over four
+cycles. Both ways are read in one access, the tags are compared in the cycle
+the raw read data arrives and the result is registered. A lookup is granted
+round robin over the two rx writers and ingress, and its result returns
+three cycles after the grant. The origin bit keeps a fabric route apart from
+a bus route on the same slot, channel and cycle.
+Host writes go through a 64-bit staging register, so a lookup sees either
+the old or the new entry and never half of one.
+
+Copy
+----
+
+The copy moves one word a cycle from a receive bank to a transmit bank. A
+PDU longer than its route's buffer, or a route with buffer size 0, is
+dropped when the job is taken. Otherwise the deadline claim and the reads
+start together in the next cycle. Writes start once the claim is granted
+and take each word two cycles after its read was granted, so 64 words take
+66 cycles with both banks free. A three-word hold buffer keeps the words
+that the transmit bank cannot take at once, and at most three words are
+outstanding. A refused claim (deadline full or buffer busy) stops the reads
+and drops the PDU. Every drop is counted, and in every case the receive
+slot is freed.
+
+Pending and transmit
+--------------------
+
+A deadline entry holds destination channel, slot and target cycle, buffer
+base, words, length and route index. The claimant sets the target cycle from
+the destination channel's fetch position: the current cycle when that slot
+has not yet been fetched, else the next cycle.
+
+Each transmit scheduler walks the slots of its channel in order. It queries
+the deadline unit for slot S at a programmed fetch point ``FETCH_LEAD``
+macroticks before the action point of S, so a route into the next slot still
+goes out. On a hit it streams a header word (target cycle and slot) and the
+payload into its transmit FIFO, marked first and last, and reports the entry
+done. The codec sends a frame only when its header matches the current cycle
+and slot, and discards any frame that is late.
+
+Each cycle the deadline unit retires one entry whose fetch point has passed
+(missed), logs it and counts it. When the POC leaves normal active, or
+clk_pe is reset, both schedulers are reset and every entry is retired and
+logged as flushed.
+
+Fabric
+------
+
+Egress sends two header words (source channel, slot ID, cycle, length, then
+the frame-end timestamp) and the payload. Fabric-bound frames may hold at
+most six of the eight receive slots of a channel. Beyond that they are
+dropped and counted, so a stalled switch never stops bus-to-bus routing.
+``fab_out_ready`` acts directly on a small output buffer (the output
+register and three more words), while the outputs stay registered.
+
+Ingress holds ``fab_in_ready`` low from the header until the lookup, the
+deadline claim and the buffer are settled, and whenever its four-word skid
+buffer could not take another word. The switch sees plain valid and ready,
+and the skid buffer absorbs the word that arrives while the registered
+ready falls. Ingress ranks below transmit reads and
+above the copy on the transmit bank. A miss or any other drop is drained at
+full rate to ``fab_in_last`` and counted.
+
+Latency budget
+--------------
+
+The limit is 70 core cycles from the last payload word written into a
+receive buffer to that PDU being pending in its transmit buffer, for a
+64-word PDU without contention. We plan 68.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - event
+   * - 0
+     - last payload word written to the receive bank, copy job offered and
+       taken
+   * - 1
+     - deadline claim and first receive read
+   * - 2
+     - claim granted
+   * - 3
+     - first transmit write (read data in the wrapper register in N+2)
+   * - 64
+     - last receive read
+   * - 66
+     - last transmit write, commit issued
+   * - 67
+     - entry pending, visible to a scheduler query
+
+Both figures count cycles inclusively, as the ``LATENCY`` register does:
+rx_to_tx runs from cycle 0 to cycle 67 (68 cycles) and the copy from its
+first read request to its last write grant (cycles 1 to 66, 66 cycles).
+The claim answers in cycle 2, before the first write, so it costs no
+cycle. Every cycle in which a higher-priority client holds either bank adds
+one cycle.
+
+Least gap to the destination slot
+---------------------------------
+
+A routed PDU goes out in the same cycle when its source frame ends at least
+0.7 us (84 core cycles) before the start of the destination slot's fetch
+macrotick ``AP(S) - FETCH_LEAD``. The budget from the end of the FES to a
+pending entry is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - time
+   * - status word and held last word out of the codec
+     - 3 clk_pe cycles
+   * - receive FIFO crossing (third read edge)
+     - 3 clk_core cycles
+   * - rx writer, last word written
+     - 3 clk_core cycles
+   * - copy to a pending entry (64 words)
+     - 68 clk_core cycles
+   * - total
+     - about 650 ns
+
+The scheduler sees the fetch point only on a snapshot, which reaches the
+core one clk_pe and three clk_core cycles after the macrotick starts, and it
+queries two cycles later. That lag is left as margin. With a 1 us macrotick
+one macrotick covers the gap. The host must place the action point offset
+and ``FETCH_LEAD`` so that a frame in slot S-1 ends early enough.
+
+Memories and arbitration
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 32 12 30
+
+   * - instance
+     - macro
+     - words x bits
+     - clients, highest priority first
+   * - ``u_rxbuf_a``, ``u_rxbuf_b``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 512 x 32
+     - rx writer (write), copy (read), fabric egress (read), host
+   * - ``u_txbuf_a``, ``u_txbuf_b``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 512 x 32
+     - tx scheduler (read), fabric ingress (write), copy (write), host
+   * - ``u_route_way0``, ``u_route_way1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 256 x 64
+     - lookup (read), host
+   * - ``u_tstamp``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 256 x 32
+     - deadline unit (log write), host (read)
+
+A receive bank holds 8 slots of 64 payload words. A transmit bank holds
+message buffers whose base and size the host sets per route. The timestamp
+memory is a ring of 256 log words.
+
+Each SRAM has its own ``frgw_bank_arb``. The grant is combinational in the
+cycle of the request, and the arbiter keeps no state but the read-data owner
+pipeline. The transmit arbiter's request, grant and pointer update fit in one
+cycle, because the static schedule lets a transmit read wait no longer. A
+read granted in cycle N has its data in the wrapper's register in N+2. The
+routing ways pass the raw macro output, valid in N+1, to the tag compare,
+which is the only logic allowed between an SRAM read and its capture
+register. Every other capture register is placed at the macro's pin edge.
+
+The wrappers tie the BIST pins off and ``A_DLY`` to 1, as the macro
+datasheet asks. SRAM clock pins take the ungated core clock.
+
+Message-buffer ownership
+========================
+
+Copy, ingress, the two schedulers, the deadline unit and the host all touch
+the transmit message buffers. The deadline unit owns the state of every
+entry, and a buffer is identified by its channel and base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 54
+
+   * - entry state
+     - owner
+     - who may write the buffer
+   * - free
+     - none
+     - host only
+   * - claimed
+     - copy or ingress
+     - the claimant
+   * - pending
+     - deadline unit
+     - nobody
+   * - transmitting
+     - scheduler of the channel
+     - nobody, the scheduler reads it
+   * - sent
+     - deadline unit, until the retire is logged
+     - nobody
+
+The transitions are:
+
+* claim accepted: free to claimed. A claim is refused when no entry is free
+  (full), when an entry in use has the same channel and base (busy), while
+  the flush condition holds, or when the destination channel is not fetching
+  (``fetch_active`` 0). The last two are reported as full.
+* commit: claimed to pending, after the last buffer write.
+* abort (ingress only): claimed to free, without a log word.
+* query hit: pending to transmitting.
+* done: transmitting to sent, then free when the retire is logged as
+  retired after transmission.
+* missed: pending to free when its slot lies behind the channel's fetch
+  position, logged as retired missed.
+* flush, described below, logged as retired flushed.
+
+The flush starts when the core side sees the clk_pe clear, or when a valid
+snapshot shows the POC out of normal active, and it stays on until no entry
+is in use, whether or not its cause still holds. A short clk_pe reset
+therefore still retires every entry. While it is on, no query hits and no
+entry is retired missed. Pending and transmitting entries are retired one a
+cycle as flushed, and a transmitting entry does not wait for its done.
+A claimed entry stays in use, with its buffer busy, until its owner commits
+it (it is then retired as flushed) or aborts it (freed without a log).
+While the cause holds the schedulers drop their query and stream and send
+no done.
+
+A buffer that is claimed, pending or transmitting is therefore never
+written by the copy or ingress, and a second PDU on the same route is
+dropped and counted until the first has gone. For each PDU the log shows
+the routed word (kind 0) before its retire word. Ranges that overlap without
+an equal base are not detected. The host's access to a transmit buffer is
+never blocked or checked, and a host write into a buffer held by an entry
+may appear in the PDU sent from it. Software therefore writes transmit
+buffers only while routing and ingress are disabled and ``DEADLINE_USED``
+reads 0.
+
+Model checking
+--------------
+
+The ownership protocol was model-checked in Murphi before the deadline RTL
+was written. ``make model`` runs both models outside CI with rumur (C built
+with -O2 -mcx16, two threads), about 3.5 minutes with compilation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 16 18
+
+   * - model
+     - scope and size
+     - states
+     - run time
+   * - ``model/mbuf_ownership.m``
+     - messages between copy, ingress, host, one scheduler and the deadline
+       unit, at 2 entries and one channel of 2 buffers of 2 words
+     - 3,312,484
+     - 103 to 112 s
+   * - ``model/deadline_pipeline.m``
+     - the deadline unit cycle by cycle, one rule a clk_core cycle, with its
+       claim, commit, query, done, retire and log ports, at 2 entries, 2
+       channels of one buffer, one slot a cycle, copy, ingress, both
+       schedulers and the egress log
+     - 448,524
+     - 76 to 83 s
+
+Both models hold one entry per buffer and check that a claimant writes and
+commits only an entry it holds, that every answer is one the entry's state
+expects, that a scheduler streams only a transmitting entry, that the
+routed log word of a PDU comes before its retire word, and that no entry
+claimed before a restart is found after it. As a liveness property, the
+table drains and every agent returns to idle from every reachable state
+once new jobs and POC changes stop. This stands in for rumur's deadlock
+check, which is switched off. The message model also checks that no writer
+touches a pending or transmitting buffer, that one writer at most is active
+on a buffer, and that every word sent is the committing owner's data unless
+the host wrote it. The pipeline model fails on two updates of one entry in
+one cycle without a stated outcome. Cover statements make sure that every
+collision in ``interface.rst`` is reached.
+
+The models leave out the following:
+
+* The message model has no slot timing. A query may find any pending entry
+  and any pending entry may be missed, which covers every order the timing
+  allows. It has no log port, no refusal reasons, no oversize drops and no
+  channel B, and the words of a free buffer are cleared, because the next
+  owner overwrites every word.
+* The pipeline model has no buffer data and no host. With one buffer per
+  channel, full and busy coincide, so the refusal reasons and the 6-bit
+  cycle compare are checked in the reference model instead. Two buffers per
+  channel (4.1 million states) ran past ten minutes and were cut.
+* In the pipeline model the cycle moves on only when both schedulers rest
+  and no entry is a cycle behind, since a FlexRay cycle lasts far longer
+  than a copy and a retire sweep. The two flush causes are one state, and
+  the CFG4 enables are left to the message model.
+
+Against the first set of rules the models found the failing cases below.
+Each is now a directed test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - case
+     - failing sequence
+     - rule that fixes it
+   * - M1
+     - Ingress holds a claim, the POC leaves normal active and the flush
+       frees the entry. Ingress goes on writing a buffer that a later claim
+       can take.
+     - A claimed entry stays in use through the flush until commit or
+       abort.
+   * - M2
+     - The fetch point passes during a copy. The entry is retired missed as
+       soon as it is committed, and retire logs went first, so kind 3 was
+       logged before the routed word.
+     - The copy's log word ranks above retire logs and is asked for in the
+       cycle after the commit, before the entry can retire.
+   * - M3
+     - After a short clk_pe reset, with no snapshot yet, a claim is taken
+       against the reset fetch position, and the PDU is sent after the
+       restart.
+     - A claim needs ``fetch_active`` of its destination channel.
+   * - M4
+     - A route into a disabled channel takes an entry that is never
+       queried, missed or flushed, until the table is full.
+     - Same rule as M3, with the CFG4 enable part of ``fetch_active``.
+   * - M5, P4
+     - The flush frees an entry while its scheduler still streams the
+       buffer, and a new claim writes it.
+     - The scheduler drops its stream in every cycle of the flush cause.
+   * - M6
+     - A clk_pe clear shorter than the number of entries leaves entries
+       pending, and they come back after the restart.
+     - The flush stays on until no entry is in use.
+   * - P1
+     - The claimant still holds its request in the cycle of its answer, so
+       the claim is taken twice and one entry is lost for good.
+     - A port is not served in the cycle in which its own answer is out.
+   * - P2
+     - The entry is written with the answer instead of at the end of the
+       decision cycle, so a claim for the same buffer in the next cycle
+       gets the same entry.
+     - The entry is claimed at the end of the cycle in which the claim is
+       decided.
+   * - P3
+     - A commit and the query of that slot meet, and the scheduler has
+       already moved its fetch position, so the query takes the entry
+       while the retire frees it as missed.
+     - An entry that a query matches is never retired missed for that
+       fetch position.
+
+The writer of the models also had to decide points that the first rules
+left open. Host access to a transmit buffer is never blocked or checked. A
+refusal names one reason. Two pending entries for the same channel, slot
+and cycle (two routes into one slot with different buffers) are served
+lowest index first, and the other is retired missed.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 40 12 20
+
+   * - clock
+     - period
+     - source
+     - edge
+     - sinks (est.)
+   * - clk_core
+     - 8.333 ns
+     - chip gateway clock
+     - south
+     - 5,200 flops, 7 SRAMs
+   * - clk_cfg
+     - 16.666 ns
+     - clk_core divided by 2 in the chip's clock controller, rising edges
+       aligned
+     - south
+     - 1,100 flops
+   * - clk_pe
+     - 12.5 ns
+     - bus oscillator pad, asynchronous to both
+     - west
+     - 1,700 flops
+   * - scan_clk
+     - 40 ns
+     - test pin, shift only
+     - south
+     - all, through the clock muxes
+
+clk_cfg is defined in the SDC as a generated clock on its own port, divided
+by two from clk_core. Paths between the two are timed at one core period and
+need no synchronizer. A clk_core signal that lasts one core cycle can fall
+between two clk_cfg edges, so core-to-cfg paths carry levels, counters or
+four-phase handshakes only. clk_pe is asynchronous. Its crossings are bounded
+by ``set_max_delay -ignore_clock_latency`` of one core period with hold cut,
+and never by clock groups. Setup uncertainty is 3% of each period and hold
+uncertainty 50 ps. OCV is 5% early and late on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - mode
+     - case analysis
+     - clocks
+   * - func
+     - scan_mode = 0, scan_en = 0
+     - clk_core, clk_cfg, clk_pe
+   * - shift
+     - scan_mode = 1, scan_en = 1, resets held inactive
+     - scan_clk
+
+Each functional clock passes a ``frgw_clock_mux`` next to its pin
+(``u_clkmux_core``, ``u_clkmux_cfg``, ``u_clkmux_pe``), which selects
+scan_clk when scan_mode is 1. All flops are scan flops in 8 chains, each in
+one clock domain (5 on clk_core, 1 on clk_cfg, 2 on clk_pe), stitched in
+placement order. No chain ends on the first stage of a synchronizer.
+
+Crossings
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - crossing
+     - scheme
+   * - receive and transmit FIFOs, clk_pe and clk_core
+     - Gray pointers through two-flop synchronizers, words qualified by the
+       pointers. A word written at a write edge is offered at the third
+       read edge after it.
+   * - time snapshot, clk_pe to clk_core
+     - four-phase request and acknowledge, data held and qualified. The
+       newest value goes at the next free handshake. A snapshot reaches the
+       core about one clk_pe and three clk_core cycles after its macrotick,
+       and a handshake takes about 100 ns.
+   * - configuration and POC commands, clk_cfg to clk_pe
+     - four-phase level request and acknowledge, one for configuration and
+       one for commands. The pe side acts only on a rising request, and the
+       holding register stays still until the acknowledge has returned.
+   * - status and TMR flags, clk_pe to clk_cfg
+     - four-phase request and acknowledge, running all the time, about
+       100 ns behind the protocol core
+   * - fr_a_rxd, fr_b_rxd
+     - two-flop synchronizer
+   * - clk_cfg and clk_core
+     - synchronous, timed
+
+Resets
+======
+
+Each domain has its own reset pin (``rst_core_n``, ``rst_cfg_n``,
+``rst_pe_n``), synchronized by ``frgw_reset_sync``. Its chain has no reset
+pin, so assertion and release both happen on a clock edge. Every other flop
+uses its reset as an asynchronous pin, so recovery and removal are timed and
+no reset edge arrives between clock edges. scan_mode forces every
+synchronized reset inactive.
+
+The own-domain reset asserts late on purpose. A neighbour's raw reset is
+brought into each domain through a two-stage synchronizer as a crossing
+clear, which asserts within three periods and so before the neighbour's own
+reset. Both ends of every crossing are reset by either domain's reset, so no
+crossing restarts with one side stale.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 14 12 40
+
+   * - net
+     - source
+     - clock
+     - stages
+     - resets
+   * - core_rst_n
+     - rst_core_n
+     - clk_core
+     - 8 (67 ns)
+     - the core domain
+   * - cfg_rst_n
+     - rst_cfg_n
+     - clk_cfg
+     - 4 (67 ns)
+     - the cfg domain
+   * - pe_rst_n
+     - rst_pe_n
+     - clk_pe
+     - 6 (75 ns)
+     - the pe domain
+   * - pe_clr_core_n
+     - rst_pe_n
+     - clk_core
+     - 2
+     - core side of the FIFOs and the snapshot, open receive frames,
+       deadline flush, schedulers
+   * - cfg_clr_core_n
+     - rst_cfg_n
+     - clk_core
+     - 2
+     - host bridge request
+   * - core_clr_pe_n
+     - rst_core_n
+     - clk_pe
+     - 2
+     - pe side of the FIFOs and the snapshot
+   * - cfg_clr_pe_n
+     - rst_cfg_n
+     - clk_pe
+     - 2
+     - pe side of the configuration transfer and the status transfer
+   * - pe_clr_cfg_n
+     - rst_pe_n
+     - clk_cfg
+     - 2
+     - cfg side of the configuration transfer and the status transfer
+   * - core_clr_cfg_n
+     - rst_core_n
+     - clk_cfg
+     - 2
+     - core windows and ``ROUTE_CMD`` answer SLVERR
+
+No port accepts a transfer while the logic behind it is in reset:
+``fab_in_ready`` and the AXI ready outputs are 0, ``fab_out_valid`` is 0 and
+``fr_a_txen_n``, ``fr_b_txen_n`` are 1. Command code 0 is a no-op, and the
+protocol core applies a configuration only in the POC config state.
+
+A reset of one domain alone does the following.
+
+rst_core_n alone
+  The core domain returns to reset. Every deadline entry is lost without a
+  log word, all receive slots are free, and the counters, ``LOG_WPTR``,
+  ``DEADLINE_USED`` and ``LATENCY`` read 0. ``TIME`` reads not valid until
+  the next snapshot arrives. SRAM contents (routing table, buffers, log)
+  are kept. The pe side of the four FIFOs and of the snapshot is cleared
+  first, so a frame on the bus at that moment is lost and the codec
+  transmits nothing but its own key slot frame. The protocol core keeps its
+  POC state and stays in the cluster. The AXI registers keep their values,
+  and a core-window or ``ROUTE_CMD`` access answers SLVERR from the moment
+  the clear reaches clk_cfg until it is released. An access that was
+  outstanding also ends with SLVERR. Because ``LOG_WPTR`` restarts at 0
+  while ``LOG_RPTR`` keeps its value, the host writes ``LOG_RPTR`` to 0
+  after a core reset.
+
+rst_cfg_n alone
+  Every AXI register returns to its reset value. ``CORE_CTRL`` reads 0, so
+  routing, ingress and egress stop. New frames are counted unrouted and
+  ``fab_in_ready`` stays 0. Both ends of the configuration and status
+  transfers are cleared. A reset can only drop a request, and a falling
+  request makes no pulse, so the protocol core takes no reset-value
+  configuration and no phantom command, and keeps running in its POC
+  state. A request already accepted before the reset may still be delivered,
+  always with its own data. A host request waiting in the core domain is
+  cancelled. PDUs already pending are
+  still sent, but the schedulers read ``CFG0`` to ``CFG3`` and
+  ``FETCH_LEAD`` from the AXI registers, so until the host writes them
+  again their fetch points follow the reset values. The codec checks every
+  header against the current cycle and slot, so a PDU is never sent in a
+  wrong slot, though it may be retired as missed.
+
+rst_pe_n alone
+  The protocol core returns to POC default config and leaves the cluster.
+  The transmit enables go inactive at once. In the core domain the clear
+  aborts the open receive frame of each channel and frees its slot, resets
+  both schedulers and flushes every deadline entry (one per cycle, logged
+  as flushed), with claims refused meanwhile. The core side of the FIFOs
+  and of the snapshot restarts empty, and each rx writer then discards
+  words until one arrives with its first mark set. The cfg side of the
+  configuration and status transfers is cleared, so a configuration or
+  command in flight is lost. Both transfers read busy while clk_pe is in
+  reset, so ``CFG_LOAD`` and ``POC_CMD`` answer SLVERR then. The host must
+  configure the core again (``CONFIG``, ``CFG_LOAD``, ``READY``, ``RUN``).
+
+Each reset pin must stay low for the minimum time given in
+``integration.rst``, with all three clocks running, so that the neighbours' clears still hold
+when the own-domain reset asserts. Between the early clears and the late own
+reset there is a window of at most 8 clk_core or 6 clk_pe cycles in which
+the own side of a FIFO sees the far pointer jump back to 0 and may pop up
+to eight stale words. They reach only logic that is reset a few cycles
+later, so nothing of them is left once the reset has asserted. What the
+domain was sending is cut off, so a frame on the bus ends early, and a
+fabric egress PDU ends without ``fab_out_last``.
+
+After any reset ends, a transfer offered in the first cycle is either taken
+correctly or not taken (ready low). It is never half taken or lost. The
+AXI readies stay 0 for one cycle after the reset, so an access offered in
+that cycle is taken in the next.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 1.5:1 rectangle at 53% starting utilization, counted as
+the placed standard cells with scan flops plus the macros, over the core
+area. The macro area follows from the LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 12 28
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - 4
+     - 318,880
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 2
+     - 186,361
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - 1
+     - 49,488
+   * - total
+     -
+     - 7
+     - 554,729
+
+With the plan's estimate of 650,000 um2 of standard cells after scan
+replacement, the core is (650,000 + 554,729) / 0.53 = 2,273,000 um2, or about
+1,850 x 1,233 um at 1.5:1. The regions below are drawn to that estimate.
+
+The floorplan stage sizes the core from the synthesized netlist instead.
+The first run, at 32 deadline entries, gave a core of 2,037 x 1,357 um
+(2,764,413 um2), and after placement the floorplan check measured 55.1%
+(968,249 um2 of cells and 554,729 um2 of macros) against 53 +/- 2%. The
+outline is recomputed at 16 entries and fixed at RTL freeze, and the regions
+keep their proportions.
+
+Regions
+-------
+
+The macros follow the data flow. Each faces its pin edge (one long edge,
+Metal2) to the logic that uses it, and none is rotated, so its Metal4 supply
+pins stay vertical under the Metal5 straps.
+
+::
+
+          fab_* pins (x 420 to 1,300)        s_axi_*, irq pins (x 1,320 to 1,830)
+   +--------+------------------------------------+------------------------+ 1,233
+   | PE     | fabric in and out                  | AXI slave, registers,  |
+   | core,  | [u_rxbuf_a R0]    [u_txbuf_a R0]   | counters,              |
+   | FIFOs  | rx writers, copy, arbiters,        | deadline unit          |
+   | clk_pe | tx schedulers (285 um channel)     |                        |
+   | fr_*   | [u_rxbuf_b MX]    [u_txbuf_b MX]   |                        |
+   | 400 um |------------------------------------+------------------------+   400
+   |        | timestamp log,  |pins| [u_route_way0 R0]                    |
+   |        | clock muxes     |    | lookup (about 140 um)                |
+   |        | [u_tstamp MX]   |    | [u_route_way1 MX]                    |
+   +--------+-----------------+----+--------------------------------------+     0
+   0       400               857 1,045                               1,850
+
+* The protocol core and its FIFOs fill a 400 um strip along the west edge,
+  channel A above channel B, beside the ``fr_*`` pins. The FIFOs sit on its
+  east side next to the rx writers.
+* The four 512-word buffers form a 2 x 2 block with receive banks to the
+  west and transmit banks to the east. Rows A and B face a central channel
+  of 285 um, so the copy path crosses one channel. The block is
+  2 x 191.34 + 285 = 668 um tall, and with 20 um halos it leaves about
+  125 um below the north pins for the fabric logic.
+* The block is 2 x 416.64 um wide plus four halos, 913 um, which ends at
+  x = 1,313 um, just west of the AXI pins.
+* The two routing ways face each other across the lookup logic in the south
+  east, way 1 flush with the south edge. The south band is 400 um tall:
+  2 x 118.78 um of macros, a 20 um halo and about 140 um of lookup logic.
+  The ways are 784.48 um wide, which leaves 20 um for the halo between
+  x = 1,045 and the east edge.
+* The timestamp macro sits at the south edge with its pins up, from
+  x = 420 to 837 um. The south edge is open between it and the ways for the
+  clock, scan and reset pins and the clock trunks.
+* AXI, registers and the deadline unit fill the east column, about 530 um
+  wide, under their pins.
+
+Halos of at least 20 um surround the macros, and soft blockages keep the
+placer out of the gaps between them. The first placement's density map
+checks the channel and the strip.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - edge
+     - pins
+     - count
+   * - north
+     - ``fab_in_*``, ``fab_out_*``, ``s_axi_*``, ``irq``
+     - 185
+   * - west
+     - ``fr_*``, ``clk_pe``
+     - 7
+   * - south
+     - ``clk_core``, ``clk_cfg``, ``scan_clk``, resets, ``scan_*``
+     - 24
+
+Signals use Metal1 to Metal5.
+
+Power grid
+==========
+
+Metal1 follow-pin rails feed the rows. TopMetal1 vertical straps (VDD and
+VSS) cover the core and connect down to the rails. Metal5 horizontal straps
+cross each SRAM's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and join
+TopMetal1. The TopMetal1 straps are the block's supply pins, and TopMetal2
+is left to the chip. Static IR drop is at most 3% per rail at the workload's
+power. The chip's own drop adds to ours, so the chip team counts our 3%
+against its share.
+
+Clock tree and skew schedule
+============================
+
+The clk_core tree starts at the south pin. We plan a mean register latency
+of 2.0 ns at the slow corner, at most 0.6 ns of skew outside scheduled
+groups, and no sink above 2.7 ns, skewed groups and SRAM clock pins
+included. The cap matches the switch and interconnect on the same clock.
+clk_cfg is balanced to the same 2.0 ns, since its paths to clk_core are
+timed. clk_pe starts at the west pin and has the same 2.7 ns cap.
+
+SRAM path budgets
+-----------------
+
+A 512-word macro's read takes 6.4 to 6.6 ns at the slow corner. With the
+macro clock at latency L and the capture register at 2.0 ns, and 5% OCV on
+the clock latencies and the access, the read path has
+
+  8.333 + 0.95 x 2.0 - 1.05 x L - 1.05 x 6.6 - 0.25 ns
+
+before the capture flop's setup and the wire from the pin edge. That is
+0.95 ns with a balanced macro clock (L = 2.0 ns) and 1.58 ns at L = 1.4 ns,
+so the early clock gives the read about 0.6 ns.
+
+The address and write pins need 0.85 to 0.91 ns of hold at slow, 1.05 ns on
+the routing ways' data and mask pins, and 0.34 to 0.41 ns at fast. With the
+launch register at 2.0 ns and the same derating, the launch delay (clock to
+output and wire) must exceed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - pin hold at slow
+     - macro clock at 2.0 ns
+     - macro clock at 1.4 ns
+   * - 0.85 ns
+     - 1.10 ns
+     - 0.47 ns
+   * - 0.91 ns
+     - 1.16 ns
+     - 0.53 ns
+   * - 1.05 ns (route data, mask)
+     - 1.30 ns
+     - 0.67 ns
+
+so the early clock covers most of the hold without buffers. The address and
+write paths start at registers and keep more than 3 ns of setup slack after
+losing 0.6 ns to the early clock. At the fast corner both the hold
+requirement and the clock offset shrink, and the rest is repaired by hold
+buffers inside their budget.
+
+Schedule
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 16 38
+
+   * - group
+     - members
+     - latency (slow)
+     - reason
+   * - ``sram_early``
+     - ``A_CLK`` of the seven macros
+     - 1.4 ns
+     - Gives the read 0.6 ns and covers most of the address and write hold
+       (see above).
+   * - loop groups
+     - chosen from the first placed timing
+     - 1.6 to 2.5 ns
+     - A register whose input path fails while its output paths have slack
+       is delayed. Candidates are the transmit arbiter's grant and pointer
+       registers and the deadline unit's retire loop.
+   * - all other sinks
+     - registers of clk_core and clk_cfg
+     - 2.0 ns mean
+     - Skew at most 0.6 ns.
+
+The schedule is applied after the tree is built, one leaf net at a time,
+and before timing repair. Each group must lie within 150 ps of its planned
+latency at the slow corner, and no sink may exceed 2.7 ns. Hold repair after
+the schedule must stay under 8% of the standard-cell area. The schedule is
+handed over with the block (see ``integration.rst``).
+
+Verification
+============
+
+The specification and a reference model (``model/frgw_ref.py``) come before
+the RTL. The self-checking testbench (``tb/frgw_tb.sv``) is written from
+this specification and ``interface.rst``, not from the RTL. It drives both
+bus channels with its own bus model, the fabric ports and the AXI slave,
+and checks every transmitted frame, fabric PDU, log word and counter against
+the model. A run is selected with ``+test=NAME``. Runs use a short cluster
+configuration, so that all of them together stay under 40 seconds.
+
+The workload run is a sustained mix of bus and fabric traffic. It measures
+the throughput, gives the activity for power, and prints the figures read
+from ``LATENCY`` for a 64-word PDU without contention::
+
+  FIGURE rx_to_tx_cycles N     (limit 70, plan 68)
+  FIGURE copy_cycles N         (limit 66, plan 66)
+
+Own scripts
+-----------
+
+These cover what the sign-off command does not measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - script
+     - check
+   * - scan shift simulation
+     - Shifts a pattern through each of the 8 chains on the netlist and
+       compares it at ``scan_out``.
+   * - four-state reset simulation
+     - Icarus on the RTL and netlist, every flop starting at X. After each
+       reset no control output (``fab_in_ready``, ``fab_out_valid``, AXI
+       ready and valid outputs, ``irq``, ``fr_*``) is unknown.
+   * - TMR register count
+     - Counts three copies of the POC state and cycle counter in each
+       netlist and fails if a copy has been merged.
+   * - clock-tree checks
+     - Insertion at most 2.7 ns at every sink, skew at most 0.6 ns outside
+       groups, each group within 150 ps of its plan at slow, hold buffers
+       under 8% of the standard-cell area.
+   * - floorplan check (CI)
+     - Utilization on the placed design, keep-outs, pin sides, macro
+       orientation, chains and routing layers.
+
+Test plan
+---------
+
+Every finding of the design review and every second-review case has its
+test or run (``design_review.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - test
+     - case
+     - covers
+   * - ``registers``
+     - Reset value of every register, ID, VERSION, unmapped addresses,
+       ``wstrb``, write-one-to-clear
+     -
+   * - ``route_basic``
+     - Bus A to bus B and B to A in the same cycle, checked frame by frame
+     -
+   * - ``latency``
+     - 64-word PDU without contention, prints both figures
+     - limits
+   * - ``fabric_ingress``
+     - 64-word ingress PDU into a bank that a copy and transmit reads also
+       use, checked word by word
+     - review 1
+   * - ``next_slot``
+     - 16-byte PDU from A slot 10 to B slot 11, sent in the same cycle
+     - review 2
+   * - ``cycle_multiplex``
+     - One slot with repetition 4 carrying four PDUs, all routed
+     - review 3
+   * - ``max_frames``
+     - Eight back-to-back 254-byte frames on one channel, all forwarded
+       intact
+     - review 4
+   * - ``fabric_egress``
+     - Egress headers and log words checked against the model
+     - review 5
+   * - ``reset_cfg``
+     - ``rst_cfg_n`` alone in normal active, in mid-traffic
+     - review 6
+   * - ``reset_pe_command``
+     - ``rst_pe_n`` alone after a command, in mid-traffic
+     - review 6
+   * - ``buffer_busy``
+     - Second PDU on a route while its first is on the bus
+     - review 7
+   * - ``reset_pe_tx``
+     - ``rst_pe_n`` during a transmission
+     - review 8
+   * - ``passive_pending``
+     - Normal passive with entries pending
+     - review 8
+   * - ``halt_restart``
+     - Halt and restart with entries pending, none comes back
+     - review 8
+   * - ``fabric_stall``
+     - ``fab_out_ready`` low for a whole cycle while A to B routes run
+     - review 9
+   * - ``tmr_upset``
+     - Upset forced in one copy, corrected, flag and count set, cleared
+       by ``CLEAR_TMR``
+     - review 10
+   * - ``reset_core``
+     - ``rst_core_n`` alone in mid-traffic, neighbours clear first
+     - case 1
+   * - ``first_access``
+     - A transfer in the first cycle after each reset ends, on AXI, fabric
+       ingress and the bus
+     - case 1
+   * - ``oversize``
+     - PDU longer than its buffer by copy, by ingress, and ingress with
+       ``fab_in_last`` early and late
+     - case 2
+   * - ``rx_abort``
+     - ``rst_pe_n`` in the middle of a received frame, slot freed, next
+       frame intact
+     - case 3
+   * - ``core_reset_host``
+     - Core reset during a host window access, SLVERR
+     - case 4
+   * - ``origin``
+     - Bus and fabric routes on the same slot, channel and cycle
+     - case 5
+   * - ``fabric_ready``
+     - ``fab_out_ready`` toggling every cycle, no word lost or doubled
+     - case 6
+   * - ``flush_claimed``
+     - 64-word ingress PDU, ``HALT`` while word 10 is written. No
+       transmission, one log word of kind 4, the buffer usable after the
+       restart.
+     - model M1
+   * - ``log_order``
+     - Route into a slot whose fetch point passes during the copy. The log
+       reads kind 0, then kind 3, with the same route index.
+     - model M2
+   * - ``claim_no_fetch``
+     - ``rst_pe_n`` alone, then a routed frame before the restart. Dropped
+       as full, nothing sent after the restart.
+     - model M3
+   * - ``disabled_channel``
+     - 40 PDUs routed to a disabled channel. ``DEADLINE_USED`` then reads 0
+       and an A to A route still works.
+     - model M4
+   * - ``flush_stream``
+     - ``HALT`` while a 64-word PDU streams. No done after the halt, one
+       log word of kind 4.
+     - model M5, P4
+   * - ``short_pe_reset``
+     - 10 pending entries, ``rst_pe_n`` low for 100 ns. Ten log words of
+       kind 4.
+     - model M6
+   * - ``claim_back_to_back``
+     - Copy and ingress claims in adjacent cycles. ``DEADLINE_USED``
+       counts exactly the PDUs in flight.
+     - model P1
+   * - ``claim_same_buffer``
+     - Ingress and copy PDUs for one buffer, claims in adjacent cycles.
+       One is accepted and one counted busy.
+     - model P2
+   * - ``commit_query``
+     - Commit one cycle before the query of the same slot. The PDU is sent
+       and logged as kind 2.
+     - model P3
+   * - ``collisions``
+     - Each collision listed in ``interface.rst``
+     -
+   * - ``workload``
+     - Sustained bus and fabric mix, figures and activity for power
+     - limits
