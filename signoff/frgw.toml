@@ -32,3 +32,28 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en and scan_mode at 0"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_rx_a.rd_gray", "u_fifo_rx_a.wr_gray", "u_fifo_rx_b.rd_gray", "u_fifo_rx_b.wr_gray",
+        "u_fifo_tx_a.rd_gray", "u_fifo_tx_a.wr_gray", "u_fifo_tx_b.rd_gray", "u_fifo_tx_b.wr_gray",
+        "u_fifo_rx_a.rd_bin[3]", "u_fifo_rx_a.wr_bin[3]", "u_fifo_rx_b.rd_bin[3]", "u_fifo_rx_b.wr_bin[3]",
+        "u_fifo_tx_a.rd_bin[3]", "u_fifo_tx_a.wr_bin[3]", "u_fifo_tx_b.rd_bin[3]", "u_fifo_tx_b.wr_bin[3]",
+        "u_cfg_xfer.cfg_request", "u_cfg_xfer.cfg_seen", "u_cfg_xfer.cmd_request", "u_cfg_xfer.cmd_seen",
+        "u_time_xfer.snap_request", "u_time_xfer.snap_ack", "u_time_xfer.status_request", "u_time_xfer.status_ack"]
+reason = "Gray-coded FIFO pointers (synthesis merges each pointer's top Gray bit with its binary twin) and the four-phase request and acknowledge levels of the configuration, snapshot and status transfers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_pe_n"]
+to = ["u_rst_core.sync_stage1", "u_rst_cfg.sync_stage1", "u_rst_pe.sync_stage1",
+      "u_clr_pe_core.sync_stage1", "u_clr_cfg_core.sync_stage1", "u_clr_core_pe.sync_stage1",
+      "u_clr_cfg_pe.sync_stage1", "u_clr_pe_cfg.sync_stage1", "u_clr_core_cfg.sync_stage1"]
+reason = "each raw reset enters its own domain and each neighbour domain only through a reset synchronizer, asserted and released on that domain's clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_time_xfer.snap_hold", "u_time_xfer.status_hold", "u_cfg_xfer.pe_cfg_data", "u_cfg_xfer.pe_cmd_code",
+        "u_fifo_rx_a.g_entry[*].word", "u_fifo_rx_b.g_entry[*].word", "u_fifo_tx_a.g_entry[*].word", "u_fifo_tx_b.g_entry[*].word"]
+reason = "held data, read only after the synchronized request or the synchronized Gray pointer shows it stable"

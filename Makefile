@@ -1,0 +1,143 @@
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+BUILD := build/flow
+ORFS_WORK := $(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/frgw/base
+
+OPENROAD := timeout 7200 openroad -no_init -threads $(THREADS) -exit
+KLAYOUT := timeout 1200 klayout -b
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SETTINGS := flow/settings.tcl
+FUNC_SDC := constraints/frgw_func.sdc
+SHIFT_SDC := constraints/frgw_shift.sdc
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scan pdn gplace place picture flow-check check-floorplan \
+        check-floorplan-bad check-modes-bad model clean-flow FORCE
+
+all: place
+
+# CONTENT STAMPS
+# Each stage lists its inputs in a .sum file, which is rewritten only when a
+# file's content changes. A stage then reruns on content, never on dates.
+define content
+$(BUILD)/$(1).sum: FORCE | $(filter $(BUILD)/%,$(2))
+	@mkdir -p $(BUILD)/logs
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content,1_synth,$(RTL) flow/config.mk $(FUNC_SDC)))
+$(eval $(call content,2_floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl $(SETTINGS) $(FUNC_SDC)))
+$(eval $(call content,3_scan,$(BUILD)/2_floorplan.odb flow/scan_replace.tcl $(SETTINGS) $(FUNC_SDC)))
+$(eval $(call content,4_pdn,$(BUILD)/3_scan.odb flow/pdn.tcl $(SETTINGS) $(FUNC_SDC)))
+$(eval $(call content,5_gplace,$(BUILD)/4_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(SETTINGS) $(FUNC_SDC)))
+$(eval $(call content,5_modes,$(BUILD)/5_gplace.odb flow/check_mode.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call content,6_place,$(BUILD)/5_gplace.odb flow/place.tcl $(SETTINGS) $(FUNC_SDC)))
+
+# SYNTHESIS
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
+	rm -rf $(ORFS_WORK)
+	timeout 7200 $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/$(ORFS_WORK) NUM_CORES=$(THREADS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# OWN STAGES
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sum
+	$(OPENROAD) -log $(BUILD)/logs/2_floorplan.log flow/floorplan.tcl
+
+$(BUILD)/3_scan.odb: $(BUILD)/3_scan.sum
+	$(OPENROAD) -log $(BUILD)/logs/3_scan.log flow/scan_replace.tcl
+
+$(BUILD)/4_pdn.odb: $(BUILD)/4_pdn.sum
+	$(OPENROAD) -log $(BUILD)/logs/4_pdn.log flow/pdn.tcl
+
+$(BUILD)/5_gplace.odb: $(BUILD)/5_gplace.sum
+	$(OPENROAD) -log $(BUILD)/logs/5_gplace.log flow/global_place.tcl
+
+# Both modes are checked on the stitched design: every endpoint constrained
+# and every name in the constraints matched.
+$(BUILD)/5_modes.ok: $(BUILD)/5_modes.sum
+	FLOW_MODE=func $(OPENROAD) -log $(BUILD)/logs/5_check_func.log flow/check_mode.tcl
+	FLOW_MODE=shift $(OPENROAD) -log $(BUILD)/logs/5_check_shift.log flow/check_mode.tcl
+	touch $@
+
+$(BUILD)/6_place.odb: $(BUILD)/6_place.sum
+	$(OPENROAD) -log $(BUILD)/logs/6_place.log flow/place.tcl
+
+$(BUILD)/6_place.png: $(BUILD)/6_place.odb flow/layout_picture.py
+	$(KLAYOUT) -rd def_file=$(BUILD)/6_place.def -rd png_file=$(CURDIR)/$@ -r flow/layout_picture.py
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/3_scan.odb
+pdn: $(BUILD)/4_pdn.odb
+gplace: $(BUILD)/5_gplace.odb $(BUILD)/5_modes.ok
+place: $(BUILD)/6_place.odb
+picture: $(BUILD)/6_place.png
+
+# CHECKS
+# CI runs the flow through global placement and then holds the placed
+# design to the floorplan and scan targets.
+flow-check: gplace check-floorplan
+
+check-floorplan: $(BUILD)/6_place.odb
+	CHECK_DB=$(BUILD)/6_place.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# The check must fail on a layout with a rotated macro and a moved pin.
+check-floorplan-bad: $(BUILD)/6_place.odb
+	$(OPENROAD) -log $(BUILD)/logs/bad_layout.log tests/cases/bad_layout.tcl
+	if CHECK_DB=$(BUILD)/bad_layout.odb $(OPENROAD) -log $(BUILD)/logs/check_bad_layout.log scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a bad layout"; exit 1; fi
+	grep -q "u_rxbuf_a.*orientation" $(BUILD)/logs/check_bad_layout.log
+	grep -q "pin fab_in_valid" $(BUILD)/logs/check_bad_layout.log
+
+# The mode check must fail on a pin that the constraints do not name and
+# on an output without a delay.
+check-modes-bad: $(BUILD)/5_gplace.odb
+	$(OPENROAD) -log $(BUILD)/logs/bad_constraints.log tests/cases/bad_constraints.tcl
+	if CHECK_DB=$(BUILD)/bad_constraints.odb FLOW_MODE=func $(OPENROAD) \
+	  -log $(BUILD)/logs/check_bad_constraints.log flow/check_mode.tcl; then \
+	  echo "check_mode passed bad constraints"; exit 1; fi
+	grep -q "match nothing" $(BUILD)/logs/check_bad_constraints.log
+	grep -q "missing set_output_delay. spare_ready" $(BUILD)/logs/check_bad_constraints.log
+
+# CLOCK TREE TO GDS
+include flow/backend.mk
+
+# OWN CHECKS
+include tests/checks.mk
+
+# SIGN-OFF
+SIGNOFF := signoff run signoff/frgw.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: ci test bench early signoff own-checks
+
+# The bench, coverage and mutants on the RTL, then the flow through
+# placement with its checks, the early sign-off run on the placed database
+# and the short own checks.
+ci: bench flow-check check-floorplan-bad check-modes-bad early tmr tmr-bad reset-x reset-x-bad
+
+test: ci
+
+bench:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
+
+early: $(BUILD)/6_place.odb
+	$(SIGNOFF) --early $(BUILD)/6_place.odb --out $(SIGNOFF_OUT)/early
+
+own-checks: tmr tmr-bad reset-x reset-x-bad scan-shift scan-shift-bad backend-checks
+
+# Every level from a clean checkout to GDS, the whole sign-off and the own checks
+signoff: backend
+	$(MAKE) own-checks CHECK_ODB=$(BUILD)/12_final.odb CHECK_STAGE=12_final
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/frgw
+
+# MODEL
+model:
+	$(MAKE) -C model run
+
+clean-flow:
+	rm -rf $(BUILD)
