@@ -118,7 +118,7 @@ SIGNOFF_OUT := build/signoff
 # The bench, coverage and mutants on the RTL, then the flow through
 # placement with its checks, the early sign-off run on the placed database
 # and the short own checks.
-ci: bench flow-check check-floorplan-bad check-modes-bad early tmr tmr-bad reset-x reset-x-bad
+ci: bench flow-check check-floorplan-bad check-modes-bad early tmr tmr-bad tmr-upset tmr-upset-bad reset-x reset-x-bad
 
 test: ci
 
@@ -128,7 +128,7 @@ bench:
 early: $(BUILD)/6_place.odb
 	$(SIGNOFF) --early $(BUILD)/6_place.odb --out $(SIGNOFF_OUT)/early
 
-own-checks: tmr tmr-bad reset-x reset-x-bad scan-shift scan-shift-bad backend-checks
+own-checks: tmr tmr-bad tmr-upset tmr-upset-bad reset-x reset-x-bad scan-shift scan-shift-bad backend-checks
 
 # Every level from a clean checkout to GDS, the whole sign-off and the own checks
 signoff: backend

@@ -75,6 +75,10 @@
   "bench": {
     "top": "frgw_tb",
     "files": [
+      "tb/frgw_tb_pkg.sv",
+      "tb/frgw_tb_channel.sv",
+      "tb/frgw_tb_fabric.sv",
+      "tb/frgw_tb_cluster.sv",
       "tb/frgw_tb.sv"
     ],
     "inc": [],
@@ -82,7 +86,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=host",
+      "+test=routing",
+      "+test=fabric",
+      "+test=deadline",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_pe",
+      "+test=startup"
     ]
   },
   "spec": "doc/spec.rst",

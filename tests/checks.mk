@@ -99,3 +99,21 @@ tmr-bad:
 	cat $(CHECK_DIR)/tmr_bad.log
 	grep -q "^MISS u_tmr_state_2" $(CHECK_DIR)/tmr_bad.log
 	grep -q "^TMR FAIL" $(CHECK_DIR)/tmr_bad.log
+
+# TMR UPSET
+# One upset in a copy is masked, repaired and flagged; two upsets in one
+# register are not, which the -bad run must report.
+.PHONY: tmr-upset tmr-upset-bad
+TMR_UPSET_SOURCES = rtl/frgw_pkg.sv rtl/frgw_tmr_reg.sv rtl/frgw_poc.sv tests/tmr_upset/frgw_tmr_upset_tb.sv
+
+$(CHECK_DIR)/tmr_upset.vvp: $(TMR_UPSET_SOURCES)
+	mkdir -p $(@D)
+	iverilog -g2012 -s frgw_tmr_upset_tb -o $@ $^
+
+tmr-upset: $(CHECK_DIR)/tmr_upset.vvp
+	timeout 60 vvp -n $< > $(CHECK_DIR)/tmr_upset.log; cat $(CHECK_DIR)/tmr_upset.log
+	grep -q "^TMR_UPSET PASS" $(CHECK_DIR)/tmr_upset.log
+
+tmr-upset-bad: $(CHECK_DIR)/tmr_upset.vvp
+	timeout 60 vvp -n $< +upsets=2 > $(CHECK_DIR)/tmr_upset_bad.log; cat $(CHECK_DIR)/tmr_upset_bad.log
+	grep -q "^TMR_UPSET FAIL" $(CHECK_DIR)/tmr_upset_bad.log
