@@ -1,6 +1,6 @@
 // Dual-channel FlexRay gateway with autonomous PDU routing.
 module frgw #(
-  parameter int DEADLINE_ENTRIES = 32
+  parameter int DEADLINE_ENTRIES = 16
 ) (
   input  logic        clk_core,
   input  logic        clk_cfg,
