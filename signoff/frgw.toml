@@ -2,10 +2,13 @@ include = "signoff/frgw.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "12_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/$stage.odb"
+gds = "build/flow/$stage.gds"
 
 # MODES
 [[mode]]
@@ -57,3 +60,14 @@ scheme = "qualified"
 from = ["u_time_xfer.snap_hold", "u_time_xfer.status_hold", "u_cfg_xfer.pe_cfg_data", "u_cfg_xfer.pe_cmd_code",
         "u_fifo_rx_a.g_entry[*].word", "u_fifo_rx_b.g_entry[*].word", "u_fifo_tx_a.g_entry[*].word", "u_fifo_tx_b.g_entry[*].word"]
 reason = "held data, read only after the synchronized request or the synchronized Gray pointer shows it stable"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the AXI4-Lite slave answers only OKAY (00) or SLVERR (10), never EXOKAY or DECERR"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every access is a 32-bit word, so address bits 1 and 0 are ignored, as the interface specification states"

@@ -1,0 +1,132 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# CORNERS
+# Standard cells and SRAMs are characterised at slightly different
+# temperatures at the fast corner (-40 C and -55 C).
+set corner_libraries {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+}
+
+# Extraction rules are nominal. The slow and fast corners take the kit's
+# spread of wire capacitance, as sign-off does.
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+set capacitance_scale {slow 1.12 fast 0.88 typ 1.0}
+
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# CLOCK TREE
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_root_buffer sg13g2_buf_16
+set tree_leaf_buffer sg13g2_buf_8
+set tree_cluster_size 8                 ;# fanout limit of the kit, clocks included
+set tree_buffer_distance 400
+set tree_drive_cell sg13g2_buf_16      ;# drives the trunk from the mux
+set trim_window 0.5
+set latency_cap 2.45                    ;# 2.7 ns at every sink, less a margin for routing
+
+# Mean register latency at the slow corner after the tree. clk_cfg is
+# balanced to clk_core, since paths between them are timed.
+set latency_targets {clk_core 2.0 clk_cfg 2.0}
+set latency_step_cell sg13g2_buf_8
+set latency_tolerance 0.04
+
+# SKEW SCHEDULE
+set schedule_file [file join $project_root skew frgw_skew_schedule.csv]
+set schedule_tolerance 0.15
+set schedule_cells {sg13g2_buf_2 sg13g2_buf_4}
+set max_tree_fanout 8
+
+# REPAIR
+set setup_margin 0.05
+set route_setup_margin 0.3              ;# routed nets came out up to 1.5 ns slower on weak drivers
+set hold_margin 0.05
+# Hold buffers go only on paths that keep this much setup slack, since
+# setup reads up to 0.6 ns worse at global route than on placement.
+set hold_setup_guard 0.4
+set hold_area_limit 8.0                 ;# percent of standard-cell area
+
+# ROUTING
+# Metal3 at 0.5 left about 40 gcells east of the south pins over by one or
+# two tracks, where the deadline entries' gates sit. 0.35 routes with none.
+set layer_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.1}
+set diode_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 30
+set route_threads 8
+
+# FINISH
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+proc load_corners {corners} {
+  global platform_dir sram_dir sram_masters corner_libraries
+  define_corners {*}$corners
+  foreach corner $corners {
+    lassign [dict get $corner_libraries $corner] cells macros
+    read_liberty -corner $corner $platform_dir/lib/$cells.lib
+    foreach master $sram_masters {
+      read_liberty -corner $corner $sram_dir/lib/${master}_$macros.lib
+    }
+  }
+}
+
+# Every stage after the tree times propagated clocks, so the SDC is read
+# with ::clock_tree_built set and its port budgets count from the mean
+# register arrival.
+proc load_routed_stage {database corners} {
+  global build_dir dont_use_cells
+  load_corners $corners
+  read_db [file join $build_dir $database]
+  set ::clock_tree_built 1
+  read_constraints func
+  set_parasitics
+  set_dont_use $dont_use_cells
+}
+
+# Extracts once with the nominal rules and writes one SPEF per corner, its
+# capacitance unit scaled by the corner's spread. Each is read for its
+# corner when the session has it.
+proc extract_corners {stem corners} {
+  global build_dir extraction_rules capacitance_scale
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $extraction_rules
+  set nominal [file join $build_dir $stem.spef]
+  write_spef $nominal
+  set input [open $nominal]
+  set text [read $input]
+  close $input
+  set loaded [sta::scenes]
+  foreach corner $corners {
+    set scaled [string map [list "*C_UNIT 1 PF" "*C_UNIT [dict get $capacitance_scale $corner] PF"] $text]
+    set path [file join $build_dir ${stem}_$corner.spef]
+    set output [open $path w]
+    puts -nonewline $output $scaled
+    close $output
+    if {$corner in $loaded} {
+      read_spef -corner $corner $path
+    }
+  }
+  file delete $nominal
+}
+
+proc report_stage_timing {stage} {
+  global report_dir
+  set report [open [file join $report_dir $stage.timing.txt] w]
+  foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach {kind side} {slack max total max slack min total min} {
+      if {$kind eq "slack"} {
+        lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      } else {
+        lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      }
+    }
+    puts $report [format "%-5s setup wns %8.3f tns %10.3f  hold wns %8.3f tns %10.3f" $corner {*}$figures]
+  }
+  close $report
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+}

@@ -1,0 +1,93 @@
+source [file join [file dirname [info script]] backend.tcl]
+
+set step $::env(ECO_STEP)
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+
+# Extraction runs in a session of its own, because it drops the router's
+# patches from the wires in memory and the router then stops on them
+# (DRT-1010, non-orthogonal wire).
+if {$step eq "extract"} {
+  load_corners {slow fast}
+  read_db [file join $build_dir $input.odb]
+  extract_corners $input {slow fast}
+  exit
+}
+if {$step ne "repair"} {
+  error "ECO_STEP must be extract or repair, not $step"
+}
+
+load_routed_stage $input.odb {slow fast}
+unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $build_dir ${input}_$corner.spef]
+}
+report_stage_timing ${output}_before
+
+proc worst_slack {side} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+}
+
+if {[worst_slack max] >= 0 && [worst_slack min] >= 0} {
+  puts "eco: no violation on the extracted parasitics"
+  file copy -force [file join $build_dir $input.odb] [file join $build_dir $output.odb]
+  exit
+}
+
+proc snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# REPAIR
+# Setup is mended by sizing alone. Buffer moves build their trees from the
+# global routes, which no longer match the detailed wires (RSZ-0074), and
+# buffer removal crashed on the extracted parasitics (signal 11).
+set before [snapshot]
+global_route -start_incremental
+if {[worst_slack max] < 0} {
+  repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+}
+if {[worst_slack min] < 0} {
+  repair_timing -hold -hold_margin 0.0
+}
+detailed_placement
+report_stage_timing ${output}_repaired
+
+# REROUTE
+# Only the cells that the repair added, sized or moved lose their wires.
+# The router then connects them again inside the existing routing.
+set touched {}
+dict for {name state} [snapshot] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    continue
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+
+global_route -end_incremental
+set route_options [list -output_drc [file join $report_dir ${output}_drc.rpt] -verbose 1]
+detailed_route {*}$route_options
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas $diode_cell
+  detailed_route {*}$route_options
+}
+check_antennas -report_file [file join $report_dir ${output}_antennas.rpt]
+
+write_stage $output.odb

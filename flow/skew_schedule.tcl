@@ -1,0 +1,405 @@
+# Sourced by the clock tree stage once the tree is built and its clocks are
+# propagated. The macros' clock pins come in detached (::detached_clock_pins).
+
+package require csv
+
+# SCHEDULE
+set input [open $schedule_file]
+set header [::csv::split [gets $input]]
+if {$header ne {group members planned_latency_ns reason}} {
+  error "$schedule_file: unexpected header $header"
+}
+set schedule {}
+while {[gets $input line] >= 0} {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  set fields [::csv::split $line]
+  lassign $fields group members planned reason
+  if {[llength $fields] != 4 || ![string is double -strict $planned] || $reason eq ""} {
+    error "$schedule_file: cannot read the line for [lindex $fields 0]"
+  }
+  lappend schedule [list $group $members $planned]
+}
+close $input
+
+# A member is INSTANCE/PIN. The netlist is flat, so the hierarchy in the
+# instance part may be written with / or with the . that synthesis uses.
+proc member_pins {pattern} {
+  set pin [file tail $pattern]
+  set instance [file dirname $pattern]
+  set dotted [string map {/ .} $instance]
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match $instance $name] || [string match $dotted $name]} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL"} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc iterm_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Latency of the rising clock at a pin, slow corner, midway between early
+# and late as the SDC's port budgets count it. Empty when no clock arrives.
+proc pin_latency {name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::find_pin $name] vertices] 0]
+  foreach {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+    if {[dict exists $corners slow]} {
+      return [sta::time_sta_ui [dict get $corners slow]]
+    }
+  }
+  return ""
+}
+
+proc mean_pin_latency {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set latency [pin_latency [iterm_name $iterm]]
+    if {$latency eq ""} {
+      return ""
+    }
+    set sum [expr {$sum + $latency}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# Nets of a tree from its root net down through buffers, not through clock
+# gates, so that a branch never hangs behind an enable.
+proc tree_nets {root} {
+  set found {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm X]
+      if {[$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc input_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Tree nets that a detached pin may hang on, with the latency at their
+# driver. They are measured once for each group, since a branch moves the
+# others by a few picoseconds at most.
+proc tap_candidates {root} {
+  set found {}
+  foreach net [tree_nets $root] {
+    set driver [$net getFirstOutput]
+    set latency [pin_latency [iterm_name $driver]]
+    if {$latency ne ""} {
+      lappend found [list $net $latency [iterm_location $driver]]
+    }
+  }
+  return $found
+}
+
+# The tap is the nearest candidate that arrives before the limit and still
+# has room under the fanout limit. Nets that arrive much earlier than needed
+# come last, so that few buffers are stacked.
+proc choose_tap {candidates location planned limit} {
+  global max_tree_fanout
+  lassign $location x y
+  set ranked {}
+  foreach candidate $candidates {
+    lassign $candidate net latency driver_location
+    if {$latency > $limit || [input_count $net] >= $max_tree_fanout} {
+      continue
+    }
+    lassign $driver_location driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    set late [expr {$latency < $planned - 0.7}]
+    lappend ranked [list $late $distance $net $latency]
+  }
+  if {![llength $ranked]} {
+    error "no tree net arrives before $limit ns"
+  }
+  return [lrange [lindex [lsort -integer -index 0 [lsort -real -index 1 $ranked]] 0] 2 3]
+}
+
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [iterm_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# One buffer in front of the branch's pins, on the net that feeds them now.
+proc add_stage {group iterms cell location} {
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [sta::find_pin [iterm_name $iterm]]
+  }
+  set net [[lindex $iterms 0] getNet]
+  insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $cell \
+    -location $location -buffer_name ${group}_skew -net_name ${group}_skew_net
+}
+
+# LATE SINKS
+# The tree builder pads short branches with delay buffers up to its deepest
+# one. Where that pushes the latest sink of a domain past the cap, or more
+# than the trim window behind the earliest, a padding buffer on its path is
+# taken out again, which moves its whole branch earlier. It is bypassed by hand, since remove_buffers with an
+# unmatched name strips every buffer, the tree's too.
+proc path_buffers {iterm} {
+  set found {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend found $inst
+      set net [[$inst findITerm A] getNet]
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $found
+}
+
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+proc sink_latencies {clock} {
+  set latencies {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    dict set latencies $pin [sta::time_sta_ui [dict get $corners slow]]
+  }
+  return $latencies
+}
+
+set trim_report [open [file join $report_dir skew_trim.txt] w]
+foreach clock [dict keys $clock_muxes] {
+  for {set removed 0} {$removed < 40} {incr removed} {
+    set latest ""
+    set earliest ""
+    dict for {pin latency} [sink_latencies $clock] {
+      if {$latest eq "" || $latency > [lindex $latest 1]} {
+        set latest [list $pin $latency]
+      }
+      if {$earliest eq "" || $latency < $earliest} {
+        set earliest $latency
+      }
+    }
+    lassign $latest pin latency
+    if {$latency <= $latency_cap && $latency - $earliest <= $trim_window} {
+      break
+    }
+    set padding ""
+    foreach inst [path_buffers [sta::sta_to_db_pin $pin]] {
+      set fanout [expr {[input_count [[$inst findITerm A] getNet]] - 1 + [input_count [[$inst findITerm X] getNet]]}]
+      if {[string match delaybuf_* [$inst getName]] && $fanout <= $max_tree_fanout} {
+        set padding $inst
+        break
+      }
+    }
+    if {$padding eq ""} {
+      break
+    }
+    puts $trim_report [format "%-9s latest %.3f ns at %s, bypassed %s" $clock $latency [get_full_name $pin] [$padding getName]]
+    bypass_buffer $padding
+  }
+}
+
+# SKEW TRIM
+# Registers that the tree left far ahead of the rest of their domain get
+# buffers in front of them on their own leaf net, until the domain spreads
+# over no more than the trim window. Macros are trimmed by the schedule.
+foreach clock [dict keys $clock_muxes] {
+  set latencies [sink_latencies $clock]
+  set sorted [lsort -real [dict values $latencies]]
+  set floor [expr {[lindex $sorted end] - $trim_window}]
+  puts $trim_report [format "%-9s %d sinks  min %.3f  median %.3f  max %.3f  last ten from %.3f" $clock \
+    [llength $sorted] [lindex $sorted 0] [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end] [lindex $sorted end-9]]
+  set early {}
+  dict for {pin latency} $latencies {
+    if {$latency < $floor} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend early [[$iterm getNet] getName] $iterm
+    }
+  }
+  dict for {net branch} $early {
+    set stages 0
+    set latency [mean_pin_latency $branch]
+    while {$latency < $floor && $stages < 6} {
+      add_stage ${clock}_trim $branch [lindex $schedule_cells 0] [centroid $branch]
+      incr stages
+      set latency [mean_pin_latency $branch]
+    }
+    puts $trim_report [format "%-9s %-40s %3d sinks %2d stages  mean %.3f ns  floor %.3f ns" \
+      $clock $net [llength $branch] $stages $latency $floor]
+  }
+}
+close $trim_report
+
+# BRANCHES
+# Pins that share a net form one branch. Each branch gets buffers in front
+# of it, one leaf net at a time, until its mean latency is within reach of
+# the plan. Detached pins are first hung on an early tree net.
+set schedule_report [open [file join $report_dir skew_schedule.txt] w]
+puts $schedule_report [format "%-12s %-44s %8s %8s %7s" group pin planned latency stages]
+foreach entry $schedule {
+  lassign $entry group members planned
+  set iterms {}
+  foreach pattern $members {
+    set matched [member_pins $pattern]
+    if {![llength $matched]} {
+      error "schedule group $group: $pattern matches no pin"
+    }
+    lappend iterms {*}$matched
+  }
+
+  set branches {}
+  foreach iterm $iterms {
+    set name [iterm_name $iterm]
+    if {[$iterm getNet] eq "NULL"} {
+      if {![dict exists $::detached_clock_pins $name]} {
+        error "schedule group $group: $name has no clock"
+      }
+      dict lappend branches "detached $name" $iterm
+    } else {
+      dict lappend branches [[$iterm getNet] getName] $iterm
+    }
+  }
+
+  set taps {}
+  dict for {key branch} $branches {
+    set stages 0
+    if {[lindex $key 0] eq "detached"} {
+      set pin [lindex $branch 0]
+      set root [dict get $::detached_clock_pins [iterm_name $pin]]
+      if {![dict exists $taps $root]} {
+        dict set taps $root [tap_candidates [[ord::get_db_block] findNet $root]]
+      }
+      # A first buffer that lands too late is taken out again, and the
+      # next tap must be earlier by the overshoot.
+      set limit [expr {$planned - 0.25}]
+      for {set attempt 1} {$attempt <= 6} {incr attempt} {
+        lassign [choose_tap [dict get $taps $root] [iterm_location $pin] $planned $limit] tap tap_latency
+        $pin connect $tap
+        add_stage $group $branch sg13g2_buf_4 [iterm_location [$tap getFirstOutput]]
+        set latency [pin_latency [iterm_name $pin]]
+        if {$latency <= $planned + 0.05 || $attempt == 6} {
+          break
+        }
+        set stage_net [$pin getNet]
+        set buffer [[$stage_net getFirstOutput] getInst]
+        $pin disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $stage_net
+        set limit [expr {$tap_latency - ($latency - $planned) - 0.02}]
+      }
+      if {[$pin getNet] eq "NULL"} {
+        error "schedule group $group: no tap brings [iterm_name $pin] near $planned ns"
+      }
+      incr stages
+    }
+    set location [centroid $branch]
+    set latency [mean_pin_latency $branch]
+    while {$latency ne "" && $latency < $planned - 0.05 && $stages < 16} {
+      set cell [expr {$planned - $latency > 0.12 ? [lindex $schedule_cells 1] : [lindex $schedule_cells 0]}]
+      add_stage $group $branch $cell $location
+      incr stages
+      set latency [mean_pin_latency $branch]
+    }
+    foreach iterm $branch {
+      set pin_value [pin_latency [iterm_name $iterm]]
+      if {$pin_value ne ""} {
+        set pin_value [format %.3f $pin_value]
+      }
+      puts $schedule_report [format "%-12s %-44s %8.3f %8s %7d" $group [iterm_name $iterm] $planned $pin_value $stages]
+    }
+  }
+}
+close $schedule_report
+detailed_placement
+
+# LOOP CANDIDATES
+# Registers whose input paths fail while their output paths have slack to
+# spare. The loop groups of the schedule are chosen from this list.
+proc finite {slack} {
+  return [expr {[string is double -strict $slack] && abs($slack) < 1e6}]
+}
+
+set output_slacks {}
+foreach pin [all_registers -edge_triggered -output_pins] {
+  set slack [get_property $pin slack_max]
+  set inst [get_full_name [get_cells -of_objects $pin]]
+  if {[finite $slack] && (![dict exists $output_slacks $inst] || $slack < [dict get $output_slacks $inst])} {
+    dict set output_slacks $inst $slack
+  }
+}
+
+set candidates {}
+foreach pin [all_registers -edge_triggered -data_pins] {
+  set input_slack [get_property $pin slack_max]
+  set inst [get_full_name [get_cells -of_objects $pin]]
+  if {![finite $input_slack] || $input_slack >= 0 || ![dict exists $output_slacks $inst]} {
+    continue
+  }
+  set output_slack [dict get $output_slacks $inst]
+  if {$output_slack > -$input_slack} {
+    lappend candidates [list $input_slack $output_slack [get_full_name $pin]]
+  }
+}
+
+set candidate_report [open [file join $report_dir skew_candidates.txt] w]
+puts $candidate_report [format "%-60s %10s %10s" pin input_slack output_slack]
+foreach candidate [lsort -real -index 0 $candidates] {
+  lassign $candidate input_slack output_slack name
+  puts $candidate_report [format "%-60s %10.3f %10.3f" $name $input_slack $output_slack]
+}
+close $candidate_report
