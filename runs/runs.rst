@@ -1,0 +1,86 @@
+Runs
+====
+
+These are the implementation runs of ``frgw`` on this machine, in time order,
+all on 2026-12-20. Each run that decided something has a record, and the
+figures of every run are in the table.
+
+.. csv-table::
+   :header: "Run", "Time", "Stage reached", "Entries", "Instances", "WNS (ns)", "TNS (ns)", "Hold (ns)", "Overflow", "DRC", "Cell area (um2)", "Util. (%)", "Record"
+   :widths: 4, 7, 22, 5, 7, 7, 8, 6, 7, 4, 9, 6, 5
+
+   1, 04:33, "grid on the macro floorplan, failed", n/a, n/a, -, -, -, -, -, -, -, `01 <01_grid_channel.rst>`_
+   2, before 04:48, "synthesis, failed", 32, -, -, -, -, -, -, -, -, `02 <02_keep_module.rst>`_
+   3, 04:48, synthesis, 32, n/r, -, -, -, -, -, -, -, `02 <02_keep_module.rst>`_
+   4, 05:04, global placement, 32, n/r, -0.640, -2.834, n/r, -, -, n/r, n/r, `03 <03_scan_enable_fanout.rst>`_
+   5, before 05:07, "mode check, failed", 32, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `04 <04_mode_check_endpoints.rst>`_
+   6, 05:07, mode check, 32, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `04 <04_mode_check_endpoints.rst>`_
+   7, 05:10, hierarchical synthesis, 32, n/r, -, -, -, -, -, -, -, `08 <08_deadline_entries.rst>`_
+   8, 05:24, "clock-tree trial, stock tree", 32, n/r, n/r, n/r, n/r, -, -, n/r, n/r, `05 <05_clock_mux_and_trunk.rst>`_
+   9, 05:30, "detailed placement, floorplan check failed", 32, n/r, n/r, n/r, n/r, -, -, "968,249", 55.09, `06 <06_utilization_window.rst>`_
+   10, 05:43, "clock-tree trial M5", 32, "52,398", n/r, n/r, n/r, -, -, "1,064,539", 58.58, `05 <05_clock_mux_and_trunk.rst>`_
+   11, 05:58, "route probe 6a", 32, n/r, -9.815, n/r, n/r, "2,619", -, n/r, n/r, `07 <07_lookup_gap_probes.rst>`_
+   12, 06:20, "route probe 6b", 32, n/r, -3.167, n/r, n/r, "1,592", -, n/r, n/r, `07 <07_lookup_gap_probes.rst>`_
+   13, 06:20, detailed placement, 32, "51,446", n/r, n/r, n/r, -, -, "969,280", 55.13, `08 <08_deadline_entries.rst>`_
+   14, 06:33, "clock-tree trial P1", 32, "54,038", n/r, n/r, n/r, -, -, "1,078,797", 59.09, `05 <05_clock_mux_and_trunk.rst>`_
+   15, 06:41, "clock-tree trial G1", 32, "54,038", n/r, n/r, n/r, -, -, "1,078,797", 59.09, `09 <09_clock_gate_placement.rst>`_
+   16, 06:43, synthesis, 16, "44,122", -, -, -, -, -, -, -, `08 <08_deadline_entries.rst>`_
+   17, 06:48, "route probe 6c", 32, n/r, -28.661, n/r, n/r, "4,671", -, n/r, n/r, `07 <07_lookup_gap_probes.rst>`_
+   18, 06:58, detailed placement, 16, n/r, n/r, n/r, n/r, -, -, "855,228", 54.93, `06 <06_utilization_window.rst>`_
+   19, 06:59, "route probe 7", 16, n/r, -2.437, n/r, n/r, 0, -, n/r, n/r, `10 <10_floorplan_clearances.rst>`_
+   20, 07:00, hierarchical synthesis, 16, n/r, -, -, -, -, -, -, -, `08 <08_deadline_entries.rst>`_
+   21, 07:01, clock tree, 16, "47,058", -0.969, -2.579, n/r, -, -, "953,135", 58.74, `09 <09_clock_gate_placement.rst>`_
+   22, before 07:03, "early sign-off, failed", 16, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `11 <11_early_scan_ports.rst>`_
+   23, 07:03, early sign-off, 16, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `11 <11_early_scan_ports.rst>`_
+   24, 07:08, "route probe 8a", 16, n/r, -1.830, n/r, n/r, 0, -, n/r, n/r, `10 <10_floorplan_clearances.rst>`_
+   25, 07:08, "route probe 8b", 16, n/r, -0.580, n/r, n/r, 0, -, n/r, n/r, `10 <10_floorplan_clearances.rst>`_
+   26, 07:09, repair, 16, "47,583", +0.053, 0, +0.050, -, -, "961,734", 59.08, `12 <12_first_repair.rst>`_
+   27, 07:10, detailed placement, 16, "44,464", +0.700, 0, n/r, -, -, "854,263", 54.89, `08 <08_deadline_entries.rst>`_
+   28, 07:21, "route probe 9, drawing's sizes", 16, "44,415", -12.651, n/r, n/r, 30, -, "853,672", 54.87, `10 <10_floorplan_clearances.rst>`_
+   29, 07:21, "global route, failed", 16, n/r, n/r, n/r, n/r, 40 gcells, -, n/r, n/r, `13 <13_global_route_layers.rst>`_
+   30, 07:23, "global-route probe B", 16, n/r, n/r, n/r, n/r, 0, -, n/r, n/r, `13 <13_global_route_layers.rst>`_
+   31, 07:24, "global-route probe A", 16, n/r, n/r, n/r, n/r, 0, -, n/r, n/r, `13 <13_global_route_layers.rst>`_
+   32, 07:31, global route, 16, "48,531", -0.554, -15.005, +0.012, 0, -, "975,251", 59.60, `14 <14_hold_setup_margin.rst>`_
+   33, 07:53, detailed route, 16, "48,563", n/r, n/r, n/r, 0, 0, "975,425", 59.61, `15 <15_detailed_route.rst>`_
+   34, 07:56, "ECO, crashed", 16, "48,563", -2.063, -143.247, -0.001, 0, 0, "975,425", 59.61, `16 <16_eco_sizing_only.rst>`_
+   35, before 08:22, "ECO tries, stopped", 16, n/r, n/r, n/r, n/r, n/r, n/r, n/r, n/r, `16 <16_eco_sizing_only.rst>`_
+   36, 08:29, "clock tree, second pass, failed", 16, -, -, -, -, -, -, -, -, `18 <18_second_tree_firm_mux.rst>`_
+   37, 08:36, "ECO, sizing only", 16, "48,567", +0.003, 0, 0.000, 0, 0, "975,679", 59.62, `16 <16_eco_sizing_only.rst>`_
+   38, 08:38, final, 16, "48,567", -0.515, -1.469, -0.005, 0, 0, "975,679", 59.62, `17 <17_final_extraction.rst>`_
+   39, 08:43, "clock-tree check on the final, failed", 16, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `19 <19_tree_on_extracted_parasitics.rst>`_
+   40, 08:52, "clock tree, second pass", 16, "46,773", -0.224, -0.645, n/r, -, -, "950,022", 58.62, `18 <18_second_tree_firm_mux.rst>`_
+   41, 09:02, "repair, second pass", 16, "47,107", +0.113, 0, +0.050, -, -, "955,488", 58.83, `14 <14_hold_setup_margin.rst>`_
+   42, 09:08, "global route, second pass", 16, "47,583", +0.237, 0, +0.009, 0, -, "961,380", 59.06, `14 <14_hold_setup_margin.rst>`_
+
+WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
+worst hold slack at the fast corner. Up to detailed placement they are
+measured with parasitics estimated from placement and ideal clocks, and the
+clock-tree and repair rows use the same estimates with propagated clocks. The
+route probes and the global route use global-route parasitics, the probes
+with ideal clocks and reporting the clk_core group. The ECO and final rows
+use parasitics extracted from the routed database with OpenRCX. Run 37 is
+measured after sizing and before its reroute, on an extraction that still
+lacked the skew-buffer nets, and run 38 is the first complete extraction.
+
+Overflow is the global router's total, and the rows after the global route
+show the overflow of the global route that they started from. DRC is the
+detailed router's own count. Cell area is standard cells without fill, and
+utilization is cells and macros over the core. Instance counts and areas of
+placed runs are counted in the stored databases. ``-`` marks a stage that the
+run did not reach, ``n/r`` a figure that no stored log or database holds, and
+``n/a`` a figure that does not apply, as for the check runs.
+
+Every timing figure uses the kit's slow and fast Liberty views of the SRAMs,
+so none rests on a typical-only or abstract SRAM model and none is marked as
+an estimate. Synthesis maps against the typical views and reports no timing
+here.
+
+Layout
+------
+
+``layout.png`` is the routed design of run 38 (final stage of 08:37 to 08:39,
+``build/flow/12_final.gds``), drawn in KLayout by ``scripts/layout_image.py``
+with Metal2 to TopMetal1 shown. The stage's picture was compressed again
+without scaling, at 1500 x 1000 pixels, to keep it under 400 kB.
+
+.. image:: layout.png
