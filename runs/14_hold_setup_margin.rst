@@ -98,8 +98,10 @@ Not checked
 -----------
 
 - The first pass's route, ECO and final stage all descend from the global
-  route of 07:31, built without the guard. The second pass had reached
-  detailed route at 09:12 when this record was written.
+  route of 07:31, built without the guard. The second pass routed in detail
+  without violations at 09:34 (``15_detailed_route.rst``). Its ECO had just
+  started when this record was written, so no extracted figure of the second
+  pass exists yet.
 - The hold repair inside the global-route stage (``flow/route.tcl``) still
   runs without a setup guard.
 - The hold repair of the global-route stage reports fewer buffers than the

@@ -1,10 +1,13 @@
-First detailed route
-====================
+Detailed route
+==============
 
-Run: detailed-route stage (``flow/route.tcl``, ``ROUTE_STEP=detail``) on
-``build/flow/9_groute.odb``, 2026-12-20, started 07:34, database
-``build/flow/10_route.odb`` at 07:53, DEADLINE_ENTRIES = 16, 8 threads. Log
-``build/flow/logs/10_route.log``.
+Runs: detailed-route stage (``flow/route.tcl``, ``ROUTE_STEP=detail``) on
+``build/flow/9_groute.odb``, 2026-12-20, DEADLINE_ENTRIES = 16, 8 threads,
+log ``build/flow/logs/10_route.log``.
+
+- first pass: started 07:34, ``build/flow/10_route.odb`` at 07:53
+- second pass, on the global route of 09:08 (``14_hold_setup_margin.rst``):
+  started 09:12, database at 09:34. Its log replaced the first.
 
 What happened
 -------------
@@ -37,19 +40,26 @@ grid, all on the two macros placed MX on the south edge (157 on
 
 Both were routed without a violation.
 
+The second pass behaved the same way. Its first iteration left 16,036
+violations and the fourth none, the antenna check found 10 nets, and
+12 diodes and a reroute of 2 min 2 s cleared them. The same 243 warnings on
+the two south macros appeared again.
+
 Before and after
 ----------------
 
-=================================  =====================  =====================
-Figure                             ``9_groute``, 07:31    ``10_route``, 07:53
-=================================  =====================  =====================
-router violations                  -                      0
-antenna violations                 0 (global route)       0
-antenna diodes                     201                    233
-instances with macros              48,531                 48,563
-standard-cell area                 975,251 um2            975,425 um2
-utilization, without fill          59.60 %                59.61 %
-=================================  =====================  =====================
+=================================  =====================  =====================  =====================
+Figure                             ``9_groute``, 07:31    ``10_route``, 07:53    ``10_route``, 09:34
+=================================  =====================  =====================  =====================
+router violations                  -                      0                      0
+antenna violations                 0 (global route)       0                      0
+antenna diodes                     201                    233                    192
+first pass of the router           -                      10 min 47 s            12 min 50 s
+total wire length                  -                      3,656,187 um           3,602,492 um
+instances with macros              48,531                 48,563                 47,595
+standard-cell area                 975,251 um2            975,425 um2            961,445 um2
+utilization, without fill          59.60 %                59.61 %                59.06 %
+=================================  =====================  =====================  =====================
 
 Not checked
 -----------
@@ -57,6 +67,7 @@ Not checked
 - The violation count is the detailed router's own. The sign-off DRC deck and
   LVS have not been run on this database.
 - The stage reports no timing. The first extracted figures come from the ECO
-  stage (``16_eco_sizing_only.rst``).
+  stage (``16_eco_sizing_only.rst``). The ECO of the second pass started at
+  09:35 and had not finished when this record was written.
 - The off-grid pins of ``u_route_way1`` and ``u_tstamp`` are connected as far
   as the router can tell. LVS will be the check.

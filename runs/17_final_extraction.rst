@@ -31,8 +31,8 @@ The GDS merge found every cell::
 
 The failing paths run through nets that the ECO had rerouted itself. A
 single ECO round sized against the parasitics from before its own reroute,
-so it could not see them. The ECO now runs two rounds, each on a fresh
-extraction. The clock tree, checked on this extraction, also missed its
+so it could not see them. The ECO now runs two rounds, each an extraction
+in its own session followed by a repair. The clock tree, checked on this extraction, also missed its
 targets (``19_tree_on_extracted_parasitics.rst``).
 
 Before and after
@@ -58,5 +58,5 @@ Not checked
 
 - The two-round ECO has not been run on this pass. The design fails setup
   at slow and hold at fast on this database, so it is not signed off.
-- Sign-off DRC, LVS, static IR drop and the clock-latency check on extracted
-  parasitics have not been run on ``12_final``.
+- Sign-off DRC, LVS and static IR drop had not reported on ``12_final`` when
+  this record was written.

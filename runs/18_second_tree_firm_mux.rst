@@ -61,5 +61,6 @@ Not checked
 - ``scripts/check_clock_tree.tcl`` had not been run on this tree when this
   record was written.
 - The repair and global route of the second pass are recorded in
-  ``14_hold_setup_margin.rst``. Its detailed route was still running when
-  this record was written.
+  ``14_hold_setup_margin.rst`` and its detailed route in
+  ``15_detailed_route.rst``. The tree has not been checked on extracted
+  parasitics.

@@ -51,6 +51,7 @@ figures of every run are in the table.
    40, 08:52, "clock tree, second pass", 16, "46,773", -0.224, -0.645, n/r, -, -, "950,022", 58.62, `18 <18_second_tree_firm_mux.rst>`_
    41, 09:02, "repair, second pass", 16, "47,107", +0.113, 0, +0.050, -, -, "955,488", 58.83, `14 <14_hold_setup_margin.rst>`_
    42, 09:08, "global route, second pass", 16, "47,583", +0.237, 0, +0.009, 0, -, "961,380", 59.06, `14 <14_hold_setup_margin.rst>`_
+   43, 09:34, "detailed route, second pass", 16, "47,595", n/r, n/r, n/r, 0, 0, "961,445", 59.06, `15 <15_detailed_route.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are
