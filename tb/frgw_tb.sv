@@ -46,6 +46,8 @@ module frgw_tb;
   logic        fr_b_txd;
   logic        fr_a_txen_n;
   logic        fr_b_txen_n;
+  logic        scan_mode;
+  logic        scan_en;
 
   frgw dut (
     .clk_core      (clk_core),
@@ -55,8 +57,8 @@ module frgw_tb;
     .rst_core_n    (rst_core_n),
     .rst_cfg_n     (rst_cfg_n),
     .rst_pe_n      (rst_pe_n),
-    .scan_mode     (1'b0),
-    .scan_en       (1'b0),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
     .scan_in       (8'h00),
     .scan_out      (scan_out),
     .fab_in_data   (fab_in_data),
@@ -136,13 +138,23 @@ module frgw_tb;
     forever #6.25 clk_pe = ~clk_pe;
   end
 
-  // scan_clk only matters in shift mode; the host run toggles it at 25 MHz
-  // and the other runs leave it low to save simulation time.
+  // scan_clk only matters in scan mode; the host run toggles it at 25 MHz
+  // and the other runs leave it low to save simulation time. For the scan
+  // mode check it follows clk_cfg, so that the AXI master stays in step with
+  // the design's cfg domain.
+  logic scan_clk_free;
+  bit   scan_clk_from_cfg;
+
   initial begin
-    scan_clk = 0;
+    scan_mode = 0;
+    scan_en = 0;
+    scan_clk_from_cfg = 0;
+    scan_clk_free = 0;
     if ($test$plusargs("test=host"))
-      forever #20 scan_clk = ~scan_clk;
+      forever #20 scan_clk_free = ~scan_clk_free;
   end
+
+  assign scan_clk = scan_clk_from_cfg ? clk_cfg : scan_clk_free;
 
   // BENCH STATE
   string   test_name;
@@ -560,6 +572,16 @@ module frgw_tb;
     end while (data[1]);
   endtask
 
+  // Once the transfer has read idle it stays idle until the next load.
+  task automatic config_idle_check(input string what);
+    logic [31:0] data;
+    for (int i = 0; i < 4; i++) begin
+      reg_read(REG_XFER_STATUS, data);
+      if (data[0])
+        fail($sformatf("%s: XFER_STATUS[0] busy again after it read idle", what));
+    end
+  endtask
+
   // Config state, configuration words, load and ready.
   task automatic configure(input cluster_t c);
     logic [31:0] data;
@@ -577,6 +599,7 @@ module frgw_tb;
     end while (data[0]);
     if (data[2])
       fail("configuration ignored in POC config");
+    config_idle_check("configuration load");
     poc_command(CMD_READY);
     wait_poc(POC_READY, 20_000, "READY command");
   endtask
@@ -842,6 +865,29 @@ module frgw_tb;
     do reg_read(REG_XFER_STATUS, data); while (data[0]);
     if (data[2])
       fail("CFG_LOAD in POC config flagged as ignored");
+    config_idle_check("CFG_LOAD in POC config");
+
+    // loads back to back: busy from the write until the handshake is done
+    for (int round = 0; round < 6; round++) begin
+      bit idle_seen;
+      reg_write(REG_CFG_LOAD, 32'h1);
+      repeat (round % 3) @(posedge clk_cfg);
+      idle_seen = 0;
+      for (int i = 0; i < 12; i++) begin
+        reg_read(REG_XFER_STATUS, data);
+        if (data[0] && idle_seen)
+          fail($sformatf("load %0d: XFER_STATUS[0] busy again after it read idle", round));
+        if (!data[0])
+          idle_seen = 1;
+      end
+      if (!idle_seen)
+        fail($sformatf("load %0d: configuration transfer stays busy", round));
+    end
+    reg_write(REG_CFG_LOAD, 32'h1);
+    axi_write(REG_CFG_LOAD, 32'h1, response);
+    if (response != 2'b10)
+      fail($sformatf("CFG_LOAD while the transfer is busy answered %0d, expected SLVERR", response));
+    do reg_read(REG_XFER_STATUS, data); while (data[0]);
     poc_command(CMD_FREEZE);
     wait_poc(POC_HALT, 20_000, "FREEZE");
     poc_command(CMD_CONFIG);
@@ -853,6 +899,34 @@ module frgw_tb;
     reg_write(REG_COUNTER_CLEAR, 32'h1);
     for (int k = 0; k < 24; k++)
       expect_reg(REG_COUNTERS + 16'(4 * k), 32'h0, '1, $sformatf("counter %0d after clear", k));
+
+    // scan mode without shift: every domain runs on scan_clk
+    note("scan mode clocking");
+    scan_mode_enter();
+    expect_reg(REG_ID, 32'h46524757, '1, "ID on scan_clk");
+    reg_write(REG_CFG0 + 16'h18, 32'h0000_3C5A);
+    expect_reg(REG_CFG0 + 16'h18, 32'h0000_3C5A, '1, "CFG6 written on scan_clk");
+    reg_write(REG_FETCH_LEAD, 32'h6);
+    expect_reg(REG_FETCH_LEAD, 32'h6, '1, "FETCH_LEAD written on scan_clk");
+    scan_mode_leave();
+    expect_reg(REG_CFG0 + 16'h18, 32'h0000_3C5A, '1, "CFG6 after scan mode");
+    reg_write(REG_FETCH_LEAD, 32'h4);
+  endtask
+
+  // The mode changes with clk_core, clk_cfg and scan_clk low, so no clock
+  // mux passes a short pulse.
+  task automatic scan_mode_enter();
+    @(negedge clk_cfg);
+    @(negedge clk_core);
+    scan_clk_from_cfg = 1;
+    scan_mode = 1;
+  endtask
+
+  task automatic scan_mode_leave();
+    @(negedge clk_cfg);
+    @(negedge clk_core);
+    scan_mode = 0;
+    scan_clk_from_cfg = 0;
   endtask
 
   // CLUSTERS
@@ -1493,6 +1567,8 @@ module frgw_tb;
     logic [31:0] words[$];
     int rx_to_tx;
     int copy;
+    int dynamic_ids[5] = '{33, 47, 63, 90, 104};
+    int dynamic_lengths[5] = '{1, 2, 3, 1, 1};
     c = workload_cluster();
     prepare(c);
     add_route(0, route_entry(0, 0, 4, 0, 0, DEST_TX_B, 5, 0, 4));
@@ -1519,6 +1595,9 @@ module frgw_tb;
     long_copy.cycle = 6'(n);
     u_cluster.send_static(0, n, long_copy);
     u_cluster.expect_frame("64-word PDU A to B", 1, 9, n + 1, n + 1, long_copy);
+    // dynamic frames on B whose IDs and lengths vary the header CRC; no route
+    foreach (dynamic_ids[i])
+      u_cluster.send_static(1, n, pdu(dynamic_ids[i], n, dynamic_lengths[i]));
     fork
       workload_cycle(n);
     join
@@ -1540,6 +1619,10 @@ module frgw_tb;
     fork
       workload_cycle(n + 1);
     join
+    segment_done = 0;
+    fork
+      segment_check(c, n + 1, "workload");
+    join_none
     long_ingress = pdu(40, n + 1, 127);
     words.push_back(fabric_header(0, 40, 6'(n + 1), 127));
     words.push_back(32'h0);
@@ -1551,6 +1634,7 @@ module frgw_tb;
     u_fabric.send(words);
     u_fabric.gap_percent = 20;
     drain(2, "workload");
+    wait (segment_done);
     for (int i = 0; i < 64; i++)
       expect_reg(WINDOW_TXBUF_A + 16'(4 * (256 + i)), payload_word(long_ingress, i), '1, "ingress buffer word");
     expect_counter(CNT_INGRESS_DROP, 0, "ingress drops");
@@ -1561,6 +1645,38 @@ module frgw_tb;
     expect_counter(CNT_RX_ERRORS_A, 0, "receive errors A");
     expect_counter(CNT_RX_ERRORS_B, 0, "receive errors B");
     expect_counter(CNT_MISSED, 0, "retired missed");
+    expect_counter(CNT_ROUTE_MISS, 5, "unrouted dynamic frames on B");
+  endtask
+
+  bit segment_done;
+
+  // SLOTS segment field in the static and dynamic segments and in the NIT.
+  // The cycle has no symbol window, so the NIT follows the dynamic segment.
+
+  task automatic segment_check(input cluster_t c, input int n, input string what);
+    int static_end;
+    int dynamic_end;
+    logic [31:0] data;
+    static_end = c.static_slots * c.slot_length;
+    dynamic_end = static_end + c.minislots * c.minislot_length;
+    u_cluster.wait_cycle(n);
+    #(delay_to(u_cluster.start_of(n) + (static_end - 3) * mt_ns()));
+    reg_read(REG_SLOTS, data);
+    if (data[29:28] != 2'd0)
+      fail($sformatf("%s: SLOTS 0x%08h late in the static segment, expected segment 0", what, data));
+    if (c.minislots != 0) begin
+      #(delay_to(u_cluster.start_of(n) + (static_end + 3) * mt_ns()));
+      reg_read(REG_SLOTS, data);
+      if (data[29:28] != 2'd1)
+        fail($sformatf("%s: SLOTS 0x%08h early in the dynamic segment, expected segment 1", what, data));
+    end
+    for (int k = 2; k < c.cycle_length - dynamic_end - 1; k += 2) begin
+      #(delay_to(u_cluster.start_of(n) + (dynamic_end + k) * mt_ns()));
+      reg_read(REG_SLOTS, data);
+      if (data[29:28] != 2'd3)
+        fail($sformatf("%s: SLOTS 0x%08h in the NIT of cycle %0d, expected segment 3", what, data, n));
+    end
+    segment_done = 1;
   endtask
 
   // Deadline cluster: as the short one, but the design sends no sync frames,
@@ -1979,6 +2095,28 @@ module frgw_tb;
     expect_counter(CNT_COPIED, 3, "copies after a core reset");
     expect_counter(CNT_FABRIC_OUT, 2, "PDUs to the fabric after a core reset");
     expect_counter(CNT_FLUSHED, 0, "entries flushed by a core reset");
+    coding_error_b();
+  endtask
+
+  // A frame on B with a coding error, then good frames on B, the last one
+  // with short glitches. The inverted bit is the high bit of the byte start
+  // sequence ahead of payload byte 2.
+  task automatic coding_error_b();
+    int m;
+    m = u_cluster.cycle + 1;
+    counters_mark();
+    u_cluster.send_static(1, m, pdu(4, m, 4));
+    bus_pdu($sformatf("B6 to fabric after a coding error %0d", m), 1, m, pdu(6, m, 4), DEST_FABRIC);
+    bus_pdu($sformatf("B4 to A7 after a coding error %0d", m + 1), 1, m + 1, pdu(4, m + 1, 2), DEST_TX_A, 7);
+    at_slot(m, 3, 0);
+    u_cluster.u_channel_b.corrupt_bit = active.tss + 1 + 10 * 7;
+    at_slot(m + 1, 3, 0);
+    u_cluster.u_channel_b.glitch_next = 1;
+    drain(3, "after a coding error on B");
+    expect_counter(CNT_RX_ERRORS_B, 1, "receive errors B after a coding error");
+    expect_counter(CNT_RX_ERRORS_A, 0, "receive errors A");
+    expect_counter(CNT_COPIED, 1, "copies after a coding error on B");
+    expect_counter(CNT_FABRIC_OUT, 1, "PDUs to the fabric after a coding error on B");
   endtask
 
   task automatic rewrite_registers(input cluster_t c);

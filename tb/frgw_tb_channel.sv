@@ -20,6 +20,8 @@ module frgw_tb_channel #(
   realtime send_start;
   realtime send_stop;
   int      overlap_count;           // design transmitted while the bench drove the bus
+  int      corrupt_bit;             // bit of the next frame to invert, -1 for none
+  bit      glitch_next;             // next frame gets a high pulse in every low bit
   bit      monitor_enable;
   event    frame_seen;
 
@@ -36,6 +38,8 @@ module frgw_tb_channel #(
     capture = 0;
     seen_total = 0;
     overlap_count = 0;
+    corrupt_bit = -1;
+    glitch_next = 0;
     monitor_enable = 0;
   end
 
@@ -83,9 +87,18 @@ module frgw_tb_channel #(
   end
 
   // SEND
+  // The pulse lasts just under two clk_pe samples, which the receiver must
+  // filter. It starts 38 to 50 ns into the bit, so that a BSS falling edge
+  // has already passed the filter.
+  localparam real GLITCH_NS = 24.0;
+
   task automatic send(ref bit bits[$]);
     int position;
     int run;
+    bit glitch;
+    real offset;
+    glitch = glitch_next;
+    glitch_next = 0;
     sending = 1;
     send_start = $realtime;
     position = 0;
@@ -94,7 +107,18 @@ module frgw_tb_channel #(
       while (position + run < bits.size() && bits[position + run] == bits[position])
         run++;
       drive = bits[position];
-      #(run * BIT_NS);
+      if (glitch && !bits[position]) begin
+        for (int b = 0; b < run; b++) begin
+          offset = 38.0 + ((position + b) * 5) % 13;
+          #(offset);
+          drive = 1'b1;
+          #(GLITCH_NS);
+          drive = 1'b0;
+          #(BIT_NS - offset - GLITCH_NS);
+        end
+      end else begin
+        #(run * BIT_NS);
+      end
       position += run;
     end
     drive = 1'b1;
@@ -105,6 +129,10 @@ module frgw_tb_channel #(
   task automatic send_frame(frame_t f, int tss);
     bit bits[$];
     encode(f, CHANNEL, tss, bits);
+    if (corrupt_bit >= 0 && corrupt_bit < bits.size()) begin
+      bits[corrupt_bit] = !bits[corrupt_bit];
+      corrupt_bit = -1;
+    end
     send(bits);
   endtask
 

@@ -429,11 +429,12 @@ module frgw_tb_cluster (
   endtask
 
   // DESIGN FRAMES
-  function automatic void judge(bit channel, realtime start, decoded_t d);
+  function automatic void judge(bit channel, realtime start, realtime stop, decoded_t d);
     int n;
     int slot;
     realtime offset;
     realtime expected_offset;
+    realtime frame_ns;
     bit found;
     string where;
     design_frames[channel]++;
@@ -484,6 +485,18 @@ module frgw_tb_cluster (
         fail($sformatf("%s is not at the action point of dynamic slot %0d", where, slot));
     end
 
+    // transmit enable: a static frame ends with its FES, a dynamic one adds
+    // a trailing sequence and a high bit
+    frame_ns = frame_bits(cluster, d.frame.length) * BIT_NS;
+    if (slot >= 1 && slot <= cluster.static_slots) begin
+      if (stop - start > frame_ns + BIT_NS / 2 || stop - start < frame_ns - BIT_NS / 2)
+        fail($sformatf("%s: transmit enable low for %0.1f ns, static frame of %0.1f ns", where, stop - start,
+                       frame_ns));
+    end else if (stop - start < frame_ns + BIT_NS / 2) begin
+      fail($sformatf("%s: transmit enable low for %0.1f ns, dynamic frame of %0.1f ns has no trailing sequence",
+                     where, stop - start, frame_ns));
+    end
+
     // routed PDU or key slot frame
     found = 0;
     foreach (expected[i]) begin
@@ -523,7 +536,7 @@ module frgw_tb_cluster (
   always begin
     @(u_channel_a.frame_seen);
     while (u_channel_a.seen.size() > 0) begin
-      judge(1'b0, u_channel_a.seen[0].start, u_channel_a.seen[0].decoded);
+      judge(1'b0, u_channel_a.seen[0].start, u_channel_a.seen[0].stop, u_channel_a.seen[0].decoded);
       void'(u_channel_a.seen.pop_front());
     end
   end
@@ -531,7 +544,7 @@ module frgw_tb_cluster (
   always begin
     @(u_channel_b.frame_seen);
     while (u_channel_b.seen.size() > 0) begin
-      judge(1'b1, u_channel_b.seen[0].start, u_channel_b.seen[0].decoded);
+      judge(1'b1, u_channel_b.seen[0].start, u_channel_b.seen[0].stop, u_channel_b.seen[0].decoded);
       void'(u_channel_b.seen.pop_front());
     end
   end
