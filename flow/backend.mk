@@ -1,6 +1,3 @@
-# Clock tree to GDS. Included by the top Makefile, and run from the
-# project's root.
-
 BACKEND_THREADS ?= 8
 PLACED_DB ?= 6_place.odb
 FLOW_OUT = build/flow

@@ -140,6 +140,8 @@ close $latency_report
 detailed_placement
 
 # SKEW SCHEDULE
+set schedule_steps {late trim groups candidates}
+set trim_report_file skew_trim.txt
 source [file join $flow_dir skew_schedule.tcl]
 
 # CHECKS

@@ -29,7 +29,19 @@ proc worst_slack {side} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
 }
 
-if {[worst_slack max] >= 0 && [worst_slack min] >= 0} {
+proc domain_skew {} {
+  set widest 0.0
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set values {}
+    dict for {pin corners} $pins {
+      lappend values [dict get $corners slow]
+    }
+    set widest [expr {max($widest, [sta::time_sta_ui [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]])}]
+  }
+  return $widest
+}
+
+if {[worst_slack max] >= 0 && [worst_slack min] >= 0 && [domain_skew] <= $trim_window} {
   puts "eco: no violation on the extracted parasitics"
   file copy -force [file join $build_dir $input.odb] [file join $build_dir $output.odb]
   exit
@@ -43,18 +55,28 @@ proc snapshot {} {
   return $cells
 }
 
+set before [snapshot]
+global_route -start_incremental
+
+# CLOCK TRIM
+# Registers that routing left more than the trim window ahead of the
+# latest one in their domain get a buffer on their own leaf net. This comes
+# before the repair, which then sees the later capture.
+set schedule_steps {trim}
+set trim_report_file ${output}_skew_trim.txt
+source [file join $flow_dir skew_schedule.tcl]
+
 # REPAIR
 # Setup is mended by sizing alone. Buffer moves build their trees from the
 # global routes, which no longer match the detailed wires (RSZ-0074), and
 # buffer removal crashed on the extracted parasitics (signal 11).
-set before [snapshot]
-global_route -start_incremental
 if {[worst_slack max] < 0} {
   repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 }
 if {[worst_slack min] < 0} {
   repair_timing -hold -hold_margin 0.0
 }
+
 detailed_placement
 report_stage_timing ${output}_repaired
 

@@ -1,5 +1,7 @@
 # Sourced by the clock tree stage once the tree is built and its clocks are
-# propagated. The macros' clock pins come in detached (::detached_clock_pins).
+# propagated, and by the ECO for the trim alone. schedule_steps names the
+# steps to run, trim_report_file the trim's report. The macros' clock pins
+# come in detached (::detached_clock_pins).
 
 package require csv
 
@@ -176,8 +178,9 @@ proc add_stage {group iterms cell location} {
 # The tree builder pads short branches with delay buffers up to its deepest
 # one. Where that pushes the latest sink of a domain past the cap, or more
 # than the trim window behind the earliest, a padding buffer on its path is
-# taken out again, which moves its whole branch earlier. It is bypassed by hand, since remove_buffers with an
-# unmatched name strips every buffer, the tree's too.
+# taken out again, which moves its whole branch earlier. It is bypassed by
+# hand, since remove_buffers with an unmatched name strips every buffer, the
+# tree's too.
 proc path_buffers {iterm} {
   set found {}
   set net [$iterm getNet]
@@ -221,36 +224,38 @@ proc sink_latencies {clock} {
   return $latencies
 }
 
-set trim_report [open [file join $report_dir skew_trim.txt] w]
-foreach clock [dict keys $clock_muxes] {
-  for {set removed 0} {$removed < 40} {incr removed} {
-    set latest ""
-    set earliest ""
-    dict for {pin latency} [sink_latencies $clock] {
-      if {$latest eq "" || $latency > [lindex $latest 1]} {
-        set latest [list $pin $latency]
+set trim_report [open [file join $report_dir $trim_report_file] w]
+if {"late" in $schedule_steps} {
+  foreach clock [dict keys $clock_muxes] {
+    for {set removed 0} {$removed < 40} {incr removed} {
+      set latest ""
+      set earliest ""
+      dict for {pin latency} [sink_latencies $clock] {
+        if {$latest eq "" || $latency > [lindex $latest 1]} {
+          set latest [list $pin $latency]
+        }
+        if {$earliest eq "" || $latency < $earliest} {
+          set earliest $latency
+        }
       }
-      if {$earliest eq "" || $latency < $earliest} {
-        set earliest $latency
-      }
-    }
-    lassign $latest pin latency
-    if {$latency <= $latency_cap && $latency - $earliest <= $trim_window} {
-      break
-    }
-    set padding ""
-    foreach inst [path_buffers [sta::sta_to_db_pin $pin]] {
-      set fanout [expr {[input_count [[$inst findITerm A] getNet]] - 1 + [input_count [[$inst findITerm X] getNet]]}]
-      if {[string match delaybuf_* [$inst getName]] && $fanout <= $max_tree_fanout} {
-        set padding $inst
+      lassign $latest pin latency
+      if {$latency <= $latency_cap && $latency - $earliest <= $trim_window} {
         break
       }
+      set padding ""
+      foreach inst [path_buffers [sta::sta_to_db_pin $pin]] {
+        set fanout [expr {[input_count [[$inst findITerm A] getNet]] - 1 + [input_count [[$inst findITerm X] getNet]]}]
+        if {[string match delaybuf_* [$inst getName]] && $fanout <= $max_tree_fanout} {
+          set padding $inst
+          break
+        }
+      }
+      if {$padding eq ""} {
+        break
+      }
+      puts $trim_report [format "%-9s latest %.3f ns at %s, bypassed %s" $clock $latency [get_full_name $pin] [$padding getName]]
+      bypass_buffer $padding
     }
-    if {$padding eq ""} {
-      break
-    }
-    puts $trim_report [format "%-9s latest %.3f ns at %s, bypassed %s" $clock $latency [get_full_name $pin] [$padding getName]]
-    bypass_buffer $padding
   }
 }
 
@@ -258,29 +263,44 @@ foreach clock [dict keys $clock_muxes] {
 # Registers that the tree left far ahead of the rest of their domain get
 # buffers in front of them on their own leaf net, until the domain spreads
 # over no more than the trim window. Macros are trimmed by the schedule.
-foreach clock [dict keys $clock_muxes] {
-  set latencies [sink_latencies $clock]
-  set sorted [lsort -real [dict values $latencies]]
-  set floor [expr {[lindex $sorted end] - $trim_window}]
-  puts $trim_report [format "%-9s %d sinks  min %.3f  median %.3f  max %.3f  last ten from %.3f" $clock \
-    [llength $sorted] [lindex $sorted 0] [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end] [lindex $sorted end-9]]
-  set early {}
-  dict for {pin latency} $latencies {
-    if {$latency < $floor} {
-      set iterm [sta::sta_to_db_pin $pin]
-      dict lappend early [[$iterm getNet] getName] $iterm
+set scheduled {}
+foreach entry $schedule {
+  foreach pattern [lindex $entry 1] {
+    foreach iterm [member_pins $pattern] {
+      dict set scheduled [get_full_name [sta::find_pin [iterm_name $iterm]]] 1
     }
   }
-  dict for {net branch} $early {
-    set stages 0
-    set latency [mean_pin_latency $branch]
-    while {$latency < $floor && $stages < 6} {
-      add_stage ${clock}_trim $branch [lindex $schedule_cells 0] [centroid $branch]
-      incr stages
-      set latency [mean_pin_latency $branch]
+}
+if {"trim" in $schedule_steps} {
+  foreach clock [dict keys $clock_muxes] {
+    set latencies {}
+    dict for {pin latency} [sink_latencies $clock] {
+      if {![dict exists $scheduled [get_full_name $pin]]} {
+        dict set latencies $pin $latency
+      }
     }
-    puts $trim_report [format "%-9s %-40s %3d sinks %2d stages  mean %.3f ns  floor %.3f ns" \
-      $clock $net [llength $branch] $stages $latency $floor]
+    set sorted [lsort -real [dict values $latencies]]
+    set floor [expr {[lindex $sorted end] - $trim_window}]
+    puts $trim_report [format "%-9s %d sinks  min %.3f  median %.3f  max %.3f  last ten from %.3f" $clock \
+      [llength $sorted] [lindex $sorted 0] [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end] [lindex $sorted end-9]]
+    set early {}
+    dict for {pin latency} $latencies {
+      if {$latency < $floor} {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend early [[$iterm getNet] getName] $iterm
+      }
+    }
+    dict for {net branch} $early {
+      set stages 0
+      set latency [mean_pin_latency $branch]
+      while {$latency < $floor && $stages < 6} {
+        add_stage ${clock}_trim $branch [lindex $schedule_cells 0] [centroid $branch]
+        incr stages
+        set latency [mean_pin_latency $branch]
+      }
+      puts $trim_report [format "%-9s %-40s %3d sinks %2d stages  mean %.3f ns  floor %.3f ns" \
+        $clock $net [llength $branch] $stages $latency $floor]
+    }
   }
 }
 close $trim_report
@@ -289,83 +309,85 @@ close $trim_report
 # Pins that share a net form one branch. Each branch gets buffers in front
 # of it, one leaf net at a time, until its mean latency is within reach of
 # the plan. Detached pins are first hung on an early tree net.
-set schedule_report [open [file join $report_dir skew_schedule.txt] w]
-puts $schedule_report [format "%-12s %-44s %8s %8s %7s" group pin planned latency stages]
-foreach entry $schedule {
-  lassign $entry group members planned
-  set iterms {}
-  foreach pattern $members {
-    set matched [member_pins $pattern]
-    if {![llength $matched]} {
-      error "schedule group $group: $pattern matches no pin"
-    }
-    lappend iterms {*}$matched
-  }
-
-  set branches {}
-  foreach iterm $iterms {
-    set name [iterm_name $iterm]
-    if {[$iterm getNet] eq "NULL"} {
-      if {![dict exists $::detached_clock_pins $name]} {
-        error "schedule group $group: $name has no clock"
+if {"groups" in $schedule_steps} {
+  set schedule_report [open [file join $report_dir skew_schedule.txt] w]
+  puts $schedule_report [format "%-12s %-44s %8s %8s %7s" group pin planned latency stages]
+  foreach entry $schedule {
+    lassign $entry group members planned
+    set iterms {}
+    foreach pattern $members {
+      set matched [member_pins $pattern]
+      if {![llength $matched]} {
+        error "schedule group $group: $pattern matches no pin"
       }
-      dict lappend branches "detached $name" $iterm
-    } else {
-      dict lappend branches [[$iterm getNet] getName] $iterm
+      lappend iterms {*}$matched
     }
-  }
 
-  set taps {}
-  dict for {key branch} $branches {
-    set stages 0
-    if {[lindex $key 0] eq "detached"} {
-      set pin [lindex $branch 0]
-      set root [dict get $::detached_clock_pins [iterm_name $pin]]
-      if {![dict exists $taps $root]} {
-        dict set taps $root [tap_candidates [[ord::get_db_block] findNet $root]]
-      }
-      # A first buffer that lands too late is taken out again, and the
-      # next tap must be earlier by the overshoot.
-      set limit [expr {$planned - 0.25}]
-      for {set attempt 1} {$attempt <= 6} {incr attempt} {
-        lassign [choose_tap [dict get $taps $root] [iterm_location $pin] $planned $limit] tap tap_latency
-        $pin connect $tap
-        add_stage $group $branch sg13g2_buf_4 [iterm_location [$tap getFirstOutput]]
-        set latency [pin_latency [iterm_name $pin]]
-        if {$latency <= $planned + 0.05 || $attempt == 6} {
-          break
+    set branches {}
+    foreach iterm $iterms {
+      set name [iterm_name $iterm]
+      if {[$iterm getNet] eq "NULL"} {
+        if {![dict exists $::detached_clock_pins $name]} {
+          error "schedule group $group: $name has no clock"
         }
-        set stage_net [$pin getNet]
-        set buffer [[$stage_net getFirstOutput] getInst]
-        $pin disconnect
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $stage_net
-        set limit [expr {$tap_latency - ($latency - $planned) - 0.02}]
+        dict lappend branches "detached $name" $iterm
+      } else {
+        dict lappend branches [[$iterm getNet] getName] $iterm
       }
-      if {[$pin getNet] eq "NULL"} {
-        error "schedule group $group: no tap brings [iterm_name $pin] near $planned ns"
-      }
-      incr stages
     }
-    set location [centroid $branch]
-    set latency [mean_pin_latency $branch]
-    while {$latency ne "" && $latency < $planned - 0.05 && $stages < 16} {
-      set cell [expr {$planned - $latency > 0.12 ? [lindex $schedule_cells 1] : [lindex $schedule_cells 0]}]
-      add_stage $group $branch $cell $location
-      incr stages
+
+    set taps {}
+    dict for {key branch} $branches {
+      set stages 0
+      if {[lindex $key 0] eq "detached"} {
+        set pin [lindex $branch 0]
+        set root [dict get $::detached_clock_pins [iterm_name $pin]]
+        if {![dict exists $taps $root]} {
+          dict set taps $root [tap_candidates [[ord::get_db_block] findNet $root]]
+        }
+        # A first buffer that lands too late is taken out again, and the
+        # next tap must be earlier by the overshoot.
+        set limit [expr {$planned - 0.25}]
+        for {set attempt 1} {$attempt <= 6} {incr attempt} {
+          lassign [choose_tap [dict get $taps $root] [iterm_location $pin] $planned $limit] tap tap_latency
+          $pin connect $tap
+          add_stage $group $branch sg13g2_buf_4 [iterm_location [$tap getFirstOutput]]
+          set latency [pin_latency [iterm_name $pin]]
+          if {$latency <= $planned + 0.05 || $attempt == 6} {
+            break
+          }
+          set stage_net [$pin getNet]
+          set buffer [[$stage_net getFirstOutput] getInst]
+          $pin disconnect
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $stage_net
+          set limit [expr {$tap_latency - ($latency - $planned) - 0.02}]
+        }
+        if {[$pin getNet] eq "NULL"} {
+          error "schedule group $group: no tap brings [iterm_name $pin] near $planned ns"
+        }
+        incr stages
+      }
+      set location [centroid $branch]
       set latency [mean_pin_latency $branch]
-    }
-    foreach iterm $branch {
-      set pin_value [pin_latency [iterm_name $iterm]]
-      if {$pin_value ne ""} {
-        set pin_value [format %.3f $pin_value]
+      while {$latency ne "" && $latency < $planned - 0.05 && $stages < 16} {
+        set cell [expr {$planned - $latency > 0.12 ? [lindex $schedule_cells 1] : [lindex $schedule_cells 0]}]
+        add_stage $group $branch $cell $location
+        incr stages
+        set latency [mean_pin_latency $branch]
       }
-      puts $schedule_report [format "%-12s %-44s %8.3f %8s %7d" $group [iterm_name $iterm] $planned $pin_value $stages]
+      foreach iterm $branch {
+        set pin_value [pin_latency [iterm_name $iterm]]
+        if {$pin_value ne ""} {
+          set pin_value [format %.3f $pin_value]
+        }
+        puts $schedule_report [format "%-12s %-44s %8.3f %8s %7d" $group [iterm_name $iterm] $planned $pin_value $stages]
+      }
     }
   }
+  close $schedule_report
+  detailed_placement
 }
-close $schedule_report
-detailed_placement
 
 # LOOP CANDIDATES
 # Registers whose input paths fail while their output paths have slack to
@@ -374,32 +396,34 @@ proc finite {slack} {
   return [expr {[string is double -strict $slack] && abs($slack) < 1e6}]
 }
 
-set output_slacks {}
-foreach pin [all_registers -edge_triggered -output_pins] {
-  set slack [get_property $pin slack_max]
-  set inst [get_full_name [get_cells -of_objects $pin]]
-  if {[finite $slack] && (![dict exists $output_slacks $inst] || $slack < [dict get $output_slacks $inst])} {
-    dict set output_slacks $inst $slack
+if {"candidates" in $schedule_steps} {
+  set output_slacks {}
+  foreach pin [all_registers -edge_triggered -output_pins] {
+    set slack [get_property $pin slack_max]
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    if {[finite $slack] && (![dict exists $output_slacks $inst] || $slack < [dict get $output_slacks $inst])} {
+      dict set output_slacks $inst $slack
+    }
   }
-}
 
-set candidates {}
-foreach pin [all_registers -edge_triggered -data_pins] {
-  set input_slack [get_property $pin slack_max]
-  set inst [get_full_name [get_cells -of_objects $pin]]
-  if {![finite $input_slack] || $input_slack >= 0 || ![dict exists $output_slacks $inst]} {
-    continue
+  set candidates {}
+  foreach pin [all_registers -edge_triggered -data_pins] {
+    set input_slack [get_property $pin slack_max]
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    if {![finite $input_slack] || $input_slack >= 0 || ![dict exists $output_slacks $inst]} {
+      continue
+    }
+    set output_slack [dict get $output_slacks $inst]
+    if {$output_slack > -$input_slack} {
+      lappend candidates [list $input_slack $output_slack [get_full_name $pin]]
+    }
   }
-  set output_slack [dict get $output_slacks $inst]
-  if {$output_slack > -$input_slack} {
-    lappend candidates [list $input_slack $output_slack [get_full_name $pin]]
-  }
-}
 
-set candidate_report [open [file join $report_dir skew_candidates.txt] w]
-puts $candidate_report [format "%-60s %10s %10s" pin input_slack output_slack]
-foreach candidate [lsort -real -index 0 $candidates] {
-  lassign $candidate input_slack output_slack name
-  puts $candidate_report [format "%-60s %10.3f %10.3f" $name $input_slack $output_slack]
+  set candidate_report [open [file join $report_dir skew_candidates.txt] w]
+  puts $candidate_report [format "%-60s %10s %10s" pin input_slack output_slack]
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate input_slack output_slack name
+    puts $candidate_report [format "%-60s %10.3f %10.3f" $name $input_slack $output_slack]
+  }
+  close $candidate_report
 }
-close $candidate_report
