@@ -1337,7 +1337,7 @@ and data until it is. No request is lost.
      - deadline unit (log write), host (read)
 
 A read granted in cycle N is in the wrapper's register in N+2 (N+1 raw for
-the routing ways). A write granted in N is done at the end of N, so a read
+the lookup's reads of the routing ways). A write granted in N is done at the end of N, so a read
 of the same word granted in N+1 returns the new data. The rx writer is
 always granted, and the lookup always gets both ways, so neither is ever
 delayed by the host. The host waits while a higher client requests every

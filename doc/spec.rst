@@ -365,6 +365,10 @@ read granted in cycle N has its data in the wrapper's register in N+2. The
 routing ways pass the raw macro output, valid in N+1, to the tag compare,
 which is the only logic allowed between an SRAM read and its capture
 register. Every other capture register is placed at the macro's pin edge.
+The host's reads of a routing way are captured there too, in a gated
+register of the way's wrapper, and reach the host bridge in N+2. The host
+bridge sits in the east column, and the raw data could not cross the
+floorplan to it in one cycle.
 
 The wrappers tie the BIST pins off and ``A_DLY`` to 1, as the macro
 datasheet asks. SRAM clock pins take the ungated core clock.

@@ -459,6 +459,8 @@ module frgw #(
   logic [2*64-1:0] w1_wdata;
   logic [1:0]    w1_rvalid;
   logic [63:0]   w1_rdata;
+  logic [63:0]   w0_host_rdata;
+  logic [63:0]   w1_host_rdata;
 
   // Timestamp log: 0 deadline unit, 1 host
   logic [1:0]    ts_req;
@@ -1157,14 +1159,14 @@ module frgw #(
     .w0_addr   (w0_addr[8 +: 8]),
     .w0_wdata  (w0_wdata[64 +: 64]),
     .w0_rvalid (w0_rvalid[1]),
-    .w0_rdata  (w0_rdata),
+    .w0_rdata  (w0_host_rdata),
     .w1_req    (w1_req[1]),
     .w1_gnt    (w1_gnt[1]),
     .w1_we     (w1_we[1]),
     .w1_addr   (w1_addr[8 +: 8]),
     .w1_wdata  (w1_wdata[64 +: 64]),
     .w1_rvalid (w1_rvalid[1]),
-    .w1_rdata  (w1_rdata)
+    .w1_rdata  (w1_host_rdata)
   );
 
   // BANK ARBITERS AND MEMORIES
@@ -1329,12 +1331,15 @@ module frgw #(
 
   frgw_sram_256x64 u_route_way0 (
     .clk      (clk_core_m),
+    .scan_en  (scan_en),
     .ce       (way0_ce),
     .we       (way0_we),
     .addr     (way0_addr),
     .wdata    (way0_wdata),
     .bmask    (way0_bmask),
-    .rdata_raw(w0_rdata)
+    .capture  (w0_rvalid[1]),
+    .rdata_raw(w0_rdata),
+    .rdata    (w0_host_rdata)
   );
 
   logic        way1_ce;
@@ -1362,12 +1367,15 @@ module frgw #(
 
   frgw_sram_256x64 u_route_way1 (
     .clk      (clk_core_m),
+    .scan_en  (scan_en),
     .ce       (way1_ce),
     .we       (way1_we),
     .addr     (way1_addr),
     .wdata    (way1_wdata),
     .bmask    (way1_bmask),
-    .rdata_raw(w1_rdata)
+    .capture  (w1_rvalid[1]),
+    .rdata_raw(w1_rdata),
+    .rdata    (w1_host_rdata)
   );
 
   logic        tstamp_ce;

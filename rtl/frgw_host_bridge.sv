@@ -56,6 +56,7 @@ module frgw_host_bridge (
   logic        rdata_clk;
   logic [31:0] narrow_rdata;
   logic [63:0] read_word;
+  logic [1:0]  way_read_q;
 
   // REQUEST FIELDS
   assign start = (state == IDLE) & hb_req & cfg_clr_n;
@@ -86,9 +87,18 @@ module frgw_host_bridge (
 
   // SEQUENCE
   assign grant = {w1_gnt, w0_gnt, ts_gnt, txb_gnt, txa_gnt, rxb_gnt, rxa_gnt};
-  assign read_valid = {1'b0, w1_rvalid, w0_rvalid, ts_rvalid, txb_rvalid, txa_rvalid, rxb_rvalid, rxa_rvalid};
+  assign read_valid = {1'b0, way_read_q, ts_rvalid, txb_rvalid, txa_rvalid, rxb_rvalid, rxa_rvalid};
   assign granted = |(request & grant);
   assign read_done = read_valid[target_q];
+
+  // Way reads wait one cycle more for the capture register at the ways.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      way_read_q <= '0;
+    end else begin
+      way_read_q <= {w1_rvalid, w0_rvalid};
+    end
+  end
 
   // hb_req only falls early when frgw_axi abandons the access after a core
   // reset, so the request is dropped then as well.
@@ -148,8 +158,6 @@ module frgw_host_bridge (
   end
 
   // READ CAPTURE
-  // The route ways deliver raw macro data, so only the way select sits
-  // between their pins and this register.
   always_comb begin
     case (target_q)
       3'd0: narrow_rdata = rxa_rdata;
