@@ -836,6 +836,33 @@ The first run, at 32 deadline entries, gave a core of 2,037 x 1,357 um
 outline is recomputed at 16 entries and fixed at RTL freeze, and the regions
 keep their proportions.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds the host-read capture register
+to the routing ways, with ``DEADLINE_ENTRIES`` at 16. After freeze an RTL
+change needs a reason from a report, a review or a failing test. The
+floorplan stage sizes the frozen netlist as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - standard cells after scan replacement
+     - 815,739 um2 (689,733 plus 126,006 of scan gain on 8,681 flops)
+   * - macros
+     - 554,729 um2
+   * - utilization
+     - 53.05%
+   * - core
+     - 1,969.44 x 1,311.66 um (2,583,236 um2)
+   * - die
+     - 1,989.60 x 1,334.34 um (2,654,803 um2)
+
+These are the outline figures that join the limits as a goal.
+
 Regions
 -------
 

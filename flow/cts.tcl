@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] backend.tcl]
 load_corners slow
 read_db [file join $build_dir $::env(PLACED_DB)]
 read_constraints func
-set_parasitics
+set_corner_parasitics
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
@@ -81,6 +81,216 @@ set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
 report_cts -out_file [file join $report_dir cts.txt]
+
+# CLOCK NET LIMITS
+# The tree builder leaves the root nets of gated subtrees with up to 32
+# loads, over the kit's fanout limit of 8, and some leaf nets whose few
+# registers lie hundreds of microns apart, with 0.3 ns of slew at their
+# pins. Such a net's loads are grouped by place, at most eight to a group
+# and within a group span of each other, and each group gets its own
+# buffer. The slew bound is set at slow for sign-off's 150 ps at typical.
+set clock_slew_bound 0.15
+set clock_group_span 100.0
+set clock_split_cell sg13g2_buf_8
+
+proc clock_net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Only register and macro clock pins are held to the slew bound. Tree
+# buffers take the slew of their level and stay balanced.
+proc worst_load_slew {loads} {
+  set worst 0.0
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]] || [$master getName] eq "sg13g2_slgcp_1"} {
+      continue
+    }
+    set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc load_groups {loads span} {
+  global max_tree_fanout
+  set placed {}
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    lappend placed [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] $iterm]
+  }
+  set groups {}
+  foreach load [lsort -real -index 0 $placed] {
+    lassign $load x y iterm
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] seed_x seed_y members
+      if {[llength $members] < $max_tree_fanout && abs($x - $seed_x) + abs($y - $seed_y) <= $span} {
+        lappend members $iterm
+        lset groups $index [list $seed_x $seed_y $members]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $x $y [list $iterm]]
+    }
+  }
+  set result {}
+  foreach group $groups {
+    lappend result [lindex $group 2]
+  }
+  return $result
+}
+
+proc centroid_of {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set sum_x [expr {$sum_x + [ord::dbu_to_microns [$box xMin]]}]
+    set sum_y [expr {$sum_y + [ord::dbu_to_microns [$box yMin]]}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc clock_tree_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || $master eq "sg13g2_slgcp_1"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# GATE ROOTS
+# A clock gate drives only the root buffer of its subtree, which the tree
+# builder puts at the subtree's centre, up to 250 um away. The weak gate
+# then spent 0.45 ns on that wire. The root buffer moves beside its gate
+# and drives the wire instead.
+set moved_roots 0
+foreach gate $clock_gates {
+  set loads [clock_net_loads [[$gate findITerm GCLK] getNet]]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$root getMaster] getName]]} {
+    continue
+  }
+  set box [$gate getBBox]
+  $root setLocation [$box xMax] [$box yMin]
+  $root setPlacementStatus PLACED
+  incr moved_roots
+}
+puts "cts: $moved_roots subtree roots moved beside their gates"
+detailed_placement
+estimate_parasitics -placement
+
+# FANOUT AND SLEW
+set split_nets_done {}
+set clone_count 0
+set split_report [open [file join $report_dir clock_net_limits.txt] w]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  set changed 0
+  foreach net [clock_tree_nets] {
+    set loads [clock_net_loads $net]
+    set slew [worst_load_slew $loads]
+    if {[llength $loads] <= $max_tree_fanout && $slew <= $clock_slew_bound} {
+      continue
+    }
+    # A net over the fanout limit alone is cut into as few groups as the
+    # limit allows.
+    set span [expr {$slew > $clock_slew_bound ? $clock_group_span : 1e6}]
+    set groups [load_groups $loads $span]
+    if {[llength $groups] == 1 && ([llength $loads] > $max_tree_fanout || [$net getName] in $split_nets_done)} {
+      continue
+    }
+    puts $split_report [format "pass %d %-50s %3d loads  slew %.3f ns  %2d groups" $pass [$net getName] [llength $loads] $slew [llength $groups]]
+    # A buffer driver is cloned once for each further group, which keeps
+    # the branch's depth, while its input net stays within the limit.
+    # Otherwise each group gets a buffer of its own, one level deeper.
+    set driver [[$net getFirstOutput] getInst]
+    set input_net ""
+    if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      set input_net [[$driver findITerm A] getNet]
+    }
+    if {[llength $groups] > 1 && $input_net ne "" && [llength [clock_net_loads $input_net]] + [llength $groups] - 1 <= $max_tree_fanout} {
+      # Behind a clock gate the clones are the smaller sg13g2_buf_8 and
+      # stand beside the gate, whose weak output must drive them all.
+      set clone_master [$driver getMaster]
+      set gate_driver [[$input_net getFirstOutput] getInst]
+      set behind_gate [expr {[[$gate_driver getMaster] getName] eq "sg13g2_slgcp_1"}]
+      if {$behind_gate} {
+        set clone_master [[ord::get_db] findMaster $clock_split_cell]
+        $driver swapMaster $clone_master
+      }
+      foreach group [lrange $groups 1 end] {
+        incr clone_count
+        set clone [odb::dbInst_create $block $clone_master clock_clone_$clone_count]
+        set clone_net [odb::dbNet_create $block clock_clone_net_$clone_count]
+        $clone_net setSigType CLOCK
+        [$clone findITerm A] connect $input_net
+        [$clone findITerm X] connect $clone_net
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $clone_net
+        }
+        if {$behind_gate} {
+          set box [$gate_driver getBBox]
+          lassign [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]] x y
+        } else {
+          lassign [centroid_of $group] x y
+        }
+        $clone setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $clone setPlacementStatus PLACED
+      }
+      # The estimates must see the clones before the next buffer insertion
+      # (EST-0104).
+      estimate_parasitics -placement
+    } else {
+      foreach group $groups {
+        set pins {}
+        foreach iterm $group {
+          lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $clock_split_cell \
+          -location [centroid_of $group] -buffer_name clock_split -net_name clock_split_net
+      }
+    }
+    lappend split_nets_done [$net getName]
+    incr changed
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clock_split* [$inst getName]]} {
+      [[$inst findITerm X] getNet] setSigType CLOCK
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+close $split_report
+detailed_placement
+estimate_parasitics -placement
 
 # TRUNK DRIVERS
 # The tree builder puts its root buffer at the centre of the sinks and
