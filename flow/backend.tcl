@@ -24,7 +24,7 @@ set tree_cluster_size 8                 ;# fanout limit of the kit, clocks inclu
 set tree_buffer_distance 400
 set tree_drive_cell sg13g2_buf_16      ;# drives the trunk from the mux
 set trim_window 0.5
-set latency_cap 2.45                    ;# 2.7 ns at every sink, less a margin for routing
+set latency_cap 2.3                     ;# 2.7 ns at every sink, less the drift seen from tree to routed
 
 # Mean register latency at the slow corner after the tree. clk_cfg is
 # balanced to clk_core, since paths between them are timed.
@@ -34,7 +34,6 @@ set latency_tolerance 0.04
 
 # SKEW SCHEDULE
 set schedule_file [file join $project_root skew frgw_skew_schedule.csv]
-set schedule_tolerance 0.15
 set schedule_cells {sg13g2_buf_2 sg13g2_buf_4}
 set max_tree_fanout 8
 
@@ -45,7 +44,6 @@ set hold_margin 0.05
 # Hold buffers go only on paths that keep this much setup slack, since
 # setup reads up to 0.6 ns worse at global route than on placement.
 set hold_setup_guard 0.4
-set hold_area_limit 8.0                 ;# percent of standard-cell area
 
 # ROUTING
 # Metal3 at 0.5 left about 40 gcells east of the south pins over by one or
@@ -54,10 +52,29 @@ set layer_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.1}
 set diode_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 30
-set route_threads 8
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# The platform's wire and layer values are nominal too. Each corner's
+# estimates take the same spread, so that they are not 12% light at the
+# slow corner ahead of extraction.
+proc set_corner_parasitics {} {
+  global platform_dir capacitance_scale
+  set_parasitics
+  set input [open $platform_dir/setRC.tcl]
+  set rules [read $input]
+  close $input
+  foreach corner [sta::scenes] {
+    set scale [dict get $capacitance_scale $corner]
+    foreach {line layer resistance capacitance} [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $rules] {
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $corner
+    }
+    foreach {line kind resistance capacitance} [regexp -all -inline -line {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $rules] {
+      set_wire_rc -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $corner
+    }
+  }
+}
 
 proc load_corners {corners} {
   global platform_dir sram_dir sram_masters corner_libraries
@@ -74,13 +91,13 @@ proc load_corners {corners} {
 # Every stage after the tree times propagated clocks, so the SDC is read
 # with ::clock_tree_built set and its port budgets count from the mean
 # register arrival.
-proc load_routed_stage {database corners} {
+proc load_routed_stage {database corners {mode func}} {
   global build_dir dont_use_cells
   load_corners $corners
   read_db [file join $build_dir $database]
   set ::clock_tree_built 1
-  read_constraints func
-  set_parasitics
+  read_constraints $mode
+  set_corner_parasitics
   set_dont_use $dont_use_cells
 }
 
