@@ -18,34 +18,51 @@ endef
 backend: final views
 
 # STAGES
+# Each stage reruns when the content of its inputs changes (the content
+# stamps of the Makefile).
+BACKEND_SDC = constraints/frgw_func.sdc constraints/frgw_shift.sdc
+$(eval $(call content,7_cts,$(FLOW_OUT)/$(PLACED_DB) flow/cts.tcl flow/skew_schedule.tcl skew/frgw_skew_schedule.csv $(BACKEND_TCL) $(BACKEND_SDC)))
+$(eval $(call content,8_repair,$(FLOW_OUT)/7_cts.odb flow/repair.tcl $(BACKEND_TCL) $(BACKEND_SDC)))
+$(eval $(call content,8_shift,$(FLOW_OUT)/8_repair.odb flow/shift_hold.tcl $(BACKEND_TCL) $(BACKEND_SDC)))
+$(eval $(call content,9_groute,$(FLOW_OUT)/8_shift.odb flow/route.tcl $(BACKEND_TCL) $(BACKEND_SDC)))
+$(eval $(call content,10_route,$(FLOW_OUT)/9_groute.odb flow/route.tcl $(BACKEND_TCL) $(BACKEND_SDC)))
+$(eval $(call content,11_eco,$(FLOW_OUT)/10_route.odb flow/eco.tcl flow/skew_schedule.tcl skew/frgw_skew_schedule.csv $(BACKEND_TCL) $(BACKEND_SDC)))
+$(eval $(call content,12_final,$(FLOW_OUT)/11_eco.odb flow/finish.tcl scripts/layout_image.py $(BACKEND_TCL) $(BACKEND_SDC)))
+
 cts: $(FLOW_OUT)/7_cts.odb
-$(FLOW_OUT)/7_cts.odb: $(FLOW_OUT)/$(PLACED_DB) flow/cts.tcl flow/skew_schedule.tcl skew/frgw_skew_schedule.csv $(BACKEND_TCL)
+$(FLOW_OUT)/7_cts.odb: $(FLOW_OUT)/7_cts.sum
 	$(call run_stage,PLACED_DB=$(PLACED_DB) $(STAGE_LIMIT) $(OPENROAD_RUN) flow/cts.tcl,7_cts)
 
-repair: $(FLOW_OUT)/8_repair.odb
-$(FLOW_OUT)/8_repair.odb: $(FLOW_OUT)/7_cts.odb flow/repair.tcl $(BACKEND_TCL)
+repair: $(FLOW_OUT)/8_shift.odb
+$(FLOW_OUT)/8_repair.odb: $(FLOW_OUT)/8_repair.sum
 	$(call run_stage,$(STAGE_LIMIT) $(OPENROAD_RUN) flow/repair.tcl,8_repair)
 
+$(FLOW_OUT)/8_shift.odb: $(FLOW_OUT)/8_shift.sum
+	$(call run_stage,$(STAGE_LIMIT) $(OPENROAD_RUN) flow/shift_hold.tcl,8_shift)
+
 groute: $(FLOW_OUT)/9_groute.odb
-$(FLOW_OUT)/9_groute.odb: $(FLOW_OUT)/8_repair.odb flow/route.tcl $(BACKEND_TCL)
+$(FLOW_OUT)/9_groute.odb: $(FLOW_OUT)/9_groute.sum
 	$(call run_stage,ROUTE_STEP=global $(STAGE_LIMIT) $(OPENROAD_RUN) flow/route.tcl,9_groute)
 
 route: $(FLOW_OUT)/10_route.odb
-$(FLOW_OUT)/10_route.odb: $(FLOW_OUT)/9_groute.odb flow/route.tcl $(BACKEND_TCL)
+$(FLOW_OUT)/10_route.odb: $(FLOW_OUT)/10_route.sum
 	$(call run_stage,ROUTE_STEP=detail $(STAGE_LIMIT) $(OPENROAD_RUN) flow/route.tcl,10_route)
 
-# Two rounds, since rerouted nets come out of extraction with new misses.
-# Extraction and repair run in separate sessions.
+# Two functional rounds, since rerouted nets come out of extraction with
+# new misses, and a shift round for the scan paths. Extraction and repair
+# run in separate sessions.
 eco: $(FLOW_OUT)/11_eco.odb
-$(FLOW_OUT)/11_eco.odb: $(FLOW_OUT)/10_route.odb flow/eco.tcl $(BACKEND_TCL)
+$(FLOW_OUT)/11_eco.odb: $(FLOW_OUT)/11_eco.sum
 	$(call run_stage,ECO_STEP=extract ECO_INPUT=10_route ECO_OUTPUT=11_eco_1 $(STAGE_LIMIT) $(OPENROAD_RUN) flow/eco.tcl,11_eco_1_extract)
-	$(call run_stage,ECO_STEP=repair ECO_INPUT=10_route ECO_OUTPUT=11_eco_1 $(STAGE_LIMIT) $(OPENROAD_RUN) flow/eco.tcl,11_eco_1)
-	$(call run_stage,ECO_STEP=extract ECO_INPUT=11_eco_1 ECO_OUTPUT=11_eco $(STAGE_LIMIT) $(OPENROAD_RUN) flow/eco.tcl,11_eco_extract)
-	$(call run_stage,ECO_STEP=repair ECO_INPUT=11_eco_1 ECO_OUTPUT=11_eco $(STAGE_LIMIT) $(OPENROAD_RUN) flow/eco.tcl,11_eco)
+	$(call run_stage,ECO_STEP=repair ECO_MODE=func ECO_TRIM=1 ECO_INPUT=10_route ECO_OUTPUT=11_eco_1 $(STAGE_LIMIT) $(OPENROAD_RUN) flow/eco.tcl,11_eco_1)
+	$(call run_stage,ECO_STEP=extract ECO_INPUT=11_eco_1 ECO_OUTPUT=11_eco_2 $(STAGE_LIMIT) $(OPENROAD_RUN) flow/eco.tcl,11_eco_2_extract)
+	$(call run_stage,ECO_STEP=repair ECO_MODE=func ECO_TRIM=0 ECO_INPUT=11_eco_1 ECO_OUTPUT=11_eco_2 $(STAGE_LIMIT) $(OPENROAD_RUN) flow/eco.tcl,11_eco_2)
+	$(call run_stage,ECO_STEP=extract ECO_INPUT=11_eco_2 ECO_OUTPUT=11_eco $(STAGE_LIMIT) $(OPENROAD_RUN) flow/eco.tcl,11_eco_3_extract)
+	$(call run_stage,ECO_STEP=repair ECO_MODE=shift ECO_TRIM=0 ECO_INPUT=11_eco_2 ECO_OUTPUT=11_eco $(STAGE_LIMIT) $(OPENROAD_RUN) flow/eco.tcl,11_eco_3)
 
 # FINAL DATABASE, GDS AND VIEWS
 final: $(FLOW_OUT)/12_final.odb
-$(FLOW_OUT)/12_final.odb: $(FLOW_OUT)/11_eco.odb flow/finish.tcl scripts/layout_image.py $(BACKEND_TCL)
+$(FLOW_OUT)/12_final.odb: $(FLOW_OUT)/12_final.sum
 	$(call run_stage,FINISH_STEP=final $(STAGE_LIMIT) $(OPENROAD_RUN) flow/finish.tcl,12_final)
 
 # Each corner's timing view comes from a session of its own.

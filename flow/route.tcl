@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] backend.tcl]
 set step $::env(ROUTE_STEP)
 
 if {$step eq "global"} {
-  load_routed_stage 8_repair.odb {slow fast}
+  load_routed_stage 8_shift.odb {slow fast}
   unset_case_analysis [get_ports scan_en]
 
   # GLOBAL ROUTE
