@@ -1377,6 +1377,17 @@ module frgw_tb;
     add_route(1, route_entry(0, 1, 10, 6'(n % 2), 1, DEST_TX_A, 11, 120, 8));
     add_route(0, route_entry(0, 1, 10, 6'((n + 1) % 2), 1, DEST_TX_B, 11, 120, 8));
     add_route(0, route_entry(0, 0, 9, 0, 0, DEST_TX_B, 9, 140, 1));
+    add_route(0, route_entry(1, 0, 40, 0, 0, DEST_TX_A, 9, 200, 4));
+  endtask
+
+  // An ingress PDU for A9 that arrives after its fetch point waits for the
+  // next cycle. Three cycles running put the wait on most values of the low
+  // cycle bits.
+  task automatic ingress_next_cycle(input int n);
+    for (int k = 0; k < 3; k++) begin
+      at_slot(n + k, 9, 5000);
+      fabric_pdu($sformatf("ingress A9 next cycle %0d", n + k), 0, pdu(40, n + k, 2), DEST_TX_A, 9);
+    end
   endtask
 
   task automatic routing_traffic(input int n);
@@ -1385,6 +1396,24 @@ module frgw_tb;
     bus_pdu("A9 to B9 next cycle", 0, n, pdu(9, n, 1), DEST_TX_B, 9);
     bus_pdu("A10 to A11", 0, n + 1, pdu(10, n + 1, 8), DEST_TX_A, 11);
     bus_pdu("B10 to B11", 1, n + 1, pdu(10, n + 1, 6), DEST_TX_B, 11);
+  endtask
+
+  // Unrouted frames from the action point of slot 3 in cycle n to that of
+  // cycle n+1. Null frames count once each, at their end.
+  task automatic unrouted_window(input int n, input int expected_a, input int expected_b);
+    int first_a;
+    int first_b;
+    int last_a;
+    int last_b;
+    at_slot(n, 3, 0);
+    read_counter(CNT_UNROUTED_A, first_a);
+    read_counter(CNT_UNROUTED_B, first_b);
+    at_slot(n + 1, 3, 0);
+    read_counter(CNT_UNROUTED_A, last_a);
+    read_counter(CNT_UNROUTED_B, last_b);
+    if (last_a - first_a != expected_a || last_b - first_b != expected_b)
+      fail($sformatf("unrouted A moved by %0d and B by %0d over cycle %0d, expected %0d and %0d", last_a - first_a,
+                     last_b - first_b, n, expected_a, expected_b));
   endtask
 
   task automatic test_routing();
@@ -1401,16 +1430,18 @@ module frgw_tb;
     fork
       lookup_traffic(n);
       routing_traffic(n);
+      ingress_next_cycle(n);
+      unrouted_window(n + 1, 2, 2);
     join
     drain(2, "routing");
     expect_counter(CNT_ROUTE_MISS, 1, "route miss");
     expect_counter(CNT_INGRESS_MISS, 1, "ingress miss");
     expect_counter(CNT_COPIED, 14, "PDUs copied");
     expect_counter(CNT_FABRIC_OUT, 1, "PDUs to the fabric");
-    expect_counter(CNT_FABRIC_IN, 3, "PDUs written by ingress");
-    expect_counter(CNT_TX_A, 10, "fetched for A");
+    expect_counter(CNT_FABRIC_IN, 6, "PDUs written by ingress");
+    expect_counter(CNT_TX_A, 13, "fetched for A");
     expect_counter(CNT_TX_B, 7, "fetched for B");
-    expect_counter(CNT_SENT, 17, "retired after transmission");
+    expect_counter(CNT_SENT, 20, "retired after transmission");
     expect_counter(CNT_MISSED, 0, "retired missed");
     expect_counter(CNT_INGRESS_DROP, 0, "ingress drops");
     expect_counter(CNT_COPY_BUSY, 0, "copy drops busy");
@@ -2285,6 +2316,15 @@ module frgw_tb;
   endtask
 
   // STARTUP
+  // SLOTS in the cycle of integration, while the design is still in startup.
+  task automatic integration_slots(input int slot);
+    logic [31:0] data;
+    at_slot(0, slot, 10_000);
+    reg_read(REG_SLOTS, data);
+    if (data[10:0] != 11'(slot) || data[26:16] != 11'(slot) || data[29:28] != 2'd0 || data[31])
+      fail($sformatf("SLOTS 0x%08h in static slot %0d of the integration cycle", data, slot));
+  endtask
+
   // The design integrates behind the bench and follows a step of the bench's
   // time base; then it starts the cluster itself as coldstarter.
   task automatic test_startup();
@@ -2295,6 +2335,10 @@ module frgw_tb;
     int n;
     c = small_cluster(6);
     c.key_sync = 0;
+    c.tss = 6;                      // even, the other runs use 5
+    fork
+      integration_slots(5);
+    join_none
     prepare(c);
     bring_up(c);
     reg_read(REG_POC_STATUS, data);
