@@ -26,7 +26,7 @@ $(eval $(call content,8_repair,$(FLOW_OUT)/7_cts.odb flow/repair.tcl $(BACKEND_T
 $(eval $(call content,8_shift,$(FLOW_OUT)/8_repair.odb flow/shift_hold.tcl $(BACKEND_TCL) $(BACKEND_SDC)))
 $(eval $(call content,9_groute,$(FLOW_OUT)/8_shift.odb flow/route.tcl $(BACKEND_TCL) $(BACKEND_SDC)))
 $(eval $(call content,10_route,$(FLOW_OUT)/9_groute.odb flow/route.tcl $(BACKEND_TCL) $(BACKEND_SDC)))
-$(eval $(call content,11_eco,$(FLOW_OUT)/10_route.odb flow/eco.tcl flow/skew_schedule.tcl skew/frgw_skew_schedule.csv $(BACKEND_TCL) $(BACKEND_SDC)))
+$(eval $(call content,11_eco,$(FLOW_OUT)/10_route.odb flow/eco.tcl flow/skew_schedule.tcl flow/regroup.tcl skew/frgw_skew_schedule.csv $(BACKEND_TCL) $(BACKEND_SDC)))
 $(eval $(call content,12_final,$(FLOW_OUT)/11_eco.odb flow/finish.tcl scripts/layout_image.py $(BACKEND_TCL) $(BACKEND_SDC)))
 
 cts: $(FLOW_OUT)/7_cts.odb

@@ -17,8 +17,14 @@ if {$step ne "repair"} {
   error "ECO_STEP must be extract or repair, not $step"
 }
 
-load_routed_stage $input.odb {slow fast}
-unset_case_analysis [get_ports scan_en]
+# The functional rounds leave scan_en free, so that the chains' links are
+# timed with the functional paths. The shift round reads the shift
+# constraints and mends hold alone.
+set mode $::env(ECO_MODE)
+load_routed_stage $input.odb {slow fast} $mode
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+}
 set block [ord::get_db_block]
 foreach corner {slow fast} {
   read_spef -corner $corner [file join $build_dir ${input}_$corner.spef]
@@ -41,7 +47,15 @@ proc domain_skew {} {
   return $widest
 }
 
-if {[worst_slack max] >= 0 && [worst_slack min] >= 0 && [domain_skew] <= $trim_window} {
+proc electrical_violations {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  return [regexp -all -line {VIOLATED} [utl::teeStringEnd]]
+}
+
+set electrical [expr {$mode eq "func" ? [electrical_violations] : 0}]
+puts "eco: $electrical electrical violations"
+if {[worst_slack max] >= 0 && [worst_slack min] >= 0 && $electrical == 0 && (!$::env(ECO_TRIM) || [domain_skew] <= $trim_window)} {
   puts "eco: no violation on the extracted parasitics"
   file copy -force [file join $build_dir $input.odb] [file join $build_dir $output.odb]
   exit
@@ -60,17 +74,34 @@ global_route -start_incremental
 
 # CLOCK TRIM
 # Registers that routing left more than the trim window ahead of the
-# latest one in their domain get a buffer on their own leaf net. This comes
-# before the repair, which then sees the later capture.
-set schedule_steps {trim}
-set trim_report_file ${output}_skew_trim.txt
-source [file join $flow_dir skew_schedule.tcl]
+# latest one in their domain get a buffer on their own leaf net, and
+# scheduled branches that arrive early are brought back to their plan. This
+# comes before the repair, which then sees the later capture. It runs in
+# the first round only, since each reroute moved the latest sinks later
+# again.
+if {$::env(ECO_TRIM)} {
+  # A buffer in front of a single pin crashed in the placer's legality
+  # check (signal 8 in pointOffMacro) until the placer had run once in the
+  # session. The routed placement is legal, so nothing moves.
+  detailed_placement
+  set schedule_steps {trim}
+  set trim_report_file ${output}_skew_trim.txt
+  source [file join $flow_dir skew_schedule.tcl]
+  set regroup_report_file ${output}_regroup.txt
+  source [file join $flow_dir regroup.tcl]
+}
 
 # REPAIR
+# Slew and capacitance are mended on the extracted wires, where long nets
+# on weak drivers first show their real load.
+if {$electrical} {
+  repair_design
+}
+
 # Setup is mended by sizing alone. Buffer moves build their trees from the
 # global routes, which no longer match the detailed wires (RSZ-0074), and
 # buffer removal crashed on the extracted parasitics (signal 11).
-if {[worst_slack max] < 0} {
+if {$mode eq "func" && [worst_slack max] < 0} {
   repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 }
 if {[worst_slack min] < 0} {
@@ -110,6 +141,11 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas $diode_cell
   detailed_route {*}$route_options
 }
-check_antennas -report_file [file join $report_dir ${output}_antennas.rpt]
-
 write_stage $output.odb
+
+# The report is written last. In one run this call stopped with "invalid
+# command name le" after the check itself had passed, which a fresh session
+# did not repeat.
+if {[catch {check_antennas -report_file [file join $report_dir ${output}_antennas.rpt]} message]} {
+  puts "eco: antenna report not written: $message"
+}

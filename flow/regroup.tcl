@@ -1,0 +1,34 @@
+# Sourced by the ECO after skew_schedule.tcl, whose schedule and procedures
+# it uses. regroup_report_file names its report.
+
+# REGROUP
+# After routing, a branch of a scheduled group that arrives earlier than
+# its plan by more than the regroup window gets further buffers in front
+# of it. Only buffers are added, since the repair that follows must not
+# meet cells deleted behind its back.
+set regroup_window 0.08
+set regroup_report [open [file join $report_dir $regroup_report_file] w]
+foreach entry $schedule {
+  lassign $entry group members planned
+  set branches {}
+  foreach pattern $members {
+    foreach iterm [member_pins $pattern] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict lappend branches [[$iterm getNet] getName] $iterm
+      }
+    }
+  }
+  dict for {net branch} $branches {
+    set before [mean_pin_latency $branch]
+    set latency $before
+    set stages 0
+    while {$latency ne "" && $latency < $planned - $regroup_window && $stages < 4} {
+      add_stage ${group}_regroup $branch [lindex $schedule_cells 0] [centroid $branch]
+      incr stages
+      set latency [mean_pin_latency $branch]
+    }
+    puts $regroup_report [format "%-16s %-48s %3d pins  before %.3f ns  after %.3f ns  planned %.3f ns  %d stages" \
+      $group $net [llength $branch] $before $latency $planned $stages]
+  }
+}
+close $regroup_report
