@@ -47,14 +47,21 @@ proc domain_skew {} {
   return $widest
 }
 
-proc electrical_violations {} {
+# Pins that break a slew, capacitance or fanout limit on the extracted
+# wires, from the checker's own report.
+proc electrical_pins {} {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -max_fanout -violators
-  return [regexp -all -line {VIOLATED} [utl::teeStringEnd]]
+  set report [utl::teeStringEnd]
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $report] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
 }
 
-set electrical [expr {$mode eq "func" ? [electrical_violations] : 0}]
-puts "eco: $electrical electrical violations"
+set electrical [expr {$mode eq "func" ? [llength [electrical_pins]] : 0}]
+puts "eco: $electrical pins over an electrical limit"
 if {[worst_slack max] >= 0 && [worst_slack min] >= 0 && $electrical == 0 && (!$::env(ECO_TRIM) || [domain_skew] <= $trim_window)} {
   puts "eco: no violation on the extracted parasitics"
   file copy -force [file join $build_dir $input.odb] [file join $build_dir $output.odb]
@@ -69,7 +76,7 @@ proc snapshot {} {
   return $cells
 }
 
-set before [snapshot]
+set placement_before [snapshot]
 global_route -start_incremental
 
 # CLOCK TRIM
@@ -93,16 +100,45 @@ if {$::env(ECO_TRIM)} {
 
 # REPAIR
 # Slew and capacitance are mended on the extracted wires, where long nets
-# on weak drivers first show their real load.
+# on weak drivers show their real load. repair_design cannot serve here,
+# since it sizes from wire-load models without placement estimates
+# (EST-0027): in one run it put sg13g2_buf_1 on a 685 um net of eight
+# loads, which missed setup by 0.32 ns after the reroute. The driver of each
+# net over a limit is taken up to sg13g2_buf_8 instead, or gets one beside
+# it when it is not a buffer.
+set drive_cell sg13g2_buf_8
+set strengthened {}
 if {$electrical} {
-  repair_design
+  foreach name [electrical_pins] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $strengthened [$net getName]]} {
+      continue
+    }
+    dict set strengthened [$net getName] 1
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_[124]$} $master]} {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$drive_cell] 0]
+    } elseif {![string match sg13g2_buf_* $master] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      insert_buffer -net [$net getName] -buffer_cell $drive_cell \
+        -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name eco_drive -net_name eco_drive_net
+    }
+  }
+  puts "eco: [dict size $strengthened] drivers strengthened"
 }
 
 # Setup is mended by sizing alone. Buffer moves build their trees from the
 # global routes, which no longer match the detailed wires (RSZ-0074), and
 # buffer removal crashed on the extracted parasitics (signal 11).
 if {$mode eq "func" && [worst_slack max] < 0} {
-  repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+  repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 }
 if {[worst_slack min] < 0} {
   repair_timing -hold -hold_margin 0.0
@@ -116,7 +152,7 @@ report_stage_timing ${output}_repaired
 # The router then connects them again inside the existing routing.
 set touched {}
 dict for {name state} [snapshot] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+  if {[dict exists $placement_before $name] && [dict get $placement_before $name] eq $state} {
     continue
   }
   foreach iterm [[$block findInst $name] getITerms] {

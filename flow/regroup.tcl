@@ -19,8 +19,8 @@ foreach entry $schedule {
     }
   }
   dict for {net branch} $branches {
-    set before [mean_pin_latency $branch]
-    set latency $before
+    set arrival_before [mean_pin_latency $branch]
+    set latency $arrival_before
     set stages 0
     while {$latency ne "" && $latency < $planned - $regroup_window && $stages < 4} {
       add_stage ${group}_regroup $branch [lindex $schedule_cells 0] [centroid $branch]
@@ -28,7 +28,7 @@ foreach entry $schedule {
       set latency [mean_pin_latency $branch]
     }
     puts $regroup_report [format "%-16s %-48s %3d pins  before %.3f ns  after %.3f ns  planned %.3f ns  %d stages" \
-      $group $net [llength $branch] $before $latency $planned $stages]
+      $group $net [llength $branch] $arrival_before $latency $planned $stages]
   }
 }
 close $regroup_report
