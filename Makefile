@@ -132,7 +132,7 @@ own-checks: tmr tmr-bad tmr-upset tmr-upset-bad reset-x reset-x-bad scan-shift s
 
 # Every level from a clean checkout to GDS, the whole sign-off and the own checks
 signoff: backend
-	$(MAKE) own-checks CHECK_ODB=$(BUILD)/12_final.odb CHECK_STAGE=12_final
+	$(MAKE) own-checks CHECK_ODB=$(BUILD)/12_final.odb CHECK_STAGE=12_final CHECK_SYNTH=$(BUILD)/12_final.v
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/frgw
 
 # MODEL

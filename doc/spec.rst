@@ -954,6 +954,18 @@ included. The cap matches the switch and interconnect on the same clock.
 clk_cfg is balanced to the same 2.0 ns, since its paths to clk_core are
 timed. clk_pe starts at the west pin and has the same 2.7 ns cap.
 
+The kit's fanout limit of 8 binds clock nets too, and sign-off holds every
+register clock pin to 150 ps of slew at typical. The tree stage therefore
+clones the driver of any clock net with more than eight loads, or whose
+registers see more than 0.15 ns of slew at slow on placement estimates. The
+root buffer of each gated subtree stands beside its clock gate, because the
+sg13g2_slgcp_1 is too weak to drive the wire to the subtree's centre.
+
+In shift mode scan_clk feeds all three trees through their muxes, which
+stand beside their own clock pins. Paths that cross domains in the
+functional mode then become paths of one clock with the trees' insertion
+delays apart, and their hold is repaired with the shift constraints.
+
 SRAM path budgets
 -----------------
 

@@ -52,6 +52,18 @@ figures of every run are in the table.
    41, 09:02, "repair, second pass", 16, "47,107", +0.113, 0, +0.050, -, -, "955,488", 58.83, `14 <14_hold_setup_margin.rst>`_
    42, 09:08, "global route, second pass", 16, "47,583", +0.237, 0, +0.009, 0, -, "961,380", 59.06, `14 <14_hold_setup_margin.rst>`_
    43, 09:34, "detailed route, second pass", 16, "47,595", n/r, n/r, n/r, 0, 0, "961,445", 59.06, `15 <15_detailed_route.rst>`_
+   44, 11:28, synthesis (RTL frozen), 16, "44,289", -, -, -, -, -, -, -, `20 <20_host_read_capture.rst>`_
+   45, 11:40, detailed placement, 16, "44,684", -0.748, -3.041, n/r, -, -, "862,936", 54.88, `20 <20_host_read_capture.rst>`_
+   46, 11:47, "clock-tree trial, corner capacitance", 16, n/r, n/r, n/r, n/r, -, -, n/r, n/r, `21 <21_tree_limits_and_gate_roots.rst>`_
+   47, 11:57, "clock-tree trial, added levels", 16, n/r, -2.430, -34.462, -0.007, -, -, n/r, n/r, `21 <21_tree_limits_and_gate_roots.rst>`_
+   48, 12:11, "clock tree, stopped", 16, -, -2.641, -38.477, -0.126, -, -, -, -, `21 <21_tree_limits_and_gate_roots.rst>`_
+   49, 12:21, clock tree, 16, "47,117", -2.525, -40.853, +0.001, -, -, "963,024", 58.75, `21 <21_tree_limits_and_gate_roots.rst>`_
+   50, 12:27, repair, 16, "47,558", +0.069, 0, +0.050, -, -, "970,347", 59.04, `22 <22_shift_hold_stage.rst>`_
+   51, 12:28, shift hold, 16, "48,111", n/a, n/a, +0.050, -, -, "979,377", 59.39, `22 <22_shift_hold_stage.rst>`_
+   52, 12:33, global route, 16, "48,388", +0.291, 0, -0.015, 0, -, "982,634", 59.51, `22 <22_shift_hold_stage.rst>`_
+   53, 13:24, detailed route, 16, "48,411", -0.758, -3.893, -0.063, 0, 0, "982,759", 59.52, `23 <23_eco_drivers_and_regroup.rst>`_
+   54, 14:26, "ECO and final, commit 529ea86", 16, n/r, -0.322, -0.571, +0.005, 0, 0, n/r, n/r, `23 <23_eco_drivers_and_regroup.rst>`_
+   55, 15:32, "ECO and final, commit a1e5af7", 16, "48,524", -0.094, -0.127, +0.001, 0, 0, "984,689", 59.59, `23 <23_eco_drivers_and_regroup.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are
@@ -62,6 +74,9 @@ with ideal clocks and reporting the clk_core group. The ECO and final rows
 use parasitics extracted from the routed database with OpenRCX. Run 37 is
 measured after sizing and before its reroute, on an extraction that still
 lacked the skew-buffer nets, and run 38 is the first complete extraction.
+Runs 44 to 55 are the second full pass, on the frozen RTL. Run 51 reports
+hold in shift mode, and run 53 the extraction that the ECO reads before its
+first round.
 
 Overflow is the global router's total, and the rows after the global route
 show the overflow of the global route that they started from. DRC is the
@@ -79,9 +94,9 @@ here.
 Layout
 ------
 
-``layout.png`` is the routed design of run 38 (final stage of 08:37 to 08:39,
+``layout.png`` is the routed design of run 55 (final stage of 15:32,
 ``build/flow/12_final.gds``), drawn in KLayout by ``scripts/layout_image.py``
-with Metal2 to TopMetal1 shown. The stage's picture was compressed again
-without scaling, at 1500 x 1000 pixels, to keep it under 400 kB.
+with Metal2 to TopMetal1 shown, at 1500 x 1000 pixels and reduced to 64
+colors to keep it under 400 kB.
 
 .. image:: layout.png
