@@ -64,6 +64,7 @@ figures of every run are in the table.
    53, 13:24, detailed route, 16, "48,411", -0.758, -3.893, -0.063, 0, 0, "982,759", 59.52, `23 <23_eco_drivers_and_regroup.rst>`_
    54, 14:26, "ECO and final, commit 529ea86", 16, n/r, -0.322, -0.571, +0.005, 0, 0, n/r, n/r, `23 <23_eco_drivers_and_regroup.rst>`_
    55, 15:32, "ECO and final, commit a1e5af7", 16, "48,524", -0.094, -0.127, +0.001, 0, 0, "984,689", 59.59, `23 <23_eco_drivers_and_regroup.rst>`_
+   56, 17:03, "whole sign-off run, OPEN", 16, "48,524", -0.094, -0.127, +0.001, n/a, n/a, "984,689", 59.59, `24 <24_signoff_runs.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are

@@ -14,77 +14,79 @@ level with seven SRAM macros.
 
 ## Targets and results
 
-Figures come from the first full pass: the routed and streamed database
-`build/flow/12_final.odb` of 20 December 2026, 08:37, built from the RTL of
-commit `ae164f1`, and judged by `signoff run signoff/frgw.toml` (group runs
-and a whole run on that database, recorded in `runs/signoff.csv`: 25 checks
-pass, and mutants, slack, clocks and electrical fail). Setup slack is at the
-slow corner (1.08 V, 125 C) with extracted parasitics, 5% OCV and 3% setup
-uncertainty; hold is judged at every corner. The mutant figures below are
-those of the bench at commit `5f008f1`.
+Figures come from the second full pass, built from the RTL frozen at commit
+`16160f0` with `DEADLINE_ENTRIES` = 16 and the flow of commit `a1e5af7`:
+the final database of 15:32 on 20 December 2026, judged by a whole
+`signoff run signoff/frgw.toml` recorded in `runs/signoff.csv` and
+`runs/24_signoff_runs.rst`. Setup slack is at the slow corner (1.08 V,
+125 C) with extracted parasitics, 5% OCV and 3% setup uncertainty, and hold
+is judged at every corner in both modes.
 
 | target | limit | measured | |
 | --- | --- | --- | --- |
-| clk_core at 120 MHz, setup | slack >= 0 | -0.515 ns on 12 of 17,968 endpoints | open |
-| hold, every mode and corner | slack >= 0 | -0.005 ns (func, fast, 1 endpoint); -0.204 ns (shift, 78 endpoints) | open |
-| insertion delay at every sink | <= 2.7 ns | clk_core 2.703 ns (8 sinks over), clk_cfg 2.036 ns, clk_pe 2.057 ns | open |
-| skew outside scheduled groups | <= 0.6 ns | clk_core 0.876 ns, clk_cfg 0.279 ns, clk_pe 0.323 ns | open |
-| scheduled groups at slow | within 150 ps of plan | `sram_early` 1.284 to 1.775 ns against 1.400 ns | open |
-| hold buffers | < 8% of cell area | 2.07% (1,236 cells) | met |
-| static IR drop per rail | <= 3% | 0.39% (4.7 mV at 17.9 mW, workload run) | met |
+| clk_core at 120 MHz, setup | slack >= 0 | -0.094 ns on 2 of 18,221 endpoints (TNS -0.127 ns) | open |
+| hold, both modes, every corner | slack >= 0 | +0.001 ns (func, fast) | met |
+| electrical (slew, capacitance, fanout) | Liberty and SDC limits | no pin over | met |
+| clock-pin slew at typical | <= 150 ps | 285 ps on 97 of 8,681 register clock pins | open |
+| insertion delay at every sink | <= 2.7 ns | clk_core 2.452 ns, clk_cfg 2.054 ns, clk_pe 2.222 ns | met |
+| skew outside scheduled groups | <= 0.6 ns | clk_core 0.494 ns, clk_cfg 0.294 ns, clk_pe 0.411 ns | met |
+| scheduled groups at slow | within 150 ps of plan | `sram_early` 1.329 to 1.453 ns (plan 1.4), loop groups 2.296 to 2.452 ns (plan 2.35) | met |
+| hold buffers | < 8% of cell area | 1.86% (1,123 cells) | met |
+| static IR drop per rail | <= 3% | 0.20% VDD, 0.25% VSS (static, fed at the 78 TopMetal1 pin shapes of each rail) | met |
 | receive-to-transmit latency, 64 words | <= 70 cycles | 68 | met |
 | copy, 64 words, banks free | <= 66 cycles | 66 | met |
-| placed instances | about 32,000 | 48,567 with `DEADLINE_ENTRIES` = 16 | open |
-| synthesized cells | <= 96,000 | 44,115 | met |
-| LVS, routing, antennas, grid, placement, macros | clean | clean | met |
-| DRC (kit deck, main and extra rules) | no marker | no marker | met |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | met |
+| coverage | 90% of lines and branches | 96.57% of lines, 94.74% of branches | met |
+| placed instances | about 32,000 | 48,524 with `DEADLINE_ENTRIES` = 16 | open |
+| synthesized cells | <= 96,000 | 44,282 | met |
+| DRC (kit deck, main and extra rules), LVS | clean | no marker, LVS clean | met |
+| power, workload run | reported | 18.06 mW | - |
 
-The outline is a 1.5:1 core of 1,962.72 x 1,307.88 um (die 1,982.88 x
-1,330.56 um, 2,638,300 um2) at 53.0% utilization on the scan-replaced cells
-plus macros; the routed design reads 59.6% with tree, repair and hold
-buffers. `DEADLINE_ENTRIES` is at 16, its lowest accepted value, because the
-design came out larger than planned (8,551 flops against about 8,000, with
-the receive descriptors three times their estimate); no value from 16 to 48
-reaches 32,000 placed instances.
+The whole run ended `SIGNOFF OPEN frgw (not signed off): 27 passed; open:
+slack, clocks`. The clock-tree rows come from `scripts/check_clock_tree.tcl` on the final
+database with its extracted slow-corner parasitics, and the hold-buffer row
+from `scripts/check_hold_area.tcl`. The other rows are the sign-off
+command's.
+
+The outline of the frozen RTL is a 1.5:1 core of 1,969.44 x 1,311.66 um
+(die 1,989.60 x 1,334.34 um, 2,654,803 um2) at 53.05% utilization on the
+scan-replaced cells plus macros. `DEADLINE_ENTRIES` is at 16, its lowest
+accepted value, because the design came out larger than planned (8,681
+flops against about 8,000, with the receive descriptors three times their
+estimate), so no value from 16 to 48 reaches 32,000 placed instances.
 
 ## Closed and open
 
-The design is **not signed off**. Every miss of the first full pass is
-listed with its figure in `signoff/pending` and `tb/pending`.
+The design is **not signed off**. Every miss is listed with its figure in
+`signoff/pending`.
 
 Closed:
 
 - Specification, interface, review table (both reviews) and integration
   notes in `doc/`, the two Murphi models and the reference model.
-- RTL of every unit, and the testbench: all nine runs pass on the RTL and on
-  the synthesized and final netlists (gate-level from random and all-ones
-  starts, run with the bench of commit `ae164f1`), and reach 90% line and
-  branch coverage. The control-logic mutant
-  bar is met (15 of 20 caught).
-- Flow from ORFS synthesis through routing, ECO, fill and GDS, with the
-  skew schedule in `skew/frgw_skew_schedule.csv`.
-- Sign-off checks that pass on the first full pass: lock, design, bench,
-  coverage, gatesim, size, structure, equivalence, RTL match, crossings,
-  placement, macros, grid, routing, antennas, power, IR drop, DRC, LVS,
-  corners, parasitics, constraints, SDC, exceptions, goals.
-- Own checks: TMR copies counted in the final netlist, TMR upset, four-state
-  reset, scan shift through all eight chains of the final netlist, hold-buffer
-  area; each is also run on a bad input that must fail.
+- RTL of every unit, frozen at commit `16160f0` with the outline above, and
+  the testbench: all nine runs pass on the RTL and on the synthesized and
+  final netlists, reach 90% line and branch coverage, and catch 26 of 30
+  mutants.
+- Flow from ORFS synthesis through placement, clock tree with the skew
+  schedule (`skew/frgw_skew_schedule.csv`), repair, shift-mode hold repair,
+  routing, a three-round ECO, fill, GDS and hand-off views.
+- Hold in both modes, electrical limits, and every clock-tree target of the
+  requirements except clock-pin slew.
+- Own checks on the final database, each also run on a bad input that must
+  fail: TMR copies counted in the final netlist, TMR upset, four-state
+  reset, scan shift through all eight chains, clock tree, hold-buffer area.
 
 Open:
 
-- Setup at slow misses by 0.515 ns on host reads of the routing ways: their
-  raw read data runs to the host bridge register in the east column. The fix
-  is a capture register beside the ways, an RTL change, so RTL freeze is not
-  declared yet.
-- Hold misses in shift mode (hold repair ran with the functional constraints
-  only) and one functional hold miss of 5 ps at the fast corner.
-- Clock tree: clk_core skew 0.876 ns, 8 sinks 3 ps over 2.7 ns, the SRAM
-  clocks 1.284 to 1.775 ns against the planned 1.4 ns, clock-pin slew of
-  470 ps at typical on the deadline-entry gates, and slew, capacitance and
-  fanout misses on 11 clock buffers and about 60 signal pins.
-- Mutants: 24 of 30 caught against 26 needed (control mutants 15 of 20, met).
-- Size: 48,567 placed instances against about 32,000 planned.
+- Setup at slow misses by 0.094 ns on 2 endpoints. The last ECO round sizes
+  on the parasitics from before its own reroute, and the rerouted nets come
+  back slower. A further sizing round on the routed database is the next
+  step.
+- Clock-pin slew at typical is 285 ps on 97 register clock pins, on leaf
+  nets whose registers lie apart. The tree stage bounds slew at 0.15 ns at
+  slow on placement estimates, which routing exceeds.
+- Size: 48,524 placed instances against about 32,000 planned.
 - The design is one flat level, so flat timing across a hierarchy does not
   apply.
 
@@ -98,7 +100,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on the RTL, the flow through detailed placement with the floorplan,
 scan and constraint checks (each also on a bad input that must fail), the
 early sign-off run on the placed database, and the own TMR and reset checks.
-CI on a clean clone of commit `547b411` passed (`.ci/run`, 36 minutes on a loaded machine).
+CI passed on the landing of commit `69043ad` (`.ci/run`, 948 s).
 Other targets:
 
 | target | what it does |
@@ -123,7 +125,7 @@ KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs
 | folder | contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `frgw.sv` is the top |
-| `tb/` | the self-checking top-level testbench, and `tb/pending` |
+| `tb/` | the self-checking top-level testbench |
 | `tests/` | own checks (scan shift, four-state reset, TMR upset) and their bad inputs |
 | `model/` | Murphi models and the reference model |
 | `constraints/` | SDC for the functional and scan-shift modes |
