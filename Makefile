@@ -115,25 +115,39 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: ci test bench early signoff own-checks
 
-# The bench, coverage and mutants on the RTL, then the flow through
-# placement with its checks, the early sign-off run on the placed database
-# and the short own checks.
+# The bench, coverage and mutants on the RTL, the flow through placement
+# with its checks, the early sign-off run on the placed database and the
+# short own checks. CI runs this with make -j. The bench run needs nothing
+# that the flow builds and is the longest part, so it is listed first and
+# the flow runs beside it. Shared stages are built once, every check has its
+# own log or database, and each sign-off run has its own --out.
 ci: bench flow-check check-floorplan-bad check-modes-bad early tmr tmr-bad tmr-upset tmr-upset-bad reset-x reset-x-bad
 
 test: ci
 
+# Cores for each sign-off run, so that both fit beside the flow on a
+# 15-core machine. The bench run compiles three Verilator models of four
+# cores each, and below 9 cores the third waits for another to finish.
+BENCH_CORES ?= 10
+EARLY_CORES ?= 2
+
 bench:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(BENCH_CORES) --out $(SIGNOFF_OUT)/bench
 
 early: $(BUILD)/6_place.odb
-	$(SIGNOFF) --early $(BUILD)/6_place.odb --out $(SIGNOFF_OUT)/early
+	$(SIGNOFF) --early $(BUILD)/6_place.odb -j $(EARLY_CORES) --out $(SIGNOFF_OUT)/early
 
 own-checks: tmr tmr-bad tmr-upset tmr-upset-bad reset-x reset-x-bad scan-shift scan-shift-bad backend-checks
 
-# Every level from a clean checkout to GDS, the whole sign-off and the own checks
+# Every level from a clean checkout to GDS, the own checks and the whole
+# sign-off, whose figures are recorded in runs/signoff.csv.
+SIGNOFF_CORES ?= 12
+# A failed own check still lets the sign-off run, and fails the target after it.
 signoff: backend
-	$(MAKE) own-checks CHECK_ODB=$(BUILD)/12_final.odb CHECK_STAGE=12_final CHECK_SYNTH=$(BUILD)/12_final.v
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/frgw
+	status=0; \
+	$(MAKE) -k own-checks CHECK_ODB=$(BUILD)/12_final.odb CHECK_STAGE=12_final CHECK_SYNTH=$(BUILD)/12_final.v || status=1; \
+	$(SIGNOFF) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/frgw || status=1; \
+	exit $$status
 
 # MODEL
 model:

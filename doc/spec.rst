@@ -158,6 +158,172 @@ counts, so a single upset is corrected and seen. Each copy sits in its own
 kept module, because synthesis merges flops with equal inputs and would
 leave one copy with the voter reduced to a wire.
 
+Placed size
+-----------
+
+The requirements estimate about 32,000 placed instances. The second full
+pass (RTL of commit ``16160f0`` with ``DEADLINE_ENTRIES`` at 16, flow of
+commit ``a1e5af7``) places 48,524, so we correct the plan to about 48,500
+at 16 entries. The counts below come from its synthesized netlist
+(``1_synth.v``) and from the netlist written from its final database
+(``12_final.odb``, 15:32 on 20 December 2026) by
+``scripts/count_instances.py``. An instance with a hierarchical name
+belongs to the unit of its first name part. Logic that Yosys leaves unnamed
+goes to the unit of the registers it feeds, or to the shared row when it
+feeds several units. Cells that the flow inserts are counted by their name
+prefix. The 86,890 filler cells of the database are not counted, and it
+contains no tap or decap cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 13 13
+
+   * - unit or kind
+     - synthesized
+     - placed
+     - flops placed
+     - ties placed
+   * - ``u_pe`` (protocol core)
+     - 11,540
+     - 9,337
+     - 1,305
+     - 3
+   * - ``u_rx_writer_a``, ``u_rx_writer_b``
+     - 7,852
+     - 7,026
+     - 2,065
+     - 1
+   * - ``u_deadline`` (16 entries)
+     - 6,450
+     - 5,468
+     - 1,026
+     - 0
+   * - ``u_fifo_rx_*``, ``u_fifo_tx_*`` (4)
+     - 1,827
+     - 2,843
+     - 1,232
+     - 1,104
+   * - ``u_tx_sched_a``, ``u_tx_sched_b``
+     - 2,789
+     - 2,404
+     - 572
+     - 0
+   * - SRAM wrappers with the 7 macros (``u_rxbuf_*``, ``u_txbuf_*``,
+       ``u_route_way*``, ``u_tstamp``)
+     - 1,178
+     - 2,075
+     - 293
+     - 971
+   * - ``u_fab_in``, ``u_fab_out``
+     - 2,257
+     - 1,974
+     - 638
+     - 0
+   * - ``u_axi``
+     - 2,050
+     - 1,665
+     - 324
+     - 1
+   * - ``u_copy``
+     - 1,613
+     - 1,407
+     - 367
+     - 0
+   * - ``u_cfg_xfer``, ``u_time_xfer``
+     - 1,114
+     - 1,191
+     - 309
+     - 215
+   * - ``u_host_bridge``
+     - 645
+     - 570
+     - 159
+     - 0
+   * - ``u_route``
+     - 535
+     - 472
+     - 160
+     - 0
+   * - arbiters, reset and clear synchronizers, clock muxes
+     - 64
+     - 94
+     - 55
+     - 30
+   * - logic shared by several units
+     - 4,014
+     - 1,623
+     - 176
+     - 0
+   * - logic that drives output ports only
+     - 361
+     - 214
+     - 0
+     - 0
+   * - clock tree (``clkbuf_*``, ``clock_split*``, trunk, root and trim
+       buffers)
+     - 0
+     - 2,422
+     - 0
+     - 0
+   * - skew schedule buffers (``*_skew*``)
+     - 0
+     - 39
+     - 0
+     - 0
+   * - repair buffers (``place*``, ``fanout*``, ``load_slew*``,
+       ``eco_drive*``)
+     - 0
+     - 6,190
+     - 0
+     - 0
+   * - hold buffers (``hold*``)
+     - 0
+     - 1,123
+     - 0
+     - 0
+   * - port buffers and port ties (``input*``, ``output*``)
+     - 0
+     - 209
+     - 0
+     - 2
+   * - antenna diodes (``ANTENNA_*``)
+     - 0
+     - 178
+     - 0
+     - 0
+   * - total
+     - 44,289
+     - 48,524
+     - 8,681
+     - 2,327
+
+The synthesized count is 44,282 standard cells and the 7 macros. There is
+no lockup latch, because every chain stays in one clock domain, and the
+210 clock gates are inside the unit rows.
+
+The flops come out near the plan, at 8,681 against about 8,000. The logic
+does not. Synthesis gives 35,391 cells besides flops, clock gates and
+macros, and 8,246 of them are buffers, which the floorplan stage removes
+before placement repairs the netlist again. The 27,140 logic cells left in
+the units and the shared rows are about twice the 14,000 that the plan left beside the flops
+in its 22,000 synthesized cells. The protocol core alone has 8,015 logic
+cells for its 1,305 flops, and the deadline unit 4,421 at 16 entries.
+
+The flow then adds more than the plan allowed:
+
+* 2,325 tie cells inside the units, which the plan did not count. Every
+  flop without a reset is a reset flop with its ``RESET_B`` tied high, the
+  macro test inputs are tied low, and ``repair_tie_fanout`` in the
+  floorplan stage gives every tied pin its own tie cell. Most of them sit
+  in the FIFO entries, the SRAM wrappers and the crossings.
+* 9,774 clock tree, skew schedule, repair and hold buffers, against about
+  8,000 planned. The repair buffers of ``repair_design`` and the ECO are
+  6,190 of them.
+* 387 port buffers, port ties and antenna diodes.
+
+The deadline unit holds 5,468 of the 48,524 instances at 16 entries, so no
+accepted value of ``DEADLINE_ENTRIES`` brings the block near 32,000.
+
 Data flow
 =========
 
@@ -774,6 +940,15 @@ rst_pe_n alone
   command in flight is lost. Both transfers read busy while clk_pe is in
   reset, so ``CFG_LOAD`` and ``POC_CMD`` answer SLVERR then. The host must
   configure the core again (``CONFIG``, ``CFG_LOAD``, ``READY``, ``RUN``).
+  The configuration applied in the protocol core returns to the reset
+  values of CFG0 to CFG6 (80 microticks per macrotick, a TSS of 5 bits,
+  both channels disabled and every other field 0), while the registers
+  CFG0 to CFG7 keep what the host wrote, so a ``CFG_LOAD`` in POC config
+  applies them again without rewriting. The macrotick prescaler restarts
+  when the reset ends and counts 80 microticks a macrotick until the next
+  load, which takes effect at the following macrotick boundary. A
+  ``READY`` and ``RUN`` without a new load start a node that neither
+  sends nor receives.
 
 Each reset pin must stay low for the minimum time given in
 ``integration.rst``, with all three clocks running, so that the neighbours' clears still hold

@@ -1,4 +1,4 @@
-BACKEND_THREADS ?= 8
+BACKEND_THREADS ?= 12
 PLACED_DB ?= 6_place.odb
 FLOW_OUT = build/flow
 BACKEND_SCRATCH = build/backend
@@ -26,7 +26,7 @@ $(eval $(call content,8_repair,$(FLOW_OUT)/7_cts.odb flow/repair.tcl $(BACKEND_T
 $(eval $(call content,8_shift,$(FLOW_OUT)/8_repair.odb flow/shift_hold.tcl $(BACKEND_TCL) $(BACKEND_SDC)))
 $(eval $(call content,9_groute,$(FLOW_OUT)/8_shift.odb flow/route.tcl $(BACKEND_TCL) $(BACKEND_SDC)))
 $(eval $(call content,10_route,$(FLOW_OUT)/9_groute.odb flow/route.tcl $(BACKEND_TCL) $(BACKEND_SDC)))
-$(eval $(call content,11_eco,$(FLOW_OUT)/10_route.odb flow/eco.tcl flow/skew_schedule.tcl flow/regroup.tcl skew/frgw_skew_schedule.csv $(BACKEND_TCL) $(BACKEND_SDC)))
+$(eval $(call content,11_eco,$(FLOW_OUT)/10_route.odb flow/eco.tcl flow/eco_rounds.sh flow/skew_schedule.tcl flow/regroup.tcl skew/frgw_skew_schedule.csv $(BACKEND_TCL) $(BACKEND_SDC)))
 $(eval $(call content,12_final,$(FLOW_OUT)/11_eco.odb flow/finish.tcl scripts/layout_image.py $(BACKEND_TCL) $(BACKEND_SDC)))
 
 cts: $(FLOW_OUT)/7_cts.odb
@@ -48,17 +48,14 @@ route: $(FLOW_OUT)/10_route.odb
 $(FLOW_OUT)/10_route.odb: $(FLOW_OUT)/10_route.sum
 	$(call run_stage,ROUTE_STEP=detail $(STAGE_LIMIT) $(OPENROAD_RUN) flow/route.tcl,10_route)
 
-# Two functional rounds, since rerouted nets come out of extraction with
-# new misses, and a shift round for the scan paths. Extraction and repair
-# run in separate sessions.
+# Rounds of repair and reroute, each on a fresh extraction, until both
+# modes meet their floors (flow/eco_rounds.sh). The stage fails after
+# ECO_ROUNDS rounds.
+ECO_ROUNDS = 5
 eco: $(FLOW_OUT)/11_eco.odb
 $(FLOW_OUT)/11_eco.odb: $(FLOW_OUT)/11_eco.sum
-	$(call run_stage,ECO_STEP=extract ECO_INPUT=10_route ECO_OUTPUT=11_eco_1 $(STAGE_LIMIT) $(OPENROAD_RUN) flow/eco.tcl,11_eco_1_extract)
-	$(call run_stage,ECO_STEP=repair ECO_MODE=func ECO_TRIM=1 ECO_INPUT=10_route ECO_OUTPUT=11_eco_1 $(STAGE_LIMIT) $(OPENROAD_RUN) flow/eco.tcl,11_eco_1)
-	$(call run_stage,ECO_STEP=extract ECO_INPUT=11_eco_1 ECO_OUTPUT=11_eco_2 $(STAGE_LIMIT) $(OPENROAD_RUN) flow/eco.tcl,11_eco_2_extract)
-	$(call run_stage,ECO_STEP=repair ECO_MODE=func ECO_TRIM=0 ECO_INPUT=11_eco_1 ECO_OUTPUT=11_eco_2 $(STAGE_LIMIT) $(OPENROAD_RUN) flow/eco.tcl,11_eco_2)
-	$(call run_stage,ECO_STEP=extract ECO_INPUT=11_eco_2 ECO_OUTPUT=11_eco $(STAGE_LIMIT) $(OPENROAD_RUN) flow/eco.tcl,11_eco_3_extract)
-	$(call run_stage,ECO_STEP=repair ECO_MODE=shift ECO_TRIM=0 ECO_INPUT=11_eco_2 ECO_OUTPUT=11_eco $(STAGE_LIMIT) $(OPENROAD_RUN) flow/eco.tcl,11_eco_3)
+	@mkdir -p $(BACKEND_LOGS)
+	bash flow/eco_rounds.sh $(ECO_ROUNDS) $(BACKEND_LOGS) $(STAGE_LIMIT) $(OPENROAD_RUN)
 
 # FINAL DATABASE, GDS AND VIEWS
 final: $(FLOW_OUT)/12_final.odb

@@ -45,6 +45,17 @@ set hold_margin 0.05
 # setup reads up to 0.6 ns worse at global route than on placement.
 set hold_setup_guard 0.4
 
+# ECO
+# Rounds end when the extracted setup and hold meet these floors at every
+# corner in both modes. Each round sizes and buffers past them, since its
+# own reroute gives some of it back.
+set eco_setup_floor 0.02
+set eco_hold_floor 0.02
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05
+set eco_clock_slew_bound 0.16           ;# slow corner, for 150 ps at typical (typical reads 0.6 to 0.85 of slow)
+set eco_clock_group_span 100.0
+
 # ROUTING
 # Metal3 at 0.5 left about 40 gcells east of the south pins over by one or
 # two tracks, where the deadline entries' gates sit. 0.35 routes with none.
@@ -60,19 +71,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # estimates take the same spread, so that they are not 12% light at the
 # slow corner ahead of extraction.
 proc set_corner_parasitics {} {
-  global platform_dir capacitance_scale
+  global capacitance_scale
   set_parasitics
-  set input [open $platform_dir/setRC.tcl]
-  set rules [read $input]
-  close $input
   foreach corner [sta::scenes] {
-    set scale [dict get $capacitance_scale $corner]
-    foreach {line layer resistance capacitance} [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $rules] {
-      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $corner
-    }
-    foreach {line kind resistance capacitance} [regexp -all -inline -line {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $rules] {
-      set_wire_rc -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $corner
-    }
+    apply_wire_values $corner [dict get $capacitance_scale $corner]
   }
 }
 
@@ -146,4 +148,72 @@ proc report_stage_timing {stage} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
+}
+
+proc clock_net_inputs {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Loads grouped by place, at most max_tree_fanout to a group and all within
+# span (um, Manhattan) of the group's first load.
+proc clock_load_groups {loads span} {
+  global max_tree_fanout
+  set placed {}
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    lappend placed [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] $iterm]
+  }
+  set groups {}
+  foreach load [lsort -real -index 0 $placed] {
+    lassign $load x y iterm
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] seed_x seed_y members
+      if {[llength $members] < $max_tree_fanout && abs($x - $seed_x) + abs($y - $seed_y) <= $span} {
+        lappend members $iterm
+        lset groups $index [list $seed_x $seed_y $members]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $x $y [list $iterm]]
+    }
+  }
+  set result {}
+  foreach group $groups {
+    lappend result [lindex $group 2]
+  }
+  return $result
+}
+
+proc load_centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set sum_x [expr {$sum_x + [ord::dbu_to_microns [$box xMin]]}]
+    set sum_y [expr {$sum_y + [ord::dbu_to_microns [$box yMin]]}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# A net named like an instance is misread in SPEF, where NET:NODE then
+# parses as INSTANCE:PIN and the net loses its parasitics. Such a net is
+# renamed before any database that is extracted is written.
+proc rename_instance_named_nets {} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      $net rename ${name}_net
+      puts "net $name renamed ${name}_net"
+    }
+  }
 }

@@ -93,16 +93,6 @@ set clock_slew_bound 0.15
 set clock_group_span 100.0
 set clock_split_cell sg13g2_buf_8
 
-proc clock_net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
 # Only register and macro clock pins are held to the slew bound. Tree
 # buffers take the slew of their level and stay balanced.
 proc worst_load_slew {loads} {
@@ -118,48 +108,6 @@ proc worst_load_slew {loads} {
     }
   }
   return $worst
-}
-
-proc load_groups {loads span} {
-  global max_tree_fanout
-  set placed {}
-  foreach iterm $loads {
-    set box [$iterm getBBox]
-    lappend placed [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] $iterm]
-  }
-  set groups {}
-  foreach load [lsort -real -index 0 $placed] {
-    lassign $load x y iterm
-    set joined 0
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      lassign [lindex $groups $index] seed_x seed_y members
-      if {[llength $members] < $max_tree_fanout && abs($x - $seed_x) + abs($y - $seed_y) <= $span} {
-        lappend members $iterm
-        lset groups $index [list $seed_x $seed_y $members]
-        set joined 1
-        break
-      }
-    }
-    if {!$joined} {
-      lappend groups [list $x $y [list $iterm]]
-    }
-  }
-  set result {}
-  foreach group $groups {
-    lappend result [lindex $group 2]
-  }
-  return $result
-}
-
-proc centroid_of {iterms} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $iterms {
-    set box [$iterm getBBox]
-    set sum_x [expr {$sum_x + [ord::dbu_to_microns [$box xMin]]}]
-    set sum_y [expr {$sum_y + [ord::dbu_to_microns [$box yMin]]}]
-  }
-  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
 proc clock_tree_nets {} {
@@ -187,7 +135,7 @@ proc clock_tree_nets {} {
 # and drives the wire instead.
 set moved_roots 0
 foreach gate $clock_gates {
-  set loads [clock_net_loads [[$gate findITerm GCLK] getNet]]
+  set loads [clock_net_inputs [[$gate findITerm GCLK] getNet]]
   if {[llength $loads] != 1} {
     continue
   }
@@ -212,7 +160,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -placement
   set changed 0
   foreach net [clock_tree_nets] {
-    set loads [clock_net_loads $net]
+    set loads [clock_net_inputs $net]
     set slew [worst_load_slew $loads]
     if {[llength $loads] <= $max_tree_fanout && $slew <= $clock_slew_bound} {
       continue
@@ -220,7 +168,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     # A net over the fanout limit alone is cut into as few groups as the
     # limit allows.
     set span [expr {$slew > $clock_slew_bound ? $clock_group_span : 1e6}]
-    set groups [load_groups $loads $span]
+    set groups [clock_load_groups $loads $span]
     if {[llength $groups] == 1 && ([llength $loads] > $max_tree_fanout || [$net getName] in $split_nets_done)} {
       continue
     }
@@ -233,7 +181,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
       set input_net [[$driver findITerm A] getNet]
     }
-    if {[llength $groups] > 1 && $input_net ne "" && [llength [clock_net_loads $input_net]] + [llength $groups] - 1 <= $max_tree_fanout} {
+    if {[llength $groups] > 1 && $input_net ne "" && [llength [clock_net_inputs $input_net]] + [llength $groups] - 1 <= $max_tree_fanout} {
       # Behind a clock gate the clones are the smaller sg13g2_buf_8 and
       # stand beside the gate, whose weak output must drive them all.
       set clone_master [$driver getMaster]
@@ -258,7 +206,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
           set box [$gate_driver getBBox]
           lassign [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]] x y
         } else {
-          lassign [centroid_of $group] x y
+          lassign [load_centroid $group] x y
         }
         $clone setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
         $clone setPlacementStatus PLACED
@@ -273,7 +221,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
           lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         }
         insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $clock_split_cell \
-          -location [centroid_of $group] -buffer_name clock_split -net_name clock_split_net
+          -location [load_centroid $group] -buffer_name clock_split -net_name clock_split_net
       }
     }
     lappend split_nets_done [$net getName]

@@ -5,18 +5,7 @@ set step $::env(FINISH_STEP)
 if {$step eq "final"} {
   load_routed_stage 11_eco.odb {slow typ fast}
 
-  # NAMES
-  # A net named like an instance is misread in SPEF, where NET:NODE then
-  # parses as INSTANCE:PIN and the net loses its parasitics. Such a net is
-  # renamed, which leaves its wires as they are.
-  set block [ord::get_db_block]
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-      $net rename ${name}_net
-      puts "net $name renamed ${name}_net"
-    }
-  }
+  rename_instance_named_nets
 
   # FILL
   filler_placement $fill_cells

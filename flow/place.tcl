@@ -13,7 +13,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 # Port buffers keep the pins' loads and drive at one cell. The repair then
 # buffers the high fanout nets (scan_en, resets, chain links) and long wires.
 buffer_ports -inputs -outputs
-repair_design
+repair_design -max_wire_length $max_wire_length -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # DETAILED PLACEMENT
 detailed_placement

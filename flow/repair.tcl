@@ -11,7 +11,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # DESIGN RULES
-repair_design
+repair_design -max_wire_length $max_wire_length -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 estimate_parasitics -placement
 

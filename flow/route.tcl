@@ -17,7 +17,7 @@ if {$step eq "global"} {
   report_stage_timing 9_groute_before
 
   # REPAIR
-  repair_design
+  repair_design -max_wire_length $max_wire_length -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
   global_route -start_incremental
@@ -48,6 +48,7 @@ if {$step eq "global"} {
   }
   check_antennas -report_file [file join $report_dir 10_antennas.rpt]
 
+  rename_instance_named_nets
   write_stage 10_route.odb
 } else {
   error "ROUTE_STEP must be global or detail, not $step"

@@ -81,6 +81,30 @@ set macro_strap_pitch 24.0
 # PLACEMENT
 set place_density 0.60
 
+# ELECTRICAL REPAIR
+# Long nets are buffered from placement on, so that no weak driver reaches
+# routing on a long wire (sg13g2_buf_1 on 685 um was seen). The margins
+# leave room for the routed wires, which came out heavier than estimated.
+set max_wire_length 300
+set repair_slew_margin 20
+set repair_cap_margin 20
+
+# PARASITIC ESTIMATES
+# Factors on the platform's wire values, fitted to OpenRCX on the routed
+# second full pass. Metal5 carried 2.4 times the platform's capacitance,
+# Metal2 and Metal3 a quarter of its resistance, and each via 16 ohm
+# against 2. The Metal2 and Metal3 capacitance factors also absorb the
+# global router's longer lengths there.
+set estimate_scale {
+  Metal2 {r 0.124 c 0.652}
+  Metal3 {r 0.224 c 0.826}
+  Metal4 {r 0.649 c 0.933}
+  Metal5 {r 0.654 c 2.439}
+  via {r 7.776}
+  signal {r 0.921 c 1.065}
+  clock {r 0.701 c 1.138}
+}
+
 # ROUTING
 set signal_layers {Metal2 Metal5}
 set clock_layers {Metal2 Metal5}
@@ -125,9 +149,35 @@ proc read_constraints {mode} {
   }
 }
 
+# The platform's wire values, scaled by the fit of estimate_scale. With a
+# corner, capacitance also takes that corner's spread.
+proc apply_wire_values {{corner ""} {spread 1.0}} {
+  global platform_dir estimate_scale
+  set input [open $platform_dir/setRC.tcl]
+  set rules [read $input]
+  close $input
+  set corner_option [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  foreach {line layer resistance capacitance} [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $rules] {
+    set scale {r 1.0 c 1.0}
+    if {[dict exists $estimate_scale $layer]} {
+      set scale [dict get $estimate_scale $layer]
+    }
+    set_layer_rc -layer $layer -resistance [expr {$resistance * [dict get $scale r]}] \
+      -capacitance [expr {$capacitance * [dict get $scale c] * $spread}] {*}$corner_option
+  }
+  foreach {line via resistance} [regexp -all -inline -line {^set_layer_rc -via (Via[0-9]) -resistance (\S+)} $rules] {
+    set_layer_rc -via $via -resistance [expr {$resistance * [dict get $estimate_scale via r]}] {*}$corner_option
+  }
+  foreach {line kind resistance capacitance} [regexp -all -inline -line {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $rules] {
+    set_wire_rc -$kind -resistance [expr {$resistance * [dict get $estimate_scale $kind r]}] \
+      -capacitance [expr {$capacitance * [dict get $estimate_scale $kind c] * $spread}] {*}$corner_option
+  }
+}
+
 proc set_parasitics {} {
   global platform_dir signal_layers clock_layers
   source $platform_dir/setRC.tcl
+  apply_wire_values
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 }
 

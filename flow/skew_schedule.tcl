@@ -174,6 +174,25 @@ proc add_stage {group iterms cell location} {
     -location $location -buffer_name ${group}_skew -net_name ${group}_skew_net
 }
 
+# A trim buffer follows its load. An sg13g2_buf_2 in front of five to seven
+# registers that lay apart gave 285 ps of slew at typical.
+proc trim_cell {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [iterm_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= 2 && $span < 50.0} {
+    return sg13g2_buf_2
+  } elseif {[llength $iterms] <= 4 && $span < 150.0} {
+    return sg13g2_buf_4
+  }
+  return sg13g2_buf_8
+}
+
 # LATE SINKS
 # The tree builder pads short branches with delay buffers up to its deepest
 # one. Where that pushes the latest sink of a domain past the cap, or more
@@ -294,7 +313,7 @@ if {"trim" in $schedule_steps} {
       set stages 0
       set latency [mean_pin_latency $branch]
       while {$latency < $floor && $stages < 6} {
-        add_stage ${clock}_trim $branch [lindex $schedule_cells 0] [centroid $branch]
+        add_stage ${clock}_trim $branch [trim_cell $branch] [centroid $branch]
         incr stages
         set latency [mean_pin_latency $branch]
       }

@@ -409,6 +409,52 @@ def copy_decision(table, hit, words, length):
     return table.claim(route.dest_kind, route.dest_slot, route.buffer_base, words, length, hit.index)
 
 
+# PROTOCOL CORE CONFIGURATION
+
+POC_DEFAULT_CONFIG = 0
+POC_CONFIG = 1
+CFG_RESET_WORDS = (0x0000_0550, 0, 0, 0, 0, 0, 0, 0)    # 80 microticks, TSS 5
+
+
+def microticks_of(words):
+    return words[0] & 0xFF
+
+
+# The registers sit in the cfg domain and the applied copy in the pe domain,
+# so a pe reset clears only the copy.
+@dataclass
+class ProtocolCore:
+    registers: list = field(default_factory=lambda: list(CFG_RESET_WORDS))
+    applied: list = field(default_factory=lambda: list(CFG_RESET_WORDS))
+    state: int = POC_DEFAULT_CONFIG
+    ignored: bool = False
+
+    def pe_reset(self):
+        self.applied = list(CFG_RESET_WORDS)
+        self.state = POC_DEFAULT_CONFIG
+
+    def cfg_load(self):
+        self.ignored = self.state != POC_CONFIG
+        if not self.ignored:
+            self.applied = list(self.registers)
+
+
+# Macrotick boundaries in clk_pe cycles from the end of a pe reset. loads
+# holds (cycle, microticks) of each applied load. A macrotick takes the
+# length applied before it starts.
+def macrotick_boundaries(loads, until):
+    boundaries = []
+    start = 0
+    while start <= until:
+        boundaries.append(start)
+        length = microticks_of(CFG_RESET_WORDS)
+        for cycle, microticks in loads:
+            if cycle < start:
+                length = microticks
+        start += length
+    return boundaries
+
+
 # SELF-TEST
 
 def self_test():
@@ -560,6 +606,21 @@ def self_test():
     words = tx_fifo_words(11, 7, 8, [1, 2, 3, 4])
     check("tx header", words[0], (1 << 35) | (11 << 16) | (8 << 9) | 7)
     check("tx last mark", [(w >> 34) & 1 for w in words], [0, 0, 0, 0, 1])
+
+    # configuration across a pe reset
+    core = ProtocolCore()
+    core.registers[0] = 0x0000_05FF
+    core.cfg_load()
+    check("load outside config ignored", (core.ignored, microticks_of(core.applied)), (True, 80))
+    core.state = POC_CONFIG
+    core.cfg_load()
+    check("load in config", (core.ignored, microticks_of(core.applied)), (False, 255))
+    core.pe_reset()
+    check("pe reset restores the reset values", core.applied, list(CFG_RESET_WORDS))
+    check("pe reset keeps the registers", microticks_of(core.registers), 255)
+    check("first boundaries after a pe reset", macrotick_boundaries([(100, 40)], 250), [0, 80, 160, 200, 240])
+    check("load takes effect at the next boundary",
+          all(b % 40 == 0 for b in macrotick_boundaries([(330, 40)], 2000)), True)
 
     print(f"{passed} passed, {failed} failed")
     return failed == 0

@@ -88,3 +88,9 @@ max = 70
 [[goal]]
 figure = "bench_copy_cycles"
 max = 66
+
+# Outline at RTL freeze: a 1.5:1 core at 53% starting utilization on the
+# scan-replaced cells plus macros (die 1,989.60 x 1,334.34 um)
+[[goal]]
+figure = "die_area_um2"
+max = 2655000

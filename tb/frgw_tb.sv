@@ -2325,6 +2325,66 @@ module frgw_tb;
       fail($sformatf("SLOTS 0x%08h in static slot %0d of the integration cycle", data, slot));
   endtask
 
+  // PRESCALER AFTER A PE RESET
+  int pe_edges;
+
+  always @(posedge clk_pe)
+    pe_edges++;
+
+  // Loads a macrotick of old_microticks, resets clk_pe alone and restarts as
+  // coldstarter on a silent bus with the bench's 40 microticks. The prescaler
+  // restarts at 80 microticks whatever was loaded before, so the first frame's
+  // clk_pe edge counted from the release is the same modulo 40 for any
+  // old_microticks.
+  task automatic coldstart_phase(input int old_microticks, output int residue);
+    cluster_t c;
+    logic [31:0] data;
+    logic [31:0] first_word;
+    int released;
+    realtime limit;
+    bit sent;
+    c = small_cluster(6);
+    c.key_slot = 1;
+    c.key_startup = 1;
+    c.listen_timeout = 3;
+    poc_command(CMD_CONFIG);
+    wait_poc(POC_CONFIG, 20_000, "CONFIG before the pe reset");
+    for (int i = 0; i < 8; i++)
+      reg_write(REG_CFG0 + 16'(4 * i), config_word(c, i));
+    first_word = config_word(c, 0);
+    first_word[7:0] = 8'(old_microticks);
+    reg_write(REG_CFG0, first_word);
+    reg_write(REG_CFG_LOAD, 32'h1);
+    do reg_read(REG_XFER_STATUS, data); while (data[0]);
+    reg_write(REG_CFG0, config_word(c, 0));
+
+    @(negedge clk_pe);
+    rst_pe_n = 0;
+    repeat (12) @(negedge clk_pe);
+    rst_pe_n = 1;
+    released = pe_edges;
+
+    // the load lands after the first macrotick and before 80 + 255 microticks
+    #(1500);
+    poc_command(CMD_CONFIG);
+    reg_write(REG_CFG_LOAD, 32'h1);
+    do reg_read(REG_XFER_STATUS, data); while (data[0]);
+    if (data[2])
+      fail("configuration after a pe reset ignored in POC config");
+    poc_command(CMD_READY);
+    poc_command(CMD_RUN);
+    limit = $realtime + 60_000;
+    do @(negedge clk_pe); while (fr_a_txen_n && $realtime < limit);
+    sent = !fr_a_txen_n;
+    residue = (pe_edges - released) % c.microticks;
+    if (!sent)
+      fail($sformatf("no coldstart frame after a pe reset that followed a %0d-microtick load", old_microticks));
+    note($sformatf("coldstart frame %0d clk_pe edges after the pe reset, %0d into a macrotick, after a %0d-microtick load",
+                   pe_edges - released, residue, old_microticks));
+    poc_command(CMD_HALT);
+    wait_poc(POC_HALT, 20_000, "HALT after the coldstart phase check");
+  endtask
+
   // The design integrates behind the bench and follows a step of the bench's
   // time base; then it starts the cluster itself as coldstarter.
   task automatic test_startup();
@@ -2333,6 +2393,16 @@ module frgw_tb;
     realtime run_at;
     realtime zero;
     int n;
+    int reference;
+    int residue;
+
+    // configuration after a pe reset, on a silent bus
+    coldstart_phase(80, reference);
+    coldstart_phase(255, residue);
+    if (residue != reference)
+      fail($sformatf("coldstart phase after a pe reset follows the load before it: %0d against %0d clk_pe cycles",
+                     residue, reference));
+
     c = small_cluster(6);
     c.key_sync = 0;
     c.tss = 6;                      // even, the other runs use 5
@@ -2418,6 +2488,7 @@ module frgw_tb;
     core_reset_cycles = 0;
     cfg_reset_cycles = 0;
     pe_reset_cycles = 0;
+    pe_edges = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.333;
     if (!$value$plusargs("test=%s", test_name))

@@ -94,9 +94,10 @@ Open:
 
 The test command, which CI runs (`.ci/run`), is
 
-    make ci
+    make synth && make -j 5 --output-sync=target ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
+Synthesis goes first on its own, since the flow's synthesis writes two files
+from one recipe. The rest then runs side by side. It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on the RTL, the flow through detailed placement with the floorplan,
 scan and constraint checks (each also on a bad input that must fail), the
 early sign-off run on the placed database, and the own TMR and reset checks.
