@@ -88,8 +88,10 @@ report_cts -out_file [file join $report_dir cts.txt]
 # registers lie hundreds of microns apart, with 0.3 ns of slew at their
 # pins. Such a net's loads are grouped by place, at most eight to a group
 # and within a group span of each other, and each group gets its own
-# buffer. The slew bound is set at slow for sign-off's 150 ps at typical.
-set clock_slew_bound 0.15
+# buffer. The slew bound is at slow, for sign-off's 150 ps at typical. It
+# leaves room for routing: the median clock net read its estimate within 1%
+# once routed, but leaf nets in crowded areas read up to three times it.
+set clock_slew_bound 0.10
 set clock_group_span 100.0
 set clock_split_cell sg13g2_buf_8
 

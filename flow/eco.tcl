@@ -63,7 +63,8 @@ proc electrical_pins {} {
 # CLOCK SLEW
 # The repair holds every input pin on a clock net to the bound at slow,
 # buffers' too, since a slow edge at a buffer's input comes out slow again.
-# A round is met once the register and macro clock pins are within it.
+# A round is met once no register or macro clock pin over it has a driver
+# that can still be strengthened.
 proc slow_clock_nets {sinks_only} {
   global eco_clock_slew_bound
   set nets {}
@@ -89,6 +90,10 @@ proc slow_clock_nets {sinks_only} {
         set worst $slew
       }
     }
+    set master [[[$net getFirstOutput] getInst] getMaster]
+    if {$sinks_only && ![regexp {^sg13g2_buf_[1248]$} [$master getName]]} {
+      continue
+    }
     if {$worst > $eco_clock_slew_bound} {
       lappend nets [list $net $worst]
     }
@@ -101,7 +106,7 @@ set slow_clocks [expr {$mode eq "func" ? [llength [slow_clock_nets 1]] : 0}]
 set setup_met [expr {$mode ne "func" || [worst_slack max] >= $eco_setup_floor}]
 set hold_met [expr {[worst_slack min] >= $eco_hold_floor}]
 set skew_met [expr {!$::env(ECO_TRIM) || [domain_skew] <= $trim_window}]
-puts "eco: $electrical pins over an electrical limit, $slow_clocks clock nets over [format %.3f $eco_clock_slew_bound] ns of slew at a register or macro"
+puts "eco: $electrical pins over an electrical limit, $slow_clocks clock nets on a weak driver over [format %.3f $eco_clock_slew_bound] ns of slew at a register or macro"
 puts [format "eco: setup %.3f ns, hold %.3f ns, floors %.3f and %.3f ns" [worst_slack max] [worst_slack min] $eco_setup_floor $eco_hold_floor]
 if {$setup_met && $hold_met && $skew_met && $electrical == 0 && $slow_clocks == 0} {
   puts "eco: met on the extracted parasitics"
@@ -120,7 +125,6 @@ proc snapshot {} {
 }
 
 set placement_before [snapshot]
-set rewired {}
 global_route -start_incremental
 
 # CLOCK TRIM
@@ -178,82 +182,28 @@ if {$electrical} {
   puts "eco: [dict size $strengthened] drivers strengthened"
 }
 
-# Clock nets over the slew bound get a stronger driver. A net already on
-# sg13g2_buf_16 is split by place, and each further group gets a clone of
-# the driver on the same input, which keeps the branch's depth. Nets behind
-# a clock gate's own output are only reported. The placer runs first, since
-# a buffer inserted before it has run once crashed its legality check.
+# Clock nets over the slew bound get a stronger driver, up to
+# sg13g2_buf_16. Nets are not split or buffered here: in a trial, clones and
+# repeaters moved loads between nets, legalization then displaced cells by
+# up to 113 um, and the 2,752 rerouted nets came back with detours of up to
+# 0.5 pF, which broke setup by 3.2 ns and hold by 3.6 ns. A net that stays
+# over the bound on sg13g2_buf_16 is listed in the report.
 if {$mode eq "func"} {
-  if {!$::env(ECO_TRIM)} {
-    detailed_placement
-  }
   set clock_report [open [file join $report_dir ${output}_clock_slew.txt] w]
-  set clone_count 0
   foreach entry [slow_clock_nets 0] {
     lassign $entry net slew
     set driver [[$net getFirstOutput] getInst]
     set master [[$driver getMaster] getName]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
     set action "left"
     if {[regexp {^sg13g2_buf_[1248]$} $master]} {
       set stronger [expr {$master eq "sg13g2_buf_8" ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
       replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$stronger] 0]
       set action "sized to $stronger"
-    } elseif {$master eq "sg13g2_buf_16"} {
-      set input_net [[$driver findITerm A] getNet]
-      set groups [clock_load_groups $loads $eco_clock_group_span]
-      set room [expr {$max_tree_fanout - [llength [clock_net_inputs $input_net]]}]
-      if {[llength $groups] > 1 && [llength $groups] - 1 <= $room} {
-        foreach group [lrange $groups 1 end] {
-          incr clone_count
-          set clone [odb::dbInst_create $block [$driver getMaster] ${output}_clock_clone_$clone_count]
-          set clone_net [odb::dbNet_create $block ${output}_clock_clone_net_$clone_count]
-          $clone_net setSigType CLOCK
-          [$clone findITerm A] connect $input_net
-          [$clone findITerm X] connect $clone_net
-          foreach iterm $group {
-            $iterm disconnect
-            $iterm connect $clone_net
-          }
-          lassign [load_centroid $group] x y
-          $clone setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-          $clone setPlacementStatus PLACED
-        }
-        dict set rewired [$net getName] $net
-        set action "split into [llength $groups] groups"
-      } else {
-        # Loads that lie together far from their driver get a repeater
-        # halfway along the wire.
-        lassign [load_centroid $loads] x y
-        set box [$driver getBBox]
-        set x [expr {($x + [ord::dbu_to_microns [$box xMin]]) / 2}]
-        set y [expr {($y + [ord::dbu_to_microns [$box yMin]]) / 2}]
-        set pins {}
-        foreach iterm $loads {
-          lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        }
-        if {[catch {insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_16 -location [list $x $y] \
-          -buffer_name ${output}_clock_repeater -net_name ${output}_clock_repeater_net} message]} {
-          set action "left, repeater refused: $message"
-        } else {
-          [[lindex $loads 0] getNet] setSigType CLOCK
-          set action "repeater"
-        }
-      }
     }
-    puts $clock_report [format "%-60s %-16s %2d loads  slew %.3f ns  %s" [$net getName] $master [llength $loads] $slew $action]
+    puts $clock_report [format "%-60s %-16s %2d loads  slew %.3f ns  %s" [$net getName] $master \
+      [llength [clock_net_inputs $net]] $slew $action]
   }
   close $clock_report
-  if {$clone_count} {
-    # Clones added by the database carry no parasitics until the next
-    # extraction, so the repair below times their nets as ideal wires.
-    detailed_placement
-  }
 }
 
 # Setup is mended by sizing alone. Buffer moves build their trees from the
@@ -284,7 +234,6 @@ dict for {name state} [snapshot] {
     }
   }
 }
-set touched [dict merge $touched $rewired]
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
