@@ -49,12 +49,13 @@ proc domain_skew {} {
 
 # Pins that break a slew, capacitance or fanout limit on the extracted
 # wires, from the checker's own report.
-proc electrical_pins {} {
+# A fanout one over its limit is printed with an empty slack column.
+proc electrical_pins {{checks {-max_slew -max_capacitance -max_fanout}}} {
   utl::teeStringBegin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_check_types {*}$checks -violators
   set report [utl::teeStringEnd]
   set pins {}
-  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $report] {
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+(?:\s+\S+)?\s+\(VIOLATED\)} $report] {
     lappend pins $pin
   }
   return [lsort -unique $pins]
@@ -156,8 +157,53 @@ if {$::env(ECO_TRIM)} {
 # it when it is not a buffer.
 set drive_cell sg13g2_buf_8
 set strengthened {}
+# A net over the fanout limit keeps the group of loads nearest its driver,
+# and every other group of at most seven gets an sg13g2_buf_8 of its own.
+# Strengthening the driver cannot mend it, and a buffer beside the driver
+# only moves the fanout onto the buffer.
 if {$electrical} {
-  foreach name [electrical_pins] {
+  if {!$::env(ECO_TRIM)} {
+    detailed_placement
+  }
+  set split_nets {}
+  foreach name [electrical_pins -max_fanout] {
+    if {[catch {sta::sta_to_db_pin [get_pins $name]} iterm]} {
+      continue
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[dict exists $split_nets [$net getName]]} {
+      continue
+    }
+    dict set split_nets [$net getName] 1
+    set box [[$iterm getInst] getBBox]
+    set origin [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    set ranked {}
+    set limit $max_tree_fanout
+    set max_tree_fanout [expr {$limit - 1}]
+    foreach group [clock_load_groups [clock_net_inputs $net] 1e6] {
+      lassign [load_centroid $group] x y
+      lappend ranked [list [expr {abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])}] $group]
+    }
+    set max_tree_fanout $limit
+    set ranked [lsort -real -index 0 $ranked]
+    set kept 1
+    if {[llength [lindex $ranked 0 1]] + [llength $ranked] - 1 > $limit} {
+      set kept 0
+    }
+    foreach entry [lrange $ranked $kept end] {
+      set pins {}
+      foreach load [lindex $entry 1] {
+        lappend pins [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      }
+      insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_8 \
+        -location [load_centroid [lindex $entry 1]] -buffer_name eco_fanout -net_name eco_fanout_net
+    }
+  }
+  puts "eco: [dict size $split_nets] nets over the fanout limit split"
+  foreach name [electrical_pins {-max_slew -max_capacitance}] {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue

@@ -65,6 +65,16 @@ figures of every run are in the table.
    54, 14:26, "ECO and final, commit 529ea86", 16, n/r, -0.322, -0.571, +0.005, 0, 0, n/r, n/r, `23 <23_eco_drivers_and_regroup.rst>`_
    55, 15:32, "ECO and final, commit a1e5af7", 16, "48,524", -0.094, -0.127, +0.001, 0, 0, "984,689", 59.59, `23 <23_eco_drivers_and_regroup.rst>`_
    56, 17:03, "whole sign-off run, OPEN", 16, "48,524", -0.094, -0.127, +0.001, n/a, n/a, "984,689", 59.59, `24 <24_signoff_runs.rst>`_
+   57, 17:49, "trial: detailed placement, 300 um, platform wire values", 16, n/r, -0.381, n/r, n/r, -, -, n/r, 56, `27 <27_estimates_and_long_nets.rst>`_
+   58, 18:07, "trial: clock tree on 57, every clock input at 0.12 ns", 16, n/r, -2.162, -15.767, -0.022, -, -, n/r, n/r, `26 <26_clock_slew_at_the_tree.rst>`_
+   59, 18:42, "trial: clock tree on 57, no buffer behind gates, stopped", 16, n/r, n/r, n/r, n/r, -, -, n/r, n/r, `26 <26_clock_slew_at_the_tree.rst>`_
+   60, 18:42, "trial: clock tree on 57, buffers 400 um apart, stopped", 16, n/r, n/r, n/r, n/r, -, -, n/r, n/r, `26 <26_clock_slew_at_the_tree.rst>`_
+   61, 18:43, "trial: detailed placement, 300 um, fitted wire values", 16, n/r, -0.679, n/r, n/r, -, -, n/r, 57, `27 <27_estimates_and_long_nets.rst>`_
+   62, 18:50, "trial: clock tree on 61, register pins at 0.15 ns", 16, n/r, -2.412, -18.866, -0.111, -, -, n/r, n/r, `26 <26_clock_slew_at_the_tree.rst>`_
+   63, 18:53, "trial: repair on 62", 16, n/r, +0.059, 0, +0.143, -, -, n/r, n/r, `27 <27_estimates_and_long_nets.rst>`_
+   64, 19:10, "trial: global route on 63, stopped", 16, n/r, n/r, n/r, n/r, n/r, -, n/r, n/r, `27 <27_estimates_and_long_nets.rst>`_
+   65, 19:10, "trial: clock tree on 61, register pins at 0.10 ns, stopped", 16, n/r, n/r, n/r, n/r, -, -, n/r, n/r, `26 <26_clock_slew_at_the_tree.rst>`_
+   66, 18:57, "trial: ECO round with clock clones on run 55's ECO", 16, n/r, -3.218, -246.850, -3.585, n/a, 0, n/r, n/r, `28 <28_eco_rounds.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are
@@ -77,7 +87,9 @@ measured after sizing and before its reroute, on an extraction that still
 lacked the skew-buffer nets, and run 38 is the first complete extraction.
 Runs 44 to 55 are the second full pass, on the frozen RTL. Run 51 reports
 hold in shift mode, and run 53 the extraction that the ECO reads before its
-first round.
+first round. Runs 57 to 66 are trials for the closing pass, each stopped
+once it had decided its question. Run 66 reports the extraction of its own
+output, and its hold is at slow.
 
 Overflow is the global router's total, and the rows after the global route
 show the overflow of the global route that they started from. DRC is the
