@@ -1996,7 +1996,7 @@ module frgw_tb;
     bus_pdu($sformatf("A4 to B5 %0d", n), 0, n, pdu(4, n, 4), DEST_TX_B, 5);
     bus_pdu($sformatf("A5 to B7 %0d", n), 0, n, pdu(5, n, 3), DEST_TX_B, 7);
     bus_pdu($sformatf("B4 to A7 %0d", n), 1, n, pdu(4, n, 2), DEST_TX_A, 7);
-    bus_pdu($sformatf("B6 to fabric %0d", n), 1, n, pdu(6, n, 4), DEST_FABRIC);
+    bus_pdu($sformatf("B6 to fabric %0d", n), 1, n, pdu(6, n, 4), DEST_FABRIC, 0, 1);
   endtask
 
   // Cycle n carries A4 to B5 and A5, but those are judged by the caller.
@@ -2238,6 +2238,8 @@ module frgw_tb;
     int state;
     logic [31:0] data;
     frame_t f;
+    string held_a;
+    string held_b;
     c = small_cluster(8);
     prepare(c);
     log_checking = 1;
@@ -2246,12 +2248,21 @@ module frgw_tb;
     add_route(1, route_entry(0, 0, 7, 0, 0, DEST_FABRIC, 0, 0, 0));
     for (int k = 0; k < 10; k++)
       add_route(k % 2, route_entry(1, 0, 11'(90 + k), 0, 0, DEST_TX_B, 4, 9'(200 + 4 * k), 4));
+    add_route(0, route_entry(0, 0, 8, 0, 0, DEST_FABRIC, 0, 0, 0));
+    add_route(1, route_entry(0, 1, 8, 0, 0, DEST_FABRIC, 0, 0, 0));
     bring_up(c);
-    log_kinds = 8'b0001_0000;
+    log_kinds = 8'b0001_0010;
     n = u_cluster.cycle;
     reg_read(REG_LOG_WPTR, data);
     log_next = data[7:0];
     reset_cycle_traffic(n);
+
+    // egress held until the flush: B6 fills the output buffer, A8 and B8 wait
+    u_fabric.ready_mode = 1;
+    held_a = $sformatf("A8 to fabric held %0d", n);
+    held_b = $sformatf("B8 to fabric held %0d", n);
+    bus_pdu(held_a, 0, n, pdu(8, n, 2), DEST_FABRIC, 0, 0);
+    bus_pdu(held_b, 1, n, pdu(8, n, 2), DEST_FABRIC, 0, 1);
     // a command that normal active ignores must not come back after the reset
     poc_command(CMD_CONFIG);
 
@@ -2269,9 +2280,13 @@ module frgw_tb;
     counters_mark();
 
     // the reset, 120 ns
+    // Egress resumes while the flush fills the log, so A8 and B8 both finish
+    // with their log words waiting behind the retires.
     u_cluster.invalid_allowed_until = $realtime + 1000;
     rst_pe_n = 0;
-    #(120);
+    repeat (2) @(posedge clk_core);
+    u_fabric.ready_mode = 0;
+    #(105);
     rst_pe_n = 1;
     #(300);
     check_ports_idle("right after the pe reset");
@@ -2309,10 +2324,12 @@ module frgw_tb;
       bus_pdu($sformatf("after the pe reset A4 %0d", n + k), 0, n + k, pdu(4, n + k, 4), DEST_TX_B, 5);
       bus_pdu($sformatf("after the pe reset A5 %0d", n + k), 0, n + k, pdu(5, n + k, 3), DEST_TX_B, 7);
       bus_pdu($sformatf("after the pe reset A6 %0d", n + k), 0, n + k, pdu(6, n + k, 2), DEST_TX_B, 8);
-      bus_pdu($sformatf("after the pe reset A7 %0d", n + k), 0, n + k, pdu(7, n + k, 4), DEST_FABRIC);
+      bus_pdu($sformatf("after the pe reset A7 %0d", n + k), 0, n + k, pdu(7, n + k, 4), DEST_FABRIC, 0, 1);
     end
     drain(3, "after the pe reset");
     log_check(0);
+    if (log_matched(held_a) != LOG_ROUTED_FABRIC || log_matched(held_b) != LOG_ROUTED_FABRIC)
+      fail("A8 and B8 held behind the flush do not each have their own kind 1 log word");
   endtask
 
   // STARTUP
