@@ -154,6 +154,46 @@ puts "cts: $moved_roots subtree roots moved beside their gates"
 detailed_placement
 estimate_parasitics -placement
 
+# LEAF BUFFERS
+# A leaf buffer that drives only registers moves to the middle of them, and
+# the long wire moves to its input, where the buffer restores the edge. The
+# tree builder left some 390 to 650 um from their registers in the crowded
+# area south of the middle, and routing took those leaf nets to 0.29 pF and
+# 280 ps at typical.
+set moved_leaves 0
+foreach net [clock_tree_nets] {
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set loads [clock_net_inputs $net]
+  if {![llength $loads]} {
+    continue
+  }
+  set leaf 1
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]] || [$master getName] eq "sg13g2_slgcp_1"} {
+      set leaf 0
+      break
+    }
+  }
+  if {!$leaf} {
+    continue
+  }
+  lassign [load_centroid $loads] x y
+  set box [$driver getBBox]
+  set distance [expr {abs([ord::dbu_to_microns [$box xMin]] - $x) + abs([ord::dbu_to_microns [$box yMin]] - $y)}]
+  if {$distance > 50.0} {
+    $driver setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $driver setPlacementStatus PLACED
+    incr moved_leaves
+  }
+}
+puts "cts: $moved_leaves leaf buffers moved to their registers"
+detailed_placement
+estimate_parasitics -placement
+
 # FANOUT AND SLEW
 set split_nets_done {}
 set clone_count 0

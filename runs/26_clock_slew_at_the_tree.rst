@@ -52,6 +52,40 @@ after the tree stage. Register pins alone at 0.10 ns treat twice the nets
 of the 0.15 ns bound at no cost in latency, and leave room for the routed
 leaf nets that read up to three times their estimate.
 
+Leaf buffers far from their registers
+-------------------------------------
+
+The closing pass (``29_closing_pass.rst``) still failed at typical, with 27
+of 8,681 pins over and 280 ps at worst, all on eleven leaf nets on
+sg13g2_buf_16 in the crowded area of the deadline entries and the route
+unit. Their loads lay together (the worst had three registers within
+91 um), but the tree builder had put their leaf buffers 390 to 650 um away,
+and routing took those nets to 0.25 to 0.29 pF. The estimate of such a net
+stayed under the tree stage's bound.
+
+A trial moved every buffer that drives only registers to the middle of its
+registers when it stood more than 50 um away, ahead of the fanout and slew
+step, and was routed from the closing pass's placed database (``6_place.odb`` of
+19:19, 4 threads, 20:28 to 22:22). Register clock nets read at slow on the
+routed extraction, where 183 ps at slow is about 150 ps at typical:
+
+======================================  ===============  ===============
+Figure                                  closing pass     leaf trial
+======================================  ===============  ===============
+leaf buffers moved                      none             406
+clk_core latest / skew, tree estimate   2.359 / 0.473    2.359 / 0.445
+register clock nets over 183 ps, slow   11               1
+register clock nets over 160 ps, slow   12               3
+worst register clock net, slow          393 ps           255 ps
+global route extra iterations           11               14
+routed setup / hold, before the ECO     -0.464 / -0.037  -0.280 / +0.010
+======================================  ===============  ===============
+
+The one net left over 183 ps is on sg13g2_buf_8 (two loads 403 um apart),
+which the ECO strengthens. The move is in ``flow/cts.tcl`` (LEAF BUFFERS)
+after the closing pass. No full pass has run with it yet, so the ECO, the
+final extraction at typical and the sign-off run are still to confirm it.
+
 Fixes
 -----
 

@@ -75,6 +75,18 @@ figures of every run are in the table.
    64, 19:10, "trial: global route on 63, stopped", 16, n/r, n/r, n/r, n/r, n/r, -, n/r, n/r, `27 <27_estimates_and_long_nets.rst>`_
    65, 19:10, "trial: clock tree on 61, register pins at 0.10 ns, stopped", 16, n/r, n/r, n/r, n/r, -, -, n/r, n/r, `26 <26_clock_slew_at_the_tree.rst>`_
    66, 18:57, "trial: ECO round with clock clones on run 55's ECO", 16, n/r, -3.218, -246.850, -3.585, n/a, 0, n/r, n/r, `28 <28_eco_rounds.rst>`_
+   67, 19:12, "closing pass: synthesis, commit a161ae8", 16, n/r, -, -, -, -, -, -, -, `29 <29_closing_pass.rst>`_
+   68, 19:19, "closing pass: detailed placement", 16, "45,031", -0.017, -0.017, n/r, -, -, "869,187", 55.12, `29 <29_closing_pass.rst>`_
+   69, 19:38, "closing pass: clock tree", 16, "47,685", -0.829, -10.142, -0.068, -, -, "974,912", 59.21, `29 <29_closing_pass.rst>`_
+   70, 19:40, "closing pass: repair", 16, "48,037", +0.064, 0, +0.050, -, -, "981,012", 59.45, `29 <29_closing_pass.rst>`_
+   71, 19:42, "closing pass: shift hold", 16, "48,411", n/a, n/a, +0.050, -, -, "987,119", 59.69, `29 <29_closing_pass.rst>`_
+   72, 19:48, "closing pass: global route", 16, "48,978", +0.324, 0, +0.009, 0, -, "997,426", 60.09, `29 <29_closing_pass.rst>`_
+   73, 20:22, "closing pass: detailed route", 16, "49,003", -0.464, -0.492, -0.037, 0, 0, "997,563", 60.09, `29 <29_closing_pass.rst>`_
+   74, 21:03, "closing pass: ECO round 1 of a161ae8, stopped", 16, n/r, +0.295, 0, +0.015, 0, 0, n/r, n/r, `28 <28_eco_rounds.rst>`_
+   75, 21:59, "closing pass: ECO (3 rounds) and final, commit 578c673", 16, "49,575", +0.315, 0, +0.025, 0, 0, "1,007,863", 60.49, `29 <29_closing_pass.rst>`_
+   76, 20:46, "trial: clock tree on 68, leaf buffers moved", 16, n/r, -0.829, -11.051, -0.068, -, -, n/r, n/r, `26 <26_clock_slew_at_the_tree.rst>`_
+   77, 20:56, "trial: global route on 76", 16, n/r, +0.314, 0, +0.039, 0, -, n/r, n/r, `26 <26_clock_slew_at_the_tree.rst>`_
+   78, 22:22, "trial: detailed route on 77", 16, n/r, -0.280, -0.519, +0.010, 0, 0, n/r, n/r, `26 <26_clock_slew_at_the_tree.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are
@@ -89,7 +101,9 @@ Runs 44 to 55 are the second full pass, on the frozen RTL. Run 51 reports
 hold in shift mode, and run 53 the extraction that the ECO reads before its
 first round. Runs 57 to 66 are trials for the closing pass, each stopped
 once it had decided its question. Run 66 reports the extraction of its own
-output, and its hold is at slow.
+output, and its hold is at slow. Runs 67 to 75 are the closing pass, and
+run 74 reports the extraction after its first ECO round. Runs 76 to 78 are
+a trial of the leaf-buffer move on the closing pass's placed database.
 
 Overflow is the global router's total, and the rows after the global route
 show the overflow of the global route that they started from. DRC is the
@@ -107,9 +121,9 @@ here.
 Layout
 ------
 
-``layout.png`` is the routed design of run 55 (final stage of 15:32,
-``build/flow/12_final.gds``), drawn in KLayout by ``scripts/layout_image.py``
-with Metal2 to TopMetal1 shown, at 1500 x 1000 pixels and reduced to 64
-colors to keep it under 400 kB.
+``layout.png`` is the routed design of run 75 (final stage of the closing
+pass, 21:59, ``build/flow/12_final.gds``), drawn in KLayout by
+``scripts/layout_image.py`` with Metal2 to TopMetal1 shown, at 1500 x 1000
+pixels and reduced to 64 colors to keep it under 400 kB.
 
 .. image:: layout.png
