@@ -93,3 +93,23 @@ Own checks on the final database
 
 TMR count and upset, four-state reset and scan shift passed too, and each
 check failed on its bad input.
+
+Sign-off run
+------------
+
+``signoff run signoff/frgw.toml --record -j 12`` from the make, from 22:10.
+At 23:30 every check that had ended passed but clocks, and DRC was still
+running::
+
+    PASS  slack        36 of 36 items passed, 202 s
+    PASS  electrical   19 of 19 items passed, 186 s
+    FAIL  clocks       14 of 16 items passed, 547 s
+            fail slew/func/typ_1p20V_25C: 280.24 ps (at most 150), u_deadline.g_entry[6].index_q[6]$_DFF_PN0_/CLK; 27 of 8681 pins over
+    PASS  lvs          12 of 12 items passed, 1616 s
+    PASS  ir           2 of 2 items passed, 2205 s
+    PASS  mutants      2 of 2 items passed, 2608 s
+
+Static IR drop read 0.09% on VDD and 0.23% on VSS. The mutants check
+caught 27 of 30 and 17 of 20 in control logic, with 2 more proved
+equivalent. With no row in ``signoff/pending`` when it started, the run can
+only end ``SIGNOFF FAIL``. The clock-pin slew row was added afterwards.

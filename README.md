@@ -62,7 +62,8 @@ plan with the count of each unit.
 ## Closed and open
 
 The design is **not signed off**: the closing pass failed clock-pin slew at
-typical, and nothing else. The miss now stands as a row in `signoff/pending`, added after the run.
+typical. Every other check that had ended passed, and DRC was still running
+at this commit. The miss now stands as a row in `signoff/pending`, added after the run.
 
 Closed:
 
@@ -92,8 +93,11 @@ Open:
   crowded area of the deadline entries and the route unit reach 152 to
   280 ps (limit 150), listed in `signoff/pending`. Their leaf buffers stand
   390 to 650 um from their registers, and routing took those nets to about
-  0.27 pF. The next step is to move each register-only leaf buffer to its
-  registers in the tree stage (`runs/26_clock_slew_at_the_tree.rst`).
+  0.27 pF. The tree stage now moves each register-only leaf buffer to its
+  registers (commit `4804efb`). Routed from the closing pass's placed
+  database, that left one register clock net over about 150 ps at typical,
+  on a driver the ECO strengthens, against eleven
+  (`runs/26_clock_slew_at_the_tree.rst`). No full pass has run with it.
 - The closing pass was not one make from an empty build folder: the final
   make continued the stages of the commit before it (see above).
 - The test added for mutant 103 (`tb/frgw_tb.sv`) landed after the closing
