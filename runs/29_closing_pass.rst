@@ -97,9 +97,8 @@ check failed on its bad input.
 Sign-off run
 ------------
 
-``signoff run signoff/frgw.toml --record -j 12`` from the make, from 22:10.
-At 23:30 every check that had ended passed but clocks, and DRC was still
-running::
+``signoff run signoff/frgw.toml --record -j 12`` from the make, 22:10 to
+23:34, recorded in ``runs/signoff.csv``::
 
     PASS  slack        36 of 36 items passed, 202 s
     PASS  electrical   19 of 19 items passed, 186 s
@@ -108,8 +107,12 @@ running::
     PASS  lvs          12 of 12 items passed, 1616 s
     PASS  ir           2 of 2 items passed, 2205 s
     PASS  mutants      2 of 2 items passed, 2608 s
+    PASS  drc          3 of 3 items passed, 4918 s
+    SIGNOFF FAIL frgw (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
 
-Static IR drop read 0.09% on VDD and 0.23% on VSS. The mutants check
+Setup slack read +0.315 ns and hold +0.014 ns (functional, fast) and
++0.023 ns (shift, fast). Static IR drop read 0.09% on VDD and 0.23% on VSS,
+and power 20.31 mW on the workload run, 13.18 mW of it in the clock. The mutants check
 caught 27 of 30 and 17 of 20 in control logic, with 2 more proved
-equivalent. With no row in ``signoff/pending`` when it started, the run can
-only end ``SIGNOFF FAIL``. The clock-pin slew row was added afterwards.
+equivalent. With no row in ``signoff/pending`` when it started, it ended ``SIGNOFF
+FAIL``. The clock-pin slew row was added afterwards.

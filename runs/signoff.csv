@@ -1,16 +1,16 @@
 name,figure,value
 frgw,bench_copy_cycles,66
 frgw,bench_rx_to_tx_cycles,68
-frgw,cell_area_um2,984689
+frgw,cell_area_um2,1.00786e+06
 frgw,core_area_um2,2.58324e+06
 frgw,die_area_um2,2.6548e+06
-frgw,excepted_endpoints,3210
+frgw,excepted_endpoints,3214
 frgw,exceptions,15
-frgw,hold_slack_ns,0.000936
+frgw,hold_slack_ns,0.014005
 frgw,max_delays_ns,8.333
 frgw,period_ns,8.333
-frgw,power_mw,18.0639
-frgw,setup_slack_ns,-0.093537
+frgw,power_mw,20.3057
+frgw,setup_slack_ns,0.315278
 frgw,synth_cells,44282
-frgw,timed_endpoints,43649
-frgw,wire_length_um,3.57462e+06
+frgw,timed_endpoints,43651
+frgw,wire_length_um,3.64822e+06

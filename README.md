@@ -26,8 +26,8 @@ is judged at every corner in both modes.
 
 | target | limit | measured | |
 | --- | --- | --- | --- |
-| clk_core at 120 MHz, setup | slack >= 0 | +0.315 ns at slow on the final extraction; sign-off slack check passed (36 of 36 items) | met |
-| hold, both modes, every corner | slack >= 0 | +0.025 ns (func, fast), +0.040 ns (shift) | met |
+| clk_core at 120 MHz, setup | slack >= 0 | +0.315 ns (worst endpoint) | met |
+| hold, both modes, every corner | slack >= 0 | +0.014 ns (func, fast), +0.023 ns (shift, fast) | met |
 | electrical (slew, capacitance, fanout) | Liberty and SDC limits | no pin over | met |
 | clock-pin slew at typical | <= 150 ps | 280 ps on 27 of 8,681 register clock pins (worst u_deadline.g_entry[6].index_q[6]) | open |
 | insertion delay at every sink | <= 2.7 ns | clk_core 2.568 ns, clk_cfg 2.187 ns, clk_pe 2.077 ns | met |
@@ -38,14 +38,14 @@ is judged at every corner in both modes.
 | receive-to-transmit latency, 64 words | <= 70 cycles | 68 | met |
 | copy, 64 words, banks free | <= 66 cycles | 66 | met |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (2 more proved equivalent) | met |
-| coverage | 90% of lines and branches | coverage check passed (3 of 3 items) | met |
+| coverage | 90% of lines and branches | coverage check passed (3 of 3 items; bench of `5c626aa` reads 96.57% of lines, 94.83% of branches) | met |
 | placed instances | about 32,000 (estimate) | 49,575 placed; plan corrected to about 48,500 at 16 entries (`doc/spec.rst`, Placed size) | estimate |
-| synthesized cells | <= 96,000 | size check passed (2 of 2 items) | met |
+| synthesized cells | <= 96,000 | 44,282 | met |
 | die area (outline of the RTL freeze) | <= 2,655,000 um2 | 2,654,803 um2 | met |
-| DRC (kit deck, main and extra rules), LVS | clean | LVS clean (12 of 12 items); DRC still running at this commit | LVS met, DRC not yet read |
-| power, workload run | reported | power check passed (5 of 5 items) | - |
+| DRC (kit deck, main and extra rules), LVS | clean | no marker, LVS clean | met |
+| power, workload run | reported | 20.31 mW (clock 13.18 mW) | - |
 
-At this commit the whole run had passed every check but DRC, still running, and clocks, which failed on clock-pin slew alone, with no row in `signoff/pending`, so its verdict can only be `SIGNOFF FAIL`. The clock-tree rows come from `scripts/check_clock_tree.tcl`
+The whole run ended `SIGNOFF FAIL frgw (not signed off): 28 passed; failed: clocks`, on clock-pin slew alone, since `signoff/pending` held no row when it started. The clock-tree rows come from `scripts/check_clock_tree.tcl`
 on the final database with its extracted slow-corner parasitics, and the
 hold-buffer row from `scripts/check_hold_area.tcl`. The other rows are the
 sign-off command's.
@@ -62,8 +62,7 @@ plan with the count of each unit.
 ## Closed and open
 
 The design is **not signed off**: the closing pass failed clock-pin slew at
-typical. Every other check that had ended passed, and DRC was still running
-at this commit. The miss now stands as a row in `signoff/pending`, added after the run.
+typical, and every other check passed. The miss now stands as a row in `signoff/pending`, added after the run.
 
 Closed:
 
