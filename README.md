@@ -62,7 +62,10 @@ plan with the count of each unit.
 ## Closed and open
 
 The design is **not signed off**: the closing pass failed clock-pin slew at
-typical, and every other check passed. The miss now stands as a row in `signoff/pending`, added after the run.
+typical, and every other check passed. From commit `4804efb` on, the tree
+stage moves register-only leaf buffers to their registers; a full pass from
+an empty build folder on that flow is the next run, so `signoff/pending`
+holds no row and a slew miss there fails the run.
 
 Closed:
 
@@ -90,7 +93,7 @@ Open:
 
 - Clock-pin slew at typical: eleven leaf nets on sg13g2_buf_16 in the
   crowded area of the deadline entries and the route unit reach 152 to
-  280 ps (limit 150), listed in `signoff/pending`. Their leaf buffers stand
+  280 ps (limit 150) in the closing pass. Their leaf buffers stand
   390 to 650 um from their registers, and routing took those nets to about
   0.27 pF. The tree stage now moves each register-only leaf buffer to its
   registers (commit `4804efb`). Routed from the closing pass's placed
