@@ -64,33 +64,6 @@ if {$step eq "final"} {
     -rd layers=$platform_dir/sg13g2.lyp \
     -rd png=[file join $build_dir layout.png] \
     -r [file join $project_root scripts layout_image.py] >@ stdout 2>@ stderr
-} elseif {$step eq "liberty"} {
-  # Each corner's view is written in a session of its own. With several
-  # corners loaded, the fast view took the slow clock-to-output.
-  set corner $::env(VIEW_CORNER)
-  load_corners $corner
-  read_db [file join $build_dir 12_final.odb]
-
-  # The view is timed without the ports' driving cell, which would
-  # otherwise be counted into every arc and read again at the chip.
-  set source [open [file join $project_root constraints frgw_func.sdc]]
-  set lines {}
-  foreach line [split [read $source] \n] {
-    if {![string match set_driving_cell* $line]} {
-      lappend lines $line
-    }
-  }
-  close $source
-  set view_sdc [file join $build_dir frgw_view.sdc]
-  set output [open $view_sdc w]
-  puts $output [join $lines \n]
-  close $output
-
-  read_spef [file join $build_dir 12_final_$corner.spef]
-  set ::clock_tree_built 1
-  read_sdc $view_sdc
-  set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name frgw_$corner -cell_name frgw [file join $build_dir frgw_$corner.lib]
 } else {
-  error "FINISH_STEP must be final or liberty, not $step"
+  error "FINISH_STEP must be final, not $step"
 }

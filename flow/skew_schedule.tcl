@@ -8,7 +8,7 @@ package require csv
 # SCHEDULE
 set input [open $schedule_file]
 set header [::csv::split [gets $input]]
-if {$header ne {group members planned_latency_ns reason}} {
+if {$header ne {group members planned_latency_ns measured_min_ns measured_max_ns reason}} {
   error "$schedule_file: unexpected header $header"
 }
 set schedule {}
@@ -17,8 +17,8 @@ while {[gets $input line] >= 0} {
     continue
   }
   set fields [::csv::split $line]
-  lassign $fields group members planned reason
-  if {[llength $fields] != 4 || ![string is double -strict $planned] || $reason eq ""} {
+  lassign $fields group members planned measured_min measured_max reason
+  if {[llength $fields] != 6 || ![string is double -strict $planned] || $reason eq ""} {
     error "$schedule_file: cannot read the line for [lindex $fields 0]"
   }
   lappend schedule [list $group $members $planned]

@@ -13,7 +13,7 @@ proc fail {message} {
 proc read_schedule {path} {
   set input [open $path]
   set header [::csv::split [gets $input]]
-  if {$header ne {group members planned_latency_ns reason}} {
+  if {$header ne {group members planned_latency_ns measured_min_ns measured_max_ns reason}} {
     error "$path: unexpected header $header"
   }
   set groups {}
@@ -22,8 +22,8 @@ proc read_schedule {path} {
       continue
     }
     set fields [::csv::split $line]
-    lassign $fields group members planned reason
-    if {[llength $fields] != 4 || ![string is double -strict $planned] || $reason eq "" || ![llength $members]} {
+    lassign $fields group members planned measured_min measured_max reason
+    if {[llength $fields] != 6 || ![string is double -strict $planned] || $reason eq "" || ![llength $members]} {
       error "$path: cannot read the line for [lindex $fields 0]"
     }
     lappend groups [list $group $members $planned]
@@ -83,6 +83,7 @@ set late_sinks {}
 
 # SCHEDULED GROUPS
 set scheduled {}
+set measured {}
 puts [format "%-12s %7s %7s %7s %8s" group members min max planned]
 foreach entry $groups {
   lassign $entry group members planned
@@ -111,7 +112,13 @@ foreach entry $groups {
   if {[llength $values]} {
     puts [format "%-12s %7d %7.3f %7.3f %8.3f" $group [llength $values] \
       [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $planned]
+    lappend measured [format "%s,%.3f,%.3f" $group [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   }
+}
+if {[info exists ::env(CHECK_MEASURED)]} {
+  set output [open $::env(CHECK_MEASURED) w]
+  puts $output [join $measured \n]
+  close $output
 }
 
 # INSERTION AND SKEW PER DOMAIN
