@@ -2,231 +2,514 @@
 Integrating frgw
 =================
 
-The chip carries two copies of ``frgw``, one per FlexRay cluster. Each is a
-hard block with its own clocks, resets, supply straps and scan chains, and
-each needs the same treatment below. Ports and registers are in
-``interface.rst``.
+The chip carries two instances of ``frgw``, one per FlexRay cluster. Each is
+a hard block with its own clocks, resets, supply straps and scan chains, and
+both are integrated in the same way. What is seen at the ports and registers
+is specified in *frgw ports and registers*.
+
+The figures below come from the closing pass (run record *Closing pass*):
+its final database, its Liberty views and its sign-off report. Each one says
+so, and the release run will replace them. That run ended ``SIGNOFF FAIL``
+on clock-pin slew at typical alone, so the block is not signed off yet. The
+outline, pins, supply straps and scan chains are printed from a final
+database by::
+
+    CHECK_DB=build/flow/12_final.odb openroad -no_init -exit scripts/integration_figures.tcl
+
+The script fails when it cannot read the database or trace a chain.
+
+Outline and pins
+================
+
+The block measures 1,989.60 x 1,334.34 um (2,654,803 um2), and its core
+1,969.44 x 1,311.66 um, starting at (10.08, 11.34) um (closing pass). The
+abstract declares no symmetry, so both instances are placed as drawn (R0),
+each with its north edge against the switch. Signal pins are 0.2 x 1.0 um
+shapes on the block edge. The east edge has no pins.
+
+Positions are pin centres from the block origin, x along the north and south
+edges and y along the west edge (closing pass).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 8 9 13 18
+
+   * - interface
+     - ports
+     - side
+     - layer
+     - count
+     - position (um)
+   * - fabric
+     - ``fab_in_data[31:0]``, ``fab_in_last``, ``fab_in_valid``,
+       ``fab_out_ready`` in; ``fab_in_ready``, ``fab_out_data[31:0]``,
+       ``fab_out_last``, ``fab_out_valid`` out
+     - north
+     - Metal2
+     - 70 (35 in, 35 out)
+     - x 463.68 to 1,387.20
+   * - AXI4-Lite
+     - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``,
+       ``s_axi_r*``
+     - north
+     - Metal2
+     - 114 (73 in, 41 out)
+     - x 1,417.44 to 1,951.20
+   * - interrupt
+     - ``irq`` out
+     - north
+     - Metal2
+     - 1
+     - x 1,956.00
+   * - bus driver
+     - ``fr_a_rxd``, ``fr_b_rxd`` in; ``fr_a_txd``, ``fr_a_txen_n``,
+       ``fr_b_txd``, ``fr_b_txen_n`` out
+     - west
+     - Metal3
+     - 6 (2 in, 4 out)
+     - y 554.82 to 742.14
+   * - protocol clock
+     - ``clk_pe``
+     - west
+     - Metal3
+     - 1
+     - y 779.52
+   * - gateway clocks
+     - ``clk_core``, ``clk_cfg``
+     - south
+     - Metal2
+     - 2
+     - x 877.92 to 887.04
+   * - resets
+     - ``rst_core_n``, ``rst_cfg_n``, ``rst_pe_n``
+     - south
+     - Metal2
+     - 3
+     - x 905.76 to 924.00
+   * - test
+     - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]`` in;
+       ``scan_out[7:0]`` out
+     - south
+     - Metal2
+     - 19 (11 in, 8 out)
+     - x 896.64 to 1,090.08
+
+That is 185 pins on the north edge, 7 on the west and 24 on the south. The
+south pins are placed from west to east in the order ``clk_core``,
+``clk_cfg``, ``scan_clk``, the resets, ``scan_mode``, ``scan_en``,
+``scan_in``, ``scan_out``. Signals are routed on Metal2 to Metal5 inside the
+block.
+
+Supply
+======
+
+The block's supply pins are its TopMetal1 straps, which run vertically over
+the whole height of the block and connect down to the Metal1 rails and,
+through Metal5 straps, to the SRAMs' supply pins (closing pass):
+
+=====  ======  ========  ========  =============================
+net    straps  width     pitch     centres of first and last (x)
+=====  ======  ========  ========  =============================
+VDD    26      2.20 um   75.60 um  54.08 and 1,944.08 um
+VSS    26      2.20 um   75.60 um  47.88 and 1,937.88 um
+=====  ======  ========  ========  =============================
+
+Each VSS strap lies 4.0 um west of its VDD strap, edge to edge. The block
+puts nothing on TopMetal2, and the abstract obstructs Metal1 to TopMetal1
+over the block, all but the last 6.1 um at the east edge. The chip therefore
+crosses the block on TopMetal2 only and joins our straps from there, with
+horizontal TopMetal2 straps and vias at the crossings.
+
+Static IR drop is limited to 3% per rail (the requirements' target, and our
+sign-off limit). The chip's drop down to our straps adds to the drop inside
+the block, so the two levels share the 3%. Sign-off measures our part with
+ideal supplies on the 78 TopMetal1 pin shapes of each rail, at the power of
+the testbench's workload run (20.31 mW at typical, 13.18 mW of it in the
+clock, about 17 mA at 1.2 V). In the closing pass it read:
+
+=====  ==========  =======
+rail   drop        share
+=====  ==========  =======
+VSS    2.70 mV     0.225%
+VDD    1.04 mV     0.087%
+=====  ==========  =======
+
+We therefore take 0.23% of each rail's 3% and leave 2.77% to the chip, from
+its supply pads down to our straps and along them, since the straps
+themselves were held ideal. Our own sign-off still checks the block against
+the whole 3%, so this split holds only as long as our figure stays where it
+is, and the chip checks the sum with the figure of the release run. A static
+drop scales with current, so a busier workload than ours scales our share
+with it.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 16 56
+   :widths: 12 12 10 66
 
    * - pin
      - frequency
-     - edge
-     - what the block assumes
-   * - clk_core
+     - side
+     - source
+   * - ``clk_core``
      - 120 MHz
      - south
      - The chip's gateway clock, which also clocks the switch and the
-       interconnect. Rising edges only.
-   * - clk_cfg
+       interconnect.
+   * - ``clk_cfg``
      - 60 MHz
      - south
-     - clk_core divided by 2 in the chip's clock controller, rising edges
-       aligned with every second clk_core rising edge at the pins.
-   * - clk_pe
+     - ``clk_core`` divided by 2 in the chip's clock controller, with its
+       rising edges aligned to every second rising edge of ``clk_core``.
+   * - ``clk_pe``
      - 80 MHz
      - west
-     - From the bus oscillator pad, asynchronous to the other two. One
-       period is one microtick (12.5 ns).
-   * - scan_clk
+     - The bus oscillator pad, asynchronous to the other two. One period is
+       one microtick (12.5 ns).
+   * - ``scan_clk``
      - 25 MHz
      - south
-     - From a test pin, used only while scan_mode is 1.
+     - A test pin, used only while ``scan_mode`` is 1.
 
-The block receives clk_cfg as a clock at its own pin and never divides
-clk_core itself. Our SDC defines clk_cfg as a generated clock on that pin,
-divided by two from clk_core, and times every path between the two domains
-at one core period. There is no margin in it for an offset between the two
-pins beyond the clock uncertainty, so the chip delivers them as two sinks of
-one balanced tree, with the divider's output aligned to clk_core.
+The constraints give every clock a 50% duty cycle.
 
-Each clock has its own tree inside the block. The clock gates latch their
-enable while the clock is low, so every functional clock must have a duty
-cycle near 50%.
+clk_cfg and clk_core
+--------------------
+
+The block never divides ``clk_core`` itself. The functional constraints
+define ``clk_cfg`` as a generated clock on its own pin, divided by two from
+the ``clk_core`` pin, with no source latency on either clock and no
+uncertainty between the two. The block is therefore timed with the rising
+edges of the two clocks exactly together at its pins, a source skew of zero.
+Nothing in the constraints is set aside for an offset between the pins. The
+only margin is each clock's own uncertainty (setup 0.25 ns on ``clk_core``
+and 0.5 ns on ``clk_cfg``, hold 0.05 ns on both), which is the requirements'
+3% of the period and 50 ps.
+
+How much offset the layout would take is shown by the worst slacks between
+the two domains, as the sign-off run of the closing pass recorded them per
+endpoint. An OpenROAD timing session on the final database with its
+extracted parasitics gave the same figures.
+
+======================  ===========  ==========
+paths                   setup, slow  hold, fast
+======================  ===========  ==========
+clk_core to clk_cfg     2.443 ns     0.163 ns
+clk_cfg to clk_core     1.480 ns     0.053 ns
+======================  ===========  ==========
+
+A ``clk_cfg`` edge that arrives later than ``clk_core`` at the pins costs
+hold on the paths into ``clk_cfg`` (0.16 ns left at fast), and one that
+arrives earlier costs hold on the paths into ``clk_core`` (0.05 ns left at
+fast). The
+chip must therefore deliver the two pins as sinks of one balanced tree, with
+the divider's output aligned to ``clk_core``, and keep any offset between
+them inside these slacks.
 
 Insertion delay
 ---------------
 
-At the slow corner the clk_core tree has a mean register latency of 2.0 ns
-and no sink above 2.7 ns, the SRAM clock pins at 1.4 ns included. clk_cfg is
-balanced to the same 2.0 ns and clk_pe stays under 2.7 ns. The switch and
-interconnect on clk_core are built to the same 2.7 ns cap, so the chip's
-tree can treat the block's clock pin as a sink of about 2.0 ns. The Liberty
-model carries the insertion delay of each clock pin per corner.
+The requirements cap the insertion delay at 2.7 ns at every sink of
+``clk_core``, skewed groups and SRAM clock pins included, and at 2.7 ns for
+``clk_cfg`` and ``clk_pe``. The switch and the interconnect are built to the
+same cap on ``clk_core``, and the chip's clock tree is to match it. Our clock
+pins and theirs are sinks of one tree with at most 2.7 ns behind each, and
+the chip balances them so that the registers on both sides of a port see the
+same arrival (see Port budgets).
+
+The clock-tree check of the closing pass measured at the slow corner, on the
+extracted parasitics of the final database:
+
+==========  =====  =========  =========  =========  ===================
+clock       sinks  min (ns)   mean (ns)  max (ns)   skew outside groups
+==========  =====  =========  =========  =========  ===================
+clk_core    5,966  1.270      2.189      2.568      0.561 ns
+clk_cfg       685  1.973      2.117      2.187      0.214 ns
+clk_pe      2,037  1.688      1.895      2.077      0.389 ns
+==========  =====  =========  =========  =========  ===================
+
+The ``clk_core`` sinks include the seven SRAM clock pins, which are clocked
+early on purpose (``sram_early``, 1.270 to 1.402 ns against a planned
+1.4 ns) and set its minimum. The plan's mean of 2.0 ns is only a floor for
+the tree stage. In the closing pass the ``clk_core`` tree came out at a mean
+of 2.236 ns on the stage's estimates, ``clk_cfg`` was brought up to it, and
+the routed block reads the means above. The Liberty views carry each clock
+pin's shortest and longest tree path per corner. At slow, for a rising edge,
+they read 1.244 to 2.548 ns on ``clk_core``, 1.946 to 2.167 ns on
+``clk_cfg`` and 1.665 to 2.054 ns on ``clk_pe`` (closing pass).
+
+The skew schedule (``skew/frgw_skew_schedule.csv``) lists each offset group
+with its members, its planned latency at the slow corner, the latency
+measured on the release run and its reason. The chip's tree does not need to
+know the groups. Every timing arc of the Liberty views counts from the clock
+pin and includes the tree behind it.
+
+clk_pe
+------
+
+``clk_pe`` comes from the bus oscillator and has no phase relation to the
+other clocks. Every crossing is bounded to 8.333 ns with
+``set_max_delay -ignore_clock_latency`` and its hold check cut, so the chip
+neither balances ``clk_pe`` against the gateway clock nor times anything
+between them at our pins.
+
+scan_clk
+--------
+
+Each functional clock passes a clock mux next to its pin (``u_clkmux_core``,
+``u_clkmux_cfg``, ``u_clkmux_pe``), which selects ``scan_clk`` while
+``scan_mode`` is 1. ``scan_clk`` thus reaches the ``clk_pe`` mux at the west
+edge as well. The mux is a plain ``sg13g2_mux2_2``, not a glitch-free one,
+and can pass a runt pulse when it switches. ``scan_mode`` should therefore
+change only while the clocks at the muxes are stopped.
+
+Port budgets
+============
+
+Each budget counts from the mean clock arrival at the block's registers. The
+constraints name, for each clock, the register clock pin nearest that mean
+at every corner as the reference pin of their input and output delays, and
+the far end is built to the same arrival. The mean arrivals in the sign-off
+run of the closing pass, and how far the port registers stood from them at
+slow, were:
+
+=====================  =========  =========  =========  ====================
+clock                  slow (ns)  typ (ns)   fast (ns)  port registers, slow
+=====================  =========  =========  =========  ====================
+clk_core               2.190      1.418      0.976      within 0.110 ns
+clk_cfg                2.117      1.392      0.977      within 0.087 ns
+clk_pe                 1.895      1.245      0.867      within 0.080 ns
+scan_clk, shift        2.410      1.550      1.065      within 0.290 ns
+=====================  =========  =========  =========  ====================
+
+The outside budget is the maximum input and output delay. The minimum delay
+is 0 ns both ways. What is left inside is the period less the outside budget
+and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 42
+
+   * - ports
+     - clock
+     - outside
+     - load
+     - inside the block
+   * - ``fab_in_*``, ``fab_out_*``
+     - clk_core
+     - 3.3 ns
+     - 10 fF
+     - 4.783 ns (8.333 less 3.3 and 0.25)
+   * - ``s_axi_*``, ``irq``
+     - clk_cfg
+     - 7.5 ns
+     - 20 fF
+     - 8.666 ns (16.666 less 7.5 and 0.5)
+   * - ``fr_*``
+     - clk_pe
+     - 6.9 ns
+     - 30 fF
+     - 5.225 ns (12.5 less 6.9 and 0.375)
+   * - every port, in shift
+     - scan_clk
+     - 16 ns
+     - as above
+     - 22.8 ns (40 less 16 and 1.2)
+
+Every input is driven as by ``sg13g2_buf_4`` in both modes. The fabric
+budget is short because the switch abuts the north edge, and the bus-driver
+budget covers the route to the pad ring. Every fabric and bus-driver port is
+registered next to its pin with no logic in between, except
+``fab_out_ready``, which advances the egress output buffer directly. Its path
+met the 4.783 ns with 0.680 ns to spare at slow (closing pass). ``fr_a_rxd``
+and ``fr_b_rxd`` enter two-flop synchronizers, so their budget only bounds
+the wire to the first stage.
+
+With a minimum delay of 0 ns, hold at our inputs rests on the far end's
+clock arriving no earlier than our reference. The tightest input in the
+closing pass was ``fab_in_data[11]``, with 0.014 ns of hold slack at fast.
+
+The reset pins have no budget. The constraints bound the wire from each
+reset pin to its synchronizers to 8.333 ns and cut its hold. In functional
+mode ``scan_in`` and ``scan_out`` are bounded in the same way.
 
 Resets
 ======
 
 ``rst_core_n``, ``rst_cfg_n`` and ``rst_pe_n`` are asynchronous, active low
-and independent. Inside the block each is synchronized into every domain.
-The own domain takes it through 8 (clk_core), 4 (clk_cfg) or 6 (clk_pe)
-stages, and the other two domains take it through 2 stages as a clear of
-their side of each crossing. Both assertion and release happen on a clock
-edge.
-
-We assert synchronously, and the own domain late, for two reasons. Every
-crossing has a side in each domain, and the far side must be cleared before
-the near side's pointers jump, or it would read words that were never
-written. A reset that reaches a flop only at a clock edge also lets recovery
-and removal be timed like any other path.
+and independent. Inside the block each is synchronized into all three
+domains. Its own domain takes it through 8 (``clk_core``), 4 (``clk_cfg``)
+or 6 (``clk_pe``) stages, and the other two domains take it through 2
+stages as a clear of their side of every crossing. Assertion and release
+both happen on a clock edge. The neighbours' clears come first, so that no
+crossing restarts with one side stale, and a reset that reaches its flops
+only at a clock edge is timed like any other path.
 
 This gives the chip three rules:
 
-* Every clock must run while any reset is low, because assertion needs a
-  clock edge in each of the three domains.
-* Each reset must stay low for at least 100 ns. That is longer than the
-  slowest own-domain assertion (6 clk_pe periods, 75 ns) plus one period,
-  so the neighbours' clears still hold when the own domain resets.
-* The resets may be asserted and released in any order, alone or
-  together. The domains enter reset 8 clk_core, 4 clk_cfg and 6 clk_pe
-  cycles after the fall and leave it as many cycles after the release.
-  At power-up the outputs are therefore undefined until that many cycles
-  of each clock have run with its reset low.
+* All three clocks must run while any reset is low, because assertion needs
+  a clock edge in each domain.
+* Each reset must stay low for at least 100 ns. The slowest own-domain
+  assertion takes 6 ``clk_pe`` periods (75 ns), and with one more period
+  for the first stage the neighbours' clears still hold when the own domain
+  resets.
+* The resets may be asserted and released in any order, alone or together.
+  The domains enter reset 8 ``clk_core``, 4 ``clk_cfg`` and 6 ``clk_pe``
+  cycles after the pin falls and leave it as many cycles after it rises.
+  At power-up the outputs are undefined until each clock has run that many
+  cycles with its reset low.
 
-What a reset of one domain alone does is given in ``spec.rst``. For the
-chip the visible effects are these:
-
-* A reset of clk_core ends a fabric egress PDU in flight without
-  ``fab_out_last``. The switch must drop such a PDU. An ingress PDU in
-  flight is dropped by the block.
-* A reset of clk_pe ends a frame on the bus early, and the node leaves the
-  cluster until the host starts it again.
-* During a reset of clk_core, accesses to the memory windows and to
-  ``ROUTE_CMD`` answer SLVERR. Register accesses still answer OKAY.
-
-In scan mode ``scan_mode`` forces every synchronized reset inactive, and the
-tester holds the three reset pins high.
-
-Supply
-======
-
-The block's supply pins are its TopMetal1 vertical straps, VDD and VSS,
-which cover the whole block. Signals use Metal1 to Metal5, and the power
-grid uses Metal5 and TopMetal1. TopMetal2 is left free over the whole block
-for the chip, which connects to the TopMetal1 straps from it. Static IR drop
-inside the block is at most 3% per rail at the workload's power. The chip's
-own drop adds to it, so the chip counts the block's 3% against its share of
-the total.
-
-Port timing budgets
-===================
-
-Each budget counts from the mean clock arrival at the block's registers,
-and the far end is built to the same arrival. Every port except
-``fab_out_ready`` is registered next to its pin.
+While a domain is in reset, no port behind it takes a transfer:
+``fab_in_ready``, ``fab_out_valid``, the AXI readies and valids and ``irq``
+are 0, and ``fr_a_txd``, ``fr_b_txd``, ``fr_a_txen_n`` and ``fr_b_txen_n``
+are 1. After any reset, a transfer offered in the first cycle is either
+taken whole or not taken. The AXI readies stay 0 for one cycle after a
+``clk_cfg`` reset. A reset of one domain alone does the following at the
+ports (the full effect is in the specification, section Resets).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 10 14 14 26
+   :widths: 14 86
 
-   * - ports
-     - clock
-     - edge
-     - outside, in and out
-     - load
-     - inside the block
-   * - ``fab_in_*``, ``fab_out_*``
-     - clk_core
-     - north
-     - 3.3 ns
-     - 10 fF
-     - 4.78 ns (8.333 less 3.3 and 0.25)
-   * - ``s_axi_*``, ``irq``
-     - clk_cfg
-     - north
-     - 7.5 ns
-     - 20 fF
-     - 8.67 ns (16.666 less 7.5 and 0.5)
-   * - ``fr_*``
-     - clk_pe
-     - west
-     - 6.9 ns
-     - 30 fF
-     - 5.23 ns (12.5 less 6.9 and 0.375)
-   * - all, in shift
-     - scan_clk
-     - all
-     - 16 ns
-     - as above
-     - 22.8 ns (40 less 16 and 1.2)
+   * - reset
+     - at the ports
+   * - ``rst_core_n``
+     - An egress PDU in flight ends without ``fab_out_last``, and the switch
+       must drop it. The ingress words taken before the reset are lost, and
+       the first word taken after it is word 0 of a new PDU, so the switch
+       must not resume a PDU that the reset cut off. Register accesses
+       still answer OKAY, while memory-window and ``ROUTE_CMD`` accesses,
+       including one outstanding, answer SLVERR until the reset ends. The
+       protocol core stays in the cluster. A frame on the bus at that moment
+       is lost, and the node sends nothing but its own key slot frame.
+   * - ``rst_cfg_n``
+     - Every AXI register returns to its reset value, and with ``CORE_CTRL``
+       at 0 ``fab_in_ready`` stays 0 and egress finishes the PDU it has
+       started, then stops, until the host enables them again. The protocol
+       core keeps running, and PDUs already pending are still sent.
+   * - ``rst_pe_n``
+     - The transmit enables go inactive at once, so a frame being sent ends
+       early, and the node leaves the cluster until the host configures and
+       starts it again. ``CFG_LOAD`` and ``POC_CMD`` answer SLVERR while
+       ``clk_pe`` is in reset.
 
-Every input is driven as by ``sg13g2_buf_4``. The fabric budget is short
-because the switch abuts the north edge, and the bus-driver budget covers
-the route to the pad ring. ``fab_out_ready`` goes through a few gates to the
-egress output buffer inside the 4.78 ns. The RxD inputs enter a two-flop
-synchronizer and need only their timing to the first stage.
+In shift mode ``scan_mode`` forces every synchronized reset inactive, and
+the tester holds the three reset pins high as well.
 
 Scan
 ====
 
-The block has full scan, with every flop a scan flop and every clock gate
-transparent when ``scan_en`` is 1. Shift runs at 25 MHz on ``scan_clk`` with
-``scan_mode`` and ``scan_en`` at 1. The clock muxes next to the clock pins
-then pass scan_clk to every domain.
+Every flop is a scan flop (``sg13g2_sdfrbpq_1`` or ``_2``, with scan input
+``SCD`` and scan enable ``SCE``), and every clock gate is transparent while
+``scan_en`` is 1. The eight chains are each within one clock domain. Chain i
+runs from ``scan_in[i]`` to ``scan_out[i]``, through any buffers that repair
+put on its links. The chains are stitched at global placement, each domain's
+flops cut into runs of equal length along the placement, so the lengths
+follow from the flop count of each domain (closing pass):
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 24 52
+======  ==========  ======
+chain   domain      flops
+======  ==========  ======
+0       clk_core    1,191
+1 to 4  clk_core    1,192 each
+5       clk_cfg     685
+6       clk_pe      1,018
+7       clk_pe      1,019
+======  ==========  ======
 
-   * - chains
-     - domain
-     - length at the first placement
-   * - 0 to 4
-     - clk_core
-     - 1,349 or 1,350 flops each
-   * - 5
-     - clk_cfg
-     - 685 flops
-   * - 6, 7
-     - clk_pe
-     - 1,018 and 1,019 flops
+That is all 8,681 flops. A load of the longest chain takes 1,192
+``scan_clk`` cycles, 47.7 us at 25 MHz. The scan shift simulation through
+all eight chains passed on the closing pass's final database.
 
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and is stitched in
-placement order. The lengths follow the netlist and are given again with
-each hand-off. At 25 MHz the longest chain shifts in 54 us. In functional
-mode the scan pins are parked and ``scan_out`` is driven by the last flop of
-each chain. Capture is not a separate timing mode.
+In shift the tester holds:
+
+* ``scan_mode`` and ``scan_en`` at 1,
+* ``rst_core_n``, ``rst_cfg_n`` and ``rst_pe_n`` at 1,
+* ``scan_clk`` at 25 MHz, with ``scan_in`` valid 16 ns after the reference
+  arrival and ``scan_out`` read 16 ns before the next one (Port budgets).
+
+The shift constraints define ``scan_clk`` alone, so the functional clock
+pins are not used. The functional inputs are timed against ``scan_clk`` with
+the same 16 ns and may stay driven. We sign off shift only. A capture cycle
+(``scan_en`` at 0 with ``scan_mode`` at 1) runs on ``scan_clk`` through the
+same muxes, but no mode of the constraints times it.
+
+In functional mode the chip holds ``scan_mode`` and ``scan_en`` at 0, which
+the functional constraints assume, and parks ``scan_in``. Each ``scan_out``
+then follows the last flop of its chain and carries no timed data.
 
 Hand-off views
 ==============
 
-``make backend`` runs the flow from the placed database to the final one and
-writes the views into ``build/flow/``. Nothing of them is kept in the
-repository.
+``make views``, which ``make backend`` and ``make signoff`` include, builds
+the views from the final database into ``build/views/``. The LEF and the
+three Liberty files are also committed in ``views/``, as generated by
+``make views``, and ``make update-views`` copies them there after a whole
+run. The GDS, netlist and SPEF are not committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 16 56
 
    * - file
+     - valid at
      - content
-   * - ``12_final.gds``
-     - the layout, with the standard cells and the SRAM macros merged in
-   * - ``frgw.lef``
-     - abstract with pins, the TopMetal1 supply straps and obstructions
-   * - ``frgw_slow.lib``, ``frgw_typ.lib``, ``frgw_fast.lib``
-     - timing model per corner (1.08 V 125 C, 1.20 V 25 C, 1.32 V
-       -40 C), written from the extracted parasitics without the ports'
-       driving cell
-   * - ``12_final.v``
-     - the routed netlist with the scan chains, fill cells left out
-   * - ``12_final_slow.spef`` and the other corners
-     - parasitics of the routed block
-   * - ``constraints/frgw_func.sdc``, ``constraints/frgw_shift.sdc``
-     - constraints of the functional and the scan shift mode
-   * - ``skew/frgw_skew_schedule.csv``
-     - the skew schedule
+   * - ``frgw.gds``
+     - every corner
+     - The layout, with the standard cells and the SRAM macros of the kit
+       merged in. It contains no metal fill.
+   * - ``frgw.lef`` (also ``views/``)
+     - every corner
+     - The abstract: size, signal pins, the TopMetal1 supply straps as
+       pins, and obstructions on Metal1 to TopMetal1 over the block.
+   * - ``frgw_slow.lib`` (also ``views/``)
+     - slow, 1.08 V, 125 C
+     - The timing model of the functional mode at that corner: clock tree
+       paths of the three clock pins, setup and hold of the inputs and
+       clock-to-output of the outputs, each against its clock pin.
+   * - ``frgw_typ.lib`` (also ``views/``)
+     - typical, 1.20 V, 25 C
+     - As above.
+   * - ``frgw_fast.lib`` (also ``views/``)
+     - fast, 1.32 V, -40 C
+     - As above. The SRAM models of the kit at this corner are
+       characterized at -55 C.
+   * - ``frgw.v``
+     - every corner
+     - The final netlist with the scan chains, fill cells left out.
+   * - ``frgw_slow.spef``, ``frgw_typ.spef``, ``frgw_fast.spef``
+     - its corner
+     - Parasitics of the routed block.
+   * - ``frgw_func.sdc``, ``frgw_shift.sdc``
+     - every corner
+     - The constraints of the functional and the shift mode, written out on
+       the routed block, with the reference register of each port budget
+       named in the file.
 
-The skew schedule lists each offset group with its members, its planned
-latency at the slow corner and the reason for it. ``sram_early`` puts the
-seven macro clock pins at 1.4 ns. Loop groups are added from the first
-placed timing with latencies between 1.6 and 2.5 ns. The clock-tree check
-holds the routed block to the schedule (every group within 150 ps at the
-slow corner, no sink above 2.7 ns). The chip's clock tree does not need to
-know the groups, since the Liberty model of each corner carries the
-block's clock arrival at its ports.
+Each Liberty view is written in a session of its own, from the final
+database and that corner's SPEF, with the functional constraints less
+``set_driving_cell``, propagated clocks and a clock source latency of 0. The
+driving cell is left out because the chip applies its own driver, and would
+otherwise be counted twice. The views model the functional mode only.
+``scan_clk``, ``scan_mode`` and ``scan_en`` have no arcs, nor do the
+address and response bits that the block never reads or drives
+(``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``, ``s_axi_bresp[0]``,
+``s_axi_rresp[0]``). The chip can time shift from the netlist, the SPEF and
+the shift constraints.
+
+What rests on estimates
+-----------------------
+
+* The SPEF comes from one OpenRCX extraction with the kit's nominal rules.
+  The slow and fast files scale its capacitance by 1.12 and 0.88 and keep
+  its resistance, so their figures, and the Liberty views written from
+  them, are estimates of those corners. The sign-off run times the block on
+  an extraction of its own. In the closing pass it read the same worst
+  setup slack at slow as the flow (0.315 ns), but 0.014 ns of hold at fast
+  where the flow read 0.025 ns.
+* The power behind the IR-drop figures comes from the workload run without
+  cell delays, so glitch power is left out. The drop is static only.
+* DRC treats the SRAM macros as black boxes of the kit, and density was not
+  checked at block level.
