@@ -610,7 +610,10 @@ Model checking
 
 The ownership protocol was model-checked in Murphi before the deadline RTL
 was written. ``make model`` runs both models outside CI with rumur (C built
-with -O2 -mcx16, two threads), about 3.5 minutes with compilation.
+with -O2 -mcx16, two threads) and then the reference model's self-test. Its
+last run, at commit ``c8c213a`` with rumur 2025.02.02, found no error in
+either model, passed all 77 self-test cases and took 3.5 minutes with
+compilation.
 
 .. list-table::
    :header-rows: 1
@@ -624,14 +627,14 @@ with -O2 -mcx16, two threads), about 3.5 minutes with compilation.
      - messages between copy, ingress, host, one scheduler and the deadline
        unit, at 2 entries and one channel of 2 buffers of 2 words
      - 3,312,484
-     - 103 to 112 s
+     - 126 s
    * - ``model/deadline_pipeline.m``
      - the deadline unit cycle by cycle, one rule a clk_core cycle, with its
        claim, commit, query, done, retire and log ports, at 2 entries, 2
        channels of one buffer, one slot a cycle, copy, ingress, both
        schedulers and the egress log
-     - 448,524
-     - 76 to 83 s
+     - 989,400
+     - 72 s
 
 Both models hold one entry per buffer and check that a claimant writes and
 commits only an entry it holds, that every answer is one the entry's state
@@ -639,8 +642,10 @@ expects, that a scheduler streams only a transmitting entry, that the
 routed log word of a PDU comes before its retire word, and that no entry
 claimed before a restart is found after it. As a liveness property, the
 table drains and every agent returns to idle from every reachable state
-once new jobs and POC changes stop. This stands in for rumur's deadlock
-check, which is switched off. The message model also checks that no writer
+once new jobs and POC changes stop. In the message model this stands in
+for rumur's deadlock check, which is switched off there. The pipeline model
+runs each agent as soon as it can once the inputs stop and keeps the
+deadlock check (stuttering states allowed). The message model also checks that no writer
 touches a pending or transmitting buffer, that one writer at most is active
 on a buffer, and that every word sent is the committing owner's data unless
 the host wrote it. The pipeline model fails on two updates of one entry in
