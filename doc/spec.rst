@@ -1396,6 +1396,13 @@ test or run (``design_review.rst``).
    * - ``collisions``
      - Each collision listed in ``interface.rst``
      -
+   * - ``dynamic_discard``
+     - At 17 microticks per macrotick, a PDU that does not fit the dynamic
+       segment is discarded, 7, 8 or 9 words long, and the header behind
+       it, which does not fit either, reaches the FIFO head one cycle
+       before a minislot action point. Nothing is sent for it, and every
+       dynamic frame is held to the fit rule.
+     -
    * - ``workload``
      - Sustained bus and fabric mix, figures and activity for power
      - limits

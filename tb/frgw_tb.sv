@@ -1974,6 +1974,73 @@ module frgw_tb;
     drain(2, "deadline");
     expect_reg(REG_DEADLINE_USED, 32'h0, '1, "entries in use after the run");
     log_check(1);
+    dynamic_discard();
+  endtask
+
+  // DYNAMIC DISCARD
+  // Dynamic cluster: 17 microticks per macrotick, three static slots for the
+  // 4-byte sync and key slot frames, and 24 minislots of 4 macroticks with
+  // the action point 1 macrotick in. A minislot action point therefore comes
+  // an odd number of clk_pe cycles after its minislot starts.
+  function automatic cluster_t dynamic_cluster();
+    cluster_t c;
+    c = small_cluster(3);
+    c.microticks = 17;
+    c.slot_length = 66;
+    c.minislots = 24;
+    c.cycle_length = 3 * 66 + 24 * 4 + 20;
+    c.listen_timeout = 2 * c.cycle_length;
+    return c;
+  endfunction
+
+  // Restarts in the dynamic cluster. In each of three cycles a PDU for A5
+  // that does not fit waits at the head of transmit FIFO A and is discarded
+  // from the start of slot 6, one word every two clk_pe cycles. Behind it the
+  // header for A6 does not fit either, and must not be sent. The last
+  // discarded word has zeros in [15:0], so read as a header it would fit.
+  // Discards of 7, 8 and 9 words move the A6 header past the action point in
+  // steps of two cycles. A short PDU for A8 fits and must go out every cycle.
+  task automatic dynamic_discard();
+    cluster_t c;
+    int restart;
+    int m;
+    int words;
+    frame_t f;
+    restart = u_cluster.cycle + 2;
+    u_cluster.checking = 0;
+    poc_command(CMD_HALT);
+    wait_poc(POC_HALT, 20_000, "HALT before the dynamic cluster");
+    u_cluster.stop();
+    c = dynamic_cluster();
+    active = c;
+    u_cluster.cluster = c;
+    configure(c);
+    add_route(0, route_entry(1, 0, 110, 0, 0, DEST_TX_A, 5, 0, 8));
+    add_route(1, route_entry(1, 0, 111, 0, 0, DEST_TX_A, 6, 8, 4));
+    add_route(0, route_entry(1, 0, 112, 0, 0, DEST_TX_A, 8, 12, 4));
+    poc_command(CMD_RUN);
+    fork
+      u_cluster.run_from(2, restart);
+    join_none
+    wait_poc(POC_NORMAL_ACTIVE, 4 * c.cycle_length * mt_ns(), "integration in the dynamic cluster");
+    u_cluster.wait_cycles(2);
+    u_cluster.checking = 1;
+    m = u_cluster.cycle;
+    note($sformatf("dynamic cluster in normal active, bench cycle %0d", m));
+    counters_mark();
+
+    for (int k = 0; k < 3; k++) begin
+      words = 7 + k;
+      at_slot(m + k, 1, 2000);
+      fabric_pdu($sformatf("A5 of %0d words", words), 0, pdu(110, m + k, 2 * words - 3));
+      fabric_pdu($sformatf("A6 behind %0d words", words), 0, pdu(111, m + k, 6));
+      f = pdu(112, m + k, 2);
+      u_cluster.expect_frame($sformatf("A8 after %0d words", words), 0, 8, m + k, m + k, f);
+      fabric_pdu($sformatf("A8 after %0d words", words), 0, f);
+    end
+    drain(2, "dynamic discard");
+    expect_counter(CNT_TX_A, 9, "PDUs fetched for transmit A");
+    expect_counter(CNT_INGRESS_DROP, 0, "ingress drops");
   endtask
 
 

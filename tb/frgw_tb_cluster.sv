@@ -343,6 +343,15 @@ module frgw_tb_cluster (
     end
   endtask
 
+  // Microticks left for a dynamic frame that starts at the action point of
+  // the given minislot: the dynamic segment less one minislot, 24 microticks
+  // and what has passed of the segment.
+  function automatic int dynamic_room(int minislot);
+    int minislot_micro;
+    minislot_micro = cluster.minislot_length * cluster.microticks;
+    return (cluster.minislots - 1 - minislot) * minislot_micro - 24 - cluster.minislot_action_point * cluster.microticks;
+  endfunction
+
   task automatic run_cycle(bit channel, int n, int mine);
     static_segment(channel, n, mine);
     if (cluster.minislots > 0 && epoch == mine)
@@ -432,6 +441,8 @@ module frgw_tb_cluster (
   function automatic void judge(bit channel, realtime start, realtime stop, decoded_t d);
     int n;
     int slot;
+    int minislot;
+    int micro;
     realtime offset;
     realtime expected_offset;
     realtime frame_ns;
@@ -479,10 +490,18 @@ module frgw_tb_cluster (
     end else begin
       found = 0;
       foreach (dynamic_seen[i])
-        if (dynamic_seen[i].channel == channel && dynamic_seen[i].cycle == n && dynamic_seen[i].slot == slot)
+        if (dynamic_seen[i].channel == channel && dynamic_seen[i].cycle == n && dynamic_seen[i].slot == slot) begin
           found = 1;
+          minislot = dynamic_seen[i].minislot;
+        end
       if (!found)
         fail($sformatf("%s is not at the action point of dynamic slot %0d", where, slot));
+      // The fit may be judged up to two cycles ahead of the action point, so
+      // two more microticks are allowed.
+      micro = 8 * frame_bits(cluster, d.frame.length);
+      if (found && micro > dynamic_room(minislot) + 2)
+        fail($sformatf("%s does not fit the dynamic segment: %0d microticks from minislot %0d, room %0d", where,
+                       micro, minislot, dynamic_room(minislot)));
     end
 
     // transmit enable: a static frame ends with its FES, a dynamic one adds
