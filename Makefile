@@ -141,12 +141,14 @@ own-checks: tmr tmr-bad tmr-upset tmr-upset-bad reset-x reset-x-bad scan-shift s
 
 # Every level from a clean checkout to GDS, the own checks and the whole
 # sign-off, whose figures are recorded in runs/signoff.csv.
+# The release run adds SIGNOFF_FLAGS=--release, whose bars leave nothing open.
 SIGNOFF_CORES ?= 12
+SIGNOFF_FLAGS ?=
 # A failed own check still lets the sign-off run, and fails the target after it.
 signoff: backend
 	status=0; \
 	$(MAKE) -k own-checks CHECK_ODB=$(BUILD)/12_final.odb CHECK_STAGE=12_final CHECK_SYNTH=$(BUILD)/12_final.v || status=1; \
-	$(SIGNOFF) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/frgw || status=1; \
+	$(SIGNOFF) --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/frgw || status=1; \
 	exit $$status
 
 # MODEL
