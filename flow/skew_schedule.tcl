@@ -174,6 +174,20 @@ proc add_stage {group iterms cell location} {
     -location $location -buffer_name ${group}_skew -net_name ${group}_skew_net
 }
 
+# The first stage of a detached pin stands at its tap and drives the wire
+# to the pin. An sg13g2_buf_4 on 600 to 700 um of it reached 0.68 ns of slew
+# at slow once routed, the ECO then sized it twice, and its SRAM clock
+# arrived 0.33 ns earlier, outside its group.
+proc first_stage_cell {from to} {
+  set distance [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+  if {$distance < 150.0} {
+    return sg13g2_buf_4
+  } elseif {$distance < 350.0} {
+    return sg13g2_buf_8
+  }
+  return sg13g2_buf_16
+}
+
 # A trim buffer follows its load. An sg13g2_buf_2 in front of five to seven
 # registers that lay apart gave 285 ps of slew at typical.
 proc trim_cell {iterms} {
@@ -370,7 +384,8 @@ if {"groups" in $schedule_steps} {
         for {set attempt 1} {$attempt <= 6} {incr attempt} {
           lassign [choose_tap [dict get $taps $root] [iterm_location $pin] $planned $limit] tap tap_latency
           $pin connect $tap
-          add_stage $group $branch sg13g2_buf_4 [iterm_location [$tap getFirstOutput]]
+          set tap_location [iterm_location [$tap getFirstOutput]]
+          add_stage $group $branch [first_stage_cell $tap_location [iterm_location $pin]] $tap_location
           set latency [pin_latency [iterm_name $pin]]
           if {$latency <= $planned + 0.05 || $attempt == 6} {
             break
