@@ -174,18 +174,45 @@ proc add_stage {group iterms cell location} {
     -location $location -buffer_name ${group}_skew -net_name ${group}_skew_net
 }
 
-# The first stage of a detached pin stands at its tap and drives the wire
-# to the pin. An sg13g2_buf_4 on 600 to 700 um of it reached 0.68 ns of slew
-# at slow once routed, the ECO then sized it twice, and its SRAM clock
-# arrived 0.33 ns earlier, outside its group.
-proc first_stage_cell {from to} {
-  set distance [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
-  if {$distance < 150.0} {
-    return sg13g2_buf_4
-  } elseif {$distance < 350.0} {
-    return sg13g2_buf_8
+# A detached pin's first stages run from its tap to the pin, one
+# sg13g2_buf_8 every repeater_span um at most. A single stage on 600 to
+# 740 um of wire to the bottom SRAMs came out up to 0.16 ns late once
+# routed, on sg13g2_buf_4 and on sg13g2_buf_16 alike, since the wire's
+# routed RC is far from its estimate, and the ECO's slew sizing then moved
+# such a pin by up to 0.33 ns.
+set repeater_span 250.0
+proc repeater_locations {from to} {
+  global repeater_span
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {max(1, int(ceil($distance / $repeater_span)))}]
+  set locations {}
+  for {set index 0} {$index < $count} {incr index} {
+    set share [expr {double($index) / $count}]
+    lappend locations [list [expr {$from_x + ($to_x - $from_x) * $share}] [expr {$from_y + ($to_y - $from_y) * $share}]]
   }
-  return sg13g2_buf_16
+  return $locations
+}
+
+# Takes out the count stages nearest the pin and leaves it unconnected.
+proc remove_stages {pin count} {
+  for {set index 0} {$index < $count} {incr index} {
+    set stage_net [$pin getNet]
+    set buffer [[$stage_net getFirstOutput] getInst]
+    set input_net NULL
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    $pin disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $stage_net
+    if {$index < $count - 1} {
+      $pin connect $input_net
+    }
+  }
 }
 
 # A trim buffer follows its load. An sg13g2_buf_2 in front of five to seven
@@ -378,29 +405,27 @@ if {"groups" in $schedule_steps} {
         if {![dict exists $taps $root]} {
           dict set taps $root [tap_candidates [[ord::get_db_block] findNet $root]]
         }
-        # A first buffer that lands too late is taken out again, and the
-        # next tap must be earlier by the overshoot.
+        # The stages of a tap that lands too late are taken out again, and
+        # the next tap must be earlier by the overshoot.
         set limit [expr {$planned - 0.25}]
         for {set attempt 1} {$attempt <= 6} {incr attempt} {
           lassign [choose_tap [dict get $taps $root] [iterm_location $pin] $planned $limit] tap tap_latency
           $pin connect $tap
-          set tap_location [iterm_location [$tap getFirstOutput]]
-          add_stage $group $branch [first_stage_cell $tap_location [iterm_location $pin]] $tap_location
+          set locations [repeater_locations [iterm_location [$tap getFirstOutput]] [iterm_location $pin]]
+          foreach location $locations {
+            add_stage $group $branch [expr {[llength $locations] > 1 ? "sg13g2_buf_8" : "sg13g2_buf_4"}] $location
+          }
           set latency [pin_latency [iterm_name $pin]]
           if {$latency <= $planned + 0.05 || $attempt == 6} {
             break
           }
-          set stage_net [$pin getNet]
-          set buffer [[$stage_net getFirstOutput] getInst]
-          $pin disconnect
-          odb::dbInst_destroy $buffer
-          odb::dbNet_destroy $stage_net
+          remove_stages $pin [llength $locations]
           set limit [expr {$tap_latency - ($latency - $planned) - 0.02}]
         }
         if {[$pin getNet] eq "NULL"} {
           error "schedule group $group: no tap brings [iterm_name $pin] near $planned ns"
         }
-        incr stages
+        incr stages [llength $locations]
       }
       set location [centroid $branch]
       set latency [mean_pin_latency $branch]
