@@ -2,8 +2,8 @@ Runs
 ====
 
 These are the implementation runs of ``frgw`` on this machine, in time order,
-all on 2026-12-20. Each run that decided something has a record, and the
-figures of every run are in the table.
+on 2026-12-20 and, from run 79, on 2026-12-21. Each run that decided
+something has a record, and the figures of every run are in the table.
 
 .. csv-table::
    :header: "Run", "Time", "Stage reached", "Entries", "Instances", "WNS (ns)", "TNS (ns)", "Hold (ns)", "Overflow", "DRC", "Cell area (um2)", "Util. (%)", "Record"
@@ -87,6 +87,17 @@ figures of every run are in the table.
    76, 20:46, "trial: clock tree on 68, leaf buffers moved", 16, n/r, -0.829, -11.051, -0.068, -, -, n/r, n/r, `26 <26_clock_slew_at_the_tree.rst>`_
    77, 20:56, "trial: global route on 76", 16, n/r, +0.314, 0, +0.039, 0, -, n/r, n/r, `26 <26_clock_slew_at_the_tree.rst>`_
    78, 22:22, "trial: detailed route on 77", 16, n/r, -0.280, -0.519, +0.010, 0, 0, n/r, n/r, `26 <26_clock_slew_at_the_tree.rst>`_
+   79, 00:06, "clean pass: synthesis, commit a9d88b9", 16, n/r, -, -, -, -, -, -, -, `30 <30_clean_pass.rst>`_
+   80, 00:11, "clean pass: detailed placement", 16, "45,031", -0.017, -0.017, n/r, -, -, "869,187", 55.12, `30 <30_clean_pass.rst>`_
+   81, 00:23, "clean pass: clock tree", 16, "47,619", -0.829, -11.051, -0.068, -, -, "972,934", 59.14, `30 <30_clean_pass.rst>`_
+   82, 00:25, "clean pass: repair", 16, "47,967", +0.064, 0, +0.049, -, -, "978,976", 59.37, `30 <30_clean_pass.rst>`_
+   83, 00:26, "clean pass: shift hold", 16, "48,361", n/a, n/a, +0.048, -, -, "985,410", 59.62, `30 <30_clean_pass.rst>`_
+   84, 00:31, "clean pass: global route", 16, "48,916", +0.314, 0, +0.039, 0, -, "995,262", 60.00, `30 <30_clean_pass.rst>`_
+   85, 00:58, "clean pass: detailed route", 16, "48,931", -0.280, -0.519, +0.010, 0, 0, "995,344", 60.01, `30 <30_clean_pass.rst>`_
+   86, 01:44, "clean pass: ECO (3 rounds) and final", 16, "49,073", +0.160, 0, +0.051, 0, 0, "998,441", 60.12, `30 <30_clean_pass.rst>`_
+   87, 02:23, "trial: clock tree on 80, first SRAM stage by wire length", 16, "47,621", -0.831, -11.053, -0.067, -, -, "973,057", 59.14, `30 <30_clean_pass.rst>`_
+   88, 02:32, "trial: global route on 87", 16, "48,938", +0.418, 0, +0.024, 0, -, "995,608", 60.02, `30 <30_clean_pass.rst>`_
+   89, 03:09, "trial: detailed route on 88, ECO stopped in round 1", 16, "48,963", -0.047, -0.047, +0.018, 0, 0, "995,745", 60.02, `30 <30_clean_pass.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are
@@ -104,6 +115,8 @@ once it had decided its question. Run 66 reports the extraction of its own
 output, and its hold is at slow. Runs 67 to 75 are the closing pass, and
 run 74 reports the extraction after its first ECO round. Runs 76 to 78 are
 a trial of the leaf-buffer move on the closing pass's placed database.
+Runs 79 to 86 are the clean pass, from an empty build folder, and runs 87
+to 89 a trial of the first SRAM clock stage on its placed database.
 
 Overflow is the global router's total, and the rows after the global route
 show the overflow of the global route that they started from. DRC is the
