@@ -132,3 +132,18 @@ Second attempt: the first stages now run from the tap to the pin with one
 sg13g2_buf_8 every 250 um, so that no clock stage drives a long wire and the
 latency rests on buffer delays, which the estimates predict well
 (``repeater_locations`` in ``flow/skew_schedule.tcl``, commit ``d63706a``).
+
+Tried from run 80's placed database (runs 90 on), the tree put three
+sg13g2_buf_8 on the way to each bottom SRAM and estimated them at 1.379 to
+1.418 ns. Global route read +0.429 ns of setup and the routed database
+-0.182 ns before the ECO. On the routed database every SRAM clock pin lay
+within 150 ps of its plan before the ECO touched it, and none of the SRAM
+stage nets was over the ECO's slew bound::
+
+    sram_early  sram_early_skew_net18637   1 pins  before 1.282 ns  after 1.369 ns  planned 1.400 ns  1 stages
+    sram_early  sram_early_skew_net18641   1 pins  before 1.339 ns  after 1.339 ns  planned 1.400 ns  0 stages
+    sram_early  sram_early_skew_net18644   1 pins  before 1.286 ns  after 1.378 ns  planned 1.400 ns  1 stages
+    sram_early  sram_early_skew_net18646   1 pins  before 1.340 ns  after 1.340 ns  planned 1.400 ns  0 stages
+    sram_early  sram_early_skew_net18654   1 pins  before 1.423 ns  after 1.423 ns  planned 1.400 ns  0 stages
+    sram_early  sram_early_skew_net18662   1 pins  before 1.416 ns  after 1.416 ns  planned 1.400 ns  0 stages
+    sram_early  sram_early_skew_net18667   1 pins  before 1.363 ns  after 1.363 ns  planned 1.400 ns  0 stages

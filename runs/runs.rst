@@ -98,6 +98,9 @@ something has a record, and the figures of every run are in the table.
    87, 02:23, "trial: clock tree on 80, first SRAM stage by wire length", 16, "47,621", -0.831, -11.053, -0.067, -, -, "973,057", 59.14, `30 <30_clean_pass.rst>`_
    88, 02:32, "trial: global route on 87", 16, "48,938", +0.418, 0, +0.024, 0, -, "995,608", 60.02, `30 <30_clean_pass.rst>`_
    89, 03:09, "trial: detailed route on 88, ECO stopped in round 1", 16, "48,963", -0.047, -0.047, +0.018, 0, 0, "995,745", 60.02, `30 <30_clean_pass.rst>`_
+   90, 03:42, "trial: clock tree on 80, SRAM clock repeaters", 16, "47,627", -0.839, -11.039, -0.059, -, -, "973,135", 59.15, `30 <30_clean_pass.rst>`_
+   91, 03:52, "trial: global route on 90", 16, "48,925", +0.429, 0, +0.033, 0, -, "995,302", 60.00, `30 <30_clean_pass.rst>`_
+   92, 04:28, "trial: detailed route on 91", 16, "48,950", -0.182, -0.214, -0.035, 0, 0, "995,438", 60.01, `30 <30_clean_pass.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are
@@ -116,7 +119,8 @@ output, and its hold is at slow. Runs 67 to 75 are the closing pass, and
 run 74 reports the extraction after its first ECO round. Runs 76 to 78 are
 a trial of the leaf-buffer move on the closing pass's placed database.
 Runs 79 to 86 are the clean pass, from an empty build folder, and runs 87
-to 89 a trial of the first SRAM clock stage on its placed database.
+to 89 and 90 on are trials of the SRAM clock stages on its placed
+database.
 
 Overflow is the global router's total, and the rows after the global route
 show the overflow of the global route that they started from. DRC is the
