@@ -147,3 +147,19 @@ stage nets was over the ECO's slew bound::
     sram_early  sram_early_skew_net18654   1 pins  before 1.423 ns  after 1.423 ns  planned 1.400 ns  0 stages
     sram_early  sram_early_skew_net18662   1 pins  before 1.416 ns  after 1.416 ns  planned 1.400 ns  0 stages
     sram_early  sram_early_skew_net18667   1 pins  before 1.363 ns  after 1.363 ns  planned 1.400 ns  0 stages
+
+Its ECO rounds, until the trial was stopped in the third round to land the
+work::
+
+    11_eco_1_func eco: setup -0.182 ns, hold -0.035 ns, floors 0.020 and 0.020 ns
+    11_eco_1_func eco: 10 nets over the fanout limit split
+    11_eco_1_func eco: 637 nets rerouted
+    11_eco_1_shift eco: setup 18.498 ns, hold 0.008 ns, floors 0.020 and 0.020 ns
+    11_eco_2_func eco: 1 pins over an electrical limit, 1 clock nets on a weak driver over 0.160 ns of slew at a register or macro
+    11_eco_2_func eco: setup 0.332 ns, hold 0.049 ns, floors 0.020 and 0.020 ns
+    11_eco_2_shift eco: setup 18.502 ns, hold -0.016 ns, floors 0.020 and 0.020 ns
+
+The trial reached no final database, so neither the clock-tree check nor a
+sign-off run has judged the repeaters on a finished layout. What was not
+run: the trial's third ECO round, its final stage and views, the own checks
+and the sign-off run.

@@ -101,6 +101,7 @@ something has a record, and the figures of every run are in the table.
    90, 03:42, "trial: clock tree on 80, SRAM clock repeaters", 16, "47,627", -0.839, -11.039, -0.059, -, -, "973,135", 59.15, `30 <30_clean_pass.rst>`_
    91, 03:52, "trial: global route on 90", 16, "48,925", +0.429, 0, +0.033, 0, -, "995,302", 60.00, `30 <30_clean_pass.rst>`_
    92, 04:28, "trial: detailed route on 91", 16, "48,950", -0.182, -0.214, -0.035, 0, 0, "995,438", 60.01, `30 <30_clean_pass.rst>`_
+   93, 05:23, "trial: ECO on 92, stopped in round 3", 16, n/r, +0.332, 0, -0.016, 0, n/r, n/r, n/r, `30 <30_clean_pass.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are
@@ -119,8 +120,9 @@ output, and its hold is at slow. Runs 67 to 75 are the closing pass, and
 run 74 reports the extraction after its first ECO round. Runs 76 to 78 are
 a trial of the leaf-buffer move on the closing pass's placed database.
 Runs 79 to 86 are the clean pass, from an empty build folder, and runs 87
-to 89 and 90 on are trials of the SRAM clock stages on its placed
-database.
+to 89 and 90 to 93 are trials of the SRAM clock stages on its placed
+database. Run 93 gives the second round's functional setup and its shift
+hold.
 
 Overflow is the global router's total, and the rows after the global route
 show the overflow of the global route that they started from. DRC is the

@@ -65,8 +65,9 @@ clock stages run from its tap to the pin with an sg13g2_buf_8 every 250 um.
 A trial of that flow from the clean pass's placed database (runs 90 on,
 `runs/30_clean_pass.rst`) routed with every SRAM clock pin within 150 ps of
 its plan (1.282 to 1.423 ns before the ECO) and global route at +0.429 ns of
-setup. Its ECO was still running when these figures were written, so
-neither its own checks nor a sign-off run on it are recorded here.
+setup. Its ECO read +0.332 ns of setup after two rounds and was stopped in
+its third to land the work, so neither its own checks nor a sign-off run
+on it exist.
 
 The outline of the frozen RTL is a 1.5:1 core of 1,969.44 x 1,311.66 um
 (die 1,989.60 x 1,334.34 um, 2,654,803 um2), 60.12% utilized after routing
