@@ -54,6 +54,8 @@ set eco_hold_floor 0.02
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 set eco_clock_slew_bound 0.16           ;# slow corner, for 150 ps at typical (typical reads 0.6 to 0.85 of slow)
+set eco_clock_group_span 100.0         ;# um; registers further apart on one clock net on sg13g2_buf_16 get a driver of their own
+set eco_clock_clone_cell sg13g2_buf_8
 
 # ROUTING
 # Metal3 at 0.5 left about 40 gcells east of the south pins over by one or

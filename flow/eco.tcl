@@ -65,7 +65,45 @@ proc electrical_pins {{checks {-max_slew -max_capacitance -max_fanout}}} {
 # The repair holds every input pin on a clock net to the bound at slow,
 # buffers' too, since a slow edge at a buffer's input comes out slow again.
 # A round is met once no register or macro clock pin over it has a driver
-# that can still be strengthened.
+# that can still be strengthened, or, on sg13g2_buf_16, registers that can
+# still be given a driver of their own.
+proc clock_split_groups {net} {
+  global eco_clock_group_span max_tree_fanout
+  set driver [[$net getFirstOutput] getInst]
+  if {[[$driver getMaster] getName] ne "sg13g2_buf_16"} {
+    return {}
+  }
+  set input_net [[$driver findITerm A] getNet]
+  if {$input_net eq "NULL"} {
+    return {}
+  }
+  # Only leaf nets, whose loads are all registers, are split, so that the
+  # tree's own levels stay as built.
+  set loads [clock_net_inputs $net]
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]] || [$master getName] eq "sg13g2_slgcp_1"} {
+      return {}
+    }
+  }
+  set groups [clock_load_groups $loads $eco_clock_group_span]
+  if {[llength $groups] < 2 || [llength [clock_net_inputs $input_net]] + [llength $groups] - 1 > $max_tree_fanout} {
+    return {}
+  }
+  # The driver keeps the group nearest to it.
+  set box [$driver getBBox]
+  set ranked {}
+  foreach group $groups {
+    lassign [load_centroid $group] x y
+    lappend ranked [list [expr {abs($x - [ord::dbu_to_microns [$box xMin]]) + abs($y - [ord::dbu_to_microns [$box yMin]])}] $group]
+  }
+  set result {}
+  foreach entry [lsort -real -index 0 $ranked] {
+    lappend result [lindex $entry 1]
+  }
+  return $result
+}
+
 proc slow_clock_nets {sinks_only} {
   global eco_clock_slew_bound
   set nets {}
@@ -91,8 +129,9 @@ proc slow_clock_nets {sinks_only} {
         set worst $slew
       }
     }
-    set master [[[$net getFirstOutput] getInst] getMaster]
-    if {$sinks_only && ![regexp {^sg13g2_buf_[1248]$} [$master getName]]} {
+    set master [[$net getFirstOutput] getInst]
+    set master [[$master getMaster] getName]
+    if {$sinks_only && ![regexp {^sg13g2_buf_[1248]$} $master] && ($worst <= $eco_clock_slew_bound || ![llength [clock_split_groups $net]])} {
       continue
     }
     if {$worst > $eco_clock_slew_bound} {
@@ -107,7 +146,7 @@ set slow_clocks [expr {$mode eq "func" ? [llength [slow_clock_nets 1]] : 0}]
 set setup_met [expr {$mode ne "func" || [worst_slack max] >= $eco_setup_floor}]
 set hold_met [expr {[worst_slack min] >= $eco_hold_floor}]
 set skew_met [expr {!$::env(ECO_TRIM) || [domain_skew] <= $trim_window}]
-puts "eco: $electrical pins over an electrical limit, $slow_clocks clock nets on a weak driver over [format %.3f $eco_clock_slew_bound] ns of slew at a register or macro"
+puts "eco: $electrical pins over an electrical limit, $slow_clocks clock nets on a weak driver or with registers apart, over [format %.3f $eco_clock_slew_bound] ns of slew at a register or macro"
 puts [format "eco: setup %.3f ns, hold %.3f ns, floors %.3f and %.3f ns" [worst_slack max] [worst_slack min] $eco_setup_floor $eco_hold_floor]
 if {$setup_met && $hold_met && $skew_met && $electrical == 0 && $slow_clocks == 0} {
   puts "eco: met on the extracted parasitics"
@@ -229,11 +268,18 @@ if {$electrical} {
 }
 
 # Clock nets over the slew bound get a stronger driver, up to
-# sg13g2_buf_16. Nets are not split or buffered here: in a trial, clones and
-# repeaters moved loads between nets, legalization then displaced cells by
-# up to 113 um, and the 2,752 rerouted nets came back with detours of up to
-# 0.5 pF, which broke setup by 3.2 ns and hold by 3.6 ns. A net that stays
-# over the bound on sg13g2_buf_16 is listed in the report.
+# sg13g2_buf_16. Nets are not buffered here: in a trial, clones and
+# repeaters on many nets moved loads between nets, legalization then
+# displaced cells by up to 113 um, and the 2,752 rerouted nets came back
+# with detours of up to 0.5 pF, which broke setup by 3.2 ns and hold by
+# 3.6 ns. The one exception is a net already on sg13g2_buf_16 whose
+# registers lie apart: a leaf net of u_copy.job_clk reached 156 ps at
+# typical on its one register 230 um from the other four, which no driver
+# can mend. Each further group of its registers gets an sg13g2_buf_8 of
+# its own beside them, fed from the driver's input, which keeps the
+# branch's depth. A net that stays over the bound is listed in the report.
+set clock_clones 0
+set reshaped_nets {}
 if {$mode eq "func"} {
   set clock_report [open [file join $report_dir ${output}_clock_slew.txt] w]
   foreach entry [slow_clock_nets 0] {
@@ -241,16 +287,43 @@ if {$mode eq "func"} {
     set driver [[$net getFirstOutput] getInst]
     set master [[$driver getMaster] getName]
     set action "left"
+    set groups [clock_split_groups $net]
     if {[regexp {^sg13g2_buf_[1248]$} $master]} {
       set stronger [expr {$master eq "sg13g2_buf_8" ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
       replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$stronger] 0]
       set action "sized to $stronger"
+    } elseif {[llength $groups] > 1} {
+      set input_net [[$driver findITerm A] getNet]
+      set clone_master [[ord::get_db] findMaster $eco_clock_clone_cell]
+      foreach group [lrange $groups 1 end] {
+        incr clock_clones
+        # Names run on from the clones of earlier rounds.
+        set index 1
+        while {[$block findInst eco_clock_clone_$index] ne "NULL" || [$block findNet eco_clock_clone_net_$index] ne "NULL"} {
+          incr index
+        }
+        set clone [odb::dbInst_create $block $clone_master eco_clock_clone_$index]
+        set clone_net [odb::dbNet_create $block eco_clock_clone_net_$index]
+        $clone_net setSigType CLOCK
+        [$clone findITerm A] connect $input_net
+        [$clone findITerm X] connect $clone_net
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $clone_net
+        }
+        lassign [load_centroid $group] x y
+        $clone setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $clone setPlacementStatus PLACED
+      }
+      dict set reshaped_nets [$net getName] $net
+      set action "[expr {[llength $groups] - 1}] groups given an $eco_clock_clone_cell"
     }
     puts $clock_report [format "%-60s %-16s %2d loads  slew %.3f ns  %s" [$net getName] $master \
       [llength [clock_net_inputs $net]] $slew $action]
   }
   close $clock_report
 }
+puts "eco: $clock_clones clock drivers added beside registers apart from their net"
 
 # Setup is mended by sizing alone. Buffer moves build their trees from the
 # global routes, which no longer match the detailed wires (RSZ-0074), and
@@ -279,6 +352,10 @@ dict for {name state} [snapshot] {
       dict set touched [$net getName] $net
     }
   }
+}
+# A net that lost registers to a new driver keeps no wire to them.
+dict for {name net} $reshaped_nets {
+  dict set touched $name $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]

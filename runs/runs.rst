@@ -102,6 +102,10 @@ something has a record, and the figures of every run are in the table.
    91, 03:52, "trial: global route on 90", 16, "48,925", +0.429, 0, +0.033, 0, -, "995,302", 60.00, `30 <30_clean_pass.rst>`_
    92, 04:28, "trial: detailed route on 91", 16, "48,950", -0.182, -0.214, -0.035, 0, 0, "995,438", 60.01, `30 <30_clean_pass.rst>`_
    93, 05:23, "trial: ECO on 92, stopped in round 3", 16, n/r, +0.332, 0, -0.016, 0, n/r, n/r, n/r, `30 <30_clean_pass.rst>`_
+   94, 06:52, "trial: ECO on 92 again, met in round 3", 16, "49,147", +0.332, 0, +0.025, 0, 0, "999,130", 60.15, `31 <31_repeater_flow.rst>`_
+   95, 06:56, "trial: final and views on 94", 16, "49,147", +0.332, 0, +0.025, 0, 0, "999,130", 60.15, `31 <31_repeater_flow.rst>`_
+   96, 07:11, "sign-off timing on 95, clock-pin slew failed", 16, "49,147", +0.332, 0, +0.037, n/a, n/a, "999,130", 60.15, `31 <31_repeater_flow.rst>`_
+   97, 07:28, "trial: ECO step on 93 with the clock split", 16, n/r, +0.332, 0, +0.051, 0, 0, n/r, n/r, `31 <31_repeater_flow.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are
@@ -122,7 +126,11 @@ a trial of the leaf-buffer move on the closing pass's placed database.
 Runs 79 to 86 are the clean pass, from an empty build folder, and runs 87
 to 89 and 90 to 93 are trials of the SRAM clock stages on its placed
 database. Run 93 gives the second round's functional setup and its shift
-hold.
+hold. Runs 94 and 95 take run 92 through the ECO, final stage and views
+with the same flow, and their hold is the worst of both modes, in shift.
+Run 96 is the sign-off command's timing on run 95, with its hold at fast
+in shift, and run 97 is one ECO step of the clock split on run 93's
+database, with the figures it read before its change.
 
 Overflow is the global router's total, and the rows after the global route
 show the overflow of the global route that they started from. DRC is the
@@ -140,9 +148,10 @@ here.
 Layout
 ------
 
-``layout.png`` is the routed design of run 75 (final stage of the closing
-pass, 21:59, ``build/flow/12_final.gds``), drawn in KLayout by
-``scripts/layout_image.py`` with Metal2 to TopMetal1 shown, at 1500 x 1000
-pixels and reduced to 64 colors to keep it under 400 kB.
+``layout.png`` is the routed design of run 95 (final database of the
+release flow), drawn by ``scripts/unit_picture.py`` (``make views``) with the
+standard cells coloured by unit, the SRAM macros in dark grey and the
+TopMetal1 straps as thin lines, and reduced to 64 colors by
+``make update-views``.
 
 .. image:: layout.png

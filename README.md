@@ -18,8 +18,8 @@ of its unit). Synthesis flattens the design, so a gate without a unit in its
 name takes the unit of most of its neighbours, and region edges are
 approximate. Buffers, clock tree and ties are light grey, and the thin lines
 are the TopMetal1 supply straps. The picture is drawn by
-`scripts/unit_picture.py` (`make views`) from the clean pass's final
-database.
+`scripts/unit_picture.py` (`make views`) from the final database of the
+repeater flow's trial (run 95, `runs/31_repeater_flow.rst`).
 
 ## Targets and results
 
@@ -62,12 +62,17 @@ command's.
 
 The miss has a fix in the tree stage (commit `d63706a`): each SRAM's first
 clock stages run from its tap to the pin with an sg13g2_buf_8 every 250 um.
-A trial of that flow from the clean pass's placed database (runs 90 on,
-`runs/30_clean_pass.rst`) routed with every SRAM clock pin within 150 ps of
-its plan (1.282 to 1.423 ns before the ECO) and global route at +0.429 ns of
-setup. Its ECO read +0.332 ns of setup after two rounds and was stopped in
-its third to land the work, so neither its own checks nor a sign-off run
-on it exist.
+That flow, run from the clean pass's placed database (runs 90 to 95,
+`runs/30_clean_pass.rst` and `runs/31_repeater_flow.rst`), met its ECO
+floors in round 3 (setup +0.332 ns, hold +0.051 ns functional and +0.025 ns
+in shift, on the flow's own extraction), and on its final database the
+clock-tree check passed with every SRAM clock pin at 1.333 to 1.420 ns
+against 1.4. The sign-off command's timing checks on that database (run 96)
+then found one register clock pin at 156 ps at typical, 6 ps over the bar:
+the last register of a leaf net lay 230 um from the other four and from its
+sg13g2_buf_16. The ECO now gives such registers a driver of their own
+(`runs/31_repeater_flow.rst`). A clean `make signoff` on that flow is the
+closing run.
 
 The outline of the frozen RTL is a 1.5:1 core of 1,969.44 x 1,311.66 um
 (die 1,989.60 x 1,334.34 um, 2,654,803 um2), 60.12% utilized after routing
@@ -84,10 +89,10 @@ The design is **not signed off** under the closure plan. The clean pass
 from an empty build folder ended `SIGNOFF PASS frgw` on all 29 checks, but
 one own check failed on its final database: the clock-tree check found the
 SRAM clock of the second routing way 45 ps earlier than its group allows.
-The tree stage now runs each SRAM's first clock stages from its tap with a
-repeater every 250 um (commit `d63706a`), which a trial has taken through
-routing with every SRAM clock pin inside its group. A clean `make signoff`
-on that flow is the next run.
+The repeater flow closes that check on a trial. The trial then missed the
+clock-pin slew by 6 ps on one register apart from its leaf net, and one
+ECO step with the new split brought that pin to 33 ps on our own timing
+session (run 97). A clean `make signoff` on that flow is the closing run.
 
 Closed:
 
@@ -118,15 +123,16 @@ Closed:
 
 Open:
 
-- The `sram_early` group of the clock-tree check (see above).
+- The `sram_early` group of the clock-tree check in the clean pass's table
+  (see above).
 - Release 1.0: `make views` builds the hand-off views, but no views are
   committed in `views/` yet and `signoff/frgw.toml` names none under
   `[[rebuilt]]`, since they must come from the flow that closes. The
   release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
   checkout, has not run, so nothing is tagged.
 - The figures in `doc/integration.rst` are the closing pass's.
-- CI took 1,421 s against an aim of about 20 minutes, and the bench's
-  simulations 76 s against 40 s.
+- CI took 1,500 s on its last landing against an aim of about 20
+  minutes, and the bench's simulations 76 s against 40 s.
 - Mutant 18, a flipped bit in a synchronizer of receive FIFO B, is a listed
   miss: it only delays a word by a few cycles, which no bench written from
   the specification can judge (`tb/notes.rst`).
@@ -144,7 +150,7 @@ from one recipe. The rest then runs side by side. It runs the sign-off command's
 checks on the RTL, the flow through detailed placement with the floorplan,
 scan and constraint checks (each also on a bad input that must fail), the
 early sign-off run on the placed database, and the own TMR and reset checks.
-CI passed on the landing of commit `c6dc745` in 1,421 s, over the aim of
+CI passed on the landing of commit `27bed42` in 1,500 s, over the aim of
 about 20 minutes. The bench's simulations took 76 s in the clean pass's
 sign-off run, against an aim of 40 s.
 Other targets:
