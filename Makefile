@@ -78,7 +78,7 @@ place: $(BUILD)/6_place.odb
 picture: $(BUILD)/6_place.png
 
 # CHECKS
-# CI runs the flow through global placement and then holds the placed
+# CI runs the flow through detailed placement and then holds the placed
 # design to the floorplan and scan targets.
 flow-check: gplace check-floorplan
 

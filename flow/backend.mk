@@ -63,9 +63,9 @@ $(FLOW_OUT)/12_final.odb: $(FLOW_OUT)/12_final.sum
 	$(call run_stage,FINISH_STEP=final $(STAGE_LIMIT) $(OPENROAD_RUN) flow/finish.tcl,12_final)
 
 # HAND-OFF VIEWS
-# The views are built from the final database into build/views. The LEF and
-# the Liberty files are also committed in views/ (make update-views), and
-# the sign-off run compares them with the rebuilt ones.
+# The views are built from the final database into build/views. At a
+# release the LEF and the Liberty files are committed in views/ (make
+# update-views), and the sign-off run compares them with the rebuilt ones.
 VIEWS_OUT = build/views
 VIEW_MODES = func shift
 VIEW_FILES = frgw.lef frgw.gds frgw.v $(foreach corner,$(VIEW_CORNERS),frgw_$(corner).lib frgw_$(corner).spef) \

@@ -67,12 +67,12 @@ skew at most 0.295 ns (scan_clk, slow). One register clock pin was 6 ps over
 the 150 ps bar at typical, where the clean pass had read 136 ps on the same
 pin.
 
-A clean run of this flow had been started from a fresh clone at 07:00 with
-these views committed. It was stopped in its tree stage at 07:22, since it
-rebuilds the same database and would have failed the same check.
+A clean run of this flow had been started from a fresh clone at 07:00. It
+was stopped in its tree stage at 07:22, since it rebuilds the same
+database and would have failed the same check.
 
-The cause, read on the final database with its extracted parasitics at
-typical: the leaf net ``clknet_4_12__leaf_u_copy.job_clk`` has an
+We read the cause on the final database with its extracted parasitics at
+typical. The leaf net ``clknet_4_12__leaf_u_copy.job_clk`` has an
 sg13g2_buf_16 at (1513.4, 415.8) um, beside four of its registers
 (``u_copy.cl_slot[1,2,7,10]``, all within 52 um of it), and a fifth,
 ``u_copy.cl_slot[6]``, at (1561.9, 234.4) um, which placement put next to
@@ -115,7 +115,7 @@ figures, not the sign-off command's. The clock-tree check on that
 extraction passed with the same group figures as run 95 (``clk_core``
 latest sink 2.445 ns, skew 0.492 ns).
 
-The wire to the far register now hangs on the level above: the new
+The wire to the far register now hangs on the level above. The new
 buffer's input, on ``clknet_2_3_0_u_copy.job_clk`` (five loads, 451 um
 across), reads 360 ps at typical and 425 ps at slow. That is inside the
 electrical limit of 0.595 ns at slow, and no register clock pin sees it,

@@ -1,9 +1,13 @@
 Runs
 ====
 
-These are the implementation runs of ``frgw`` on this machine, in time order,
-on 2026-12-20 and, from run 79, on 2026-12-21. Each run that decided
-something has a record, and the figures of every run are in the table.
+These are the implementation runs of ``frgw`` on this machine, numbered in
+the order they started, on 2026-12-20 and, from run 79, on 2026-12-21. The
+time is when each run ended. Each run that decided something has a record,
+and the figures of every run are in the table. ``signoff.csv`` holds the
+figures of the last whole sign-off run recorded with ``--record``, so the
+earlier records that name it quote their own figures, which it no longer
+holds.
 
 .. csv-table::
    :header: "Run", "Time", "Stage reached", "Entries", "Instances", "WNS (ns)", "TNS (ns)", "Hold (ns)", "Overflow", "DRC", "Cell area (um2)", "Util. (%)", "Record"
@@ -149,7 +153,7 @@ Layout
 ------
 
 ``layout.png`` is the routed design of run 95 (final database of the
-release flow), drawn by ``scripts/unit_picture.py`` (``make views``) with the
+repeater flow's trial), drawn by ``scripts/unit_picture.py`` (``make views``) with the
 standard cells coloured by unit, the SRAM macros in dark grey and the
 TopMetal1 straps as thin lines, and reduced to 64 colors by
 ``make update-views``.

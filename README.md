@@ -68,11 +68,9 @@ floors in round 3 (setup +0.332 ns, hold +0.051 ns functional and +0.025 ns
 in shift, on the flow's own extraction), and on its final database the
 clock-tree check passed with every SRAM clock pin at 1.333 to 1.420 ns
 against 1.4. The sign-off command's timing checks on that database (run 96)
-then found one register clock pin at 156 ps at typical, 6 ps over the bar:
-the last register of a leaf net lay 230 um from the other four and from its
-sg13g2_buf_16. The ECO now gives such registers a driver of their own
-(`runs/31_repeater_flow.rst`). A clean `make signoff` on that flow is the
-closing run.
+then found one register clock pin at 156 ps at typical, 6 ps over the bar.
+That register lay 230 um from the other four of its leaf net and from their
+sg13g2_buf_16, and the ECO now gives such registers a driver of their own.
 
 The outline of the frozen RTL is a 1.5:1 core of 1,969.44 x 1,311.66 um
 (die 1,989.60 x 1,334.34 um, 2,654,803 um2), 60.12% utilized after routing
@@ -85,20 +83,21 @@ plan with the count of each unit.
 
 ## Closed and open
 
-The design is **not signed off** under the closure plan. The clean pass
-from an empty build folder ended `SIGNOFF PASS frgw` on all 29 checks, but
-one own check failed on its final database: the clock-tree check found the
-SRAM clock of the second routing way 45 ps earlier than its group allows.
-The repeater flow closes that check on a trial. The trial then missed the
+The design is **not signed off**, since a closing run must also pass every
+own check on its final database. The clean pass from an empty build folder
+ended `SIGNOFF PASS frgw` on all 29 checks, but the clock-tree check
+found the SRAM clock of the second routing way 45 ps earlier than its group
+allows. The repeater flow closes that check on a trial. The trial then missed the
 clock-pin slew by 6 ps on one register apart from its leaf net, and one
 ECO step with the new split brought that pin to 33 ps on our own timing
-session (run 97). A clean `make signoff` on that flow is the closing run.
+session (run 97). A clean `make signoff` of commit `b171d23`, which
+carries that split, is the next closing run.
 
 Closed:
 
 - Specification, interface, review table (both reviews) and integration
   notes in `doc/`, the two Murphi models (rerun by `make model` at commit
-  `c8c213a`, no error) and the reference model. The configuration after a
+  `c8c213a`, no error, `runs/32_model_run.rst`) and the reference model. The configuration after a
   protocol-engine reset is settled in the specification and the model, and
   tested.
 - RTL of every unit, frozen at commit `16160f0` with the outline above, and
