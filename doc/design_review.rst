@@ -3,9 +3,10 @@ Design review
 =============
 
 The plan was reviewed before design work started, against the requirements
-and the locked limits, by working concrete cases through it. The findings
-and their fixes are folded into ``spec.rst`` and ``interface.rst``. Each row
-names the test (``+test=NAME`` of the testbench) or the run that covers it.
+and the limits in ``signoff/frgw.limits.toml``, by working concrete cases
+through it. The findings and their fixes are folded into ``spec.rst`` and
+``interface.rst``. Each row names the bench run (``+test=NAME``) or the
+check that covers it, or says that none does.
 
 Findings
 ========
@@ -28,7 +29,7 @@ Findings
        buffer are settled, and whenever the bank write is not granted.
        Ingress ranks below transmit reads and above the copy. A miss is
        drained at full rate.
-     - ``fabric_ingress``
+     - ``workload``
    * - 2
      - A route into the next slot always missed. The scheduler queried a
        slot ahead at slot start, before a frame ending late in slot 10 had
@@ -37,21 +38,21 @@ Findings
      - The snapshot carries the macrotick and the scheduler queries at
        ``FETCH_LEAD`` before the destination action point. The least gap
        from frame end to that point is 0.7 us.
-     - ``next_slot``
+     - ``routing``
    * - 3
      - The set index ignored the cycle count, so four PDUs multiplexed on
        one slot over four cycles fell into one set of two ways.
      - high
      - The index hashes the two low cycle bits, and the host writes a route
        with repetition below 4 into every set it matches.
-     - ``cycle_multiplex``
+     - ``routing``
    * - 4
      - A maximum frame did not fit its slot. Header, 64 payload words and
        status made 66 words in a 64-word slot and overwrote the next one.
      - medium
      - The slot holds payload only. Header and status stay in the receive
        descriptor.
-     - ``max_frames``
+     - ``fabric``
    * - 5
      - No room for a timestamp. The one-word egress header and the 32-bit
        log word could not hold one, and the core had no time finer than a
@@ -60,7 +61,7 @@ Findings
      - Timestamps are cycle and macrotick (20 bits) at frame end. Egress
        sends two header words. A log word holds kind, route index and
        timestamp.
-     - ``fabric_egress``
+     - ``fabric``
    * - 6
      - A reset of clk_cfg alone loaded configuration into the running core.
        Resetting one side of the toggle synchronizer showed an edge, so the
@@ -71,7 +72,7 @@ Findings
        the configuration transfer uses a four-phase level handshake, so a
        reset can only drop a request. Command 0 is a no-op. Configuration
        is applied only in POC config.
-     - ``reset_cfg``, ``reset_pe_command``
+     - ``reset_cfg``, ``reset_pe``
    * - 7
      - A message buffer could be rewritten while transmitted. A second PDU
        on the same route rewrote it while the scheduler streamed it, and
@@ -79,7 +80,7 @@ Findings
      - high
      - A buffer that is claimed, pending or transmitting is never written.
        The newer PDU is dropped and counted. The rule is model-checked.
-     - ``buffer_busy``
+     - ``deadline``
    * - 8
      - Nothing on the core side was cleared when the core stopped sending.
        Words for slot 31 left in the transmit FIFO went out in the next
@@ -90,7 +91,7 @@ Findings
        carries target cycle and slot, which the codec checks. When the POC
        leaves normal active or clk_pe is reset, both schedulers reset and
        every entry is retired and logged.
-     - ``reset_pe_tx``, ``passive_pending``, ``halt_restart``
+     - ``reset_pe``, ``deadline``
    * - 9
      - Fabric back-pressure stopped bus-to-bus routing. With
        ``fab_out_ready`` low, eight fabric-bound frames held every receive
@@ -98,21 +99,24 @@ Findings
      - high
      - Fabric-bound frames hold at most six of the eight slots and are
        dropped and counted beyond that.
-     - ``fabric_stall``
+     - ``fabric``
    * - 10
      - Synthesis would merge the triplicated registers, since the copies
        have equal inputs. The voter becomes a wire and every check still
        passes.
      - high
      - Each copy sits in its own kept module.
-     - TMR register count on each netlist, ``tmr_upset``
+     - TMR register count on each netlist. The upset is in no bench run
+       and is simulated on ``frgw_poc`` alone (``make tmr-upset``).
    * - 11
      - The cells limit is twice the planned size, so 96,000 synthesized
        cells would pass.
      - high as raised
      - No change. The limit is the synthesis ceiling, set at twice the plan
-       because synthesis settings alone move the count by half. The placed
-       count is held to 32,000 by ``DEADLINE_ENTRIES``.
+       because synthesis settings alone move the count by half. The
+       requirements' 32,000 placed instances are an estimate, not a limit.
+       ``DEADLINE_ENTRIES`` is at 16, its lowest accepted value, and the
+       block places about 48,500 (specification, section Placed size).
      - cell count of every synthesis and placed count in the runs table
    * - 12
      - The floorplan drawing was wider than the core. Strip, two buffers
@@ -151,7 +155,7 @@ Second review
    * - #
      - failing case
      - fix
-     - test
+     - test or run
    * - 1
      - A reset asserted asynchronously in one domain reset its side of a
        crossing between clock edges while the far side still ran, so the
@@ -160,8 +164,7 @@ Second review
      - Every reset asserts and releases on a clock edge. The own-domain
        reset asserts late (8, 4 and 6 stages) and the crossing clears of
        the neighbours within three periods, so the neighbours clear first.
-     - ``reset_core``, ``reset_cfg``, ``reset_pe_command``,
-       ``first_access``
+     - ``reset_core``, ``reset_cfg``, ``reset_pe``
    * - 2
      - A PDU longer than its route's buffer was written past the buffer
        into the next one.
@@ -169,29 +172,30 @@ Second review
        size is 0, and counts it. Ingress checks the header length before
        the claim, stops writing at the buffer size, drains to
        ``fab_in_last``, aborts the claim and counts the drop.
-     - ``oversize``
+     - ``deadline``
    * - 3
      - After a clk_pe reset the core side took the tail of a broken frame
        as a new one.
      - Receive words carry first and last marks. On the clear the rx
        writer aborts the open frame and frees its slot. After its own
        reset or a clear it discards words until one arrives with first set.
-     - ``rx_abort``
+     - ``reset_pe``
    * - 4
      - A clk_core reset during a host window access left the AXI response
        hanging.
      - While the core clear is asserted in clk_cfg, window and
        ``ROUTE_CMD`` accesses answer SLVERR, one outstanding then answers
        SLVERR too, and a late reply is dropped.
-     - ``core_reset_host``
+     - ``reset_core``
    * - 5
      - A fabric PDU and a bus frame with equal slot, channel and cycle
        matched each other's route.
      - The origin bit is part of the key, the tag and the set hash.
-     - ``origin``
+     - ``routing``
    * - 6
      - A registered ``fab_out_ready`` sent one word twice or dropped one
        when the switch toggled ready.
-     - ``fab_out_ready`` drives the advance of a two-entry output buffer
-       directly, and the outputs stay registered.
-     - ``fabric_ready``
+     - ``fab_out_ready`` drives the advance of a four-word output buffer
+       (the output register and three queued words) directly, and the
+       outputs stay registered.
+     - ``fabric``, ``workload``

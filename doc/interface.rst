@@ -2,11 +2,13 @@
 frgw ports and registers
 ==========================
 
-This document gives what is seen at the ports of ``frgw``: the pins, the
-AXI4-Lite register map, the word formats on the fabric ports and in the
-memories, the bus timing, and the outcome of every pair of requests that can
-meet on one address or resource. ``DEADLINE_ENTRIES`` is 16 in this design,
-and ``VERSION[23:16]`` gives it, so software and testbench read it there.
+``frgw`` joins the two channels of one FlexRay cluster to the Ethernet
+switch. Each channel has its own RxD, TxD and TxEN pins on clk_pe. PDUs
+pass to and from the switch on two 32-bit valid/ready ports on clk_core,
+and the host configures the block, writes its routing table and reads its
+log through an AXI4-Lite slave on clk_cfg. ``DEADLINE_ENTRIES`` is 16 in
+this design, and ``VERSION[23:16]`` gives it, so software and testbench
+read it there.
 
 Ports
 =====

@@ -17,12 +17,13 @@ into a transmit message buffer. A deadline unit holds every routed PDU until
 its transmit slot and retires those that miss it.
 
 The block is one level laid out flat in IHP SG13G2. It closes at 120 MHz at
-the slow corner (1.08 V, 125 C) with about 32,000 placed instances and seven
+the slow corner (1.08 V, 125 C) with about 48,500 placed instances and seven
 SRAM macros. The sizing parameter is ``DEADLINE_ENTRIES``, the number of
 routed PDUs that may wait for their slot. It was planned at 32, with 16 to
-48 accepted, and is set to bring the placed count nearest 32,000. The first
-placement held 51,446 instances at 32 entries, so it is set to 16, the
-lowest accepted value.
+48 accepted, and is set to bring the placed count nearest the requirements'
+estimate of about 32,000. Run 13 of the runs table (detailed placement)
+held 51,446 instances at 32 entries, so it is set to 16, the lowest
+accepted value. No accepted value reaches the estimate (see Placed size).
 
 Ports, registers, word formats and the outcome of every collision on a
 common resource are specified in ``interface.rst``. Integration with the chip
@@ -305,9 +306,10 @@ The flops come out near the plan, at 8,681 against about 8,000. The logic
 does not. Synthesis gives 35,391 cells besides flops, clock gates and
 macros, and 8,246 of them are buffers, which the floorplan stage removes
 before placement repairs the netlist again. The 27,140 logic cells left in
-the units and the shared rows are about twice the 14,000 that the plan left beside the flops
-in its 22,000 synthesized cells. The protocol core alone has 8,015 logic
-cells for its 1,305 flops, and the deadline unit 4,421 at 16 entries.
+the units and the shared rows are about twice the 14,000 that the plan left
+beside the flops in its 22,000 synthesized cells. The protocol core alone
+has 8,015 logic cells for its 1,305 flops, and the deadline unit 4,421 at 16
+entries.
 
 The flow then adds more than the plan allowed:
 
@@ -367,9 +369,9 @@ cycles. Both ways are read in one access, the tags are compared in the cycle
 the raw read data arrives and the result is registered. A lookup is granted
 round robin over the two rx writers and ingress, and its result returns
 three cycles after the grant. The origin bit keeps a fabric route apart from
-a bus route on the same slot, channel and cycle.
-Host writes go through a 64-bit staging register, so a lookup sees either
-the old or the new entry and never half of one.
+a bus route on the same slot, channel and cycle. Host writes go through a
+64-bit staging register, so a lookup sees either the old or the new entry
+and never half of one.
 
 Copy
 ----
@@ -419,10 +421,10 @@ register and three more words), while the outputs stay registered.
 Ingress holds ``fab_in_ready`` low from the header until the lookup, the
 deadline claim and the buffer are settled, and whenever its four-word skid
 buffer could not take another word. The switch sees plain valid and ready,
-and the skid buffer absorbs the word that arrives while the registered
-ready falls. Ingress ranks below transmit reads and
-above the copy on the transmit bank. A miss or any other drop is drained at
-full rate to ``fab_in_last`` and counted.
+and the skid buffer absorbs the word that arrives while the registered ready
+falls. Ingress ranks below transmit reads and above the copy on the transmit
+bank. A miss or any other drop is drained at full rate to ``fab_in_last``
+and counted.
 
 Latency budget
 --------------
@@ -536,8 +538,8 @@ register of the way's wrapper, and reach the host bridge in N+2. The host
 bridge sits in the east column, and the raw data could not cross the
 floorplan to it in one cycle.
 
-The wrappers tie the BIST pins off and ``A_DLY`` to 1, as the macro
-datasheet asks. SRAM clock pins take the ungated core clock.
+The wrappers tie the BIST pins off and ``A_DLY`` to 1. SRAM clock pins
+take the ungated core clock.
 
 Message-buffer ownership
 ========================
@@ -638,18 +640,18 @@ compilation.
 
 Both models hold one entry per buffer and check that a claimant writes and
 commits only an entry it holds, that every answer is one the entry's state
-expects, that a scheduler streams only a transmitting entry, that the
-routed log word of a PDU comes before its retire word, and that no entry
-claimed before a restart is found after it. As a liveness property, the
-table drains and every agent returns to idle from every reachable state
-once new jobs and POC changes stop. In the message model this stands in
-for rumur's deadlock check, which is switched off there. The pipeline model
-runs each agent as soon as it can once the inputs stop and keeps the
-deadlock check (stuttering states allowed). The message model also checks that no writer
-touches a pending or transmitting buffer, that one writer at most is active
-on a buffer, and that every word sent is the committing owner's data unless
-the host wrote it. The pipeline model fails on two updates of one entry in
-one cycle without a stated outcome. Cover statements make sure that every
+expects, that a scheduler streams only a transmitting entry, that the routed
+log word of a PDU comes before its retire word, and that no entry claimed
+before a restart is found after it. As a liveness property, the table drains
+and every agent returns to idle from every reachable state once new jobs and
+POC changes stop. In the message model this stands in for rumur's deadlock
+check, which is switched off there. The pipeline model runs each agent as
+soon as it can once the inputs stop and keeps the deadlock check (stuttering
+states allowed). The message model also checks that no writer touches a
+pending or transmitting buffer, that one writer at most is active on a
+buffer, and that every word sent is the committing owner's data unless the
+host wrote it. The pipeline model fails on two updates of one entry in one
+cycle without a stated outcome. Cover statements make sure that every
 collision in ``interface.rst`` is reached.
 
 The models leave out the following:
@@ -923,15 +925,14 @@ rst_cfg_n alone
   ``fab_in_ready`` stays 0. Both ends of the configuration and status
   transfers are cleared. A reset can only drop a request, and a falling
   request makes no pulse, so the protocol core takes no reset-value
-  configuration and no phantom command, and keeps running in its POC
-  state. A request already accepted before the reset may still be delivered,
-  always with its own data. A host request waiting in the core domain is
-  cancelled. PDUs already pending are
-  still sent, but the schedulers read ``CFG0`` to ``CFG3`` and
-  ``FETCH_LEAD`` from the AXI registers, so until the host writes them
-  again their fetch points follow the reset values. The codec checks every
-  header against the current cycle and slot, so a PDU is never sent in a
-  wrong slot, though it may be retired as missed.
+  configuration and no phantom command, and keeps running in its POC state.
+  A request already accepted before the reset may still be delivered, always
+  with its own data. A host request waiting in the core domain is cancelled.
+  PDUs already pending are still sent, but the schedulers read ``CFG0`` to
+  ``CFG3`` and ``FETCH_LEAD`` from the AXI registers, so until the host
+  writes them again their fetch points follow the reset values. The codec
+  checks every header against the current cycle and slot, so a PDU is never
+  sent in a wrong slot, though it may be retired as missed.
 
 rst_pe_n alone
   The protocol core returns to POC default config and leaves the cluster.
@@ -956,14 +957,14 @@ rst_pe_n alone
   sends nor receives.
 
 Each reset pin must stay low for the minimum time given in
-``integration.rst``, with all three clocks running, so that the neighbours' clears still hold
-when the own-domain reset asserts. Between the early clears and the late own
-reset there is a window of at most 8 clk_core or 6 clk_pe cycles in which
-the own side of a FIFO sees the far pointer jump back to 0 and may pop up
-to eight stale words. They reach only logic that is reset a few cycles
-later, so nothing of them is left once the reset has asserted. What the
-domain was sending is cut off, so a frame on the bus ends early, and a
-fabric egress PDU ends without ``fab_out_last``.
+``integration.rst``, with all three clocks running, so that the neighbours'
+clears still hold when the own-domain reset asserts. Between the early
+clears and the late own reset there is a window of at most 8 clk_core or 6
+clk_pe cycles in which the own side of a FIFO sees the far pointer jump back
+to 0 and may pop up to eight stale words. They reach only logic that is
+reset a few cycles later, so nothing of them is left once the reset has
+asserted. What the domain was sending is cut off, so a frame on the bus ends
+early, and a fabric egress PDU ends without ``fab_out_last``.
 
 After any reset ends, a transfer offered in the first cycle is either taken
 correctly or not taken (ready low). It is never half taken or lost. The
@@ -1041,7 +1042,8 @@ floorplan stage sizes the frozen netlist as follows.
    * - die
      - 1,989.60 x 1,334.34 um (2,654,803 um2)
 
-These are the outline figures that join the limits as a goal.
+The die area of this outline is a goal in ``signoff/frgw.limits.toml``
+(at most 2,655,000 um2).
 
 Regions
 -------
@@ -1228,8 +1230,11 @@ the RTL. The self-checking testbench (``tb/frgw_tb.sv``) is written from
 this specification and ``interface.rst``, not from the RTL. It drives both
 bus channels with its own bus model, the fabric ports and the AXI slave,
 and checks every transmitted frame, fabric PDU, log word and counter against
-the model. A run is selected with ``+test=NAME``. Runs use a short cluster
-configuration, so that all of them together stay under 40 seconds.
+the model. The bench has nine runs, each selected with ``+test=NAME``:
+``host``, ``workload``, ``routing``, ``fabric``, ``deadline``,
+``reset_core``, ``reset_cfg``, ``reset_pe`` and ``startup``. Runs use a
+short cluster configuration, so that all of them together stay under 40
+seconds.
 
 The workload run is a sustained mix of bus and fabric traffic. It measures
 the throughput, gives the activity for power, and prints the figures read
@@ -1270,138 +1275,159 @@ These cover what the sign-off command does not measure.
 Test plan
 ---------
 
-Every finding of the design review and every second-review case has its
-test or run (``design_review.rst``).
+Each case names the bench run (``+test=NAME``) that exercises it, and a
+case that no run exercises is marked not run. The findings of the design
+review and its second-review cases name the same runs
+(``design_review.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 56 18
+   :widths: 24 60 16
 
-   * - test
+   * - run
      - case
      - covers
-   * - ``registers``
+   * - ``host``
      - Reset value of every register, ID, VERSION, unmapped addresses,
        ``wstrb``, write-one-to-clear
      -
-   * - ``route_basic``
+   * - ``routing``
      - Bus A to bus B and B to A in the same cycle, checked frame by frame
      -
-   * - ``latency``
+   * - ``workload``
      - 64-word PDU without contention, prints both figures
      - limits
-   * - ``fabric_ingress``
+   * - ``workload``
      - 64-word ingress PDU into a bank that a copy and transmit reads also
        use, checked word by word
      - review 1
-   * - ``next_slot``
+   * - ``routing``
      - 16-byte PDU from A slot 10 to B slot 11, sent in the same cycle
      - review 2
-   * - ``cycle_multiplex``
+   * - ``routing``
      - One slot with repetition 4 carrying four PDUs, all routed
      - review 3
-   * - ``max_frames``
+   * - ``fabric``
      - Eight back-to-back 254-byte frames on one channel, all forwarded
        intact
      - review 4
-   * - ``fabric_egress``
+   * - ``fabric``
      - Egress headers and log words checked against the model
      - review 5
    * - ``reset_cfg``
      - ``rst_cfg_n`` alone in normal active, in mid-traffic
      - review 6
-   * - ``reset_pe_command``
+   * - ``reset_pe``
      - ``rst_pe_n`` alone after a command, in mid-traffic
      - review 6
-   * - ``buffer_busy``
-     - Second PDU on a route while its first is on the bus
+   * - ``deadline``
+     - Second PDU for a buffer while its first is on the bus
      - review 7
-   * - ``reset_pe_tx``
+   * - ``reset_pe``
      - ``rst_pe_n`` during a transmission
      - review 8
-   * - ``passive_pending``
+   * - ``deadline``
      - Normal passive with entries pending
      - review 8
-   * - ``halt_restart``
+   * - ``deadline``
      - Halt and restart with entries pending, none comes back
      - review 8
-   * - ``fabric_stall``
-     - ``fab_out_ready`` low for a whole cycle while A to B routes run
+   * - ``fabric``
+     - ``fab_out_ready`` low for two whole cycles while a B to B route
+       runs. Six fabric-bound frames are held and two dropped.
      - review 9
-   * - ``tmr_upset``
+   * - not run on the bench
      - Upset forced in one copy, corrected, flag and count set, cleared
-       by ``CLEAR_TMR``
+       by ``CLEAR_TMR``. ``make tmr-upset`` checks it on ``frgw_poc``
+       alone.
      - review 10
    * - ``reset_core``
      - ``rst_core_n`` alone in mid-traffic, neighbours clear first
      - case 1
-   * - ``first_access``
+   * - ``reset_core``, ``reset_cfg``, partly not run
      - A transfer in the first cycle after each reset ends, on AXI, fabric
-       ingress and the bus
+       ingress and the bus. Fabric ingress is run after ``rst_core_n`` and
+       AXI after ``rst_cfg_n``. The bus, and any port after ``rst_pe_n``,
+       are not run.
      - case 1
-   * - ``oversize``
+   * - ``deadline``
      - PDU longer than its buffer by copy, by ingress, and ingress with
        ``fab_in_last`` early and late
      - case 2
-   * - ``rx_abort``
+   * - ``reset_pe``
      - ``rst_pe_n`` in the middle of a received frame, slot freed, next
        frame intact
      - case 3
-   * - ``core_reset_host``
+   * - ``reset_core``
      - Core reset during a host window access, SLVERR
      - case 4
-   * - ``origin``
+   * - ``routing``
      - Bus and fabric routes on the same slot, channel and cycle
      - case 5
-   * - ``fabric_ready``
-     - ``fab_out_ready`` toggling every cycle, no word lost or doubled
+   * - ``fabric``, ``workload``
+     - ``fab_out_ready`` changing at random every cycle, no word lost or
+       doubled
      - case 6
-   * - ``flush_claimed``
+   * - ``deadline``
      - 64-word ingress PDU, ``HALT`` while word 10 is written. No
        transmission, one log word of kind 4, the buffer usable after the
        restart.
      - model M1
-   * - ``log_order``
+   * - ``deadline``
      - Route into a slot whose fetch point passes during the copy. The log
-       reads kind 0, then kind 3, with the same route index.
+       reads kind 0, then the retire word (kind 2 or 3), with the same route
+       index.
      - model M2
-   * - ``claim_no_fetch``
-     - ``rst_pe_n`` alone, then a routed frame before the restart. Dropped
+   * - ``reset_pe``
+     - ``rst_pe_n`` alone, then a routed PDU before the restart. Dropped
        as full, nothing sent after the restart.
      - model M3
-   * - ``disabled_channel``
+   * - ``deadline``
      - 40 PDUs routed to a disabled channel. ``DEADLINE_USED`` then reads 0
        and an A to A route still works.
      - model M4
-   * - ``flush_stream``
+   * - ``deadline``
      - ``HALT`` while a 64-word PDU streams. No done after the halt, one
        log word of kind 4.
      - model M5, P4
-   * - ``short_pe_reset``
-     - 10 pending entries, ``rst_pe_n`` low for 100 ns. Ten log words of
-       kind 4.
+   * - ``reset_pe``
+     - 10 pending entries, ``rst_pe_n`` low for about 120 ns. Ten log
+       words of kind 4.
      - model M6
-   * - ``claim_back_to_back``
+   * - ``deadline``
      - Copy and ingress claims in adjacent cycles. ``DEADLINE_USED``
        counts exactly the PDUs in flight.
      - model P1
-   * - ``claim_same_buffer``
+   * - ``deadline``
      - Ingress and copy PDUs for one buffer, claims in adjacent cycles.
        One is accepted and one counted busy.
      - model P2
-   * - ``commit_query``
-     - Commit one cycle before the query of the same slot. The PDU is sent
-       and logged as kind 2.
+   * - ``deadline``
+     - Commits just before and just after the query of the same slot. Each
+       PDU is either sent and logged as kind 2 or retired missed, never
+       both.
      - model P3
-   * - ``collisions``
-     - Each collision listed in ``interface.rst``
+   * - ``host``, ``routing``, ``fabric``, ``deadline``, ``reset_pe``,
+       ``workload``, partly not run
+     - Each collision listed in ``interface.rst``. No run arranges two
+       pending entries for one slot, a claim with every entry in use,
+       ``COUNTER_CLEAR`` against a counted event, a POC state change
+       against a write of ``IRQ_STATUS[2]``, or a host table write in the
+       cycle of a lookup.
      -
-   * - ``dynamic_discard``
+   * - ``deadline``
      - At 17 microticks per macrotick, a PDU that does not fit the dynamic
        segment is discarded, 7, 8 or 9 words long, and the header behind
        it, which does not fit either, reaches the FIFO head one cycle
        before a minislot action point. Nothing is sent for it, and every
        dynamic frame is held to the fit rule.
+     -
+   * - ``startup``
+     - Integration behind the bench's sync nodes, a 100 ns step of the
+       bench's cycle start corrected in the next cycle, and coldstart with
+       the bench integrating on the design's frames. After ``rst_pe_n`` the
+       first coldstart frame keeps its phase whatever macrotick was loaded
+       before the reset.
      -
    * - ``workload``
      - Sustained bus and fabric mix, figures and activity for power

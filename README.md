@@ -132,6 +132,15 @@ Open:
 - The figures in `doc/integration.rst` are the closing pass's.
 - CI took 1,500 s on its last landing against an aim of about 20
   minutes, and the bench's simulations 76 s against 40 s.
+- Cases of the test plan that no bench run exercises, each marked in
+  `doc/spec.rst` (Test plan): the TMR upset (checked only by the own
+  `make tmr-upset` simulation of the POC), the first access at the bus
+  pins after any reset and at every port after `rst_pe_n`, and five
+  collisions of `doc/interface.rst` (two pending entries for one slot, a
+  claim with every entry in use, `COUNTER_CLEAR` against a counted event,
+  a POC state change against a write of `IRQ_STATUS[2]`, a host table
+  write in the cycle of a lookup). This list comes from reading the bench,
+  not from a coverage report.
 - Mutant 18, a flipped bit in a synchronizer of receive FIFO B, is a listed
   miss: it only delays a word by a few cycles, which no bench written from
   the specification can judge (`tb/notes.rst`).
