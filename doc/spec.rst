@@ -615,7 +615,7 @@ was written. ``make model`` runs both models outside CI with rumur (C built
 with -O2 -mcx16, two threads) and then the reference model's self-test. Its
 last run, at commit ``c8c213a`` with rumur 2025.02.02, found no error in
 either model, passed all 77 self-test cases and took 3.5 minutes with
-compilation.
+compilation (run record *Model run*).
 
 .. list-table::
    :header-rows: 1
