@@ -150,10 +150,11 @@ Second review
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 36 40 20
+   :widths: 4 32 8 36 20
 
    * - #
      - failing case
+     - severity
      - fix
      - test or run
    * - 1
@@ -161,6 +162,7 @@ Second review
        crossing between clock edges while the far side still ran, so the
        far side sampled a Gray pointer that jumped to 0 and took words that
        were never written.
+     - high
      - Every reset asserts and releases on a clock edge. The own-domain
        reset asserts late (8, 4 and 6 stages) and the crossing clears of
        the neighbours within three periods, so the neighbours clear first.
@@ -168,6 +170,7 @@ Second review
    * - 2
      - A PDU longer than its route's buffer was written past the buffer
        into the next one.
+     - high
      - The copy drops a PDU whose words exceed the buffer size, or whose
        size is 0, and counts it. Ingress checks the header length before
        the claim, stops writing at the buffer size, drains to
@@ -176,6 +179,7 @@ Second review
    * - 3
      - After a clk_pe reset the core side took the tail of a broken frame
        as a new one.
+     - medium
      - Receive words carry first and last marks. On the clear the rx
        writer aborts the open frame and frees its slot. After its own
        reset or a clear it discards words until one arrives with first set.
@@ -183,6 +187,7 @@ Second review
    * - 4
      - A clk_core reset during a host window access left the AXI response
        hanging.
+     - high
      - While the core clear is asserted in clk_cfg, window and
        ``ROUTE_CMD`` accesses answer SLVERR, one outstanding then answers
        SLVERR too, and a late reply is dropped.
@@ -190,11 +195,13 @@ Second review
    * - 5
      - A fabric PDU and a bus frame with equal slot, channel and cycle
        matched each other's route.
+     - medium
      - The origin bit is part of the key, the tag and the set hash.
      - ``routing``
    * - 6
      - A registered ``fab_out_ready`` sent one word twice or dropped one
        when the switch toggled ready.
+     - high
      - ``fab_out_ready`` drives the advance of a four-word output buffer
        (the output register and three queued words) directly, and the
        outputs stay registered.

@@ -54,6 +54,11 @@ frames, and startup as coldstarter and as integrating node. We leave out:
 Units
 =====
 
+The last column gives the flops of each unit in hierarchical synthesis at
+16 entries (run 20 of the runs table, record *Deadline entries reduced from
+32 to 16*), and the 32-entry figure of the deadline unit comes from run 7.
+An empty cell is a unit that those runs did not report on its own.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 12 42 12 12

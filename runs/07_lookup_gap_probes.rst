@@ -7,6 +7,9 @@ Runs: global-route probes (``build/flow/scratch/route_probe.tcl``) on
 global-route parasitics and ideal clocks, using the layer adjustments Metal2
 0.65, Metal3 0.5, Metal4 and Metal5 0.15 and ``-allow_congestion``.
 
+The probe script and its logs were working files in the build folder and
+are not committed. What they measured is given below.
+
 - 6a, 05:58: the plan's geometry (``route_probe_closed_gap.log``)
 - 6b, 06:20: an 80 um channel east of the routing ways (``route_probe_channel.log``)
 - 6c, 06:48: 6b plus a 30 % partial blockage over the lookup gap (``route_probe_capped.log``)

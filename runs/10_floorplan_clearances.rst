@@ -15,6 +15,9 @@ clocks, layer adjustments Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15.
   to the drawing, in a scratch copy of the tree (``build/flow_plan``,
   placement of 07:14)
 
+The probe script, its logs and the scratch copy were working files in the
+build folder and are not committed.
+
 Cause and fix
 -------------
 

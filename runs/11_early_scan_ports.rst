@@ -51,5 +51,6 @@ Not checked
   pin.
 - The reset pins are timed by ``set_max_delay`` alone, with no port budget,
   as the note above says.
-- The configuration is a scratch file. The committed ``signoff/``
+- The configuration and its log were scratch files and are not committed.
+  The committed ``signoff/``
   configuration was not used for these runs.

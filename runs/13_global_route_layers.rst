@@ -9,7 +9,8 @@ Runs, 2026-12-20, DEADLINE_ENTRIES = 16, on ``build/flow/8_repair.odb``:
   ``build/flow/reports/9_congestion.rpt``. The stage log was replaced by the
   run of 07:27, and the error line below is the one recorded at the time.
 - probes with ``build/backend/grt_try.tcl`` on 4 threads: B at 07:23
-  (``grt_B.log``) and A at 07:24 (``grt_A.log``)
+  (``grt_B.log``) and A at 07:24 (``grt_A.log``). The probe script and its
+  logs were working files in the build folder and are not committed.
 
 Cause
 -----

@@ -70,4 +70,6 @@ Not checked
   stage (``16_eco_sizing_only.rst``). The ECO of the second pass started at
   09:35 and had not finished when this record was written.
 - The off-grid pins of ``u_route_way1`` and ``u_tstamp`` are connected as far
-  as the router can tell. LVS will be the check.
+  as the router can tell. LVS was not run on this database. The sign-off
+  LVS of the clean pass (``30_clean_pass.rst``) passed on a later database
+  with both macros in the same places.

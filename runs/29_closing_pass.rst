@@ -17,7 +17,7 @@ threads to placement and 12 after it.
 So the final database comes from one make of one commit on stages whose
 inputs are byte for byte those of that commit, but the clone's build folder
 was not empty when the second make started. This is not the single clean
-run from an empty folder that the closure plan asks for.
+run from an empty folder that a closing run must be.
 
 Stages
 ------
