@@ -1349,11 +1349,24 @@ review and its second-review cases name the same runs
    * - ``reset_core``
      - ``rst_core_n`` alone in mid-traffic, neighbours clear first
      - case 1
-   * - ``reset_core``, ``reset_cfg``, partly not run
-     - A transfer in the first cycle after each reset ends, on AXI, fabric
-       ingress and the bus. Fabric ingress is run after ``rst_core_n`` and
-       AXI after ``rst_cfg_n``. The bus, and any port after ``rst_pe_n``,
-       are not run.
+   * - ``reset_core``
+     - A fabric PDU offered during ``rst_core_n`` is taken after it, and a
+       frame on bus B that starts in the first clk_pe cycle after the
+       release reaches the fabric intact.
+     - case 1
+   * - ``reset_cfg``
+     - An AXI read offered during ``rst_cfg_n`` is taken after it, and B6,
+       whose TSS starts in the first clk_pe cycle after the release, is
+       received and counted unrouted.
+     - case 1
+   * - ``reset_pe``
+     - In the first cycle after ``rst_pe_n`` an ingress PDU is taken,
+       refused and counted once as an ingress drop, a frame on bus B is not
+       received, and the bus pins stay idle until the restart. At a second
+       ``rst_pe_n`` an egress PDU held at the port moves once when ready
+       returns in the first cycle, a register read in the first clk_cfg
+       cycle answers OKAY, and a ``POC_CMD`` beside it is either acted on
+       (OKAY) or refused (SLVERR).
      - case 1
    * - ``deadline``
      - PDU longer than its buffer by copy, by ingress, and ingress with
@@ -1413,12 +1426,29 @@ review and its second-review cases name the same runs
        both.
      - model P3
    * - ``host``, ``routing``, ``fabric``, ``deadline``, ``reset_pe``,
-       ``workload``, partly not run
-     - Each collision listed in ``interface.rst``. No run arranges two
-       pending entries for one slot, a claim with every entry in use,
-       ``COUNTER_CLEAR`` against a counted event, a POC state change
-       against a write of ``IRQ_STATUS[2]``, or a host table write in the
-       cycle of a lookup.
+       ``workload``
+     - Each collision listed in ``interface.rst``
+     -
+   * - ``deadline``
+     - Every deadline entry claimed by ingress PDUs for A6 of one cycle. A
+       further ingress claim is dropped and a copy claim is counted as
+       deadline full. The first claim, which holds the lowest index, is sent
+       and the others are retired missed.
+     -
+   * - ``host``
+     - An ingress drop moved one clk_core cycle at a time across a
+       ``COUNTER_CLEAR`` write. The counter reads 0 or 1 with a single step
+       between the two, and a drop after the write's response counts.
+     -
+   * - ``host``
+     - A write of 1 to ``IRQ_STATUS[2]`` aimed at a POC state change until
+       ``irq`` shows one in the cycle of the write. Every change sets the
+       bit, and it stays set after a write in the same cycle.
+     -
+   * - ``routing``
+     - A host routing-table write against an ingress lookup of the same
+       entry, bisected to adjacent cycles. The lookup reads the old or the
+       new entry, never half of each, and the new one after the response.
      -
    * - ``deadline``
      - At 17 microticks per macrotick, a PDU that does not fit the dynamic

@@ -223,6 +223,8 @@ module frgw_tb;
   int  axi_errors;
   int  axi_accesses;
   int  axi_aborted;                           // accesses ended by rst_cfg_n
+  realtime axi_write_taken_at;                // edge that took the address and data of the latest write
+  realtime axi_write_answered_at;             // edge that took its response
   bit  axi_write_busy;
   bit  axi_abort_enable;                      // off while an access waits in reset on purpose
   bit  axi_read_busy;
@@ -328,6 +330,8 @@ module frgw_tb;
         data_done = 1;
         s_axi_wvalid = 0;
       end
+      if (address_done && data_done)
+        axi_write_taken_at = $realtime - AXI_SKEW_NS;
       if (order == 1 && address_done && !data_done && !s_axi_wvalid) begin
         s_axi_wdata = data;
         s_axi_wstrb = strobe;
@@ -349,6 +353,7 @@ module frgw_tb;
         axi_hang("write response", address);
     end while (!s_axi_bvalid);
     response = s_axi_bresp;
+    axi_write_answered_at = $realtime;
     #(AXI_SKEW_NS);
     s_axi_bready = 0;
     axi_accesses++;
@@ -899,6 +904,10 @@ module frgw_tb;
     reg_write(REG_COUNTER_CLEAR, 32'h1);
     for (int k = 0; k < 24; k++)
       expect_reg(REG_COUNTERS + 16'(4 * k), 32'h0, '1, $sformatf("counter %0d after clear", k));
+    note("COUNTER_CLEAR against an ingress drop");
+    clear_against_drop();
+    note("POC state change against a clear of IRQ_STATUS[2]");
+    change_against_clear();
 
     // scan mode without shift: every domain runs on scan_clk
     note("scan mode clocking");
@@ -911,6 +920,243 @@ module frgw_tb;
     scan_mode_leave();
     expect_reg(REG_CFG0 + 16'h18, 32'h0000_3C5A, '1, "CFG6 after scan mode");
     reg_write(REG_FETCH_LEAD, 32'h4);
+  endtask
+
+  // Whole clk_core cycles from one bench sampling edge to another.
+  function automatic int cycles_from(realtime from, realtime to);
+    real cycles;
+    cycles = (to - from) / period_ns;
+    return (cycles < 0) ? -$rtoi(0.5 - cycles) : $rtoi(cycles + 0.5);
+  endfunction
+
+  // Delays in clk_core cycles for a host write and a fabric word that both
+  // start just after a clk_cfg edge, so that the word moves offset cycles
+  // after the edge that takes the write. With idle readies the write is
+  // taken four clk_core edges after its start and the word two.
+  function automatic void stagger(input int offset, output int write_delay, output int word_delay);
+    write_delay = 0;
+    word_delay = offset + 2;
+    while (word_delay < 0) begin
+      write_delay += 2;
+      word_delay += 2;
+    end
+  endfunction
+
+  // COUNTER_CLEAR AGAINST A COUNTED EVENT
+  // A word 0 that carries fab_in_last is dropped without a lookup and counts
+  // as an ingress drop. The drop is moved one clk_core cycle at a time across
+  // a write of COUNTER_CLEAR, so that one of them meets the clear in its
+  // cycle. Two drops ahead of each write make a lost clear read 2 or more.
+  task automatic clear_against_drop();
+    logic [31:0] single[$];
+    logic [1:0]  response;
+    int          value;
+    int          offset[$];
+    int          result[$];
+    int          write_delay;
+    int          word_delay;
+    bit          cleared_seen;
+    bit          counted_seen;
+    realtime     taken;
+    realtime     answered;
+    single.push_back(fabric_header(0, 1, 0, 0));
+    reg_write(REG_CORE_CTRL, 32'h2);
+    for (int target = -6; target <= 10; target++) begin
+      u_fabric.send(single);
+      u_fabric.send(single);
+      repeat (8) @(posedge clk_core);
+      read_counter(CNT_INGRESS_DROP, value);
+      if (value < 2)
+        fail($sformatf("ingress drop counter reads %0d after two single-word PDUs", value));
+
+      stagger(target, write_delay, word_delay);
+      @(posedge clk_cfg);
+      #(2);
+      fork
+        begin
+          repeat (write_delay) @(posedge clk_core);
+          axi_write(REG_COUNTER_CLEAR, 32'h1, response);
+        end
+        begin
+          repeat (word_delay) @(posedge clk_core);
+          u_fabric.send(single);
+        end
+      join
+      taken = axi_write_taken_at;
+      answered = axi_write_answered_at;
+      if (response != 2'b00)
+        fail($sformatf("COUNTER_CLEAR answered %0d", response));
+
+      repeat (8) @(posedge clk_core);
+      read_counter(CNT_INGRESS_DROP, value);
+      offset.push_back(cycles_from(taken, u_fabric.last_taken));
+      result.push_back(value);
+      if (value > 1)
+        fail($sformatf("COUNTER_CLEAR met an ingress drop %0d clk_core cycles after the write was taken: the counter reads %0d, expected 0 or 1",
+                       offset[offset.size() - 1], value));
+      if (u_fabric.last_taken > answered && value != 1)
+        fail($sformatf("ingress drop %0d clk_core cycles after the COUNTER_CLEAR write, after its response, reads %0d, expected 1",
+                       offset[offset.size() - 1], value));
+    end
+
+    // one cycle of the clear: drops before it are lost, drops after it count
+    cleared_seen = 0;
+    counted_seen = 0;
+    foreach (offset[i]) begin
+      if (result[i] == 0)
+        cleared_seen = 1;
+      if (result[i] == 1)
+        counted_seen = 1;
+      foreach (offset[j])
+        if (i != j && offset[i] <= offset[j] && result[i] == 1 && result[j] == 0)
+          fail($sformatf("COUNTER_CLEAR keeps an ingress drop %0d clk_core cycles after the write and clears one %0d cycles after it",
+                         offset[i], offset[j]));
+    end
+    if (!cleared_seen || !counted_seen)
+      fail("no ingress drop met the cycle of a COUNTER_CLEAR write, the sweep is too short");
+    note($sformatf("ingress drops at %s clk_core cycles from the COUNTER_CLEAR write read %s", list_text(offset),
+                   list_text(result)));
+    reg_write(REG_CORE_CTRL, 32'h0);
+  endtask
+
+  // POC STATE CHANGE AGAINST A CLEAR OF IRQ_STATUS[2]
+  // With only bit 2 enabled, irq shows the bit one clk_cfg cycle late, and
+  // the fall of irq after a clearing write shows the edge at which such a
+  // write acts. The POC then steps between config and ready under a train
+  // of writes of 1 to the cleared bit. The clk_pe crossings move each step
+  // by several cycles, so the train starts one cycle later each try until a
+  // write lands in the cycle of a step.
+  realtime irq_rise_at;
+  realtime irq_fall_at;
+  bit      irq_watch;
+
+  task automatic watch_irq();
+    irq_rise_at = 0;
+    irq_fall_at = 0;
+    while (irq_watch) begin
+      @(posedge clk_cfg);
+      if (irq && irq_rise_at == 0)
+        irq_rise_at = $realtime;
+      if (!irq && irq_rise_at != 0 && irq_fall_at == 0)
+        irq_fall_at = $realtime;
+    end
+  endtask
+
+  function automatic string list_text(input int values[$]);
+    string text;
+    text = "";
+    foreach (values[i])
+      text = {text, (i > 0) ? " " : "", $sformatf("%0d", values[i])};
+    return text;
+  endfunction
+
+  localparam int TRAIN_WRITES = 8;
+
+  task automatic change_against_clear();
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          state;
+    int          expected;
+    int          delay;
+    int          start;
+    int          gap;
+    int          acting;
+    int          tries;
+    int          steps[$];
+    bit          met;
+    realtime     answered[TRAIN_WRITES];
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    poc_state(state);
+    if (state != POC_CONFIG)
+      fail($sformatf("POC state %0d before the IRQ_STATUS[2] sweep, expected config", state));
+
+    // edge of a clearing write, against the edge that takes its response
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    poc_command(CMD_READY);
+    wait_poc(POC_READY, 20_000, "READY before the IRQ_STATUS[2] sweep");
+    repeat (3) @(posedge clk_cfg);
+    if (!irq)
+      fail("irq low after a POC state change with IRQ_STATUS[2] enabled");
+    irq_watch = 1;
+    fork
+      watch_irq();
+    join_none
+    axi_write(REG_IRQ_STATUS, 32'h4, response);
+    answered[0] = axi_write_answered_at;
+    repeat (6) @(posedge clk_cfg);
+    irq_watch = 0;
+    if (irq_fall_at == 0)
+      fail("irq stays high after a write of 1 to IRQ_STATUS[2]");
+    acting = cycles_from(answered[0], irq_fall_at) / 2;
+    state = POC_READY;
+
+    start = 0;
+    met = 0;
+    for (tries = 0; tries < 40 && !met; tries++) begin
+      expected = (state == POC_CONFIG) ? POC_READY : POC_CONFIG;
+      reg_write(REG_IRQ_STATUS, 32'h4);
+      repeat (3) @(posedge clk_cfg);
+      if (irq)
+        fail("irq high with IRQ_STATUS[2] cleared and the POC at rest");
+
+      irq_watch = 1;
+      fork
+        watch_irq();
+      join_none
+      axi_write(REG_POC_CMD, (expected == POC_READY) ? CMD_READY : CMD_CONFIG, response);
+      if (response != 2'b00)
+        fail($sformatf("POC_CMD answered %0d", response));
+      delay = (tries == 0) ? 0 : start + tries % 6;
+      repeat (delay) @(posedge clk_cfg);
+      for (int k = 0; k < TRAIN_WRITES; k++) begin
+        axi_write(REG_IRQ_STATUS, 32'h4, response);
+        answered[k] = axi_write_answered_at;
+      end
+      repeat (30) @(posedge clk_cfg);
+      irq_watch = 0;
+
+      poc_state(state);
+      reg_read(REG_IRQ_STATUS, data);
+      if (state != expected)
+        fail($sformatf("POC state %0d after a command to %0d", state, expected));
+      if (irq_rise_at == 0) begin
+        fail($sformatf("POC state change to %0d left IRQ_STATUS[2] clear, with writes of 1 to it from %0d clk_cfg cycles after POC_CMD",
+                       expected, delay));
+      end else begin
+        // A write acts in the cycle of the step when irq rises as many edges
+        // after its response as it falls for a write of a set bit.
+        for (int k = 0; k < TRAIN_WRITES; k++) begin
+          gap = cycles_from(answered[k], irq_rise_at) / 2;
+          if (gap == acting) begin
+            met = 1;
+            steps.push_back(k);
+          end
+        end
+        gap = cycles_from(answered[TRAIN_WRITES - 1], irq_rise_at) / 2;
+        if (data[2] != (gap >= acting))
+          fail($sformatf("POC state change %0d clk_cfg cycles from the last write of 1 to IRQ_STATUS[2] (0 is its cycle): the bit reads %b",
+                         gap - acting, data[2]));
+        // the first try centres the later trains on the step
+        if (tries == 0) begin
+          gap = cycles_from(answered[0], irq_rise_at) / 2 - acting;
+          start = gap - TRAIN_WRITES * 2;
+          if (start < 0)
+            start = 0;
+        end
+      end
+      reg_read(REG_XFER_STATUS, data);
+      if (data[1])
+        fail("command transfer busy long after POC_CMD");
+    end
+    note($sformatf("%0d tries, write %s of a train met a POC state change in its cycle", tries, list_text(steps)));
+    if (!met)
+      fail("no write of 1 to IRQ_STATUS[2] met a POC state change in its cycle within 40 tries");
+    if (state != POC_CONFIG) begin
+      poc_command(CMD_CONFIG);
+      wait_poc(POC_CONFIG, 20_000, "CONFIG after the IRQ_STATUS[2] sweep");
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_IRQ_STATUS, 32'hF);
   endtask
 
   // The mode changes with clk_core, clk_cfg and scan_clk low, so no clock
@@ -1445,6 +1691,157 @@ module frgw_tb;
     expect_counter(CNT_MISSED, 0, "retired missed");
     expect_counter(CNT_INGRESS_DROP, 0, "ingress drops");
     expect_counter(CNT_COPY_BUSY, 0, "copy drops busy");
+    table_write_against_lookup();
+  endtask
+
+  // HOST TABLE WRITE AGAINST A LOOKUP
+  // Ingress PDUs on one key meet a host write that replaces its entry. The
+  // old entry sends them to A60 and the new one to B60, a slot that does not
+  // exist, so each accepted PDU holds an entry until the cycle ends. The
+  // halves of the entries differ in channel and in base, so an entry read
+  // half old and half new would write the PDU to one of the two crossed
+  // buffers. The first try offers word 0 eight clk_core cycles ahead of the
+  // edge that takes ROUTE_CMD and the second after its response, and the
+  // offsets between them are bisected down to adjacent cycles.
+  localparam int LOOKUP_OLD = 0;
+  localparam int LOOKUP_NEW = 1;
+  int lookup_tries;
+
+  task automatic lookup_try(input int target, input bit after_answer, output int outcome, output int offset);
+    logic [63:0] old_entry;
+    logic [63:0] new_entry;
+    logic [31:0] words[$];
+    logic [31:0] marker;
+    logic [31:0] first_word;
+    logic [31:0] seen[4];
+    logic [15:0] place[4];
+    logic [1:0]  response;
+    logic [7:0]  set;
+    int          old_base;
+    int          new_base;
+    int          write_delay;
+    int          word_delay;
+    int          found;
+    realtime     taken;
+    realtime     answered;
+    frame_t      f;
+    old_base = 256 + 4 * lookup_tries;
+    new_base = 320 + 4 * lookup_tries;
+    lookup_tries++;
+    set = route_set(1, 0, 120, 0);
+    old_entry = route_entry(1, 0, 120, 0, 2, DEST_TX_A, 60, 9'(old_base), 4);
+    new_entry = route_entry(1, 0, 120, 0, 2, DEST_TX_B, 60, 9'(new_base), 4);
+    f = pdu(120, 0, 4);
+    words.push_back(fabric_header(0, 120, 0, 4));
+    words.push_back(32'h0);
+    words.push_back(payload_word(f, 0));
+    words.push_back(payload_word(f, 1));
+    first_word = payload_word(f, 0);
+
+    // old in the table, new in the staging register, markers in the buffers
+    place = '{WINDOW_TXBUF_A + 16'(4 * old_base), WINDOW_TXBUF_B + 16'(4 * new_base),
+              WINDOW_TXBUF_A + 16'(4 * new_base), WINDOW_TXBUF_B + 16'(4 * old_base)};
+    marker = ~first_word;
+    foreach (place[i])
+      reg_write(place[i], marker);
+    table_write(0, set, old_entry);
+    reg_write(REG_ROUTE_LO, new_entry[31:0]);
+    reg_write(REG_ROUTE_HI, new_entry[63:32]);
+
+    if (after_answer) begin
+      axi_write(REG_ROUTE_CMD, {22'h0, 1'b1, 1'b0, set}, response);
+      taken = axi_write_taken_at;
+      answered = axi_write_answered_at;
+      u_fabric.send(words);
+    end else begin
+      stagger(target, write_delay, word_delay);
+      @(posedge clk_cfg);
+      #(2);
+      fork
+        begin
+          repeat (write_delay) @(posedge clk_core);
+          axi_write(REG_ROUTE_CMD, {22'h0, 1'b1, 1'b0, set}, response);
+        end
+        begin
+          repeat (word_delay) @(posedge clk_core);
+          u_fabric.send(words);
+        end
+      join
+      taken = axi_write_taken_at;
+      answered = axi_write_answered_at;
+    end
+    if (response != 2'b00)
+      fail($sformatf("ROUTE_CMD write against a lookup answered %0d", response));
+    offset = cycles_from(taken, u_fabric.header_taken);
+
+    // the PDU lands in the buffer of the old entry or of the new one
+    repeat (30) @(posedge clk_core);
+    found = -1;
+    foreach (place[i]) begin
+      reg_read(place[i], seen[i]);
+      if (seen[i] == first_word)
+        found = (found < 0) ? i : 4;
+      else if (seen[i] != marker)
+        found = 4;
+    end
+    if (found == 0 || found == 1) begin
+      outcome = found;
+    end else begin
+      outcome = -1;
+      fail($sformatf("ingress lookup %0d clk_core cycles after the edge that took ROUTE_CMD: A%0d 0x%08h, B%0d 0x%08h, A%0d 0x%08h, B%0d 0x%08h, PDU word 0x%08h, expected it in A%0d (old entry) or B%0d (new entry) alone",
+                     offset, old_base, seen[0], new_base, seen[1], new_base, seen[2], old_base, seen[3], first_word,
+                     old_base, new_base));
+    end
+    if (u_fabric.header_taken > answered && outcome != LOOKUP_NEW)
+      fail($sformatf("ingress lookup after the ROUTE_CMD response (%0d clk_core cycles after the write) read the old entry",
+                     offset));
+  endtask
+
+  task automatic table_write_against_lookup();
+    int early;
+    int late;
+    int middle;
+    int outcome;
+    int offset;
+    int offsets[$];
+    int outcomes[$];
+    logic [31:0] data;
+    reg_read(REG_DEADLINE_USED, data);
+    reg_read(REG_VERSION, scratch_word);
+    if (data + 10 > scratch_word[23:16])
+      fail($sformatf("%0d entries in use, too many for the lookup tries", data));
+    lookup_tries = 0;
+
+    early = -8;
+    lookup_try(early, 0, outcome, offset);
+    offsets.push_back(offset);
+    outcomes.push_back(outcome);
+    if (outcome != LOOKUP_OLD)
+      fail($sformatf("ingress lookup %0d clk_core cycles ahead of ROUTE_CMD already reads the new entry, the tries do not reach the write",
+                     -offset));
+    lookup_try(0, 1, outcome, offset);
+    offsets.push_back(offset);
+    outcomes.push_back(outcome);
+    late = offset;
+    while (late - early > 1 && lookup_tries < 10) begin
+      middle = early + (late - early) / 2;
+      lookup_try(middle, 0, outcome, offset);
+      offsets.push_back(offset);
+      outcomes.push_back(outcome);
+      if (outcome == LOOKUP_OLD)
+        early = middle;
+      else
+        late = middle;
+    end
+    if (late - early > 1)
+      fail($sformatf("lookup tries did not close in on the host write: old at %0d, new at %0d", early, late));
+    foreach (offsets[i])
+      foreach (offsets[j])
+        if (i != j && offsets[i] <= offsets[j] && outcomes[i] == LOOKUP_NEW && outcomes[j] == LOOKUP_OLD)
+          fail($sformatf("ingress lookup %0d clk_core cycles after ROUTE_CMD reads the new entry and one %0d cycles after reads the old",
+                         offsets[i], offsets[j]));
+    note($sformatf("lookup %0d and %0d clk_core cycles after the edge that took ROUTE_CMD read the old and the new entry",
+                   early, late));
   endtask
 
   // The fabric run keeps channel A for eight back-to-back 254-byte frames, so
@@ -1793,6 +2190,67 @@ module frgw_tb;
       fail($sformatf("%s: frame %s, retired with log kind %0d", name, u_cluster.was_seen(name) ? "sent" : "not sent", kind));
   endtask
 
+  // FULL TABLE
+  // In cycle 2, which carries no other routed traffic, ingress PDUs for A6
+  // claim every entry with buffers of their own. A further ingress claim and
+  // the copy of A4 are then refused full. All entries are pending for one
+  // slot, so the first claim, which took the lowest index, is sent and the
+  // others are retired missed.
+  task automatic full_table(input cluster_t c);
+    int      marked[24];
+    int      now[24];
+    string   name;
+    frame_t  f;
+    logic [31:0] data;
+    reg_read(REG_VERSION, data);
+    entries = data[23:16];
+    if (entries > 16)
+      fail($sformatf("the full-table routes are laid out for 16 entries, VERSION gives %0d", entries));
+    for (int k = 0; k <= entries; k++)
+      add_route(0, route_entry(1, 0, 11'(49 + k), 2, 2, DEST_TX_A, 6, 9'(100 + 4 * k), 4));
+    expect_reg(REG_DEADLINE_USED, 32'h0, '1, "entries in use before the full table");
+    read_counters(marked);
+    bus_pdu("copy into a full table", 0, 2, pdu(4, 2, 4), -1);
+
+    for (int k = 0; k < entries; k++) begin
+      f = pdu(49 + k, 2, 4);
+      name = $sformatf("full table claim %0d", k);
+      if (k == 0) begin
+        fabric_pdu(name, 0, f, DEST_TX_A, 6, -1, 0);
+      end else begin
+        expect_log(name, LOG_MISSED, 0, route_set(1, 0, 11'(49 + k), 2), 2, 0, 2 * c.cycle_length);
+        fabric_pdu(name, 0, f);
+      end
+    end
+    repeat (4) @(posedge clk_core);
+    expect_reg(REG_DEADLINE_USED, 32'(entries), '1, "entries in use with every entry claimed");
+    fabric_pdu("claim beyond a full table", 0, pdu(49 + entries, 2, 4));
+
+    // the copy of A4 ends before the fetch point of A6
+    at_slot(2, 5, 0);
+    expect_reg(REG_DEADLINE_USED, 32'(entries), '1, "entries in use after the refused claims");
+    read_counters(now);
+    if (now[CNT_FABRIC_IN] - marked[CNT_FABRIC_IN] != entries)
+      fail($sformatf("%0d ingress PDUs written into a table of %0d entries", now[CNT_FABRIC_IN] - marked[CNT_FABRIC_IN],
+                     entries));
+    if (now[CNT_INGRESS_DROP] - marked[CNT_INGRESS_DROP] != 1)
+      fail($sformatf("ingress claim with every entry in use: ingress drop counter moved by %0d, expected 1",
+                     now[CNT_INGRESS_DROP] - marked[CNT_INGRESS_DROP]));
+    if (now[CNT_COPY_FULL] - marked[CNT_COPY_FULL] != 1 || now[CNT_COPY_BUSY] != marked[CNT_COPY_BUSY] ||
+        now[CNT_COPIED] != marked[CNT_COPIED])
+      fail($sformatf("copy claim with every entry in use: deadline full moved by %0d, busy by %0d, copied by %0d, expected 1, 0, 0",
+                     now[CNT_COPY_FULL] - marked[CNT_COPY_FULL], now[CNT_COPY_BUSY] - marked[CNT_COPY_BUSY],
+                     now[CNT_COPIED] - marked[CNT_COPIED]));
+
+    // A6 sent from the lowest index, the rest missed
+    at_slot(2, 7, 0);
+    read_counters(now);
+    if (now[CNT_SENT] - marked[CNT_SENT] != 1 || now[CNT_MISSED] - marked[CNT_MISSED] != entries - 1)
+      fail($sformatf("%0d entries pending for A6: %0d retired after transmission and %0d missed, expected 1 and %0d",
+                     entries, now[CNT_SENT] - marked[CNT_SENT], now[CNT_MISSED] - marked[CNT_MISSED], entries - 1));
+    expect_reg(REG_DEADLINE_USED, 32'h0, '1, "entries in use after the full table");
+  endtask
+
   task automatic test_deadline();
     cluster_t c;
     int n;
@@ -1828,6 +2286,7 @@ module frgw_tb;
       fail($sformatf("normal active in cycle %0d, the plan needs 2", n - 1));
     reg_read(REG_LOG_WPTR, data);
     log_next = data[7:0];
+    full_table(c);
     fill_words(WINDOW_TXBUF_A, 33, 4, 32'h3300_AA55);
     fill_words(WINDOW_TXBUF_B, 56, 4, 32'h5600_55AA);
     counters_mark();
@@ -2104,6 +2563,36 @@ module frgw_tb;
     #(200);
   endtask
 
+  // A bench frame for slot 6, which the reset routes send to the fabric,
+  // sent at once outside the schedule. With expect_out 0 it must leave no
+  // egress PDU.
+  task automatic first_cycle_frame(input string name, input bit channel, input int n, input bit expect_out);
+    frame_t f;
+    f = pdu(6, n, 1);
+    f.cycle = 6'(n);
+    if (expect_out)
+      expect_egress(name, channel, f, u_cluster.predict_stamp($realtime + frame_bits(active, 1) * BIT_NS));
+    fork
+      if (channel)
+        u_cluster.u_channel_b.send_frame(f, active.tss);
+      else
+        u_cluster.u_channel_a.send_frame(f, active.tss);
+    join_none
+  endtask
+
+  bit idle_watch;
+
+  task automatic watch_bus_idle(input string what);
+    while (idle_watch) begin
+      @(posedge clk_pe);
+      if (idle_watch && (!fr_a_txen_n || !fr_b_txen_n || !fr_a_txd || !fr_b_txd)) begin
+        fail($sformatf("%s: bus pins not idle, txen_n %b %b, txd %b %b", what, fr_a_txen_n, fr_b_txen_n, fr_a_txd,
+                       fr_b_txd));
+        idle_watch = 0;
+      end
+    end
+  endtask
+
   task automatic check_ports_idle(input string what);
     if (!fr_a_txen_n || !fr_b_txen_n)
       fail($sformatf("%s: transmit enable active", what));
@@ -2161,13 +2650,18 @@ module frgw_tb;
     expect_reg(REG_FETCH_LEAD, 32'h5, '1, "FETCH_LEAD in core reset");
     expect_reg(REG_CFG0, config_word(c, 0), '1, "CFG0 in core reset");
     expect_reg(REG_CFG0 + 16'h10, config_word(c, 4), '1, "CFG4 in core reset");
-    // a fabric PDU offered while the core is in reset is taken after it
+    // The release waits until the cut B5 has left channel B, so that a bench
+    // frame on B can start in the first clk_pe cycle after it. A fabric PDU
+    // offered in reset is taken after the release.
+    wait (fr_b_txen_n === 1'b1);
+    #(500);
     u_fabric.abort_enable = 0;
     fork
       u_fabric.offer_early(words);
     join_none
     rst_core_n = 1;
     u_cluster.expect_frame("fabric word 0 at the first ready", 0, 8, n + 1, n + 2, f);
+    first_cycle_frame("B6 from the first cycle after the core reset", 1, n + 1, 1);
     wait (!u_fabric.source_busy);
     u_fabric.abort_enable = 1;
 
@@ -2191,7 +2685,7 @@ module frgw_tb;
     reset_cycle_traffic(n + 2);
     drain(2, "after the core reset");
     expect_counter(CNT_COPIED, 3, "copies after a core reset");
-    expect_counter(CNT_FABRIC_OUT, 2, "PDUs to the fabric after a core reset");
+    expect_counter(CNT_FABRIC_OUT, 3, "PDUs to the fabric after a core reset");
     expect_counter(CNT_FLUSHED, 0, "entries flushed by a core reset");
     coding_error_b();
   endtask
@@ -2231,6 +2725,10 @@ module frgw_tb;
     frame_t f5;
     int values[24];
     int after[24];
+    int b_frames;
+    int b_errors;
+    int b_unrouted;
+    int count;
     logic [31:0] data;
     logic [1:0] response;
     c = small_cluster(8);
@@ -2248,7 +2746,7 @@ module frgw_tb;
     bus_pdu("B6 while routing is off", 1, n + 1, pdu(6, n + 1, 4), -1);
     reset_moment(n + 1, f, f5);
 
-    // the reset, 400 ns
+    // the reset, until just ahead of B6
     rst_cfg_n = 0;
     #(400);
     if (!moment_done)
@@ -2266,10 +2764,14 @@ module frgw_tb;
         moment_done = 1;
       end
     join_none
-    #(20);
+    // released just ahead of B6, so its TSS starts in the first clk_pe cycle
+    #(delay_to(u_cluster.action_time(n + 1, 6) - 5.0));
     rst_cfg_n = 1;
     wait (moment_done);
     axi_abort_enable = 1;
+    read_counter(CNT_RX_FRAMES_B, b_frames);
+    read_counter(CNT_RX_ERRORS_B, b_errors);
+    read_counter(CNT_UNROUTED_B, b_unrouted);
 
     // the registers are back at their reset values; the protocol core runs on
     expect_reg(REG_CORE_CTRL, 32'h0, '1, "CORE_CTRL after a cfg reset");
@@ -2286,6 +2788,16 @@ module frgw_tb;
       fail("fab_in_ready high with CORE_CTRL cleared by the cfg reset");
 
     // B6 goes by unrouted, then the host writes the registers back
+    at_slot(n + 1, 7, 0);
+    read_counter(CNT_RX_FRAMES_B, count);
+    b_frames = count - b_frames;
+    read_counter(CNT_RX_ERRORS_B, count);
+    b_errors = count - b_errors;
+    read_counter(CNT_UNROUTED_B, count);
+    b_unrouted = count - b_unrouted;
+    if (b_frames != 1 || b_errors != 0 || b_unrouted != 1)
+      fail($sformatf("B6 from the first cycle after the cfg reset: rx frames B moved by %0d, rx errors B by %0d, unrouted B by %0d, expected 1, 0, 1",
+                     b_frames, b_errors, b_unrouted));
     at_slot(n + 1, 8, 0);
     counters_mark();
     rewrite_registers(c);
@@ -2303,7 +2815,10 @@ module frgw_tb;
     cluster_t c;
     int n;
     int state;
+    int seen_at_release;
     logic [31:0] data;
+    logic [1:0] command_response;
+    logic [1:0] read_response;
     frame_t f;
     string held_a;
     string held_b;
@@ -2345,6 +2860,8 @@ module frgw_tb;
     expect_log("64-word PDU flushed", LOG_FLUSHED, 0, route_set(1, 1, 80, 6'(n + 1)), 0, -1, -1);
     reset_moment(n + 1, f, pdu(5, n + 1, 3));
     counters_mark();
+    if (u_fabric.source_busy)
+      fail("the 64-word ingress PDU still streams at the pe reset, so no PDU can be offered at its end");
 
     // the reset, 120 ns
     // Egress resumes while the flush fills the log, so A8 and B8 both finish
@@ -2355,6 +2872,19 @@ module frgw_tb;
     u_fabric.ready_mode = 0;
     #(105);
     rst_pe_n = 1;
+
+    // From the first cycle after the release: an ingress PDU, which is
+    // refused as full, a bench frame on B, which the unconfigured core does
+    // not receive, and idle bus pins until the restart.
+    fork
+      fabric_pdu("ingress at the end of the pe reset", 0, pdu(90, n + 1, 4));
+    join_none
+    first_cycle_frame("B6 from the first cycle after the pe reset", 1, n + 1, 0);
+    seen_at_release = u_cluster.u_channel_a.seen_total + u_cluster.u_channel_b.seen_total;
+    idle_watch = 1;
+    fork
+      watch_bus_idle("after the pe reset");
+    join_none
     #(300);
     check_ports_idle("right after the pe reset");
     wait (moment_done);
@@ -2370,9 +2900,16 @@ module frgw_tb;
     read_counter(CNT_FLUSHED, state);
     if (state - counter_base[CNT_FLUSHED] < 10)
       fail($sformatf("%0d entries flushed by the pe reset, expected at least 10", state - counter_base[CNT_FLUSHED]));
+    wait (!u_cluster.u_channel_b.sending);
+    #(1000);
+    expect_counter(CNT_RX_FRAMES_B, 0, "B6 from the first cycle after the pe reset");
+    expect_counter(CNT_RX_ERRORS_B, 0, "B6 from the first cycle after the pe reset");
+    expect_counter(CNT_UNROUTED_B, 0, "B6 from the first cycle after the pe reset");
     // a routed PDU before the restart is refused
     fabric_pdu("before the restart", 0, pdu(90, n + 1, 4));
     expect_reg(REG_DEADLINE_USED, 32'h0, '1, "DEADLINE_USED before the restart");
+    expect_counter(CNT_INGRESS_DROP, 2, "ingress PDUs refused after the pe reset");
+    expect_counter(CNT_INGRESS_MISS, 0, "ingress misses after the pe reset");
 
     // restart, then eight further frames on A route
     poc_command(CMD_CONFIG);
@@ -2384,6 +2921,9 @@ module frgw_tb;
     poc_command(CMD_READY);
     wait_poc(POC_READY, 20_000, "READY after a pe reset");
     n = u_cluster.cycle;
+    idle_watch = 0;
+    if (u_cluster.u_channel_a.seen_total + u_cluster.u_channel_b.seen_total != seen_at_release)
+      fail("the design transmitted between the pe reset and the restart");
     poc_command(CMD_RUN);
     wait_poc(POC_NORMAL_ACTIVE, 4 * c.cycle_length * mt_ns(), "restart after a pe reset");
     n = u_cluster.cycle + 1;
@@ -2393,6 +2933,31 @@ module frgw_tb;
       bus_pdu($sformatf("after the pe reset A6 %0d", n + k), 0, n + k, pdu(6, n + k, 2), DEST_TX_B, 8);
       bus_pdu($sformatf("after the pe reset A7 %0d", n + k), 0, n + k, pdu(7, n + k, 4), DEST_FABRIC, 0, 1);
     end
+
+    // A second pe reset, once B8 of the last cycle has been sent, with A7 of
+    // that cycle held at the egress port. Ready returns and a command and a
+    // register read are offered in the first cycle after the release. The
+    // command is either taken and acted on or refused with SLVERR.
+    at_slot(n + 1, 7, 0);
+    u_fabric.ready_mode = 1;
+    at_slot(n + 1, 8, frame_bits(c, 2) * BIT_NS + 1000);
+    if (!fab_out_valid)
+      fail("A7 is not waiting at the egress port before the second pe reset");
+    rst_pe_n = 0;
+    #(120);
+    rst_pe_n = 1;
+    u_fabric.ready_mode = 0;
+    fork
+      axi_write(REG_POC_CMD, CMD_CONFIG, command_response);
+      axi_read(REG_XFER_STATUS, data, read_response);
+    join
+    if (read_response != 2'b00)
+      fail($sformatf("XFER_STATUS read in the first cycle after a pe reset answered %0d", read_response));
+    #(2000);
+    poc_state(state);
+    if (!(command_response == 2'b00 && state == POC_CONFIG) && !(command_response == 2'b10 && state == POC_DEFAULT_CONFIG))
+      fail($sformatf("CONFIG offered in the first cycle after a pe reset answered %0d, POC state %0d", command_response, state));
+    expect_reg(REG_XFER_STATUS, 32'h0, 32'h3, "XFER_STATUS after a command at the end of a pe reset");
     drain(3, "after the pe reset");
     log_check(0);
     if (log_matched(held_a) != LOG_ROUTED_FABRIC || log_matched(held_b) != LOG_ROUTED_FABRIC)

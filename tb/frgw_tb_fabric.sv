@@ -27,6 +27,8 @@ module frgw_tb_fabric (
   bit      source_busy;
   bit      abort_enable;          // a clk_core reset ends the PDU in flight
   int      aborted;
+  realtime header_taken;          // edge at which word 0 of the latest PDU moved
+  realtime last_taken;            // edge at which its latest word moved
 
   // SINK
   int      ready_mode;            // 0 always ready, 1 never, 2 random
@@ -55,6 +57,8 @@ module frgw_tb_fabric (
     abort_enable = 1;
     aborted = 0;
     first_ready = 0;
+    header_taken = 0;
+    last_taken = 0;
     ready_mode = 0;
     ready_percent = 50;
     assembling.count = 0;
@@ -110,6 +114,9 @@ module frgw_tb_fabric (
           $finish;
         end
       end while (!in_ready);
+      last_taken = $realtime;
+      if (index == 0)
+        header_taken = $realtime;
       if (first_ready == 0)
         first_ready = $realtime;
       sent_words++;
