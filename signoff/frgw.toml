@@ -71,3 +71,12 @@ reason = "the AXI4-Lite slave answers only OKAY (00) or SLVERR (10), never EXOKA
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every access is a 32-bit word, so address bits 1 and 0 are ignored, as the interface specification states"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/frgw.lef"
+built = "build/views/frgw.lef"
+
+[[rebuilt]]
+committed = "views/frgw_*.lib"
+built = "build/views/frgw_*.lib"
