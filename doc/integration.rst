@@ -7,13 +7,12 @@ a hard block with its own clocks, resets, supply straps and scan chains, and
 both are integrated in the same way. What is seen at the ports and registers
 is specified in *frgw ports and registers*.
 
-The figures below come from the closing pass (run record *Closing pass*):
-its final database, its Liberty views and its sign-off report. Each one says
-so, and the release run will replace them. The closing pass ended
-``SIGNOFF FAIL`` on clock-pin slew at typical alone, so its figures are
-those of a block that was not signed off. The
-outline, pins, supply straps and scan chains are printed from a final
-database by::
+The figures below come from the closing run (run record *Closing run*),
+``make signoff`` on a clean checkout of commit ``2d9ec89``: its final
+database, its Liberty views, which are the ones committed in ``views/``,
+and its sign-off report, which ended ``SIGNOFF PASS``. Each figure says
+so. The outline, pins, supply straps and scan chains are printed from a
+final database by::
 
     CHECK_DB=build/flow/12_final.odb openroad -no_init -exit scripts/integration_figures.tcl
 
@@ -23,13 +22,13 @@ Outline and pins
 ================
 
 The block measures 1,989.60 x 1,334.34 um (2,654,803 um2), and its core
-1,969.44 x 1,311.66 um, starting at (10.08, 11.34) um (closing pass). The
+1,969.44 x 1,311.66 um, starting at (10.08, 11.34) um (closing run). The
 abstract declares no symmetry, so both instances are placed as drawn (R0),
 each with its north edge against the switch. Signal pins are 0.2 x 1.0 um
 shapes on the block edge. The east edge has no pins.
 
 Positions are pin centres from the block origin, x along the north and south
-edges and y along the west edge (closing pass).
+edges and y along the west edge (closing run).
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +105,7 @@ Supply
 
 The block's supply pins are its TopMetal1 straps, which run vertically over
 the whole height of the block and connect down to the Metal1 rails and,
-through Metal5 straps, to the SRAMs' supply pins (closing pass):
+through Metal5 straps, to the SRAMs' supply pins (closing run):
 
 =====  ======  ========  ========  =============================
 net    straps  width     pitch     centres of first and last (x)
@@ -125,17 +124,17 @@ Static IR drop is limited to 3% per rail (the requirements' target, and our
 sign-off limit). The chip's drop down to our straps adds to the drop inside
 the block, so the two levels share the 3%. Sign-off measures our part with
 ideal supplies on the 78 TopMetal1 pin shapes of each rail, at the power of
-the testbench's workload run (20.31 mW at typical, 13.18 mW of it in the
-clock, about 17 mA at 1.2 V). In the closing pass it read:
+the testbench's workload run (19.47 mW at typical, 12.35 mW of it in the
+clock, about 16 mA at 1.2 V). In the closing run it read:
 
 =====  ==========  =======
 rail   drop        share
 =====  ==========  =======
-VSS    2.70 mV     0.225%
-VDD    1.04 mV     0.087%
+VSS    1.49 mV     0.124%
+VDD    1.08 mV     0.090%
 =====  ==========  =======
 
-We therefore take 0.23% of each rail's 3% and leave 2.77% to the chip, from
+We therefore take 0.13% of each rail's 3% and leave 2.87% to the chip, from
 its supply pads down to our straps and along them, since the straps
 themselves were held ideal. Our own sign-off still checks the block against
 the whole 3%, so this split holds only as long as our figure stays where it
@@ -190,20 +189,18 @@ and 0.5 ns on ``clk_cfg``, hold 0.05 ns on both), which is the requirements'
 3% of the period and 50 ps.
 
 How much offset the layout would take is shown by the worst slacks between
-the two domains, as the sign-off run of the closing pass recorded them per
-endpoint. An OpenROAD timing session on the final database with its
-extracted parasitics gave the same figures.
+the two domains, as the closing run's sign-off recorded them per endpoint.
 
 ======================  ===========  ==========
 paths                   setup, slow  hold, fast
 ======================  ===========  ==========
-clk_core to clk_cfg     2.443 ns     0.163 ns
-clk_cfg to clk_core     1.480 ns     0.053 ns
+clk_core to clk_cfg     2.540 ns     0.074 ns
+clk_cfg to clk_core     2.101 ns     0.111 ns
 ======================  ===========  ==========
 
 A ``clk_cfg`` edge that arrives later than ``clk_core`` at the pins costs
-hold on the paths into ``clk_cfg`` (0.16 ns left at fast), and one that
-arrives earlier costs hold on the paths into ``clk_core`` (0.05 ns left at
+hold on the paths into ``clk_cfg`` (0.07 ns left at fast), and one that
+arrives earlier costs hold on the paths into ``clk_core`` (0.11 ns left at
 fast). The
 chip must therefore deliver the two pins as sinks of one balanced tree, with
 the divider's output aligned to ``clk_core``, and keep any offset between
@@ -220,26 +217,26 @@ pins and theirs are sinks of one tree with at most 2.7 ns behind each, and
 the chip balances them so that the registers on both sides of a port see the
 same arrival (see Port budgets).
 
-The clock-tree check of the closing pass measured at the slow corner, on the
+The clock-tree check of the closing run measured at the slow corner, on the
 extracted parasitics of the final database:
 
 ==========  =====  =========  =========  =========  ===================
 clock       sinks  min (ns)   mean (ns)  max (ns)   skew outside groups
 ==========  =====  =========  =========  =========  ===================
-clk_core    5,966  1.270      2.189      2.568      0.561 ns
-clk_cfg       685  1.973      2.117      2.187      0.214 ns
-clk_pe      2,037  1.688      1.895      2.077      0.389 ns
+clk_core    5,966  1.333      2.135      2.446      0.493 ns
+clk_cfg       685  1.979      2.144      2.223      0.244 ns
+clk_pe      2,037  1.711      1.918      2.135      0.425 ns
 ==========  =====  =========  =========  =========  ===================
 
 The ``clk_core`` sinks include the seven SRAM clock pins, which are clocked
-early on purpose (``sram_early``, 1.270 to 1.402 ns against a planned
+early on purpose (``sram_early``, 1.333 to 1.420 ns against a planned
 1.4 ns) and set its minimum. The plan's mean of 2.0 ns is only a floor for
-the tree stage. In the closing pass the ``clk_core`` tree came out at a mean
-of 2.236 ns on the stage's estimates, ``clk_cfg`` was brought up to it, and
+the tree stage. In the closing run the ``clk_core`` tree came out at a mean
+of 2.241 ns on the stage's estimates, ``clk_cfg`` was brought up to it, and
 the routed block reads the means above. The Liberty views carry each clock
 pin's shortest and longest tree path per corner. At slow, for a rising edge,
-they read 1.244 to 2.548 ns on ``clk_core``, 1.946 to 2.167 ns on
-``clk_cfg`` and 1.665 to 2.054 ns on ``clk_pe`` (closing pass).
+they read 1.307 to 2.426 ns on ``clk_core``, 1.952 to 2.203 ns on
+``clk_cfg`` and 1.688 to 2.112 ns on ``clk_pe`` (closing run).
 
 The skew schedule (``skew/frgw_skew_schedule.csv``) lists each offset group
 with its members, its planned latency at the slow corner, the latency
@@ -272,17 +269,17 @@ Port budgets
 Each budget counts from the mean clock arrival at the block's registers. The
 constraints name, for each clock, the register clock pin nearest that mean
 at every corner as the reference pin of their input and output delays, and
-the far end is built to the same arrival. The mean arrivals in the sign-off
-run of the closing pass, and how far the port registers stood from them at
-slow, were:
+the far end is built to the same arrival. The arrivals at those
+reference pins in the closing run's sign-off, and how far the port
+registers stood from them at slow, were:
 
 =====================  =========  =========  =========  ====================
 clock                  slow (ns)  typ (ns)   fast (ns)  port registers, slow
 =====================  =========  =========  =========  ====================
-clk_core               2.190      1.418      0.976      within 0.110 ns
-clk_cfg                2.117      1.392      0.977      within 0.087 ns
-clk_pe                 1.895      1.245      0.867      within 0.080 ns
-scan_clk, shift        2.410      1.550      1.065      within 0.290 ns
+clk_core               2.136      1.381      0.948      within 0.128 ns
+clk_cfg                2.145      1.419      1.002      within 0.105 ns
+clk_pe                 1.916      1.263      0.881      within 0.100 ns
+scan_clk, shift        2.358      1.518      1.043      within 0.295 ns
 =====================  =========  =========  =========  ====================
 
 The outside budget is the maximum input and output delay. The minimum delay
@@ -324,13 +321,13 @@ budget is short because the switch abuts the north edge, and the bus-driver
 budget covers the route to the pad ring. Every fabric and bus-driver port is
 registered next to its pin with no logic in between, except
 ``fab_out_ready``, which advances the egress output buffer directly. Its path
-met the 4.783 ns with 0.680 ns to spare at slow (closing pass). ``fr_a_rxd``
+met the 4.783 ns with 0.663 ns to spare at slow (closing run). ``fr_a_rxd``
 and ``fr_b_rxd`` enter two-flop synchronizers, so their budget only bounds
 the wire to the first stage.
 
 With a minimum delay of 0 ns, hold at our inputs rests on the far end's
 clock arriving no earlier than our reference. The tightest input in the
-closing pass was ``fab_in_data[11]``, with 0.014 ns of hold slack at fast.
+closing run was ``fab_in_data[18]``, with 0.057 ns of hold slack at fast.
 
 The reset pins have no budget. The constraints bound the wire from each
 reset pin to its synchronizers to 8.333 ns and cut its hold. In functional
@@ -408,7 +405,7 @@ Every flop is a scan flop (``sg13g2_sdfrbpq_1`` or ``_2``, with scan input
 runs from ``scan_in[i]`` to ``scan_out[i]``, through any buffers that repair
 put on its links. The chains are stitched at global placement, each domain's
 flops cut into runs of equal length along the placement, so the lengths
-follow from the flop count of each domain (closing pass):
+follow from the flop count of each domain (closing run):
 
 ======  ==========  ======
 chain   domain      flops
@@ -422,7 +419,7 @@ chain   domain      flops
 
 That is all 8,681 flops. A load of the longest chain takes 1,192
 ``scan_clk`` cycles, 47.7 us at 25 MHz. The scan shift simulation through
-all eight chains passed on the closing pass's final database.
+all eight chains passed on the closing run's final database.
 
 In shift the tester holds:
 
@@ -445,10 +442,11 @@ Hand-off views
 ==============
 
 ``make views``, which ``make backend`` and ``make signoff`` include, builds
-the views from the final database into ``build/views/``. At a release,
-``make update-views`` copies the LEF and the three Liberty files into
-``views/``, where they are committed, and the sign-off run compares them
-with the ones it rebuilds. The GDS, netlist and SPEF are not committed.
+the views from the final database into ``build/views/``. The LEF and the
+three Liberty files of the closing run were copied into ``views/`` by
+``make update-views`` and are committed there. Every sign-off run compares
+them with the ones it rebuilds, the LEF exactly and the Liberty figures
+within 1%. The GDS, netlist and SPEF are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -507,9 +505,10 @@ What rests on estimates
   The slow and fast files scale its capacitance by 1.12 and 0.88 and keep
   its resistance, so their figures, and the Liberty views written from
   them, are estimates of those corners. The sign-off run times the block on
-  an extraction of its own. In the closing pass it read the same worst
-  setup slack at slow as the flow (0.315 ns), but 0.014 ns of hold at fast
-  where the flow read 0.025 ns.
+  an extraction of its own. In the closing run it read the same worst
+  setup slack at slow as the flow (0.352 ns) and the same functional hold
+  at fast (0.050 ns), and 0.038 ns of hold at fast in shift where the flow
+  read 0.026 ns.
 * The power behind the IR-drop figures comes from the workload run without
   cell delays, so glitch power is left out. The drop is static only.
 * DRC treats the SRAM macros as black boxes of the kit, and density was not

@@ -110,6 +110,17 @@ holds.
    95, 06:56, "trial: final and views on 94", 16, "49,147", +0.332, 0, +0.025, 0, 0, "999,130", 60.15, `31 <31_repeater_flow.rst>`_
    96, 07:11, "sign-off timing on 95, clock-pin slew failed", 16, "49,147", +0.332, 0, +0.037, n/a, n/a, "999,130", 60.15, `31 <31_repeater_flow.rst>`_
    97, 07:28, "trial: ECO step on 93 with the clock split", 16, n/r, +0.332, 0, +0.051, 0, 0, n/r, n/r, `31 <31_repeater_flow.rst>`_
+   98, n/r, "clean make of b171d23, ended with the session in its ECO", 16, n/r, -0.182, -0.214, -0.035, 0, n/r, n/r, n/r, `33 <33_closing_run.rst>`_
+   99, 09:31, "closing run: synthesis, commit 2d9ec89", 16, n/r, -, -, -, -, -, -, -, `33 <33_closing_run.rst>`_
+   100, 09:41, "closing run: detailed placement", 16, "45,031", -0.017, -0.017, n/r, -, -, "869,187", 55.12, `33 <33_closing_run.rst>`_
+   101, 09:58, "closing run: clock tree", 16, "47,627", -0.839, -11.039, -0.059, -, -, "973,135", 59.15, `33 <33_closing_run.rst>`_
+   102, 10:00, "closing run: repair", 16, "47,968", +0.054, 0, +0.049, -, -, "979,063", 59.37, `33 <33_closing_run.rst>`_
+   103, 10:00, "closing run: shift hold", 16, "48,362", n/a, n/a, +0.048, -, -, "985,497", 59.62, `33 <33_closing_run.rst>`_
+   104, 10:06, "closing run: global route", 16, "48,925", +0.429, 0, +0.033, 0, -, "995,302", 60.00, `33 <33_closing_run.rst>`_
+   105, 10:41, "closing run: detailed route", 16, "48,950", -0.182, -0.214, -0.035, 0, 0, "995,438", 60.01, `33 <33_closing_run.rst>`_
+   106, 11:50, "closing run: ECO (3 rounds), final and views", 16, "49,153", +0.352, 0, +0.026, 0, 0, "999,214", 60.15, `33 <33_closing_run.rst>`_
+   107, 13:17, "closing run: whole sign-off, SIGNOFF PASS", 16, "49,153", +0.352, 0, +0.038, n/a, n/a, "999,214", 60.15, `33 <33_closing_run.rst>`_
+   108, 13:10, "bench of 267974c on 106: bench, coverage, mutants, gatesim", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `33 <33_closing_run.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are
@@ -134,7 +145,12 @@ hold. Runs 94 and 95 take run 92 through the ECO, final stage and views
 with the same flow, and their hold is the worst of both modes, in shift.
 Run 96 is the sign-off command's timing on run 95, with its hold at fast
 in shift, and run 97 is one ECO step of the clock split on run 93's
-database, with the figures it read before its change.
+database, with the figures it read before its change. Run 98, a clean make of
+commit ``b171d23``, was ended with the session. Its row gives what its ECO
+printed before the first round, which equals run 105, and its databases were
+lost with the machine.
+Runs 99 to 107 are the closing run, one ``make signoff`` from an empty
+folder, and run 108 is the bench of a later commit judged on its database.
 
 Overflow is the global router's total, and the rows after the global route
 show the overflow of the global route that they started from. DRC is the
@@ -152,9 +168,9 @@ here.
 Layout
 ------
 
-``layout.png`` is the routed design of run 95 (final database of the
-repeater flow's trial), drawn by ``scripts/unit_picture.py`` (``make views``) with the
-standard cells coloured by unit, the SRAM macros in dark grey and the
+``layout.png`` is the routed design of run 106 (final database of the
+closing run), drawn by ``scripts/unit_picture.py`` (``make views``) with
+the standard cells coloured by unit, the SRAM macros in dark grey and the
 TopMetal1 straps as thin lines, and reduced to 64 colors by
 ``make update-views``.
 

@@ -19,62 +19,50 @@ name takes the unit of most of its neighbours, and region edges are
 approximate. Buffers, clock tree and ties are light grey, and the thin lines
 are the TopMetal1 supply straps. The picture is drawn by
 `scripts/unit_picture.py` (`make views`) from the final database of the
-repeater flow's trial (run 95, `runs/31_repeater_flow.rst`).
+closing run (run 106, `runs/33_closing_run.rst`).
 
 ## Targets and results
 
-Figures come from the clean pass (`runs/30_clean_pass.rst`): `make signoff`
-in a fresh clone of commit `a9d88b9` with `build/` on an empty folder, on
-21 December 2026, with the RTL frozen at commit `16160f0` and
-`DEADLINE_ENTRIES` = 16. Its whole sign-off run ended `SIGNOFF PASS frgw:
-29 passed` and is recorded in `runs/signoff.csv`, but the make failed on
-one own check, the clock-tree check's `sram_early` group (row marked open).
+Figures come from the closing run (`runs/33_closing_run.rst`): `make
+signoff` in a fresh clone of commit `2d9ec89` with `build/` on an empty
+folder, on 21 December 2026, with the RTL frozen at commit `16160f0` and
+`DEADLINE_ENTRIES` = 16. The make ended with exit status 0. Its whole
+sign-off run (run 107) ended `SIGNOFF PASS frgw: 29 passed` and is recorded
+in `runs/signoff.csv`, and every own check passed on its final database.
 Setup slack is at the slow corner (1.08 V, 125 C) with extracted parasitics,
 5% OCV and 3% setup uncertainty, and hold is judged at every corner in both
 modes.
 
 | target | limit | measured | |
 | --- | --- | --- | --- |
-| clk_core at 120 MHz, setup | slack >= 0 | +0.160 ns (worst endpoint) | met |
-| hold, both modes, every corner | slack >= 0 | +0.051 ns (func, fast), +0.051 ns (shift, fast) | met |
+| clk_core at 120 MHz, setup | slack >= 0 | +0.352 ns (worst endpoint) | met |
+| hold, both modes, every corner | slack >= 0 | +0.050 ns (func, fast), +0.038 ns (shift, fast) | met |
 | electrical (slew, capacitance, fanout) | Liberty and SDC limits | no pin over | met |
-| clock-pin slew at typical | <= 150 ps | 136 ps, 0 of 8,681 register clock pins over | met |
-| port-register skew | <= 0.5 ns | 0.182 ns functional (clk_cfg, slow), 0.285 ns in shift | met |
-| insertion delay at every sink | <= 2.7 ns | clk_core 2.513 ns, clk_cfg 2.241 ns, clk_pe 2.121 ns | met |
-| skew outside scheduled groups | <= 0.6 ns | clk_core 0.521 ns, clk_cfg 0.268 ns, clk_pe 0.405 ns | met |
-| scheduled groups at slow | within 150 ps of plan | `sram_early` 1.205 to 1.387 ns against 1.4 (one pin 45 ps early), loop groups 2.290 to 2.415 ns against 2.35 | open |
-| hold buffers | < 8% of cell area | 1.49% | met |
-| static IR drop per rail | <= 3% | 0.09% VDD, 0.20% VSS (static, fed at the 78 TopMetal1 pin shapes of each rail) | met |
+| clock-pin slew at typical | <= 150 ps | 123 ps, 0 of 8,681 register clock pins over | met |
+| port-register skew | <= 0.5 ns | 0.128 ns functional (clk_core, slow), 0.295 ns in shift | met |
+| insertion delay at every sink | <= 2.7 ns | clk_core 2.446 ns, clk_cfg 2.223 ns, clk_pe 2.135 ns | met |
+| skew outside scheduled groups | <= 0.6 ns | clk_core 0.493 ns, clk_cfg 0.244 ns, clk_pe 0.425 ns | met |
+| scheduled groups at slow | within 150 ps of plan | `sram_early` 1.333 to 1.420 ns against 1.4, loop groups 2.300 to 2.406 ns against 2.35 | met |
+| hold buffers | < 8% of cell area | 1.65% | met |
+| static IR drop per rail | <= 3% | 0.090% VDD, 0.124% VSS (static, fed at the 78 TopMetal1 pin shapes of each rail) | met |
 | receive-to-transmit latency, 64 words | <= 70 cycles | 68 | met |
 | copy, 64 words, banks free | <= 66 cycles | 66 | met |
-| mutants | at least 85%, 70% in control | 90% (27 of 30), control 90% (18 of 20) | met |
+| mutants | at least 85%, 70% in control | 90% (27 of 30), control 95% (19 of 20) | met |
 | coverage | 90% of lines and branches | 96.57% of lines, 94.83% of branches | met |
-| placed instances | about 32,000 (estimate) | 49,073 placed; plan corrected to about 48,500 at 16 entries (`doc/spec.rst`, Placed size) | estimate |
+| placed instances | about 32,000 (estimate) | 49,153 placed; plan corrected to about 48,500 at 16 entries (`doc/spec.rst`, Placed size) | estimate |
 | synthesized cells | <= 96,000 | 44,282 | met |
 | die area (outline of the RTL freeze) | <= 2,655,000 um2 | 2,654,803 um2 | met |
 | DRC (kit deck, main and extra rules), LVS | clean | no marker, LVS clean | met |
-| power, workload run | reported | 19.64 mW (clock 12.52 mW) | - |
+| power, workload run | reported | 19.47 mW | - |
 
 The clock-tree rows come from `scripts/check_clock_tree.tcl` on the final
 database with its extracted slow-corner parasitics, and the hold-buffer row
 from `scripts/check_hold_area.tcl`. The other rows are the sign-off
 command's.
 
-The miss has a fix in the tree stage (commit `d63706a`): each SRAM's first
-clock stages run from its tap to the pin with an sg13g2_buf_8 every 250 um.
-That flow, run from the clean pass's placed database (runs 90 to 95,
-`runs/30_clean_pass.rst` and `runs/31_repeater_flow.rst`), met its ECO
-floors in round 3 (setup +0.332 ns, hold +0.051 ns functional and +0.025 ns
-in shift, on the flow's own extraction), and on its final database the
-clock-tree check passed with every SRAM clock pin at 1.333 to 1.420 ns
-against 1.4. The sign-off command's timing checks on that database (run 96)
-then found one register clock pin at 156 ps at typical, 6 ps over the bar.
-That register lay 230 um from the other four of its leaf net and from their
-sg13g2_buf_16, and the ECO now gives such registers a driver of their own.
-
 The outline of the frozen RTL is a 1.5:1 core of 1,969.44 x 1,311.66 um
-(die 1,989.60 x 1,334.34 um, 2,654,803 um2), 60.12% utilized after routing
-(998,441 um2 of standard cells plus the macros). The requirements'
+(die 1,989.60 x 1,334.34 um, 2,654,803 um2), 60.15% utilized after routing
+(999,214 um2 of standard cells plus the macros). The requirements'
 estimate of about 32,000 placed instances is not a limit. The design
 places about 48,500 to 49,600 instances at `DEADLINE_ENTRIES` = 16, its
 lowest accepted value, mostly because the logic beside the flops came out
@@ -83,67 +71,70 @@ plan with the count of each unit.
 
 ## Closed and open
 
-The design is **not signed off**, since a closing run must also pass every
-own check on its final database. The clean pass from an empty build folder
-ended `SIGNOFF PASS frgw` on all 29 checks, but the clock-tree check
-found the SRAM clock of the second routing way 45 ps earlier than its group
-allows. The repeater flow closes that check on a trial. The trial then missed the
-clock-pin slew by 6 ps on one register apart from its leaf net, and one
-ECO step with the new split brought that pin to 33 ps on our own timing
-session (run 97). A clean `make signoff` of commit `b171d23`, which
-carries that split, is the next closing run.
+The design is **signed off** at the requirements' targets: one `make
+signoff` on a clean checkout of commit `2d9ec89` printed `SIGNOFF PASS frgw`
+and passed every own check on the same final database. **Release 1.0 is
+not yet declared.** Its views are committed, but the release run from a
+clean checkout of the release commit has not run, so nothing is tagged.
 
 Closed:
 
 - Specification, interface, review table (both reviews) and integration
   notes in `doc/`, the two Murphi models (rerun by `make model` at commit
-  `c8c213a`, no error, `runs/32_model_run.rst`) and the reference model. The configuration after a
-  protocol-engine reset is settled in the specification and the model, and
-  tested.
+  `c8c213a`, no error, `runs/32_model_run.rst`) and the reference model.
+  The configuration after a protocol-engine reset is settled in the
+  specification and the model, and tested.
 - RTL of every unit, frozen at commit `16160f0` with the outline above, and
   the testbench: all nine runs pass on the RTL and on the synthesized and
   final netlists, and every mutant survivor has a test or a written
-  argument in `tb/notes.rst`. Mutant 95 now has a check, which was seen to
-  fail on the mutant built by hand and is not yet counted by a mutants run.
+  argument in `tb/notes.rst`. Every case of the test plan in
+  `doc/spec.rst` names the run that exercises it, except the TMR upset
+  below.
 - Flow from ORFS synthesis through placement with long nets buffered,
   wire estimates fitted to extraction, clock tree with the skew schedule
-  (`skew/frgw_skew_schedule.csv`) and leaf buffers moved to their
+  (`skew/frgw_skew_schedule.csv`, with the latencies measured in the
+  closing run), SRAM clock repeaters and leaf buffers moved to their
   registers, repair, shift-mode hold repair, routing, ECO rounds on fresh
-  extractions until setup and hold meet 0.02 ns in both modes, fill, GDS
-  and the hand-off views (`make views`).
-- In the clean pass: setup, hold in both modes, electrical limits,
-  clock-pin slew, port-register skew, insertion delay, skew, hold-buffer
-  area, IR drop, latency, mutants, coverage, DRC and LVS, all as the table
-  shows. Synthesis and placement repeat byte for byte from one clean clone
-  to another.
+  extractions until setup and hold meet 0.02 ns in both modes and no
+  register clock pin is on a weak or distant driver, fill, GDS and the
+  hand-off views (`make views`).
+- The closing run: every row of the table above, from one make on an empty
+  build folder. Synthesis, placement and routing repeat byte for byte from
+  one clean clone to another at the same thread counts.
 - Own checks on the final database, each also run on a bad input that must
   fail: TMR copies counted in the final netlist, TMR upset, four-state
   reset, scan shift through all eight chains, clock tree, hold-buffer area.
+- Hand-off views: the LEF and the slow, typical and fast Liberty views of
+  the closing run are committed in `views/` and named under `[[rebuilt]]`
+  in `signoff/frgw.toml`. The sign-off command's rebuilt check passed on
+  them against the closing run's own views (`signoff run --only rebuilt`).
+  `doc/integration.rst` gives pins, supply, clocks, port budgets, resets,
+  scan and the views with the closing run's figures.
 
 Open:
 
-- The `sram_early` group of the clock-tree check in the clean pass's table
-  (see above).
-- Release 1.0: `make views` builds the hand-off views, but no views are
-  committed in `views/` yet and `signoff/frgw.toml` names none under
-  `[[rebuilt]]`, since they must come from the flow that closes. The
-  release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout, has not run, so nothing is tagged.
-- The figures in `doc/integration.rst` are the closing pass's.
+- Release 1.0: the release run, `make signoff SIGNOFF_FLAGS=--release`
+  from a clean checkout of the release commit, which must rebuild the
+  committed views, has not run. The closing run's sign-off named no
+  `[[rebuilt]]` views, since they were committed after it.
+- The bench checks added at commit `267974c` (the first transfer after each
+  reset at the bus pins and after `rst_pe_n` at every port, and four
+  collisions of `doc/interface.rst`) came after the closing run. They
+  passed the sign-off command's bench, coverage, gatesim and mutants checks
+  on the closing run's database (run 108), but no whole sign-off run has
+  included them yet.
+- The TMR upset is checked only by the own `make tmr-upset` simulation of
+  the POC, not by a bench run.
 - CI took 1,500 s on its last landing against an aim of about 20
-  minutes, and the bench's simulations 76 s against 40 s.
-- Cases of the test plan that no bench run exercises, each marked in
-  `doc/spec.rst` (Test plan): the TMR upset (checked only by the own
-  `make tmr-upset` simulation of the POC), the first access at the bus
-  pins after any reset and at every port after `rst_pe_n`, and five
-  collisions of `doc/interface.rst` (two pending entries for one slot, a
-  claim with every entry in use, `COUNTER_CLEAR` against a counted event,
-  a POC state change against a write of `IRQ_STATUS[2]`, a host table
-  write in the cycle of a lookup). This list comes from reading the bench,
-  not from a coverage report.
+  minutes, and the bench's simulations 81 s in the closing run against
+  40 s.
 - Mutant 18, a flipped bit in a synchronizer of receive FIFO B, is a listed
   miss: it only delays a word by a few cycles, which no bench written from
-  the specification can judge (`tb/notes.rst`).
+  the specification can judge (`tb/notes.rst`). A design in which a counted
+  event wins over `COUNTER_CLEAR` in the same cycle would also pass the
+  bench, since the ports cannot show the cycle in which the clear acts.
+- Density rules were not run at block level and the GDS holds no metal
+  fill. DRC treats the SRAM macros as black boxes of the kit.
 - The design is one flat level, so flat timing across a hierarchy does not
   apply.
 
@@ -154,13 +145,15 @@ The test command, which CI runs (`.ci/run`), is
     make synth && make -j 5 --output-sync=target ci
 
 Synthesis goes first on its own, since the flow's synthesis writes two files
-from one recipe. The rest then runs side by side. It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL, the flow through detailed placement with the floorplan,
-scan and constraint checks (each also on a bad input that must fail), the
-early sign-off run on the placed database, and the own TMR and reset checks.
-CI passed on the landing of commit `27bed42` in 1,500 s, over the aim of
-about 20 minutes. The bench's simulations took 76 s in the clean pass's
-sign-off run, against an aim of 40 s.
+from one recipe. The rest then runs side by side: the sign-off command's
+lock, design, bench, coverage and mutant checks on the RTL, the flow
+through detailed placement with the floorplan, scan and constraint checks
+(each also on a bad input that must fail), the early sign-off run on the
+placed database, and the own TMR and reset checks. CI passed on the
+landing of commit `27bed42` in 1,500 s, over the aim of about 20 minutes.
+The bench's simulations took 81 s in the closing run's sign-off, against an
+aim of 40 s.
+
 Other targets:
 
 | target | what it does |
@@ -195,7 +188,7 @@ KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs
 | `flow/` | ORFS synthesis settings and our own Tcl stages |
 | `scripts/` | floorplan, clock-tree, hold-area and TMR checks |
 | `skew/` | the skew schedule hand-off file, with planned latency per group and columns for the measured latency, which `make update-schedule` fills |
-| `views/` | the block's LEF and Liberty views (slow, typical, fast) from `make views`, once committed by `make update-views` |
+| `views/` | the block's LEF and Liberty views (slow, typical, fast) of the closing run, generated by `make views` and copied by `make update-views` |
 | `signoff/` | sign-off configuration, locked limits and `signoff/pending` |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
