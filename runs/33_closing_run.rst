@@ -131,7 +131,11 @@ Not checked
 
 The views of this run are committed in ``views/``, the picture in
 ``layout.png``, and the measured latencies of its clock-tree check in
-``skew/frgw_skew_schedule.csv``.
+``skew/frgw_skew_schedule.csv``. With the views named under ``[[rebuilt]]``,
+``signoff run signoff/frgw.toml --only rebuilt`` against this run's
+``build/views`` passed (run 108)::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
 
 Bench of commit ``267974c`` on this database
 --------------------------------------------
@@ -140,7 +144,7 @@ The bench then gained checks for the test-plan cases that no run had
 exercised. ``signoff run signoff/frgw.toml --only
 design,bench,coverage,mutants,gatesim -j 6`` in a copy of that commit's
 tree, with this run's synthesized netlist and final database, 12:09 to
-13:10 (run 108)::
+13:10 (run 109)::
 
     PASS  bench        15 of 15 items passed, 2450 s
     PASS  coverage     3 of 3 items passed, 2867 s

@@ -120,7 +120,8 @@ holds.
    105, 10:41, "closing run: detailed route", 16, "48,950", -0.182, -0.214, -0.035, 0, 0, "995,438", 60.01, `33 <33_closing_run.rst>`_
    106, 11:50, "closing run: ECO (3 rounds), final and views", 16, "49,153", +0.352, 0, +0.026, 0, 0, "999,214", 60.15, `33 <33_closing_run.rst>`_
    107, 13:17, "closing run: whole sign-off, SIGNOFF PASS", 16, "49,153", +0.352, 0, +0.038, n/a, n/a, "999,214", 60.15, `33 <33_closing_run.rst>`_
-   108, 13:10, "bench of 267974c on 106: bench, coverage, mutants, gatesim", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `33 <33_closing_run.rst>`_
+   108, 11:52, "rebuilt check of the committed views against 106", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `33 <33_closing_run.rst>`_
+   109, 13:10, "bench of 267974c on 106: bench, coverage, mutants, gatesim", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `33 <33_closing_run.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are
@@ -150,7 +151,9 @@ commit ``b171d23``, was ended with the session. Its row gives what its ECO
 printed before the first round, which equals run 105, and its databases were
 lost with the machine.
 Runs 99 to 107 are the closing run, one ``make signoff`` from an empty
-folder, and run 108 is the bench of a later commit judged on its database.
+folder. Run 108 is the sign-off command's rebuilt check of the views
+committed from it, and run 109 the bench of a later commit judged on its
+database. Runs 108 and 109 started before run 107 ended.
 
 Overflow is the global router's total, and the rows after the global route
 show the overflow of the global route that they started from. DRC is the

@@ -107,7 +107,8 @@ Closed:
 - Hand-off views: the LEF and the slow, typical and fast Liberty views of
   the closing run are committed in `views/` and named under `[[rebuilt]]`
   in `signoff/frgw.toml`. The sign-off command's rebuilt check passed on
-  them against the closing run's own views (`signoff run --only rebuilt`).
+  them against the closing run's own views (`signoff run --only rebuilt`,
+  run 108).
   `doc/integration.rst` gives pins, supply, clocks, port budgets, resets,
   scan and the views with the closing run's figures.
 
@@ -121,7 +122,7 @@ Open:
   reset at the bus pins and after `rst_pe_n` at every port, and four
   collisions of `doc/interface.rst`) came after the closing run. They
   passed the sign-off command's bench, coverage, gatesim and mutants checks
-  on the closing run's database (run 108), but no whole sign-off run has
+  on the closing run's database (run 109), but no whole sign-off run has
   included them yet.
 - The TMR upset is checked only by the own `make tmr-upset` simulation of
   the POC, not by a bench run.
