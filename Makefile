@@ -142,13 +142,17 @@ own-checks: tmr tmr-bad tmr-upset tmr-upset-bad reset-x reset-x-bad scan-shift s
 # Every level from a clean checkout to GDS, the own checks and the whole
 # sign-off, whose figures are recorded in runs/signoff.csv.
 # The release run adds SIGNOFF_FLAGS=--release, whose bars leave nothing open.
+# A release compares its figures with runs/signoff.csv and the sign-off
+# command refuses to rewrite that file in the same run, so a release run
+# does not record.
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 # A failed own check still lets the sign-off run, and fails the target after it.
 signoff: backend
 	status=0; \
 	$(MAKE) -k own-checks CHECK_ODB=$(BUILD)/12_final.odb CHECK_STAGE=12_final CHECK_SYNTH=$(BUILD)/12_final.v || status=1; \
-	$(SIGNOFF) --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/frgw || status=1; \
+	$(SIGNOFF) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/frgw || status=1; \
 	exit $$status
 
 # MODEL

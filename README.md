@@ -162,7 +162,7 @@ Other targets:
 | `make place` | ORFS synthesis, then our own openroad stages to `build/flow/6_place.odb` |
 | `make backend` | clock tree with the skew schedule, repair, routing, ECO, fill, GDS and hand-off views |
 | `make views` | the hand-off views in `build/views/`: LEF, Liberty per corner, SDC per mode, GDS, netlist, SPEF and the picture above |
-| `make signoff` | everything to GDS and the views, the own checks on the final database, and the whole sign-off run, recorded in `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make signoff` | everything to GDS and the views, the own checks on the final database, and the whole sign-off run, recorded in `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` adds the release bars and compares the figures with that file instead of rewriting it |
 | `make update-views` | copies the LEF and Liberty views into `views/` and the picture into `runs/` after a whole run |
 | `make update-schedule` | writes the measured latencies of the final database into `skew/frgw_skew_schedule.csv` |
 | `make own-checks` | TMR count and upset, four-state reset, scan shift, clock tree and hold area, each with its bad input |
