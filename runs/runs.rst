@@ -122,6 +122,8 @@ holds.
    107, 13:17, "closing run: whole sign-off, SIGNOFF PASS", 16, "49,153", +0.352, 0, +0.038, n/a, n/a, "999,214", 60.15, `33 <33_closing_run.rst>`_
    108, 11:52, "rebuilt check of the committed views against 106", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `33 <33_closing_run.rst>`_
    109, 13:10, "bench of 267974c on 106: bench, coverage, mutants, gatesim", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `33 <33_closing_run.rst>`_
+   110, 16:27, "release make of ea0d808: every stage, views, own checks; sign-off refused --record", 16, "49,153", +0.352, 0, +0.026, 0, 0, "999,214", 60.15, `34 <34_release_run.rst>`_
+   111, 17:54, "release make of 5d8c044: own checks, whole sign-off --release, SIGNOFF PASS", 16, "49,153", +0.352, 0, +0.038, n/a, n/a, "999,214", 60.15, `34 <34_release_run.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are
@@ -154,6 +156,9 @@ Runs 99 to 107 are the closing run, one ``make signoff`` from an empty
 folder. Run 108 is the sign-off command's rebuilt check of the views
 committed from it, and run 109 the bench of a later commit judged on its
 database. Runs 108 and 109 started before run 107 ended.
+Runs 110 and 111 are the release run, two makes in one clone that began
+with an empty build folder: the first built every stage, and the second, at
+the next commit, kept them all and ran the sign-off with ``--release``.
 
 Overflow is the global router's total, and the rows after the global route
 show the overflow of the global route that they started from. DRC is the
@@ -175,6 +180,7 @@ Layout
 closing run), drawn by ``scripts/unit_picture.py`` (``make views``) with
 the standard cells coloured by unit, the SRAM macros in dark grey and the
 TopMetal1 straps as thin lines, and reduced to 64 colors by
-``make update-views``.
+``make update-views``. The release run's final database (run 110)
+is the same, and the picture it drew equals run 106's byte for byte.
 
 .. image:: layout.png

@@ -19,16 +19,25 @@ name takes the unit of most of its neighbours, and region edges are
 approximate. Buffers, clock tree and ties are light grey, and the thin lines
 are the TopMetal1 supply straps. The picture is drawn by
 `scripts/unit_picture.py` (`make views`) from the final database of the
-closing run (run 106, `runs/33_closing_run.rst`).
+closing run (run 106, `runs/33_closing_run.rst`), which the release run
+rebuilt byte for byte (run 110, `runs/34_release_run.rst`).
 
 ## Targets and results
 
-Figures come from the closing run (`runs/33_closing_run.rst`): `make
-signoff` in a fresh clone of commit `2d9ec89` with `build/` on an empty
-folder, on 21 December 2026, with the RTL frozen at commit `16160f0` and
-`DEADLINE_ENTRIES` = 16. The make ended with exit status 0. Its whole
-sign-off run (run 107) ended `SIGNOFF PASS frgw: 29 passed` and is recorded
-in `runs/signoff.csv`, and every own check passed on its final database.
+Figures come from the release run of 1.0 (`runs/34_release_run.rst`):
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with `build/` on an
+empty folder, on 21 December 2026, with the RTL frozen at commit `16160f0`
+and `DEADLINE_ENTRIES` = 16. The make of commit `ea0d808` built every stage
+and passed every own check (run 110). Its sign-off step stopped with
+`SIGNOFF ERROR`, since the target passed `--record` beside `--release`.
+The clone then moved to commit `5d8c044`, which fixes only that command
+line, and its make kept every stage (no stage input had changed), passed
+the own checks again and ended `SIGNOFF PASS frgw: 31 passed` with the
+release bars and exit status 0 (run 111, 17:54). Its databases, netlists
+and views equal those of the closing run (`runs/33_closing_run.rst`, make
+of commit `2d9ec89`, runs 99 to 107, recorded in `runs/signoff.csv`) byte
+for byte, so every layout figure below is the same in both; the bench
+figures are the release run's.
 Setup slack is at the slow corner (1.08 V, 125 C) with extracted parasitics,
 5% OCV and 3% setup uncertainty, and hold is judged at every corner in both
 modes.
@@ -48,11 +57,11 @@ modes.
 | receive-to-transmit latency, 64 words | <= 70 cycles | 68 | met |
 | copy, 64 words, banks free | <= 66 cycles | 66 | met |
 | mutants | at least 85%, 70% in control | 90% (27 of 30), control 95% (19 of 20) | met |
-| coverage | 90% of lines and branches | 96.57% of lines, 94.83% of branches | met |
+| coverage | 90% of lines and branches | 96.66% of lines, 94.92% of branches | met |
 | placed instances | about 32,000 (estimate) | 49,153 placed; plan corrected to about 48,500 at 16 entries (`doc/spec.rst`, Placed size) | estimate |
 | synthesized cells | <= 96,000 | 44,282 | met |
 | die area (outline of the RTL freeze) | <= 2,655,000 um2 | 2,654,803 um2 | met |
-| DRC (kit deck, main and extra rules), LVS | clean | no marker, LVS clean | met |
+| DRC (kit deck), LVS | clean | no marker (main rules in the release run; the extra rules, which a release of over 10,000 cells leaves out, in the closing run on the same database), LVS clean | met |
 | power, workload run | reported | 19.47 mW | - |
 
 The clock-tree rows come from `scripts/check_clock_tree.tcl` on the final
@@ -71,11 +80,13 @@ plan with the count of each unit.
 
 ## Closed and open
 
-The design is **signed off** at the requirements' targets: one `make
-signoff` on a clean checkout of commit `2d9ec89` printed `SIGNOFF PASS frgw`
-and passed every own check on the same final database. **Release 1.0 is
-not yet declared.** Its views are committed, but the release run from a
-clean checkout of the release commit has not run, so nothing is tagged.
+The design is **signed off** at the requirements' targets and **released
+as 1.0**, tag `v1.0` on commit `5d8c044`. One `make signoff` on a clean
+checkout of commit `2d9ec89` printed `SIGNOFF PASS frgw` and passed every
+own check on the same final database (the closing run), and the release run
+above rebuilt that database byte for byte from an empty folder and printed
+`SIGNOFF PASS frgw` with `--release`, whose bars leave nothing open, on a
+clean checkout of the tagged commit.
 
 Closed:
 
@@ -93,14 +104,15 @@ Closed:
 - Flow from ORFS synthesis through placement with long nets buffered,
   wire estimates fitted to extraction, clock tree with the skew schedule
   (`skew/frgw_skew_schedule.csv`, with the latencies measured in the
-  closing run), SRAM clock repeaters and leaf buffers moved to their
+  closing run, whose tree the release run rebuilt unchanged), SRAM clock repeaters and leaf buffers moved to their
   registers, repair, shift-mode hold repair, routing, ECO rounds on fresh
   extractions until setup and hold meet 0.02 ns in both modes and no
   register clock pin is on a weak or distant driver, fill, GDS and the
   hand-off views (`make views`).
-- The closing run: every row of the table above, from one make on an empty
-  build folder. Synthesis, placement and routing repeat byte for byte from
-  one clean clone to another at the same thread counts.
+- The closing run and the release run: every row of the table above, each
+  from an empty build folder. Synthesis, placement, routing, the ECO and the
+  views repeat byte for byte from one clean clone to another at the same
+  thread counts (SPEF and GDS up to their time stamps).
 - Own checks on the final database, each also run on a bad input that must
   fail: TMR copies counted in the final netlist, TMR upset, four-state
   reset, scan shift through all eight chains, clock tree, hold-buffer area.
@@ -108,27 +120,18 @@ Closed:
   the closing run are committed in `views/` and named under `[[rebuilt]]`
   in `signoff/frgw.toml`. The sign-off command's rebuilt check passed on
   them against the closing run's own views (`signoff run --only rebuilt`,
-  run 108).
+  run 108), and again in the release run (run 111).
   `doc/integration.rst` gives pins, supply, clocks, port budgets, resets,
-  scan and the views with the closing run's figures.
+  scan and the views with the closing run's figures, which the release run
+  repeats.
 
 Open:
 
-- Release 1.0: the release run, `make signoff SIGNOFF_FLAGS=--release`
-  from a clean checkout of the release commit, which must rebuild the
-  committed views, has not run. The closing run's sign-off named no
-  `[[rebuilt]]` views, since they were committed after it.
-- The bench checks added at commit `267974c` (the first transfer after each
-  reset at the bus pins and after `rst_pe_n` at every port, and four
-  collisions of `doc/interface.rst`) came after the closing run. They
-  passed the sign-off command's bench, coverage, gatesim and mutants checks
-  on the closing run's database (run 109), but no whole sign-off run has
-  included them yet.
 - The TMR upset is checked only by the own `make tmr-upset` simulation of
   the POC, not by a bench run.
-- CI took 1,500 s on its last landing against an aim of about 20
-  minutes, and the bench's simulations 81 s in the closing run against
-  40 s.
+- CI took 1,468 s on its last landing (commit `ea0d808`) against an aim
+  of about 20 minutes, and the bench's simulations 89 s in the release run
+  against 40 s.
 - Mutant 18, a flipped bit in a synchronizer of receive FIFO B, is a listed
   miss: it only delays a word by a few cycles, which no bench written from
   the specification can judge (`tb/notes.rst`). A design in which a counted
@@ -151,8 +154,8 @@ lock, design, bench, coverage and mutant checks on the RTL, the flow
 through detailed placement with the floorplan, scan and constraint checks
 (each also on a bad input that must fail), the early sign-off run on the
 placed database, and the own TMR and reset checks. CI passed on the
-landing of commit `27bed42` in 1,500 s, over the aim of about 20 minutes.
-The bench's simulations took 81 s in the closing run's sign-off, against an
+landing of commit `ea0d808` in 1,468 s, over the aim of about 20 minutes.
+The bench's simulations took 89 s in the release run's sign-off, against an
 aim of 40 s.
 
 Other targets:
@@ -189,7 +192,7 @@ KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs
 | `flow/` | ORFS synthesis settings and our own Tcl stages |
 | `scripts/` | floorplan, clock-tree, hold-area and TMR checks |
 | `skew/` | the skew schedule hand-off file, with planned latency per group and columns for the measured latency, which `make update-schedule` fills |
-| `views/` | the block's LEF and Liberty views (slow, typical, fast) of the closing run, generated by `make views` and copied by `make update-views` |
+| `views/` | the block's LEF and Liberty views (slow, typical, fast) of the closing run and release 1.0, generated by `make views` and copied by `make update-views` |
 | `signoff/` | sign-off configuration, locked limits and `signoff/pending` |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
