@@ -38,6 +38,7 @@ and views equal those of the closing run (`runs/33_closing_run.rst`, make
 of commit `2d9ec89`, runs 99 to 107, recorded in `runs/signoff.csv`) byte
 for byte, so every layout figure below is the same in both; the bench
 figures are the release run's.
+
 Setup slack is at the slow corner (1.08 V, 125 C) with extracted parasitics,
 5% OCV and 3% setup uncertainty, and hold is judged at every corner in both
 modes.
@@ -84,9 +85,10 @@ The design is **signed off** at the requirements' targets and **released
 as 1.0**, tag `v1.0` on commit `5d8c044`. One `make signoff` on a clean
 checkout of commit `2d9ec89` printed `SIGNOFF PASS frgw` and passed every
 own check on the same final database (the closing run), and the release run
-above rebuilt that database byte for byte from an empty folder and printed
-`SIGNOFF PASS frgw` with `--release`, whose bars leave nothing open, on a
-clean checkout of the tagged commit.
+above rebuilt that database byte for byte from an empty folder, at commit
+`ea0d808`, whose stage inputs the tagged commit keeps unchanged, and
+printed `SIGNOFF PASS frgw` with `--release`, whose bars leave nothing
+open, on a clean checkout of the tagged commit.
 
 Closed:
 
