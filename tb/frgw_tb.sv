@@ -3107,27 +3107,43 @@ module frgw_tb;
     u_cluster.wait_cycle(5);
   endtask
 
-  task automatic run_test(input string name);
-    case (name)
-      "host": test_host();
-      "workload": test_workload();
-      "routing": test_routing();
-      "fabric": test_fabric();
-      "deadline": test_deadline();
-      "reset_core": test_reset_core();
-      "reset_cfg": test_reset_cfg();
-      "reset_pe": test_reset_pe();
-      "startup": test_startup();
-      "peek": begin
-        logic [31:0] data;
-        for (int a = 0; a < 16'h100; a += 4) begin
-          reg_read(16'(a), data);
-          $display("0x%04h = 0x%08h", a, data);
-        end
+  // TESTS
+  // Each test runs in a process of its own, started by the main process
+  // below, so that the compiled bench holds one moderate coroutine per test
+  // rather than one that inlines every test.
+  bit test_go;
+  bit test_done;
+
+  initial begin wait (test_go); if (test_name == "host") begin test_host(); test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "workload") begin test_workload(); test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "routing") begin test_routing(); test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "fabric") begin test_fabric(); test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "deadline") begin test_deadline(); test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "reset_core") begin test_reset_core(); test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "reset_cfg") begin test_reset_cfg(); test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "reset_pe") begin test_reset_pe(); test_done = 1; end end
+  initial begin wait (test_go); if (test_name == "startup") begin test_startup(); test_done = 1; end end
+
+  initial begin
+    logic [31:0] data;
+    wait (test_go);
+    if (test_name == "peek") begin
+      for (int a = 0; a < 16'h100; a += 4) begin
+        reg_read(16'(a), data);
+        $display("0x%04h = 0x%08h", a, data);
       end
-      default: fail($sformatf("unknown test %s", name));
-    endcase
-  endtask
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (!(test_name inside {"host", "workload", "routing", "fabric", "deadline", "reset_core", "reset_cfg",
+                            "reset_pe", "startup", "peek"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_done = 1;
+    end
+  end
 
   // MAIN
   initial begin
@@ -3176,7 +3192,8 @@ module frgw_tb;
     fork
       egress_check();
     join_none
-    run_test(test_name);
+    test_go = 1;
+    wait (test_done);
     if (errors == 0 && axi_errors == 0 && u_cluster.errors == 0 && u_fabric.protocol_errors == 0) begin
       $display("simulated %0t, %0d core cycles, %0d host accesses", $realtime, core_cycles, axi_accesses);
       $display("BENCH PASS");
