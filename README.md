@@ -82,13 +82,14 @@ plan with the count of each unit.
 ## Closed and open
 
 The design is **signed off** at the requirements' targets and **released
-as 1.0**, tag `v1.0` on commit `5d8c044`. One `make signoff` on a clean
-checkout of commit `2d9ec89` printed `SIGNOFF PASS frgw` and passed every
-own check on the same final database (the closing run), and the release run
-above rebuilt that database byte for byte from an empty folder, at commit
-`ea0d808`, whose stage inputs the tagged commit keeps unchanged, and
-printed `SIGNOFF PASS frgw` with `--release`, whose bars leave nothing
-open, on a clean checkout of the tagged commit.
+as 1.0**, tag `v1.0`. One `make signoff` on a clean checkout of commit
+`2d9ec89` printed `SIGNOFF PASS frgw` and passed every own check on the
+same final database (the closing run), and the release run above rebuilt
+that database byte for byte from an empty folder, at commit `ea0d808`,
+and printed `SIGNOFF PASS frgw` with `--release`, whose bars leave nothing
+open, at commit `5d8c044`. The tagged commit keeps every stage input of
+those runs; it changes the bench, whose runs print the same logs line for
+line (`runs/35_bench_processes.rst`).
 
 Closed:
 
@@ -131,9 +132,12 @@ Open:
 
 - The TMR upset is checked only by the own `make tmr-upset` simulation of
   the POC, not by a bench run.
-- CI took 1,468 s on its last landing (commit `ea0d808`) against an aim
-  of about 20 minutes, and the bench's simulations 89 s in the release run
-  against 40 s.
+- CI took 1,468 to 1,691 s on its landings before commit `5421716`,
+  against an aim of about 20 minutes. Its longest part, the sign-off
+  command's bench group, then took 723 s instead of 1,567 s, once the bench
+  ran each test in a process of its own (run 112,
+  `runs/35_bench_processes.rst`); a whole CI run of that bench has not yet
+  been timed. The bench's simulations take about 90 s against 40 s.
 - Mutant 18, a flipped bit in a synchronizer of receive FIFO B, is a listed
   miss: it only delays a word by a few cycles, which no bench written from
   the specification can judge (`tb/notes.rst`). A design in which a counted
@@ -156,9 +160,10 @@ lock, design, bench, coverage and mutant checks on the RTL, the flow
 through detailed placement with the floorplan, scan and constraint checks
 (each also on a bad input that must fail), the early sign-off run on the
 placed database, and the own TMR and reset checks. CI passed on the
-landing of commit `ea0d808` in 1,468 s, over the aim of about 20 minutes.
-The bench's simulations took 89 s in the release run's sign-off, against an
-aim of 40 s.
+landing of commit `ea0d808` in 1,468 s, over the aim of about 20 minutes,
+with the bench group as its longest part; that group now takes 723 s
+instead of 1,567 s (run 112). The bench's simulations took 89 s in the
+release run's sign-off and 92 s in run 112, against an aim of 40 s.
 
 Other targets:
 
