@@ -7,7 +7,8 @@ Run 112, commit ``5421716``, 19:12 to 19:24
 CI had taken 1,468 to 1,691 s on its landings, against an aim of about 20
 minutes, and its longest part was the sign-off command's bench group
 (``make bench``: lock, design, bench, coverage and mutants, ``-j 10``),
-which ended after 1,567 s in the last local CI run of commit ``1cdc4f7``::
+which took 1,473 s of the 1,567 s of the last local CI run, of commit
+``1cdc4f7``::
 
     PASS  bench        15 of 15 items passed, 1045 s
     PASS  coverage     3 of 3 items passed, 1111 s
@@ -56,6 +57,34 @@ build folder), with nothing else running, took 723 s::
 with the same figures as before: lines 96.66% and branches 94.92%, mutants
 90% (27 of 30) and 95% in control logic (19 of 20), survivors 10, 18, 30
 and 93, receive-to-transmit 68 cycles and copy 66 cycles.
+
+Run 113, commit ``3c71c95``, 19:26 to 19:40
+-------------------------------------------
+
+``.ci/run`` on a fresh clone of the next commit, which changes only
+documents, with an empty ``HOME`` and nothing else running, passed in
+869 s. The bench group ran beside the flow to placement and its checks::
+
+    PASS  coverage     3 of 3 items passed, 280 s
+    PASS  bench        15 of 15 items passed, 286 s
+            note: the runs took 88 s in all; over 40 s makes gatesim and mutants slow
+    PASS  mutants      2 of 2 items passed, 709 s
+    ...
+    PASS  constrained  19 of 19 items passed, 143 s
+    PASS  exceptions   3 of 3 items passed, 143 s
+    PASS  sdc          25 of 25 items passed, 143 s
+    exit 0 in 869 s
+
+=========================  ==================  ==================
+Figure                     commit ``1cdc4f7``  commit ``3c71c95``
+=========================  ==================  ==================
+CI on this machine         1,567 s             869 s
+bench group                1,473 s             709 s
+bench model translation    288 s               19 s
+=========================  ==================  ==================
+
+The landings' CI runs on another machine; its time for this bench is not
+yet known here.
 
 Not changed
 -----------

@@ -125,6 +125,7 @@ holds.
    110, 16:27, "release make of ea0d808: every stage, views, own checks; sign-off refused --record", 16, "49,153", +0.352, 0, +0.026, 0, 0, "999,214", 60.15, `34 <34_release_run.rst>`_
    111, 17:54, "release make of 5d8c044: own checks, whole sign-off --release, SIGNOFF PASS", 16, "49,153", +0.352, 0, +0.038, n/a, n/a, "999,214", 60.15, `34 <34_release_run.rst>`_
    112, 19:24, "bench group of 5421716: bench, coverage, mutants on the RTL", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `35 <35_bench_processes.rst>`_
+   113, 19:40, "CI of 3c71c95 (.ci/run, empty HOME), passed in 869 s", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `35 <35_bench_processes.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are
@@ -161,7 +162,8 @@ Runs 110 and 111 are the release run, two makes in one clone that began
 with an empty build folder: the first built every stage, and the second, at
 the next commit, kept them all and ran the sign-off with ``--release``.
 Run 112 is the sign-off command's bench group alone, timed after the bench
-started each test in a process of its own.
+started each test in a process of its own, and run 113 the whole CI run
+on that bench.
 
 Overflow is the global router's total, and the rows after the global route
 show the overflow of the global route that they started from. DRC is the

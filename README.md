@@ -134,10 +134,11 @@ Open:
   the POC, not by a bench run.
 - CI took 1,468 to 1,691 s on its landings before commit `5421716`,
   against an aim of about 20 minutes. Its longest part, the sign-off
-  command's bench group, then took 723 s instead of 1,567 s, once the bench
+  command's bench group, then took 723 s instead of 1,473 s, once the bench
   ran each test in a process of its own (run 112,
-  `runs/35_bench_processes.rst`); a whole CI run of that bench has not yet
-  been timed. The bench's simulations take about 90 s against 40 s.
+  `runs/35_bench_processes.rst`), and a whole CI run on this machine 869 s
+  instead of 1,567 s (run 113). The landings' CI has not yet run this
+  bench. The bench's simulations take about 90 s against 40 s.
 - Mutant 18, a flipped bit in a synchronizer of receive FIFO B, is a listed
   miss: it only delays a word by a few cycles, which no bench written from
   the specification can judge (`tb/notes.rst`). A design in which a counted
@@ -161,9 +162,10 @@ through detailed placement with the floorplan, scan and constraint checks
 (each also on a bad input that must fail), the early sign-off run on the
 placed database, and the own TMR and reset checks. CI passed on the
 landing of commit `ea0d808` in 1,468 s, over the aim of about 20 minutes,
-with the bench group as its longest part; that group now takes 723 s
-instead of 1,567 s (run 112). The bench's simulations took 89 s in the
-release run's sign-off and 92 s in run 112, against an aim of 40 s.
+with the bench group as its longest part. That group now takes 723 s
+instead of 1,473 s (run 112), and CI on this machine 869 s (run 113). The
+bench's simulations took 89 s in the release run's sign-off and 92 s in
+run 112, against an aim of 40 s.
 
 Other targets:
 
