@@ -89,5 +89,11 @@ yet known here.
 Not changed
 -----------
 
-The simulations themselves still take about 90 s against the aim of 40 s;
-their length is set by the tests, which were not shortened.
+The simulations themselves still take about 90 s against the aim of 40 s,
+and the tests were not shortened. A profiled build of the new bench
+(``--prof-cfuncs`` with gprof, ``reset_core`` at seed 1) shows why little
+is left to gain in the bench itself: the run took 451,708 time slots for
+133,200 core cycles, 3.4 slots a cycle, which is about what the edges of
+clk_core, clk_cfg and clk_pe alone need, and its sampled time is spread
+over the design's own evaluation and Verilator's trigger and coroutine
+scheduling, and no bench process takes more than 1% of it.
