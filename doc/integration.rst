@@ -12,10 +12,10 @@ The figures below come from the closing run (run record *Closing run*),
 database, its Liberty views, which are the ones committed in ``views/``,
 and its sign-off report, which ended ``SIGNOFF PASS``. Each figure says
 so. The release run of 1.0 (run record *Release run*), ``make signoff
-SIGNOFF_FLAGS=--release`` from an empty build folder, rebuilt the same final
-database, netlist and views byte for byte and ended ``SIGNOFF PASS`` with
-the release bars, so every figure here holds for the released block
-(tag ``v1.0``). The outline, pins, supply straps and scan chains
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``04ba196`` (tag
+``v1.0``) with an empty build folder, rebuilt the same final database,
+netlist and views byte for byte and ended ``SIGNOFF PASS`` with the
+release bars, so every figure here holds for the released block. The outline, pins, supply straps and scan chains
 are printed from a final database by::
 
     CHECK_DB=build/flow/12_final.odb openroad -no_init -exit scripts/integration_figures.tcl

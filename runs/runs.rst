@@ -126,6 +126,7 @@ holds.
    111, 17:54, "release make of 5d8c044: own checks, whole sign-off --release, SIGNOFF PASS", 16, "49,153", +0.352, 0, +0.038, n/a, n/a, "999,214", 60.15, `34 <34_release_run.rst>`_
    112, 19:24, "bench group of 5421716: bench, coverage, mutants on the RTL", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `35 <35_bench_processes.rst>`_
    113, 19:40, "CI of 3c71c95 (.ci/run, empty HOME), passed in 869 s", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `35 <35_bench_processes.rst>`_
+   114, 22:23, "release run of 04ba196 (v1.0): every stage, views, own checks, whole sign-off --release, SIGNOFF PASS", 16, "49,153", +0.352, 0, +0.038, 0, 0, "999,214", 60.15, `34 <34_release_run.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are
@@ -164,6 +165,9 @@ the next commit, kept them all and ran the sign-off with ``--release``.
 Run 112 is the sign-off command's bench group alone, timed after the bench
 started each test in a process of its own, and run 113 the whole CI run
 on that bench.
+Run 114 is the release run of 1.0, one make on a clean checkout of the
+tagged commit with an empty build folder. It rebuilt the closing run's
+databases byte for byte, so its stage figures are those of runs 99 to 106.
 
 Overflow is the global router's total, and the rows after the global route
 show the overflow of the global route that they started from. DRC is the
@@ -185,7 +189,8 @@ Layout
 closing run), drawn by ``scripts/unit_picture.py`` (``make views``) with
 the standard cells coloured by unit, the SRAM macros in dark grey and the
 TopMetal1 straps as thin lines, and reduced to 64 colors by
-``make update-views``. The release run's final database (run 110)
-is the same, and the picture it drew equals run 106's byte for byte.
+``make update-views``. The release runs' final databases (runs 110 and
+114) are the same, and the pictures they drew equal run 106's byte for
+byte.
 
 .. image:: layout.png

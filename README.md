@@ -20,24 +20,21 @@ approximate. Buffers, clock tree and ties are light grey, and the thin lines
 are the TopMetal1 supply straps. The picture is drawn by
 `scripts/unit_picture.py` (`make views`) from the final database of the
 closing run (run 106, `runs/33_closing_run.rst`), which the release run
-rebuilt byte for byte (run 110, `runs/34_release_run.rst`).
+rebuilt byte for byte (run 114, `runs/34_release_run.rst`).
 
 ## Targets and results
 
-Figures come from the release run of 1.0 (`runs/34_release_run.rst`):
-`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with `build/` on an
-empty folder, on 21 December 2026, with the RTL frozen at commit `16160f0`
-and `DEADLINE_ENTRIES` = 16. The make of commit `ea0d808` built every stage
-and passed every own check (run 110). Its sign-off step stopped with
-`SIGNOFF ERROR`, since the target passed `--record` beside `--release`.
-The clone then moved to commit `5d8c044`, which fixes only that command
-line, and its make kept every stage (no stage input had changed), passed
-the own checks again and ended `SIGNOFF PASS frgw: 31 passed` with the
-release bars and exit status 0 (run 111, 17:54). Its databases, netlists
-and views equal those of the closing run (`runs/33_closing_run.rst`, make
-of commit `2d9ec89`, runs 99 to 107, recorded in `runs/signoff.csv`) byte
-for byte, so every layout figure below is the same in both; the bench
-figures are the release run's.
+Figures come from the release run of 1.0 (run 114,
+`runs/34_release_run.rst`): `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of commit `04ba196` (tag `v1.0`) with `build/` on an empty
+folder, on 21 December 2026 from 19:48 to 22:23, with the RTL frozen at
+commit `16160f0` and `DEADLINE_ENTRIES` = 16. It built every stage, passed
+every own check and ended `SIGNOFF PASS frgw: 31 passed` with the release
+bars and exit status 0. Its databases, netlists and views equal those of
+the closing run (`runs/33_closing_run.rst`, make of commit `2d9ec89`, runs
+99 to 107, recorded in `runs/signoff.csv`) byte for byte, so every layout
+figure below is the same in both; the bench figures are the release
+run's.
 
 Setup slack is at the slow corner (1.08 V, 125 C) with extracted parasitics,
 5% OCV and 3% setup uncertainty, and hold is judged at every corner in both
@@ -82,14 +79,13 @@ plan with the count of each unit.
 ## Closed and open
 
 The design is **signed off** at the requirements' targets and **released
-as 1.0**, tag `v1.0`. One `make signoff` on a clean checkout of commit
-`2d9ec89` printed `SIGNOFF PASS frgw` and passed every own check on the
-same final database (the closing run), and the release run above rebuilt
-that database byte for byte from an empty folder, at commit `ea0d808`,
-and printed `SIGNOFF PASS frgw` with `--release`, whose bars leave nothing
-open, at commit `5d8c044`. The tagged commit keeps every stage input of
-those runs; it changes the bench, whose runs print the same logs line for
-line (`runs/35_bench_processes.rst`).
+as 1.0**, tag `v1.0` on commit `04ba196`. One `make signoff` on a clean
+checkout of commit `2d9ec89` printed `SIGNOFF PASS frgw` and passed every
+own check (the closing run), and one `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of the tagged commit rebuilt
+the same final database byte for byte, passed every own check and printed
+`SIGNOFF PASS frgw` with the release bars, which leave nothing open (the
+release run). Commits after the tag change only documents.
 
 Closed:
 
@@ -107,8 +103,8 @@ Closed:
 - Flow from ORFS synthesis through placement with long nets buffered,
   wire estimates fitted to extraction, clock tree with the skew schedule
   (`skew/frgw_skew_schedule.csv`, with the latencies measured in the
-  closing run, whose tree the release run rebuilt unchanged), SRAM clock repeaters and leaf buffers moved to their
-  registers, repair, shift-mode hold repair, routing, ECO rounds on fresh
+  closing run, whose tree the release run rebuilt unchanged), SRAM clock
+  repeaters and leaf buffers moved to their registers, repair, shift-mode hold repair, routing, ECO rounds on fresh
   extractions until setup and hold meet 0.02 ns in both modes and no
   register clock pin is on a weak or distant driver, fill, GDS and the
   hand-off views (`make views`).
@@ -123,7 +119,7 @@ Closed:
   the closing run are committed in `views/` and named under `[[rebuilt]]`
   in `signoff/frgw.toml`. The sign-off command's rebuilt check passed on
   them against the closing run's own views (`signoff run --only rebuilt`,
-  run 108), and again in the release run (run 111).
+  run 108), and again in the release runs (runs 111 and 114).
   `doc/integration.rst` gives pins, supply, clocks, port budgets, resets,
   scan and the views with the closing run's figures, which the release run
   repeats.
@@ -138,7 +134,8 @@ Open:
   ran each test in a process of its own (run 112,
   `runs/35_bench_processes.rst`), and a whole CI run on this machine 869 s
   instead of 1,567 s (run 113). The landings' CI has not yet run this
-  bench. The bench's simulations take about 90 s against 40 s.
+  bench, so the item stays open until it does. The bench's simulations
+  take 77 to 92 s against 40 s.
 - Mutant 18, a flipped bit in a synchronizer of receive FIFO B, is a listed
   miss: it only delays a word by a few cycles, which no bench written from
   the specification can judge (`tb/notes.rst`). A design in which a counted
@@ -164,7 +161,7 @@ placed database, and the own TMR and reset checks. CI passed on the
 landing of commit `ea0d808` in 1,468 s, over the aim of about 20 minutes,
 with the bench group as its longest part. That group now takes 723 s
 instead of 1,473 s (run 112), and CI on this machine 869 s (run 113). The
-bench's simulations took 89 s in the release run's sign-off and 92 s in
+bench's simulations took 77 s in the release run's sign-off and 92 s in
 run 112, against an aim of 40 s.
 
 Other targets:
