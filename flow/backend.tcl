@@ -17,6 +17,14 @@ set capacitance_scale {slow 1.12 fast 0.88 typ 1.0}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # CLOCK TREE
+# The tree builder takes sg13g2_buf_16 for almost every level, an
+# sg13g2_buf_8 for every leaf and its root buffer for every delay that it
+# adds, and the power check of release 1.0 put 12 of its 19.5 mW in those
+# buffers. Built from smaller buffers (buf_4 and buf_8, buf_4 leaves) the
+# tree came out 0.4 to 0.6 ns later at its mean, past the insertion cap,
+# since every level then drives up to 400 um of wire on a weak cell. It is
+# therefore built as before, and each buffer is then sized by its load
+# (clock sizing below).
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_root_buffer sg13g2_buf_16
 set tree_leaf_buffer sg13g2_buf_8
@@ -31,6 +39,27 @@ set latency_cap 2.3                     ;# 2.7 ns at every sink, less the drift 
 set latency_targets {clk_core 2.0 clk_cfg 2.0}
 set latency_step_cell sg13g2_buf_8
 set latency_tolerance 0.04
+
+# CLOCK SIZING
+# A tree or leaf buffer whose output edge at slow is faster than the bound
+# drives less than its size allows, and goes down one size. On the routed
+# layout of release 1.0, bounds of 0.06 ns took 326 of its 349 leaf buffers
+# to sg13g2_buf_4 and 1,565 of its 1,895 tree buffers to sg13g2_buf_8 for
+# 2.6 mW, and moved the mean register latency by less than 0.03 ns, since
+# each smaller input also lightens the level above. A leaf's edge about
+# doubles when it goes down a size, so a leaf under 0.07 ns stays under
+# 0.14 ns at slow, about 0.10 ns at typical against sign-off's 150 ps; the
+# ECO takes a leaf back up where routing breaks its own bound. Levels above
+# the leaves feed buffers, which restore the edge, and take 0.09 ns. At the
+# tree stage these bounds gave 14.3 mW on the stage estimate, and bounds of
+# 0.05 and 0.06 ns gave 15.3 mW, against 19.3 mW for release 1.0's tree
+# (runs 119 and 118).
+set size_down {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4}
+set size_leaf_slew 0.07
+set size_level_slew 0.09
+# Each chain of balancing delays is rebuilt from this cell, with as many
+# stages as give the chain's delay again.
+set tree_delay_buffer sg13g2_buf_4
 
 # SKEW SCHEDULE
 set schedule_file [file join $project_root skew frgw_skew_schedule.csv]
@@ -218,3 +247,45 @@ proc rename_instance_named_nets {} {
     }
   }
 }
+
+# CLOCK NETWORK HELPERS, shared by the tree stage, the skew schedule and the ECO
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc iterm_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Latency of the rising clock at a pin, slow corner, midway between early
+# and late as the SDC's port budgets count it. Empty when no clock arrives.
+proc pin_latency {name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::find_pin $name] vertices] 0]
+  foreach {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+    if {[dict exists $corners slow]} {
+      return [sta::time_sta_ui [dict get $corners slow]]
+    }
+  }
+  return ""
+}
+
+# Takes a buffer out of its net: its loads move to its input net.
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+

@@ -44,28 +44,6 @@ proc member_pins {pattern} {
   return $found
 }
 
-proc iterm_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc iterm_location {iterm} {
-  set box [$iterm getBBox]
-  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-# Latency of the rising clock at a pin, slow corner, midway between early
-# and late as the SDC's port budgets count it. Empty when no clock arrives.
-proc pin_latency {name} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[sta::find_pin $name] vertices] 0]
-  foreach {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
-    if {[dict exists $corners slow]} {
-      return [sta::time_sta_ui [dict get $corners slow]]
-    }
-  }
-  return ""
-}
-
 proc mean_pin_latency {iterms} {
   set sum 0.0
   foreach iterm $iterms {
@@ -215,8 +193,8 @@ proc remove_stages {pin count} {
   }
 }
 
-# A trim buffer follows its load. An sg13g2_buf_2 in front of five to seven
-# registers that lay apart gave 285 ps of slew at typical.
+# A trim buffer at a leaf follows its load. An sg13g2_buf_2 in front of five
+# to seven registers that lay apart gave 285 ps of slew at typical.
 proc trim_cell {iterms} {
   set xs {}
   set ys {}
@@ -228,7 +206,7 @@ proc trim_cell {iterms} {
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   if {[llength $iterms] <= 2 && $span < 50.0} {
     return sg13g2_buf_2
-  } elseif {[llength $iterms] <= 4 && $span < 150.0} {
+  } elseif {[llength $iterms] <= 8 && $span < 150.0} {
     return sg13g2_buf_4
   }
   return sg13g2_buf_8
@@ -257,23 +235,6 @@ proc path_buffers {iterm} {
     }
   }
   return $found
-}
-
-proc bypass_buffer {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  odb::dbInst_destroy $inst
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbNet_destroy $output
 }
 
 proc sink_latencies {clock} {
@@ -331,18 +292,201 @@ foreach entry $schedule {
     }
   }
 }
+# The delay goes in at the highest net of the tree whose registers are all
+# early, so that one buffer there serves a whole subtree. Put in front of
+# each leaf net instead, as release 1.0 did, the trim took 194 buffers on
+# full-rate leaf nets (1.33 mW), 176 of them on clk_pe, whose leaf
+# branches were early together. A net qualifies when every register below
+# it belongs to the domain and is unscheduled, and the latest of them is
+# still under the floor. Its stages go on until its earliest register
+# reaches the floor, as long as its latest one stays under the domain's
+# latest; registers still early after that are taken up in the next pass,
+# lower in the tree.
+proc clock_net_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master] || $master eq "sg13g2_slgcp_1"} {
+    return $inst
+  }
+  return ""
+}
+
+# Nets from a register's own clock net up through buffers and clock gates.
+proc branch_path {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set inst [clock_net_driver $net]
+    if {$inst eq ""} {
+      break
+    }
+    lappend path $net
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return $path
+}
+
+# Register and macro clock pins below a net, through buffers and gates.
+proc subtree_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [clock_net_inputs $current] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        set output [[$inst findITerm X] getNet]
+      } elseif {$master eq "sg13g2_slgcp_1"} {
+        if {[$iterm getMTerm] ne [[$inst findITerm CLK] getMTerm]} {
+          continue
+        }
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        lappend sinks $iterm
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend queue $output
+      }
+    }
+  }
+  return $sinks
+}
+
 if {"trim" in $schedule_steps} {
   foreach clock [dict keys $clock_muxes] {
+    set floor ""
+    for {set pass 1} {$pass <= 3} {incr pass} {
+      set latencies {}
+      dict for {pin latency} [sink_latencies $clock] {
+        if {![dict exists $scheduled [get_full_name $pin]]} {
+          dict set latencies [get_full_name $pin] $latency
+        }
+      }
+      set sorted [lsort -real [dict values $latencies]]
+      if {$floor eq ""} {
+        set top [lindex $sorted end]
+        set floor [expr {$top - $trim_window}]
+      }
+      puts $trim_report [format "%-9s pass %d  %d sinks  min %.3f  median %.3f  max %.3f  floor %.3f" $clock $pass \
+        [llength $sorted] [lindex $sorted 0] [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end] $floor]
+
+      # Each early register's highest qualifying net.
+      set subtree {}
+      set qualified {}
+      set chosen {}
+      dict for {name latency} $latencies {
+        if {$latency >= $floor} {
+          continue
+        }
+        set highest ""
+        foreach net [branch_path [sta::sta_to_db_pin [sta::find_pin $name]]] {
+          set key [$net getName]
+          if {![dict exists $qualified $key]} {
+            set sinks [subtree_sinks $net]
+            set ok [expr {[llength $sinks] > 0}]
+            set values {}
+            foreach iterm $sinks {
+              set sink_name [get_full_name [sta::find_pin [iterm_name $iterm]]]
+              if {![dict exists $latencies $sink_name] || [dict get $latencies $sink_name] >= $floor} {
+                set ok 0
+                break
+              }
+              lappend values [dict get $latencies $sink_name]
+            }
+            dict set qualified $key $ok
+            dict set subtree $key $sinks
+          }
+          if {![dict get $qualified $key]} {
+            break
+          }
+          set highest $net
+        }
+        if {$highest ne ""} {
+          dict set chosen [$highest getName] $highest
+        }
+      }
+      if {![dict size $chosen]} {
+        break
+      }
+
+      dict for {key net} $chosen {
+        set sinks [dict get $subtree $key]
+        set loads [clock_net_inputs $net]
+        set leaf 1
+        foreach iterm $loads {
+          set master [[$iterm getInst] getMaster]
+          if {[string match sg13g2_buf_* [$master getName]] || [$master getName] eq "sg13g2_slgcp_1"} {
+            set leaf 0
+          }
+        }
+        # A leaf net's stage stands among its registers and follows their
+        # load. Higher up, the stage stands beside the net's driver and takes
+        # over its wire, so it is the driver's own size; behind a clock gate
+        # it is an sg13g2_buf_4.
+        if {$leaf} {
+          set cell [trim_cell $loads]
+          set location [centroid $loads]
+        } else {
+          set driver [clock_net_driver $net]
+          set cell [[$driver getMaster] getName]
+          if {![string match sg13g2_buf_* $cell]} {
+            set cell sg13g2_buf_4
+          }
+          set box [$driver getBBox]
+          set location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
+        }
+        set values {}
+        foreach iterm $sinks {
+          lappend values [pin_latency [iterm_name $iterm]]
+        }
+        set before_min [tcl::mathfunc::min {*}$values]
+        set before_max [tcl::mathfunc::max {*}$values]
+        set low $before_min
+        set high $before_max
+        set step 0.08
+        set stages 0
+        while {$low < $floor && $high + $step <= $top && $stages < 6} {
+          # The loads sit on the last stage's net after the first stage.
+          set pins {}
+          foreach iterm $loads {
+            lappend pins [sta::find_pin [iterm_name $iterm]]
+          }
+          insert_buffer -net [[[lindex $loads 0] getNet] getName] -load_pins $pins -buffer_cell $cell \
+            -location $location -buffer_name ${clock}_trim_skew -net_name ${clock}_trim_skew_net
+          incr stages
+          set values {}
+          foreach iterm $sinks {
+            lappend values [pin_latency [iterm_name $iterm]]
+          }
+          set step [expr {max(0.02, [tcl::mathfunc::min {*}$values] - $low)}]
+          set low [tcl::mathfunc::min {*}$values]
+          set high [tcl::mathfunc::max {*}$values]
+        }
+        puts $trim_report [format "%-9s %-50s %4d sinks %-5s %-13s %d stages  %.3f-%.3f ns to %.3f-%.3f ns" \
+          $clock $key [llength $sinks] [expr {$leaf ? "leaf" : "upper"}] $cell $stages $before_min $before_max $low $high]
+      }
+    }
+
+    # A register that shares its leaf net with later ones has no qualifying
+    # net. Such registers get buffers in front of them alone, on their own
+    # leaf net, as every early register did in release 1.0.
     set latencies {}
     dict for {pin latency} [sink_latencies $clock] {
       if {![dict exists $scheduled [get_full_name $pin]]} {
         dict set latencies $pin $latency
       }
     }
-    set sorted [lsort -real [dict values $latencies]]
-    set floor [expr {[lindex $sorted end] - $trim_window}]
-    puts $trim_report [format "%-9s %d sinks  min %.3f  median %.3f  max %.3f  last ten from %.3f" $clock \
-      [llength $sorted] [lindex $sorted 0] [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end] [lindex $sorted end-9]]
     set early {}
     dict for {pin latency} $latencies {
       if {$latency < $floor} {
@@ -358,8 +502,8 @@ if {"trim" in $schedule_steps} {
         incr stages
         set latency [mean_pin_latency $branch]
       }
-      puts $trim_report [format "%-9s %-40s %3d sinks %2d stages  mean %.3f ns  floor %.3f ns" \
-        $clock $net [llength $branch] $stages $latency $floor]
+      puts $trim_report [format "%-9s %-50s %4d sinks alone %-13s %d stages  mean %.3f ns" \
+        $clock $net [llength $branch] [trim_cell $branch] $stages $latency]
     }
   }
 }

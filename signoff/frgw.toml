@@ -72,6 +72,14 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every access is a 32-bit word, so address bits 1 and 0 are ignored, as the interface specification states"
 
+# GOALS OF RELEASE 1.1
+# Power of the workload run at most 15.5 mW, about 20% below the 19.47 mW
+# of release 1.0, of which the clock network's buffers took 12.0 mW. It is
+# a goal of this release, not a limit of the specification.
+[[goal]]
+figure = "power_mw"
+max = 15.5
+
 # HAND-OFF VIEWS
 [[rebuilt]]
 committed = "views/frgw.lef"
