@@ -153,7 +153,15 @@ signoff: backend
 	status=0; \
 	$(MAKE) -k own-checks CHECK_ODB=$(BUILD)/12_final.odb CHECK_STAGE=12_final CHECK_SYNTH=$(BUILD)/12_final.v || status=1; \
 	$(SIGNOFF) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/frgw || status=1; \
+	$(MAKE) power-breakdown || status=1; \
 	exit $$status
+
+# Power by part (clock network, flops, gates, the rest) from the sign-off
+# run's per-instance power report.
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/frgw/power/instances.tsv > $(SIGNOFF_OUT)/frgw/power/breakdown.txt
+	cat $(SIGNOFF_OUT)/frgw/power/breakdown.txt
 
 # MODEL
 model:

@@ -517,3 +517,13 @@ What rests on estimates
   cell delays, so glitch power is left out. The drop is static only.
 * DRC treats the SRAM macros as black boxes of the kit, and density was not
   checked at block level.
+* The sign-off command's equivalence of the synthesized netlist with the
+  RTL proves 27,630 of its 27,631 compare points. The one left,
+  ``u_time_xfer.status_hold[3]``, was undecided by the solver within its
+  conflict limit and rests on 64 random runs of 20,000 cycles with no
+  difference (run 114). Its next state takes, at each status capture, the
+  majority of the three copies of bit 3 of the POC state, which is 0 in
+  every reachable state, since the eight POC states are coded 0 to 7; the
+  copies are kept apart by ``frgw_tmr_reg``. Why the solver did not settle
+  it was not traced further. The synthesized netlist of release 1.1 is that
+  of 1.0, so the point stands as it was.

@@ -1055,9 +1055,12 @@ Regions
 
 The macros follow the data flow. Each faces its pin edge (one long edge,
 Metal2) to the logic that uses it, and none is rotated, so its Metal4 supply
-pins stay vertical under the Metal5 straps.
+pins stay vertical under the Metal5 straps. The drawing below is the plan.
+The macros stand where it puts them; the standard cells were placed by the
+placer inside it without region constraints, and came out differently
+(Placement as built, below).
 
-::
+Plan::
 
           fab_* pins (x 420 to 1,300)        s_axi_*, irq pins (x 1,320 to 1,830)
    +--------+------------------------------------+------------------------+ 1,233
@@ -1097,6 +1100,49 @@ pins stay vertical under the Metal5 straps.
 Halos of at least 20 um surround the macros, and soft blockages keep the
 placer out of the gaps between them. The first placement's density map
 checks the channel and the strip.
+
+Placement as built
+~~~~~~~~~~~~~~~~~~
+
+The placer was given the macros and pins of the plan and no region for any
+unit, and placed by wire length and timing. The routed layout
+(``runs/layout.png``) differs from the plan's regions as follows; the
+figures are the 10th to 90th percentile of each unit's registers in the
+final database of release 1.0 (run 114), printed by
+``scripts/clock_wire.py``, and the placement of release 1.1 is the same.
+
+* The protocol core (``u_pe``, 1,305 registers) does not fill a west strip.
+  It lies along the north band, over and between the two northern 512-word
+  buffers, from x = 240 to 1,875 um and y = 881 to 1,202 um, and reaches
+  the north-east corner and the east edge down to the middle. The write
+  side of receive FIFO A stays at the west edge (x = 14 to 176 um) and
+  that of FIFO B just east of it (x = 103 to 562 um), beside the ``fr_*``
+  pins (y = 555 and 667 um) and the ``clk_pe`` pin at (0, 780) um.
+* The receive writers fill the west and south-west, where the plan put the
+  protocol core, and the deadline unit lies in the south centre, between
+  ``u_rxbuf_b`` and ``u_route_way0``, and east of the middle under the AXI
+  block, not in the east column.
+* AXI, configuration and time transfer (``u_axi``, ``u_cfg_xfer``,
+  ``u_time_xfer``) lie in the east under their pins, as planned.
+
+The likely pull on the protocol core is its wiring to the east: it reads
+the 141 held configuration bits of ``u_cfg_xfer`` and feeds the snapshot
+and status registers of ``u_time_xfer`` (45 and 22 bits), both beside the
+AXI block, while its links to the west edge are four ``fr_*`` pins,
+``clk_pe`` and the write side of the two receive FIFOs. This reading was
+not tested with a placement guide.
+
+What it costs: the ``clk_pe`` tree runs from its pin at the west edge
+across the whole core, to x = 1,875 um, where the plan kept it within
+400 um. Its nets named after ``clk_pe`` (trunk, levels, leaves, delays and
+trims, gated subtrees aside) took 45,625 um of routed wire in release 1.0,
+and the ``clk_pe`` network took 3.8 of the 19.5 mW of that release's power
+check. Its early and late branches lay far apart, so its skew trim placed
+176 buffers, against 18 on ``clk_core`` (1.0's tree stage,
+``runs/36_clock_power.rst``). A region for the protocol core along the
+west edge would shorten that tree and the ``fr_*`` wires, at the cost of
+longer configuration and status wires to the east; it would move every
+stage from placement on and was not tried for release 1.1.
 
 Pins
 ----

@@ -41,25 +41,27 @@ set latency_step_cell sg13g2_buf_8
 set latency_tolerance 0.04
 
 # CLOCK SIZING
-# A tree or leaf buffer whose output edge at slow is faster than the bound
-# drives less than its size allows, and goes down one size. On the routed
-# layout of release 1.0, bounds of 0.06 ns took 326 of its 349 leaf buffers
-# to sg13g2_buf_4 and 1,565 of its 1,895 tree buffers to sg13g2_buf_8 for
-# 2.6 mW, and moved the mean register latency by less than 0.03 ns, since
-# each smaller input also lightens the level above. A leaf's edge about
-# doubles when it goes down a size, so a leaf under 0.07 ns stays under
-# 0.14 ns at slow, about 0.10 ns at typical against sign-off's 150 ps; the
-# ECO takes a leaf back up where routing breaks its own bound. Levels above
-# the leaves feed buffers, which restore the edge, and take 0.09 ns. At the
-# tree stage these bounds gave 14.3 mW on the stage estimate, and bounds of
-# 0.05 and 0.06 ns gave 15.3 mW, against 19.3 mW for release 1.0's tree
-# (runs 119 and 118).
+# A tree, leaf or balancing-delay buffer whose output edge at slow is faster
+# than the bound drives less than its size allows, and goes down one size.
+# On the routed layout of release 1.0, bounds of 0.06 ns took 326 of its
+# 349 leaf buffers to sg13g2_buf_4 and 1,565 of its 1,895 tree buffers to
+# sg13g2_buf_8 for 2.6 mW, and moved the mean register latency by less than
+# 0.03 ns, since each smaller input also lightens the level above (run
+# 117). A leaf's edge about doubles when it goes down a size, so a leaf
+# under 0.07 ns stays under 0.14 ns at slow, about 0.10 ns at typical
+# against sign-off's 150 ps; the ECO takes a leaf back up where routing
+# breaks its own bound. Levels above the leaves feed buffers, which restore
+# the edge, and take 0.09 ns. The balancing delays, one load each or a
+# short branch, take the levels' bound. Trials that rebuilt each chain of
+# delays from sg13g2_buf_4 instead gave 14.3 mW at the tree stage with
+# these bounds and 15.3 mW with 0.05 and 0.06 ns, against 19.3 mW for
+# release 1.0's tree (runs 119 and 118); but a delay that drives a branch of
+# two or three loads then took 0.3 ns once globally routed, and the skew
+# outside the groups grew from 0.5 ns at the tree stage to 0.80 ns
+# (clk_core) and 0.90 ns (clk_pe) at global route.
 set size_down {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4}
 set size_leaf_slew 0.07
 set size_level_slew 0.09
-# Each chain of balancing delays is rebuilt from this cell, with as many
-# stages as give the chain's delay again.
-set tree_delay_buffer sg13g2_buf_4
 
 # SKEW SCHEDULE
 set schedule_file [file join $project_root skew frgw_skew_schedule.csv]

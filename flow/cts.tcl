@@ -284,14 +284,14 @@ detailed_placement
 estimate_parasitics -placement
 
 # CLOCK SIZING
-# Tree, leaf, clone and split buffers go down one size where their output
-# edge at slow is faster than the bound for their kind. The decisions are
-# all taken on the slews before any change.
+# Tree, leaf, balancing delay, clone and split buffers go down one size
+# where their output edge at slow is faster than the bound for their kind.
+# The decisions are all taken on the slews before any change.
 set resized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {![regexp {^(clkbuf_|clock_clone_|clock_split)} $name] || ![dict exists $size_down $master]} {
+  if {![regexp {^(clkbuf_|delaybuf_|clock_clone_|clock_split)} $name] || ![dict exists $size_down $master]} {
     continue
   }
   set leaf 1
@@ -318,77 +318,7 @@ dict for {change count} $size_counts {
 }
 puts "cts: [expr {[llength $resized] / 2}] clock buffers sized down"
 
-# DELAY CHAINS
-# The tree builder pads a short branch with a chain of its root buffer, an
-# sg13g2_buf_16 in front of one load at a time, toggling at the clock's full
-# rate. Each chain is rebuilt from tree_delay_buffer: its stages are
-# swapped, and stages are taken off its end until its delay is as near as
-# it gets to the delay that it had, so that the branch keeps its place.
-proc delay_chain {head} {
-  set chain [list $head]
-  while 1 {
-    set loads [clock_net_inputs [[[lindex $chain end] findITerm X] getNet]]
-    if {[llength $loads] != 1 || ![string match delaybuf_* [[[lindex $loads 0] getInst] getName]]} {
-      break
-    }
-    lappend chain [[lindex $loads 0] getInst]
-  }
-  return $chain
-}
-
-proc chain_delay {chain} {
-  set start [pin_latency "[[lindex $chain 0] getName]/A"]
-  set end [pin_latency "[[lindex $chain end] getName]/X"]
-  if {$start eq "" || $end eq ""} {
-    return ""
-  }
-  return [expr {$end - $start}]
-}
-
-set heads {}
-foreach inst [$block getInsts] {
-  if {![string match delaybuf_* [$inst getName]]} {
-    continue
-  }
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]] \
-      || [llength [clock_net_inputs [[$inst findITerm A] getNet]]] != 1} {
-    lappend heads $inst
-  }
-}
-puts $size_report ""
-puts $size_report [format "%-34s %6s %9s %6s %9s" "delay chain" stages "delay" stages "delay"]
-set chain_stages_before 0
-set chain_stages_after 0
-foreach head $heads {
-  set chain [delay_chain $head]
-  set name [$head getName]
-  set before [chain_delay $chain]
-  set count_before [llength $chain]
-  incr chain_stages_before $count_before
-  if {$before eq ""} {
-    incr chain_stages_after $count_before
-    puts $size_report [format "%-34s %6d %9s  no clock arrives, left" $name $count_before -]
-    continue
-  }
-  foreach inst $chain {
-    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$tree_delay_buffer] 0]
-  }
-  set after [chain_delay $chain]
-  while {[llength $chain] > 1} {
-    set stage [expr {$after / [llength $chain]}]
-    if {$after - $stage / 2 <= $before} {
-      break
-    }
-    bypass_buffer [lindex $chain end]
-    set chain [lrange $chain 0 end-1]
-    set after [chain_delay $chain]
-  }
-  incr chain_stages_after [llength $chain]
-  puts $size_report [format "%-34s %6d %7.3f ns %6d %7.3f ns" $name $count_before $before [llength $chain] $after]
-}
 close $size_report
-puts "cts: $chain_stages_before balancing delays in [llength $heads] chains rebuilt as $chain_stages_after stages of $tree_delay_buffer"
 detailed_placement
 estimate_parasitics -placement
 
