@@ -325,6 +325,78 @@ if {$mode eq "func"} {
 }
 puts "eco: $clock_clones clock drivers added beside registers apart from their net"
 
+# CLOCK FANOUT
+# Antenna repair hangs its diodes on the net that they protect, and each
+# counts against the kit's fanout limit of 8. Once leaves and levels were
+# sized by their load, some long clock nets, whose loads now have smaller
+# gates, took up to six diodes beside three buffers (run 120), where the
+# signal nets' fanout repair above does not reach. Such a net's driver gets
+# a copy on its own input net, which keeps the branch's depth, and the copy
+# takes the half of the loads, diodes included, that lies further from the
+# driver.
+set fanout_clones 0
+if {$mode eq "func"} {
+  foreach name [electrical_pins -max_fanout] {
+    # The report prints instance names without the escapes of their
+    # brackets.
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      set pin [sta::find_pin [string map {[ \\[ ] \\]} [file dirname $name]]/[file tail $name]]
+    }
+    if {$pin eq "NULL"} {
+      puts "eco: pin $name over the fanout limit not found"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "CLOCK" || [dict exists $reshaped_nets [$net getName]]} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set input_net [[$driver findITerm A] getNet]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || $input_net eq "NULL" \
+        || [llength [clock_net_inputs $input_net]] + 1 > $max_tree_fanout} {
+      puts "eco: clock net [$net getName] over the fanout limit left: its driver cannot be copied"
+      continue
+    }
+    set box [$driver getBBox]
+    set ranked {}
+    foreach load [clock_net_inputs $net] {
+      lassign [iterm_location $load] x y
+      lappend ranked [list [expr {abs($x - [ord::dbu_to_microns [$box xMin]]) + abs($y - [ord::dbu_to_microns [$box yMin]])}] $load]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    set moved {}
+    foreach entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {
+      lappend moved [lindex $entry 1]
+    }
+    set index 1
+    while {[$block findInst eco_clock_clone_$index] ne "NULL" || [$block findNet eco_clock_clone_net_$index] ne "NULL"} {
+      incr index
+    }
+    set clone [odb::dbInst_create $block [$driver getMaster] eco_clock_clone_$index]
+    set clone_net [odb::dbNet_create $block eco_clock_clone_net_$index]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect $input_net
+    [$clone findITerm X] connect $clone_net
+    foreach load $moved {
+      $load disconnect
+      $load connect $clone_net
+    }
+    lassign [load_centroid $moved] x y
+    $clone setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $clone setPlacementStatus PLACED
+    dict set reshaped_nets [$net getName] $net
+    dict set reshaped_nets [$input_net getName] $input_net
+    incr fanout_clones
+    puts "eco: clock net [$net getName] over the fanout limit: [llength $moved] of its [llength $ranked] loads moved to a copy of its driver"
+  }
+}
+puts "eco: $fanout_clones clock drivers copied for the fanout limit"
+
 # Setup is mended by sizing alone. Buffer moves build their trees from the
 # global routes, which no longer match the detailed wires (RSZ-0074), and
 # buffer removal crashed on the extracted parasitics (signal 11).
