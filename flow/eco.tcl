@@ -55,7 +55,9 @@ proc electrical_pins {{checks {-max_slew -max_capacitance -max_fanout}}} {
   report_check_types {*}$checks -violators
   set report [utl::teeStringEnd]
   set pins {}
-  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+(?:\s+\S+)?\s+\(VIOLATED\)} $report] {
+  # Blanks only between the columns: \s would also match the line break,
+  # and the rule of dashes above the first violator then swallowed it.
+  foreach {line pin} [regexp -all -inline -line {^(\S+)[ \t]+\S+[ \t]+\S+(?:[ \t]+\S+)?[ \t]+\(VIOLATED\)} $report] {
     lappend pins $pin
   }
   return [lsort -unique $pins]

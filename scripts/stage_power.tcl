@@ -7,7 +7,8 @@
 #
 #   STAGE_DB        stage database (7_cts.odb, 9_groute.odb, ...)
 #   STAGE_ACTIVITY  activity/activity.tcl of a sign-off run
-#   STAGE_ESTIMATE  placement or global_routing
+#   STAGE_ESTIMATE  placement, global_routing, or spef:PATH for a typical
+#                   extraction of a routed stage (12_final_typ.spef)
 #   STAGE_OUT       per-instance table to write
 #
 # Pins that the sign-off run's netlist also had take its activity. A pin of
@@ -25,16 +26,26 @@ if {[catch {
       error "$name is not set"
     }
   }
-  if {$::env(STAGE_ESTIMATE) ni {placement global_routing}} {
-    error "STAGE_ESTIMATE must be placement or global_routing"
+  set spef ""
+  if {[string match spef:* $::env(STAGE_ESTIMATE)]} {
+    set spef [string range $::env(STAGE_ESTIMATE) 5 end]
+    if {![file isfile $spef]} {
+      error "no SPEF $spef"
+    }
+  } elseif {$::env(STAGE_ESTIMATE) ni {placement global_routing}} {
+    error "STAGE_ESTIMATE must be placement, global_routing or spef:PATH"
   }
 
   load_corners typ
   read_db $::env(STAGE_DB)
   set ::clock_tree_built 1
   read_constraints func
-  set_corner_parasitics
-  estimate_parasitics -$::env(STAGE_ESTIMATE)
+  if {$spef ne ""} {
+    read_spef $spef
+  } else {
+    set_corner_parasitics
+    estimate_parasitics -$::env(STAGE_ESTIMATE)
+  }
 
   namespace eval ::so {}
   source $::env(STAGE_ACTIVITY)
