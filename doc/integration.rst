@@ -12,11 +12,21 @@ The figures below come from the closing run (run record *Closing run*),
 database, its Liberty views, which are the ones committed in ``views/``,
 and its sign-off report, which ended ``SIGNOFF PASS``. Each figure says
 so. The release run of 1.0 (run record *Release run*), ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``04ba196`` (tag
-``v1.0``) with an empty build folder, rebuilt the same final database,
-netlist and views byte for byte and ended ``SIGNOFF PASS`` with the
-release bars, so every figure here holds for the released block. The outline, pins, supply straps and scan chains
-are printed from a final database by::
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``04ba196``, the
+release commit of 1.0, with an empty build folder, rebuilt the same final
+database, netlist and views byte for byte and ended ``SIGNOFF PASS`` with
+the release bars, so every figure here holds for the block released as
+1.0. A clone of the repository carries no tags: each release is named by
+its commit.
+
+Release 1.1 (clock power, run record *Clock power*) keeps the RTL, the
+pins, the outline, the placement and the scan chains of 1.0, and changes
+the clock tree and what the ECO adds. Its flow has not yet given a final
+database, and it has no sign-off. ``views/`` holds release 1.0's views, and
+every figure here is release 1.0's.
+
+The outline, pins, supply straps and scan chains are printed from a final
+database by::
 
     CHECK_DB=build/flow/12_final.odb openroad -no_init -exit scripts/integration_figures.tcl
 
@@ -501,6 +511,40 @@ address and response bits that the block never reads or drives
 (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``, ``s_axi_bresp[0]``,
 ``s_axi_rresp[0]``). The chip can time shift from the netlist, the SPEF and
 the shift constraints.
+
+Signal integrity
+----------------
+
+Crosstalk was not analyzed. Neither the flow nor the sign-off command
+computes the delay that a switching neighbour adds or the glitch that it
+induces: OpenSTA counts each coupling capacitance of the extraction as a
+capacitance to ground at its nominal value. The clock trees are routed on
+the default rule, with no extra spacing and no shielding
+(``clock_tree_synthesis -apply_ndr none`` in ``flow/cts.tcl``), on Metal2
+to Metal5 beside signal wires.
+
+What the signed-off block of release 1.0 leaves for it (run 114):
+
+* setup: +0.352 ns at slow in the functional mode. The worst path runs
+  from ``u_tx_sched_a.state[1]`` to the enable of the clock gate
+  ``u_fab_in.g_counter[1].u_counter_gate``, and ends on two weak drivers
+  of long nets: an ``sg13g2_buf_1`` on 158 fF (1.00 ns of slew) and an
+  ``sg13g2_nand2_1`` on 105 fF (1.10 ns of slew, 1.35 ns of delay). Slow
+  edges on long nets are where coupling adds the most delay;
+* hold: +0.050 ns at fast in the functional mode and +0.038 ns in shift,
+  after hold repair to a floor of 0.02 ns;
+* clock skew outside the scheduled groups: 0.493 ns (``clk_core``),
+  0.244 ns (``clk_cfg``) and 0.425 ns (``clk_pe``) against 0.6 ns, and
+  123 ps of slew at the worst register clock pin at typical.
+
+The chip's own analysis must cover at least: the delta delay on the
+block's clock trees, since a change of skew between launch and capture
+registers comes straight off the hold slack above; the delta delay on the
+slowest setup paths, such as the one above; and glitches on the
+asynchronous resets, the clock-gate enables and the clock mux selects.
+The clock tree of release 1.1 is built from smaller buffers, mostly
+``sg13g2_buf_4`` at its leaves, whose slower edges are more exposed; its
+figures follow with its sign-off.
 
 What rests on estimates
 -----------------------

@@ -1137,9 +1137,9 @@ across the whole core, to x = 1,875 um, where the plan kept it within
 400 um. Its nets named after ``clk_pe`` (trunk, levels, leaves, delays and
 trims, gated subtrees aside) took 45,625 um of routed wire in release 1.0,
 and the ``clk_pe`` network took 3.8 of the 19.5 mW of that release's power
-check. Its early and late branches lay far apart, so its skew trim placed
-176 buffers, against 18 on ``clk_core`` (1.0's tree stage,
-``runs/36_clock_power.rst``). A region for the protocol core along the
+check. Its early and late branches lay far apart, so the skew trim of
+release 1.0's tree stage placed 176 buffers on ``clk_pe`` and none on the
+other clocks (``runs/36_clock_power.rst``). A region for the protocol core along the
 west edge would shorten that tree and the ``fr_*`` wires, at the cost of
 longer configuration and status wires to the east; it would move every
 stage from placement on and was not tried for release 1.1.

@@ -2,8 +2,8 @@ Release run
 ===========
 
 The release run of ``frgw`` 1.0 is run 114: ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``04ba196`` (tag
-``v1.0``), with ``build/`` on an empty folder, on 2026-12-21, with
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``04ba196``, the release commit of 1.0,
+with ``build/`` on an empty folder, on 2026-12-21, with
 DEADLINE_ENTRIES = 16, 8 threads to placement and 12 after it. An earlier
 release run of the same stage inputs took two makes in one clone (runs 110
 and 111), and is kept below.

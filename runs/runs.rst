@@ -2,7 +2,7 @@ Runs
 ====
 
 These are the implementation runs of ``frgw`` on this machine, numbered in
-the order they started, on 2026-12-20 and, from run 79, on 2026-12-21. The
+the order they started, on 2026-12-20, from run 79 on 2026-12-21 and from run 115 on 2026-12-22. The
 time is when each run ended. Each run that decided something has a record,
 and the figures of every run are in the table. ``signoff.csv`` holds the
 figures of the last whole sign-off run recorded with ``--record``, so the
@@ -126,7 +126,15 @@ holds.
    111, 17:54, "release make of 5d8c044: own checks, whole sign-off --release, SIGNOFF PASS", 16, "49,153", +0.352, 0, +0.038, n/a, n/a, "999,214", 60.15, `34 <34_release_run.rst>`_
    112, 19:24, "bench group of 5421716: bench, coverage, mutants on the RTL", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `35 <35_bench_processes.rst>`_
    113, 19:40, "CI of 3c71c95 (.ci/run, empty HOME), passed in 869 s", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `35 <35_bench_processes.rst>`_
-   114, 22:23, "release run of 04ba196 (v1.0): every stage, views, own checks, whole sign-off --release, SIGNOFF PASS", 16, "49,153", +0.352, 0, +0.038, 0, 0, "999,214", 60.15, `34 <34_release_run.rst>`_
+   114, 22:23, "release run of 04ba196 (release 1.0): every stage, views, own checks, whole sign-off --release, SIGNOFF PASS", 16, "49,153", +0.352, 0, +0.038, 0, 0, "999,214", 60.15, `34 <34_release_run.rst>`_
+   115, 01:00, "power probe on run 114's layout: clock buffers swapped to smaller cells", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `36 <36_clock_power.rst>`_
+   116, 01:15, "clock-tree trials A, B, C: tree of smaller buffers; B failed in the trim, all stopped", 16, n/r, n/r, n/r, n/r, -, -, n/r, n/r, `36 <36_clock_power.rst>`_
+   117, 01:17, "latency probe on run 114's layout: clock buffers sized down by their edge", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `36 <36_clock_power.rst>`_
+   118, 01:37, "clock-tree trial D: sizing 0.05/0.06 ns, delay chains rebuilt; global route", 16, n/r, +0.362, 0, +0.050, 0, -, n/r, n/r, `36 <36_clock_power.rst>`_
+   119, 01:45, "clock-tree trial E: sizing 0.07/0.09 ns, delay chains rebuilt; global route", 16, n/r, +0.358, 0, +0.020, 0, -, n/r, n/r, `36 <36_clock_power.rst>`_
+   120, 04:22, "flow of 4f26471 from run 114's placement: tree, routing, ECO rounds 1 to 4; stopped in round 5 on 2 clock pins over the fanout limit", 16, n/r, +0.103, 0, +0.051, 0, 0, n/r, n/r, `36 <36_clock_power.rst>`_
+   121, 02:18, "clock-tree trial G: sizing 0.05/0.06 ns, delays sized like the levels; global route", 16, n/r, +0.337, 0, +0.050, 0, -, n/r, n/r, `36 <36_clock_power.rst>`_
+   122, 05:25, "ECO of 5ca2414 again from run 120's routed database, with the clock fanout repair; stopped in round 4 with one clock pin over the fanout limit, unseen by the violator pattern", 16, n/r, +0.105, 0, +0.038, 0, 0, n/r, n/r, `36 <36_clock_power.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are

@@ -1,0 +1,304 @@
+Clock power
+===========
+
+Release 1.0 spent 12.0 of its 19.47 mW in the clock network's buffers and
+muxes (power check of run 114, on the extracted layout at typical with the
+workload's activity). Its per-instance report, read by
+``scripts/power_breakdown.py``::
+
+    part                                           instances  internal  switching   total  cells
+    tree buffers above the leaves (clkbuf_*)            1895     1.827      2.161   3.991  buf_16 1894, buf_8 1
+    leaf buffers (clkbuf_leaf_*)                         349     2.510      1.401   3.911  buf_8 348, buf_16 1
+    balancing delays (delaybuf_*)                         86     1.316      0.682   1.998  buf_16 86
+    skew trim buffers (*_trim_skew*)                     194     0.868      0.459   1.327  buf_8 133, buf_2 39, buf_4 22
+    muxes, trunk, root delays, clones, splits, groups     95     0.510      0.226   0.736  buf_16 45, buf_4 24, buf_8 17, buf_2 6
+    flops (sg13g2_sdfrbpq_*)                            8681     7.010      0.019   7.034
+    clock gates (sg13g2_slgcp_1)                         210     0.348      0.004   0.353
+    all other cells                                   123333     0.044      0.074   0.124  fill cells most of them
+    clock network buffers and muxes, together           2619     7.031      4.929  11.963
+    all instances                                     134843    14.433      5.025  19.474
+
+(mW; leakage is in the total only). What it shows:
+
+* The tree builder took the largest buffer on offer, ``sg13g2_buf_16``, for
+  almost every level and its root buffer, also ``sg13g2_buf_16``, for every
+  delay that it added to balance branches; every leaf was an
+  ``sg13g2_buf_8``. Of the 1,895 tree buffers, 1,762 took under 2 uW each,
+  0.045 mW together, as buffers do whose clock toggles only with a gate's
+  enable; the other 133 took 3.95 mW. In the free-running tree a buffer's
+  internal power and the input capacitance that it puts on the level
+  above both follow its size.
+* The skew trim put 176 of its 194 buffers on ``clk_pe``, one to three on
+  each of 98 leaf nets, since the trim worked leaf by leaf and the early
+  leaves of ``clk_pe`` lay together under a few branches.
+* The flops' 7.0 mW is their own clock pins' internal power. It moves only
+  with gating in the RTL, which was left as frozen.
+
+Probes on the layout of release 1.0 (runs 115 and 117)
+------------------------------------------------------
+
+Run 115 (``scripts/probes/clock_sizing_power.tcl``, on run 114's sign-off
+folder) swapped the clock buffers of the signed-off layout to smaller
+cells, one kind after the other, and read the power again each time, with
+the same extraction and activity and timing left aside::
+
+    BASE 19.4736
+    delay->buf_4 (86) 18.3119
+    +leaf->buf_4 (348) 16.7994
+    +tree->buf_8 (1895) 15.7369
+    +trim->buf_4 (133) 15.2768
+    +delay->dly3 (86) 15.2939
+
+so about 4.2 mW lay in the sizes alone; a delay cell in place of a buffer
+saved nothing more. Run 117 (``scripts/probes/clock_sizing_latency.tcl``
+on run 114's final database and its slow extraction) asked what that does
+to the clock at slow: register latency min/mean/max per clock, and the
+worst register clock-pin slew, after each step (each step on top of the
+one before; a buffer goes down only where its output edge is under the
+bound)::
+
+    base:    clk_core 1.953/2.136/2.446  clk_cfg 1.979/2.144/2.223  clk_pe 1.711/1.918/2.135  sinkslew 0.162
+    delay 86
+    delay:   clk_core 1.921/2.472/2.869  clk_cfg 2.029/2.246/2.482  clk_pe 1.884/2.137/2.573  sinkslew 0.162
+    leaf 326
+    leaf06:  clk_core 1.921/2.498/2.903  clk_cfg 2.029/2.283/2.513  clk_pe 1.944/2.163/2.573  sinkslew 0.162
+    tree 1565
+    tree06:  clk_core 1.944/2.487/2.904  clk_cfg 2.001/2.274/2.506  clk_pe 1.917/2.146/2.526  sinkslew 0.161
+    trim 132
+    trim:    clk_core 1.944/2.487/2.904  clk_cfg 2.001/2.274/2.506  clk_pe 1.917/2.163/2.526  sinkslew 0.161
+
+Taking the balancing delays down to ``sg13g2_buf_4`` on the routed wires
+made the clock 0.34 ns later at its mean and 0.42 ns at its latest register,
+past the 2.7 ns cap: they drive long wires. Leaves with an edge under
+0.06 ns (326 of 349) moved the mean by 0.026 ns, and tree levels under
+0.06 ns (1,565 of 1,895) moved it by -0.011 ns, since a smaller buffer also
+lightens the level above. Sizing by load is therefore cheap in latency
+where the edge is fast, and costly on a long wire.
+
+Trials from release 1.0's placement
+-----------------------------------
+
+Every trial started from run 114's placed database (``6_place.odb``, the
+same content as the release's) and ran the tree stage, repair, shift-mode
+hold and global route at a reduced thread count. Power at each stage is
+``scripts/stage_power.tcl``: the stage's database and its wire estimates
+at typical, with run 114's activity, a new clock buffer taking the
+activity of the nearest annotated pin upstream. On release 1.0's own
+databases it read 19.290 mW at the tree stage and 19.384 mW at global
+route, against 19.474 mW at sign-off. Clock figures at global route are
+``scripts/check_clock_tree.tcl`` on the global-route estimates; on release
+1.0's database it read a skew outside the groups of 0.479 ns
+(``clk_core``) and 0.436 ns (``clk_pe``), latest register 2.325 ns.
+
+Run 116: a tree built from smaller buffers (trials A, B and C, stopped)
+    The tree builder was given ``sg13g2_buf_4`` and ``sg13g2_buf_8`` only
+    (root buffer still ``sg13g2_buf_16``), ``sg13g2_buf_4`` leaves (A, B) or
+    ``sg13g2_buf_8`` leaves (C), and the delays it added were swapped to
+    ``sg13g2_buf_4`` at once. The mean ``clk_core`` latency after the tree
+    came out at 2.881 ns (A) and 2.658 ns (C), against 2.241 ns in release
+    1.0: every level then drives up to 400 um of wire on a weak cell.
+    Trial B stopped in the new trim with ODB-1200: its second stage on a
+    net was inserted on the net that the first stage had emptied. That
+    was mended (the stage goes on the net that now holds the loads), and
+    the three trials were stopped.
+
+Run 118: sizing by load, bounds 0.05 and 0.06 ns (trial D)
+    The tree built as in 1.0, then every tree, leaf, clone and split buffer
+    one size down where its edge at slow was under 0.05 ns (leaves) or
+    0.06 ns (levels above): 1,512 from ``sg13g2_buf_16`` to ``sg13g2_buf_8``
+    and 214 from ``sg13g2_buf_8`` to ``sg13g2_buf_4``. Each chain of
+    balancing delays was rebuilt from ``sg13g2_buf_4`` with as many stages
+    as gave its delay again (108 delays in 73 chains, 103 stages), and the
+    trim delayed each early subtree at its highest net. Tree stage:
+    15.252 mW. Global route: setup +0.362 ns, hold +0.073 ns at slow and
+    +0.050 ns at fast, no overflow; but skew outside the groups of 0.804 ns
+    (``clk_core``) and 0.899 ns (``clk_pe``), latest register 2.646 ns.
+
+Run 119: bounds 0.07 and 0.09 ns (trial E)
+    As run 118 with the wider bounds: 1,754 and 336 buffers down a size.
+    Tree stage 14.323 mW, global route 14.373 mW (release 1.0: 19.384 mW at
+    the same stage), with 45 delays, 14 trim buffers, 334 of 349 leaves on
+    ``sg13g2_buf_4`` and 1,737 of the 1,895 tree buffers on
+    ``sg13g2_buf_8``. Global route: setup +0.358 ns, hold +0.052 ns at slow
+    and +0.020 ns at fast, no overflow (Metal2 53%, Metal3 47%); skew
+    outside the groups 0.766 ns (``clk_core``) and 0.862 ns (``clk_pe``),
+    latest register 2.671 ns, loop groups 2.403 to 2.486 ns against 2.35.
+
+The paths to the latest registers at global route in run 119 showed the
+cause. The latest ``clk_core`` registers (``u_rxbuf_b.rdata``, 2.671 ns)
+hang behind ``delaybuf_63`` (one load, 0.19 ns), ``delaybuf_64`` (three
+loads, 0.32 ns) and ``delaybuf_38`` (three loads, 0.32 ns), all rebuilt
+as ``sg13g2_buf_4``; the latest ``clk_pe`` registers behind
+``delaybuf_10`` (two loads, 0.355 ns) and ``delaybuf_6`` and ``_7``. At the
+tree stage those chains had matched their old delay on the placement
+estimates, but the last delay of a chain often drives a branch of two or
+three loads over a long wire, where a weak cell's delay follows the wire
+estimate closely, and the global route's wires are longer. The tree
+levels and leaves, sized by their edge, were not on those paths.
+
+The balancing delays are therefore no longer rebuilt. They go one size
+down by the levels' rule like any tree buffer (``flow/cts.tcl``, clock
+sizing), which keeps a strong cell wherever a delay drives a long wire.
+The trim that delays whole subtrees stays, with a fall-back for registers
+that share a leaf net with later ones: those get a buffer in front of
+them alone, as in release 1.0.
+
+Runs 120 and 121: delays sized like the levels
+----------------------------------------------
+
+Run 120 is the flow of commit ``4f26471`` from run 114's placement at the
+flow's own thread counts (8 to placement, 12 after), continued to the final
+database and the views (below). Run 121 is the same with the bounds of
+run 118 (0.05 and 0.06 ns), at 3 threads, to global route. Both sized the
+108 balancing delays by the levels' rule (all to ``sg13g2_buf_8``), and the
+late-sink step then took out 42 (run 120) and 39 (run 121) of them again.
+
+Stage power in mW (``scripts/stage_power.tcl``), parts as above:
+
+=========================================  ======  =======  =======  =======
+part, at global route                      1.0     run 121  run 120  run 120
+                                           (114)   0.05/06  0.07/09  at tree
+=========================================  ======  =======  =======  =======
+tree buffers above the leaves              3.945   3.172    2.716    2.683
+leaf buffers                               3.924   3.348    2.984    3.003
+balancing delays                           1.982   1.048    0.949    0.912
+skew trim buffers                          1.286   0.268    0.093    0.091
+muxes, trunk, root delays, clones, groups  0.731   0.589    0.601    0.594
+flops                                      7.035   7.014    6.993    6.989
+clock gates                                0.353   0.350    0.350    0.349
+all other cells                            0.130   0.128    0.127    0.118
+all instances                              19.384  15.918   14.814   14.738
+=========================================  ======  =======  =======  =======
+
+Clock tree at global route (``scripts/check_clock_tree.tcl`` on the
+estimates; min/mean/max in ns at slow, skew outside the groups):
+
+===========  ======================  ======================  ======================
+clock        1.0 (run 114)           run 121                 run 120
+===========  ======================  ======================  ======================
+clk_core     1.228/2.052/2.325 0.479  1.281/2.135/2.432 0.556  1.270/2.130/2.418 0.595
+clk_cfg      1.932/2.089/2.151 0.219  1.995/2.124/2.223 0.228  2.078/2.237/2.335 0.257
+clk_pe       1.624/1.811/2.060 0.436  1.580/1.811/2.016 0.436  1.537/1.941/2.215 0.679
+loop groups  2.204 to 2.325          2.226 to 2.330          2.342 to 2.418
+sram_early   1.228 to 1.389          1.281 to 1.379          1.270 to 1.386
+===========  ======================  ======================  ======================
+
+Timing at global route, setup at slow and hold at slow and fast: release
+1.0 +0.429, +0.132 and +0.033 ns; run 121 +0.337, +0.108 and +0.050 ns;
+run 120 +0.370, +0.089 and -0.018 ns (one endpoint, 0.018 ns of TNS). Both
+routed globally with no overflow.
+
+Run 121 meets every clock target at global route but keeps 15.9 mW, over
+the goal before routing has added its share. Run 120 keeps 14.8 mW; its
+``clk_pe`` skew of 0.679 ns at global route is above the 0.6 ns limit, and
+its one hold miss at fast is 18 ps. The ECO's first round trims registers
+that routing leaves more than the 0.5 ns window ahead of their domain's
+latest, and repairs hold on the extracted wires, so run 120 went on to
+routing.
+
+Run 120 after global route: routing and the ECO
+-----------------------------------------------
+
+Detailed routing ended at 02:49 in 28 minutes with no violation (release
+1.0: 38 minutes). The ECO rounds (``flow/eco_rounds.sh``) then read, on
+fresh extractions (setup at slow, hold at fast; each round repairs and
+reroutes after the line it prints)::
+
+    11_eco_1_func eco: 12 pins over an electrical limit, 9 clock nets on a weak driver or with registers apart, over 0.160 ns of slew at a register or macro
+    11_eco_1_func eco: setup -0.147 ns, hold -0.029 ns, floors 0.020 and 0.020 ns
+    11_eco_1_shift eco: setup 18.798 ns, hold -0.116 ns, floors 0.020 and 0.020 ns
+    11_eco_2_func eco: 3 pins over an electrical limit, 2 clock nets on a weak driver or with registers apart, over 0.160 ns of slew at a register or macro
+    11_eco_2_func eco: setup -0.029 ns, hold 0.043 ns, floors 0.020 and 0.020 ns
+    11_eco_2_shift eco: setup 18.862 ns, hold -0.013 ns, floors 0.020 and 0.020 ns
+    11_eco_3_func eco: 2 pins over an electrical limit, 0 clock nets on a weak driver or with registers apart, over 0.160 ns of slew at a register or macro
+    11_eco_3_func eco: setup 0.013 ns, hold 0.051 ns, floors 0.020 and 0.020 ns
+    11_eco_3_shift eco: met on the extracted parasitics
+    11_eco_4_func eco: 2 pins over an electrical limit, 0 clock nets on a weak driver or with registers apart, over 0.160 ns of slew at a register or macro
+    11_eco_4_func eco: setup 0.103 ns, hold 0.051 ns, floors 0.020 and 0.020 ns
+    11_eco_4_func eco: 0 nets rerouted
+
+Release 1.0's first round read -0.182 ns and its second +0.352 ns, where it
+stayed. The first round's trim put 112 stages on early ``clk_core``
+registers (floor 2.127 ns, latest register 2.627 ns on the extraction) at
+92 nets, 29 of the stages on 18 leaf nets in front of registers alone.
+
+The two pins that no round could mend were the outputs of
+``clkbuf_0_u_deadline.g_entry[7].field_clk`` and
+``clkbuf_5_15__f_clk_pe_m_regs``, each with 9 loads against the kit's
+fanout limit of 8: the global route's antenna repair had hung six
+``sg13g2_antennanp`` diodes on the second beside its three leaf buffers
+(``9_groute.odb``), and the ECO's fanout repair leaves clock nets alone.
+Smaller leaf and level buffers have smaller gates, which raise the
+antenna ratio of a long clock net. The make was stopped in the fifth
+round, which could not have changed that.
+
+The ECO now copies the driver of a clock net over the fanout limit onto
+its own input net, when that net has room, and moves the half of the
+loads that lies further from the driver, diodes included, to the copy;
+the branch keeps its depth (``flow/eco.tcl``, clock fanout). Run 122 runs
+the ECO again from run 120's routed database with that change.
+
+The routed layout of run 120 after four rounds
+----------------------------------------------
+
+Round 4's database of run 120 (``11_eco_4.odb``) is complete but for the
+two clock pins over the fanout limit, and the extraction that round 5 made
+of it was kept. On it, before run 122 wrote over the files:
+
+* Power, with ``scripts/stage_power.tcl`` on that extraction at typical
+  (the slow SPEF with its capacitance unit back at 1 pF) and run 114's
+  activity, 138 new clock buffers taking theirs from upstream: 15.440 mW.
+  On release 1.0's final database the same script read 19.473 mW, against
+  its sign-off's 19.474 mW. By part::
+
+      tree buffers above the leaves         2.903  (buf_8 1706, buf_16 189)
+      leaf buffers                          2.962  (buf_4 331, buf_8 17, buf_16 1)
+      balancing delays                      0.966  (buf_8 64, buf_16 2)
+      skew trim buffers                     0.555  (126: buf_4 54, buf_2 37, buf_8 34, buf_16 1)
+      muxes, trunk, root delays, clones     0.586
+      flops                                 6.993
+      clock gates                           0.350
+      all other cells                       0.125
+      clock network buffers and muxes       7.973  (release 1.0: 11.963)
+      all instances                        15.440  (release 1.0: 19.474)
+
+  Routing and the ECO took back 0.63 mW of the 4.57 mW saved at global
+  route: the first round's trim (112 stages, 0.46 mW) and the clock-slew
+  repair, which took 31 tree buffers back up to ``sg13g2_buf_16``. The
+  goal of 15.5 mW holds on this estimate by 0.06 mW only.
+* Clock tree (``scripts/check_clock_tree.tcl`` on the slow extraction):
+  latest sinks 2.474 ns (``clk_core``), 2.358 ns (``clk_cfg``) and 2.121 ns
+  (``clk_pe``); skew outside the groups 0.575, 0.260 and 0.450 ns;
+  ``sram_early`` 1.266 to 1.431 ns and ``copy_log_request`` 2.387 ns, within
+  their plans. Three registers of ``host_request`` arrive at 2.172 to
+  2.194 ns against 2.35 ns, 0.16 to 0.18 ns early, over the 0.15 ns
+  tolerance. The ECO brings early group branches back to their plan in its
+  first round only (``flow/regroup.tcl``); later rounds' repairs can move
+  them again, and this is what the next change to the ECO must address.
+* Timing on the round's own extraction: setup +0.103 ns at slow and hold
+  +0.051 ns (functional), and hold +0.051 ns in shift.
+  Release 1.0 kept +0.352 ns of setup. The ECO repairs setup only when it
+  falls under its floor of 0.02 ns, and then only to a margin of 0.1 ns;
+  the first round read -0.147 ns. Which paths the new tree made tighter
+  was not yet read, so the cause of the lost setup margin is still open.
+
+Run 122: the ECO again, with the clock fanout repair
+----------------------------------------------------
+
+Run 122 is the make of ``5ca2414`` in run 120's clone (its ``build/`` and
+content stamps): only the ECO stage ran again, from run 120's routed
+database. Its first round copied the driver of
+``clknet_5_15__leaf_clk_pe_m_regs`` (5 of its 9 loads moved to the copy).
+The other net over the limit, at ``clkbuf_0_u_deadline.g_entry[7].field_clk``,
+was not seen: in the report of violators it is the first line below the
+rule of dashes, and the pattern that read the report let ``\s`` match the
+line break, so the rule was taken for a pin name and the real pin was
+swallowed (``pin ---...--- over the fanout limit not found`` in the log).
+The same fault had hidden the first violator of every such report from the
+ECO since release 1.0, where it happened to meet no lasting violation.
+The pattern now matches blanks only (commit ``c4b7ed5``), which the text of
+the round's own report showed: the old pattern returned the rule and
+``place12223/X``, the new one both pins. Run 122 was stopped in its fourth
+round, whose functional step read setup +0.105 ns, hold +0.038 ns and the
+one pin still over the limit; with the pattern changed, the ECO must run
+again from routing, which did not fit in this session.

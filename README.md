@@ -22,11 +22,21 @@ are the TopMetal1 supply straps. The picture is drawn by
 closing run (run 106, `runs/33_closing_run.rst`), which the release run
 rebuilt byte for byte (run 114, `runs/34_release_run.rst`).
 
+## Releases
+
+| release | commit | release run | verdict |
+| --- | --- | --- | --- |
+| 1.0 | `04ba196` | run 114, 21 December 2026, `make signoff SIGNOFF_FLAGS=--release` from an empty build folder (`runs/34_release_run.rst`) | `SIGNOFF PASS frgw: 31 passed` |
+| 1.1 (clock power) | not released | not made | in progress, not signed off (below) |
+
+A release is named by its commit: a clone of the repository carries no
+tags. Release 1.0 stays buildable from its commit.
+
 ## Targets and results
 
 Figures come from the release run of 1.0 (run 114,
 `runs/34_release_run.rst`): `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of commit `04ba196` (tag `v1.0`) with `build/` on an empty
+clean checkout of commit `04ba196` with `build/` on an empty
 folder, on 21 December 2026 from 19:48 to 22:23, with the RTL frozen at
 commit `16160f0` and `DEADLINE_ENTRIES` = 16. It built every stage, passed
 every own check and ended `SIGNOFF PASS frgw: 31 passed` with the release
@@ -76,16 +86,67 @@ lowest accepted value, mostly because the logic beside the flops came out
 about twice its planned size. `doc/spec.rst` (Placed size) corrects the
 plan with the count of each unit.
 
+### Release 1.1 in progress: clock power
+
+Release 1.0 spent 12.0 of its 19.47 mW in the clock network's buffers and
+muxes: the tree builder took the kit's largest buffer, `sg13g2_buf_16`, for
+almost every level and for every delay that it added, every leaf was an
+`sg13g2_buf_8`, and the skew trim put 176 buffers on the leaf nets of
+`clk_pe`. Release 1.1 aims at 15.5 mW or less on the same workload (a
+`[[goal]]` on `power_mw` in `signoff/frgw.toml`), with every target of 1.0
+kept and the RTL, synthesized netlist and placement unchanged.
+
+Its flow builds the tree as before, then takes every tree, leaf and delay
+buffer down one size where its output edge at slow is faster than a bound
+(0.07 ns at the leaves, 0.09 ns above), and trims skew by delaying a whole
+early subtree at its highest net. The record (`runs/36_clock_power.rst`,
+runs 115 to 122) has the probes, the trials judged at the tree stage and at
+global route, and the one given up (delays rebuilt from `sg13g2_buf_4`,
+which broke the skew once globally routed). Power by part on
+`scripts/stage_power.tcl`'s estimate (the stage's database and wires at
+typical, with release 1.0's workload activity; on 1.0's final database it
+reads 19.473 mW against the sign-off's 19.474 mW), in mW:
+
+| part | 1.0, sign-off (run 114) | 1.1, tree stage (run 120) | 1.1, global route (run 120) | 1.1, routed, ECO round 4 (run 120) |
+| --- | --- | --- | --- | --- |
+| tree buffers above the leaves | 3.991 | 2.683 | 2.716 | 2.903 |
+| leaf buffers | 3.911 | 3.003 | 2.984 | 2.962 |
+| balancing delays | 1.998 | 0.912 | 0.949 | 0.966 |
+| skew trim buffers | 1.327 | 0.091 | 0.093 | 0.555 |
+| muxes, trunk, root delays, clones, groups | 0.736 | 0.594 | 0.601 | 0.586 |
+| flops | 7.034 | 6.989 | 6.993 | 6.993 |
+| clock gates | 0.353 | 0.349 | 0.350 | 0.350 |
+| all other cells | 0.124 | 0.118 | 0.127 | 0.125 |
+| all instances | 19.474 | 14.738 | 14.814 | 15.440 |
+
+State at this commit: the flow of run 120 routed cleanly, and its ECO met
+setup and hold in four rounds, but two clock pins stayed over the kit's
+fanout limit of 8, where antenna diodes had joined three buffers on long
+clock nets; the ECO now copies such a net's driver. Run 122 ran the ECO
+again with that repair and showed that a fault in reading the report of
+violators hid one of the two pins, which is now mended; the ECO has not
+been run since. On run 120's last routed database the goal held by
+0.06 mW on the estimate above, setup kept +0.103 ns against 1.0's
++0.352 ns, with its cause not yet read, and three registers of the
+`host_request` group arrived 0.16 to 0.18 ns before their plan, over the
+0.15 ns tolerance. So release 1.1 has no final database, no views, no
+sign-off run and no release run yet; `views/`, `runs/layout.png` and the
+table above are release 1.0's.
+
+
 ## Closed and open
 
 The design is **signed off** at the requirements' targets and **released
-as 1.0**, tag `v1.0` on commit `04ba196`. One `make signoff` on a clean
-checkout of commit `2d9ec89` printed `SIGNOFF PASS frgw` and passed every
-own check (the closing run), and one `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of the tagged commit rebuilt
-the same final database byte for byte, passed every own check and printed
-`SIGNOFF PASS frgw` with the release bars, which leave nothing open (the
-release run). Commits after the tag change only documents.
+as 1.0** on commit `04ba196`. One `make signoff` on a clean checkout of
+commit `2d9ec89` printed `SIGNOFF PASS frgw` and passed every own check
+(the closing run), and one `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of the release commit rebuilt the same final database byte
+for byte, passed every own check and printed `SIGNOFF PASS frgw` with the
+release bars, which leave nothing open (the release run). The commits of
+1.0 after its release commit changed only documents. Release 1.1, below,
+is in progress and not signed off: its flow (`flow/`) differs from 1.0's
+in the clock tree and the ECO, so a `make signoff` of the current commit
+builds 1.1's tree, not 1.0's.
 
 Closed:
 
@@ -93,7 +154,8 @@ Closed:
   notes in `doc/`, the two Murphi models (rerun by `make model` at commit
   `c8c213a`, no error, `runs/32_model_run.rst`) and the reference model.
   The configuration after a protocol-engine reset is settled in the
-  specification and the model, and tested.
+  specification and the model, and tested. `doc/spec.rst` (Placement as
+  built) describes where the placer put each unit, against the plan.
 - RTL of every unit, frozen at commit `16160f0` with the outline above, and
   the testbench: all nine runs pass on the RTL and on the synthesized and
   final netlists, and every mutant survivor has a test or a written
@@ -124,18 +186,30 @@ Closed:
   scan and the views with the closing run's figures, which the release run
   repeats.
 
+- CI time: the landing of commit `218f141` passed CI in 695 s, within
+  the aim of about 20 minutes, with the bench built as one process for each
+  test (`runs/35_bench_processes.rst`).
+
 Open:
 
+- Release 1.1 (clock power) is not finished: its flow has not yet given a
+  final database, and it has had no sign-off and no release run (below).
+- Crosstalk was not analyzed: no tool of the flow or the sign-off computes
+  coupling delay or glitches, and the clock trees are routed on the default
+  rule with no spacing or shielding. `doc/integration.rst` (Signal
+  integrity) gives the slack that the block leaves and what the chip's own
+  analysis must cover.
+- The sign-off's equivalence of the synthesized netlist with the RTL
+  proves 27,630 of its 27,631 compare points; `u_time_xfer.status_hold[3]`
+  rests on 64 random runs of 20,000 cycles with no difference
+  (`doc/integration.rst`, What rests on estimates).
+- The protocol core lies along the north band, away from its `fr_*` and
+  `clk_pe` pins at the west edge, so the `clk_pe` tree spans the whole core
+  (`doc/spec.rst`, Placement as built). A placement region for it was not
+  tried.
 - The TMR upset is checked only by the own `make tmr-upset` simulation of
   the POC, not by a bench run.
-- CI took 1,468 to 1,691 s on its landings before commit `5421716`,
-  against an aim of about 20 minutes. Its longest part, the sign-off
-  command's bench group, then took 723 s instead of 1,473 s, once the bench
-  ran each test in a process of its own (run 112,
-  `runs/35_bench_processes.rst`), and a whole CI run on this machine 869 s
-  instead of 1,567 s (run 113). The landings' CI has not yet run this
-  bench, so the item stays open until it does. The bench's simulations
-  take 77 to 92 s against 40 s.
+- The bench's simulations take 77 to 92 s against an aim of 40 s.
 - Mutant 18, a flipped bit in a synchronizer of receive FIFO B, is a listed
   miss: it only delays a word by a few cycles, which no bench written from
   the specification can judge (`tb/notes.rst`). A design in which a counted
@@ -158,11 +232,8 @@ lock, design, bench, coverage and mutant checks on the RTL, the flow
 through detailed placement with the floorplan, scan and constraint checks
 (each also on a bad input that must fail), the early sign-off run on the
 placed database, and the own TMR and reset checks. CI passed on the
-landing of commit `ea0d808` in 1,468 s, over the aim of about 20 minutes,
-with the bench group as its longest part. That group now takes 723 s
-instead of 1,473 s (run 112), and CI on this machine 869 s (run 113). The
-bench's simulations took 77 s in the release run's sign-off and 92 s in
-run 112, against an aim of 40 s.
+landing of commit `218f141` in 695 s. The bench's simulations took 77 s in
+release 1.0's release run and 92 s in run 112, against an aim of 40 s.
 
 Other targets:
 
@@ -171,9 +242,10 @@ Other targets:
 | `make place` | ORFS synthesis, then our own openroad stages to `build/flow/6_place.odb` |
 | `make backend` | clock tree with the skew schedule, repair, routing, ECO, fill, GDS and hand-off views |
 | `make views` | the hand-off views in `build/views/`: LEF, Liberty per corner, SDC per mode, GDS, netlist, SPEF and the picture above |
-| `make signoff` | everything to GDS and the views, the own checks on the final database, and the whole sign-off run, recorded in `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` adds the release bars and compares the figures with that file instead of rewriting it |
+| `make signoff` | everything to GDS and the views, the own checks on the final database, the whole sign-off run, recorded in `runs/signoff.csv`, and the power by part; `SIGNOFF_FLAGS=--release` adds the release bars and compares the figures with that file instead of rewriting it |
 | `make update-views` | copies the LEF and Liberty views into `views/` and the picture into `runs/` after a whole run |
 | `make update-schedule` | writes the measured latencies of the final database into `skew/frgw_skew_schedule.csv` |
+| `make power-breakdown` | the power by part from the last sign-off run's per-instance report (`scripts/power_breakdown.py`) |
 | `make own-checks` | TMR count and upset, four-state reset, scan shift, clock tree and hold area, each with its bad input |
 | `make model` | the two Murphi models and the reference model's self-test (needs Debian's `rumur`) |
 
@@ -196,9 +268,9 @@ KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs
 | `model/` | Murphi models and the reference model |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | ORFS synthesis settings and our own Tcl stages |
-| `scripts/` | floorplan, clock-tree, hold-area and TMR checks |
+| `scripts/` | floorplan, clock-tree, hold-area and TMR checks; power by part, power of a stage database, clock wire and integration timing figures; `probes/` holds the two probes of the clock-power record |
 | `skew/` | the skew schedule hand-off file, with planned latency per group and columns for the measured latency, which `make update-schedule` fills |
-| `views/` | the block's LEF and Liberty views (slow, typical, fast) of the closing run and release 1.0, generated by `make views` and copied by `make update-views` |
+| `views/` | the block's LEF and Liberty views (slow, typical, fast) of the closing run and release 1.0, generated by `make views` and copied by `make update-views`; release 1.1's will replace them once signed off |
 | `signoff/` | sign-off configuration, locked limits and `signoff/pending` |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
