@@ -279,8 +279,21 @@ of it was kept. On it, before run 122 wrote over the files:
   +0.051 ns (functional), and hold +0.051 ns in shift.
   Release 1.0 kept +0.352 ns of setup. The ECO repairs setup only when it
   falls under its floor of 0.02 ns, and then only to a margin of 0.1 ns;
-  the first round read -0.147 ns. Which paths the new tree made tighter
-  was not yet read, so the cause of the lost setup margin is still open.
+  the first round read -0.147 ns. The worst path of round 4's database
+  (read after the run on its slow extraction) has the shape of 1.0's: from
+  ``u_copy.cl_channel`` to the enable of the clock gate
+  ``u_deadline.g_entry[15].u_field_gate``, ending in an ``sg13g2_nor2_1`` on
+  130 fF (1.66 ns of slew, 1.35 ns of delay). What changed is the clock at
+  its two ends: the launching register's clock arrives at 2.343 ns and the
+  gate's at 1.273 ns, 1.07 ns apart, where 1.0's worst path had 2.347 and
+  1.556 ns, 0.79 ns apart. The clock gates hang on their own tree
+  (``clk_core_m``). On this gate's branch the sizing took a level and a
+  delay to ``sg13g2_buf_8`` and the late-sink step took out ``delaybuf_31`` and
+  ``delaybuf_32``, which followed ``delaybuf_33`` on the same branch in
+  1.0, while the registers' latency stayed near 2.1 to 2.6 ns; the enables
+  of the gates lost about 0.28 ns with it. Setting the
+  gates' tree back to the registers' latency, or keeping it out of the
+  sizing, is the next change to judge at the tree stage.
 
 Run 122: the ECO again, with the clock fanout repair
 ----------------------------------------------------

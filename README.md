@@ -127,7 +127,8 @@ again with that repair and showed that a fault in reading the report of
 violators hid one of the two pins, which is now mended; the ECO has not
 been run since. On run 120's last routed database the goal held by
 0.06 mW on the estimate above, setup kept +0.103 ns against 1.0's
-+0.352 ns, with its cause not yet read, and three registers of the
++0.352 ns, since the clock gates' own tree came out 0.28 ns earlier
+against the registers that drive their enables, and three registers of the
 `host_request` group arrived 0.16 to 0.18 ns before their plan, over the
 0.15 ns tolerance. So release 1.1 has no final database, no views, no
 sign-off run and no release run yet; `views/`, `runs/layout.png` and the
