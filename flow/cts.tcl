@@ -284,6 +284,25 @@ detailed_placement
 estimate_parasitics -placement
 
 # CLOCK SIZING
+proc behind_clock_gate {inst} {
+  set net [[$inst findITerm A] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      return 1
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 # Tree, leaf, balancing delay, clone and split buffers go down one size
 # where their output edge at slow is faster than the bound for their kind.
 # The decisions are all taken on the slews before any change.
@@ -292,6 +311,15 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {![regexp {^(clkbuf_|delaybuf_|clock_clone_|clock_split)} $name] || ![dict exists $size_down $master]} {
+    continue
+  }
+  # Buffers behind a clock gate keep their size: they toggle only with the
+  # gate's enable (1,762 of release 1.0's tree buffers took 0.045 mW
+  # together), and made slower they push the gated registers late, which
+  # the late-sink step then mends by taking delays out above the gates, so
+  # that the gates' own clock comes early against the registers that drive
+  # their enables (run 120, 0.28 ns of setup margin).
+  if {[behind_clock_gate $inst]} {
     continue
   }
   set leaf 1

@@ -315,3 +315,44 @@ the round's own report showed: the old pattern returned the rule and
 round, whose functional step read setup +0.105 ns, hold +0.038 ns and the
 one pin still over the limit; with the pattern changed, the ECO must run
 again from routing, which did not fit in this session.
+
+Run 123: CI
+-----------
+
+``.ci/run`` of commit ``77f837b`` on a clean clone with an empty HOME and an
+empty build folder passed in 753 s (synthesis, then the bench group, the
+flow to placement with its checks, the early sign-off run and the own TMR
+and reset checks side by side).
+
+Run 124: gated subtrees keep their size (trial H)
+-------------------------------------------------
+
+Run 124 is run 120's flow with one change: a buffer behind a clock gate
+keeps its size (``flow/cts.tcl``, clock sizing). Such buffers toggle only
+with their gate's enable (1.0's 1,762 took 0.045 mW together); made slower,
+they pushed the gated registers late, the late-sink step then took delays
+out above the gates, and the gates' own clock came early against the
+registers that drive their enables, which cost run 120 its setup margin.
+From run 114's placement at 4 threads, to global route:
+
+* Sizing took 229 buffers from ``sg13g2_buf_16`` to ``sg13g2_buf_8`` and
+  334 from ``sg13g2_buf_8`` to ``sg13g2_buf_4`` (run 120: 1,862 and 336).
+* Power (``scripts/stage_power.tcl``): 14.826 mW at the tree stage and
+  14.894 mW at global route (run 120: 14.738 and 14.814). By part at global
+  route: tree 2.808, leaves 2.969, delays 0.929, trim 0.118, muxes and the
+  rest of the network 0.601, flops 6.993, gates 0.350, other cells 0.125;
+  clock network 7.425 mW (release 1.0 at the same stage: 11.867 mW).
+* Timing at global route: setup +0.499 ns at slow, hold +0.095 ns at slow
+  and +0.042 ns at fast (run 120: +0.370, +0.089 and -0.018 ns; release
+  1.0: +0.429, +0.132 and +0.033 ns). No overflow.
+* Clock tree at global route (``scripts/check_clock_tree.tcl``): every
+  target met. Latest sinks 2.433, 2.300 and 2.233 ns; skew outside the
+  groups 0.555 (``clk_core``), 0.253 (``clk_cfg``) and 0.492 ns
+  (``clk_pe``); ``sram_early`` 1.252 to 1.386 ns, ``copy_log_request``
+  2.433 ns, ``host_request`` 2.314 to 2.386 ns.
+
+At global route run 124 keeps the saving (14.9 mW against 1.0's 19.4 mW at
+the same stage) with more setup and hold margin than release 1.0 had
+there, and meets every clock target, where run 120 did not. The change is
+kept. It has not been routed yet: the next run is the whole flow of this
+commit, whose ECO also carries the two repairs above.

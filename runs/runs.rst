@@ -135,6 +135,8 @@ holds.
    120, 04:22, "flow of 4f26471 from run 114's placement: tree, routing, ECO rounds 1 to 4; stopped in round 5 on 2 clock pins over the fanout limit", 16, n/r, +0.103, 0, +0.051, 0, 0, n/r, n/r, `36 <36_clock_power.rst>`_
    121, 02:18, "clock-tree trial G: sizing 0.05/0.06 ns, delays sized like the levels; global route", 16, n/r, +0.337, 0, +0.050, 0, -, n/r, n/r, `36 <36_clock_power.rst>`_
    122, 05:25, "ECO of 5ca2414 again from run 120's routed database, with the clock fanout repair; stopped in round 4 with one clock pin over the fanout limit, unseen by the violator pattern", 16, n/r, +0.105, 0, +0.038, 0, 0, n/r, n/r, `36 <36_clock_power.rst>`_
+   123, 05:38, "CI of 77f837b (.ci/run, empty HOME), passed in 753 s", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `36 <36_clock_power.rst>`_
+   124, 06:00, "clock-tree trial H: run 120's flow with gated subtrees kept at their size; global route, every clock target met", 16, n/r, +0.499, 0, +0.042, 0, -, n/r, n/r, `36 <36_clock_power.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are

@@ -107,17 +107,17 @@ which broke the skew once globally routed). Power by part on
 typical, with release 1.0's workload activity; on 1.0's final database it
 reads 19.473 mW against the sign-off's 19.474 mW), in mW:
 
-| part | 1.0, sign-off (run 114) | 1.1, tree stage (run 120) | 1.1, global route (run 120) | 1.1, routed, ECO round 4 (run 120) |
-| --- | --- | --- | --- | --- |
-| tree buffers above the leaves | 3.991 | 2.683 | 2.716 | 2.903 |
-| leaf buffers | 3.911 | 3.003 | 2.984 | 2.962 |
-| balancing delays | 1.998 | 0.912 | 0.949 | 0.966 |
-| skew trim buffers | 1.327 | 0.091 | 0.093 | 0.555 |
-| muxes, trunk, root delays, clones, groups | 0.736 | 0.594 | 0.601 | 0.586 |
-| flops | 7.034 | 6.989 | 6.993 | 6.993 |
-| clock gates | 0.353 | 0.349 | 0.350 | 0.350 |
-| all other cells | 0.124 | 0.118 | 0.127 | 0.125 |
-| all instances | 19.474 | 14.738 | 14.814 | 15.440 |
+| part | 1.0, sign-off (run 114) | run 120, tree stage | run 120, global route | run 120, routed, ECO round 4 | run 124 (this commit's tree), global route |
+| --- | --- | --- | --- | --- | --- |
+| tree buffers above the leaves | 3.991 | 2.683 | 2.716 | 2.903 | 2.808 |
+| leaf buffers | 3.911 | 3.003 | 2.984 | 2.962 | 2.969 |
+| balancing delays | 1.998 | 0.912 | 0.949 | 0.966 | 0.929 |
+| skew trim buffers | 1.327 | 0.091 | 0.093 | 0.555 | 0.118 |
+| muxes, trunk, root delays, clones, groups | 0.736 | 0.594 | 0.601 | 0.586 | 0.601 |
+| flops | 7.034 | 6.989 | 6.993 | 6.993 | 6.993 |
+| clock gates | 0.353 | 0.349 | 0.350 | 0.350 | 0.350 |
+| all other cells | 0.124 | 0.118 | 0.127 | 0.125 | 0.125 |
+| all instances | 19.474 | 14.738 | 14.814 | 15.440 | 14.894 |
 
 State at this commit: the flow of run 120 routed cleanly, and its ECO met
 setup and hold in four rounds, but two clock pins stayed over the kit's
@@ -133,6 +133,16 @@ against the registers that drive their enables, and three registers of the
 0.15 ns tolerance. So release 1.1 has no final database, no views, no
 sign-off run and no release run yet; `views/`, `runs/layout.png` and the
 table above are release 1.0's.
+
+Run 124 then kept every buffer behind a clock gate at its size, since
+those toggle only with the gate's enable: slowed down, they had pushed the
+gated registers late, and the delays taken out above the gates to mend that
+had made the gates' clock early. At global route it met every clock target
+(skew outside the groups 0.555, 0.253 and 0.492 ns, groups within their
+plans), with setup +0.499 ns and hold +0.042 ns at fast (release 1.0 at
+the same stage: +0.429 and +0.033 ns) and 14.894 mW on the estimate. The
+flow of this commit is run 124's with the two ECO repairs; it has not been
+run past global route.
 
 
 ## Closed and open
