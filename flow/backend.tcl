@@ -250,7 +250,7 @@ proc rename_instance_named_nets {} {
   }
 }
 
-# CLOCK NETWORK HELPERS, shared by the tree stage, the skew schedule and the ECO
+# CLOCK NETWORK PROCEDURES, shared by the tree stage, the skew schedule and the ECO
 proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }

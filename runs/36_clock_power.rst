@@ -314,7 +314,7 @@ the round's own report showed: the old pattern returned the rule and
 ``place12223/X``, the new one both pins. Run 122 was stopped in its fourth
 round, whose functional step read setup +0.105 ns, hold +0.038 ns and the
 one pin still over the limit; with the pattern changed, the ECO must run
-again from routing, which did not fit in this session.
+again from routing, and that run has not been made yet.
 
 Run 123: CI
 -----------
