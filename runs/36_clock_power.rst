@@ -173,15 +173,15 @@ all instances                              19.384  15.918   14.814   14.738
 Clock tree at global route (``scripts/check_clock_tree.tcl`` on the
 estimates; min/mean/max in ns at slow, skew outside the groups):
 
-===========  ======================  ======================  ======================
-clock        1.0 (run 114)           run 121                 run 120
-===========  ======================  ======================  ======================
-clk_core     1.228/2.052/2.325 0.479  1.281/2.135/2.432 0.556  1.270/2.130/2.418 0.595
-clk_cfg      1.932/2.089/2.151 0.219  1.995/2.124/2.223 0.228  2.078/2.237/2.335 0.257
-clk_pe       1.624/1.811/2.060 0.436  1.580/1.811/2.016 0.436  1.537/1.941/2.215 0.679
-loop groups  2.204 to 2.325          2.226 to 2.330          2.342 to 2.418
-sram_early   1.228 to 1.389          1.281 to 1.379          1.270 to 1.386
-===========  ======================  ======================  ======================
+===========  ========================  ========================  ========================
+clock        1.0 (run 114)             run 121                   run 120
+===========  ========================  ========================  ========================
+clk_core     1.228/2.052/2.325, 0.479  1.281/2.135/2.432, 0.556  1.270/2.130/2.418, 0.595
+clk_cfg      1.932/2.089/2.151, 0.219  1.995/2.124/2.223, 0.228  2.078/2.237/2.335, 0.257
+clk_pe       1.624/1.811/2.060, 0.436  1.580/1.811/2.016, 0.436  1.537/1.941/2.215, 0.679
+loop groups  2.204 to 2.325            2.226 to 2.330            2.342 to 2.418
+sram_early   1.228 to 1.389            1.281 to 1.379            1.270 to 1.386
+===========  ========================  ========================  ========================
 
 Timing at global route, setup at slow and hold at slow and fast: release
 1.0 +0.429, +0.132 and +0.033 ns; run 121 +0.337, +0.108 and +0.050 ns;

@@ -97,10 +97,10 @@ almost every level and for every delay that it added, every leaf was an
 kept and the RTL, synthesized netlist and placement unchanged.
 
 Its flow builds the tree as before, then takes every tree, leaf and delay
-buffer down one size where its output edge at slow is faster than a bound
-(0.07 ns at the leaves, 0.09 ns above), and trims skew by delaying a whole
+buffer outside the gated subtrees down one size where its output edge at
+slow is faster than a bound (0.07 ns at the leaves, 0.09 ns above), and trims skew by delaying a whole
 early subtree at its highest net. The record (`runs/36_clock_power.rst`,
-runs 115 to 122) has the probes, the trials judged at the tree stage and at
+runs 115 to 124) has the probes, the trials judged at the tree stage and at
 global route, and the one given up (delays rebuilt from `sg13g2_buf_4`,
 which broke the skew once globally routed). Power by part on
 `scripts/stage_power.tcl`'s estimate (the stage's database and wires at
@@ -132,7 +132,7 @@ against the registers that drive their enables, and three registers of the
 `host_request` group arrived 0.16 to 0.18 ns before their plan, over the
 0.15 ns tolerance. So release 1.1 has no final database, no views, no
 sign-off run and no release run yet; `views/`, `runs/layout.png` and the
-table above are release 1.0's.
+targets table are release 1.0's.
 
 Run 124 then kept every buffer behind a clock gate at its size, since
 those toggle only with the gate's enable: slowed down, they had pushed the
