@@ -148,9 +148,27 @@ set slow_clocks [expr {$mode eq "func" ? [llength [slow_clock_nets 1]] : 0}]
 set setup_met [expr {$mode ne "func" || [worst_slack max] >= $eco_setup_floor}]
 set hold_met [expr {[worst_slack min] >= $eco_hold_floor}]
 set skew_met [expr {!$::env(ECO_TRIM) || [domain_skew] <= $trim_window}]
+
+# GROUPS
+# Every functional round reads the scheduled branches, and one that
+# arrives more than the regroup window before its plan is not met. The
+# clock-slew repair strengthens tree drivers in any round, and in run 120
+# that left three host_request branches 0.16 to 0.18 ns early after the
+# first round, then the only one that regrouped.
+set groups_met 1
+if {$mode eq "func"} {
+  set schedule_steps {}
+  set trim_report_file ${output}_schedule_read.txt
+  source [file join $flow_dir skew_schedule.tcl]
+  set regroup_apply 0
+  set regroup_report_file ${output}_groups_before.txt
+  source [file join $flow_dir regroup.tcl]
+  set groups_met [expr {$regroup_early == 0}]
+  puts "eco: $regroup_early scheduled branches more than [format %.3f $regroup_window] ns before their plan"
+}
 puts "eco: $electrical pins over an electrical limit, $slow_clocks clock nets on a weak driver or with registers apart, over [format %.3f $eco_clock_slew_bound] ns of slew at a register or macro"
 puts [format "eco: setup %.3f ns, hold %.3f ns, floors %.3f and %.3f ns" [worst_slack max] [worst_slack min] $eco_setup_floor $eco_hold_floor]
-if {$setup_met && $hold_met && $skew_met && $electrical == 0 && $slow_clocks == 0} {
+if {$setup_met && $hold_met && $skew_met && $groups_met && $electrical == 0 && $slow_clocks == 0} {
   puts "eco: met on the extracted parasitics"
   file copy -force [file join $build_dir $input.odb] [file join $build_dir $output.odb]
   close [open [file join $build_dir $output.met] w]
@@ -173,9 +191,10 @@ global_route -start_incremental
 # Registers that routing left more than the trim window ahead of the
 # latest one in their domain get a buffer on their own leaf net, and
 # scheduled branches that arrive early are brought back to their plan. This
-# comes before the repair, which then sees the later capture. It runs in
-# the first round only, since each reroute moved the latest sinks later
-# again.
+# comes before the repair, which then sees the later capture. The trim runs
+# in the first round only, since each reroute moved the latest sinks later
+# again; the regroup runs in any round that finds an early branch (GROUPS
+# above).
 if {$::env(ECO_TRIM)} {
   # A buffer in front of a single pin crashed in the placer's legality
   # check (signal 8 in pointOffMacro) until the placer had run once in the
@@ -184,6 +203,14 @@ if {$::env(ECO_TRIM)} {
   set schedule_steps {trim}
   set trim_report_file ${output}_skew_trim.txt
   source [file join $flow_dir skew_schedule.tcl]
+}
+# The branches are brought back to their plan in the first round, and in
+# any later one that finds a branch early.
+if {$::env(ECO_TRIM) || !$groups_met} {
+  if {!$::env(ECO_TRIM)} {
+    detailed_placement
+  }
+  set regroup_apply 1
   set regroup_report_file ${output}_regroup.txt
   source [file join $flow_dir regroup.tcl]
 }

@@ -1,5 +1,6 @@
 # Sourced by the ECO after skew_schedule.tcl, whose schedule and procedures
-# it uses. regroup_report_file names its report.
+# it uses. regroup_report_file names its report. With regroup_apply 0 it
+# only counts the early branches (regroup_early) and adds nothing.
 
 # REGROUP
 # After routing, a branch of a scheduled group that arrives earlier than
@@ -7,6 +8,10 @@
 # of it. Only buffers are added, since the repair that follows must not
 # meet cells deleted behind its back.
 set regroup_window 0.08
+if {![info exists regroup_apply]} {
+  set regroup_apply 1
+}
+set regroup_early 0
 set regroup_report [open [file join $report_dir $regroup_report_file] w]
 foreach entry $schedule {
   lassign $entry group members planned
@@ -22,7 +27,10 @@ foreach entry $schedule {
     set arrival_before [mean_pin_latency $branch]
     set latency $arrival_before
     set stages 0
-    while {$latency ne "" && $latency < $planned - $regroup_window && $stages < 4} {
+    if {$latency eq "" || $latency < $planned - $regroup_window} {
+      incr regroup_early
+    }
+    while {$regroup_apply && $latency ne "" && $latency < $planned - $regroup_window && $stages < 4} {
       add_stage ${group}_regroup $branch [lindex $schedule_cells 0] [centroid $branch]
       incr stages
       set latency [mean_pin_latency $branch]
