@@ -476,9 +476,15 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 rename_instance_named_nets
 write_stage $output.odb
 
-# The report is written last. In one run this call stopped with "invalid
-# command name le" after the check itself had passed, which a fresh session
-# did not repeat.
-if {[catch {check_antennas -report_file [file join $report_dir ${output}_antennas.rpt]} message]} {
-  puts "eco: antenna report not written: $message"
-}
+# The report is written last, from the checker's own summary. Called with
+# -report_file, check_antennas twice left the session's script damaged
+# once the database was written ("invalid command name le" in one run,
+# "invalid command name _antennas.rpt]}" in run 125, a line past the end of
+# this file), and the second time the session stopped with an error.
+utl::teeStringBegin
+set antenna_nets [check_antennas]
+set antenna_summary [utl::teeStringEnd]
+set antenna_report [open [file join $report_dir ${output}_antennas.rpt] w]
+puts $antenna_report [string trim $antenna_summary]
+close $antenna_report
+puts "eco: $antenna_nets nets over an antenna ratio after the last reroute"
