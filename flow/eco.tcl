@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] backend.tcl]
 
 set step $::env(ECO_STEP)
-set input $::env(ECO_INPUT)
+# Named eco_input, since skew_schedule.tcl, sourced below, sets input.
+set eco_input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 
 # Extraction runs in a session of its own, because it drops the router's
@@ -9,8 +10,8 @@ set output $::env(ECO_OUTPUT)
 # (DRT-1010, non-orthogonal wire).
 if {$step eq "extract"} {
   load_corners {slow fast}
-  read_db [file join $build_dir $input.odb]
-  extract_corners $input {slow fast}
+  read_db [file join $build_dir $eco_input.odb]
+  extract_corners $eco_input {slow fast}
   exit
 }
 if {$step ne "repair"} {
@@ -21,13 +22,13 @@ if {$step ne "repair"} {
 # timed with the functional paths. The shift round reads the shift
 # constraints and mends hold alone.
 set mode $::env(ECO_MODE)
-load_routed_stage $input.odb {slow fast} $mode
+load_routed_stage $eco_input.odb {slow fast} $mode
 if {$mode eq "func"} {
   unset_case_analysis [get_ports scan_en]
 }
 set block [ord::get_db_block]
 foreach corner {slow fast} {
-  read_spef -corner $corner [file join $build_dir ${input}_$corner.spef]
+  read_spef -corner $corner [file join $build_dir ${eco_input}_$corner.spef]
 }
 report_stage_timing ${output}_before
 
@@ -170,7 +171,7 @@ puts "eco: $electrical pins over an electrical limit, $slow_clocks clock nets on
 puts [format "eco: setup %.3f ns, hold %.3f ns, floors %.3f and %.3f ns" [worst_slack max] [worst_slack min] $eco_setup_floor $eco_hold_floor]
 if {$setup_met && $hold_met && $skew_met && $groups_met && $electrical == 0 && $slow_clocks == 0} {
   puts "eco: met on the extracted parasitics"
-  file copy -force [file join $build_dir $input.odb] [file join $build_dir $output.odb]
+  file copy -force [file join $build_dir $eco_input.odb] [file join $build_dir $output.odb]
   close [open [file join $build_dir $output.met] w]
   exit
 }
