@@ -356,3 +356,38 @@ the same stage) with more setup and hold margin than release 1.0 had
 there, and meets every clock target, where run 120 did not. The change is
 kept. It has not been routed yet: the next run is the whole flow of this
 commit, whose ECO also carries the two repairs above.
+
+Run 125: regrouping in every round, tried on run 120's routed layout
+--------------------------------------------------------------------
+
+Run 120 had regrouped the scheduled branches in its first ECO round only,
+and its later rounds' clock-slew repair, which strengthened tree drivers,
+left three ``host_request`` registers 0.16 to 0.18 ns early. The ECO now
+reads every scheduled branch in each functional round, counts a round as
+unmet while a branch arrives more than the regroup window (0.08 ns) before
+its plan, and regroups such branches in that round too
+(``flow/eco.tcl``, groups; ``flow/regroup.tcl``). Run 125 ran one
+functional round of that ECO, at 3 threads, on run 120's round-4 database
+and its extraction:
+
+* It counted 4 of the 13 branches early and added stages in front of them:
+  ``host_request`` 2.190, 2.194 and 2.172 ns to 2.286, 2.290 and 2.361 ns
+  (plan 2.35 ns), and one ``sram_early`` macro 1.266 to 1.352 ns (plan
+  1.4 ns), on the round's own timing before the reroute.
+* The clock fanout repair found both nets over the limit this time
+  (``clknet_0_u_deadline.g_entry[7].field_clk`` and
+  ``clknet_5_15__leaf_clk_pe_m_regs``) and gave each a copy of its driver,
+  since the pattern of the report of violators is mended.
+* The round rerouted 81 nets and wrote its database. Its last command, the
+  antenna report (``check_antennas -report_file``), then stopped the
+  session with ``invalid command name "_antennas.rpt]}"`` on a line past
+  the end of ``flow/eco.tcl``: the session's script had been damaged after
+  the check. The same call had stopped one earlier run with ``invalid
+  command name le``, which the ECO had only caught. A stopped session fails
+  its round, so the report is now written from the checker's printed
+  summary (``utl::teeStringBegin``), which read ``Found 0 net
+  violations`` on the round's database.
+
+Both changes were made before the ECO of run 126 started; its tree,
+repair and routing stages were already done, and their inputs are the
+same in both commits.
