@@ -391,3 +391,85 @@ and its extraction:
 Both changes were made before the ECO of run 126 started; its tree,
 repair and routing stages were already done, and their inputs are the
 same in both commits.
+
+Run 126: the whole flow, routed, and its first ECO
+--------------------------------------------------
+
+Run 126 is the make of run 124's tree and routing stages with the ECO
+changes tried in run 125, from run 114's placement (stages 1 to 6 copied from
+run 114's build folder, content unchanged) at the flow's own thread
+counts (8 to placement, 12 after). The ECO commits (``9a3e180`` and
+``e337e2b``) came into its clone before its ECO stage began; the inputs of
+the tree, repair and routing stages are the same in them as in ``7c10ce2``.
+
+* Tree stage 06:19 to 06:39: sizing took 563 buffers down, as in run 124.
+  Global route at 06:47: setup +0.499 ns at slow, hold +0.042 ns at fast,
+  no overflow, the same figures as run 124.
+* Detailed routing from 06:47 to 07:13, 26 minutes, no violation.
+* Power on the routed database before the ECO (``scripts/stage_power.tcl``
+  on ``10_route.odb`` with its slow extraction, capacitance unit back at
+  1 pF, and run 114's activity): 14.923 mW. By part::
+
+      tree buffers above the leaves         2.835  (buf_16 1,778, buf_8 117)
+      leaf buffers                          2.987
+      balancing delays                      0.923
+      skew trim buffers                     0.116
+      muxes, trunk, root delays, clones     0.599
+      flops                                 6.992
+      clock gates                           0.350
+      all other cells                       0.123
+      clock network buffers and muxes       7.459  (release 1.0: 11.963)
+      all instances                        14.923  (release 1.0: 19.474)
+
+* ECO, first try. Each functional round prints the timing of its fresh
+  extraction before it repairs (setup at slow, hold at fast):
+
+  ======  ===================================  =====  =====================================================
+  round   functional, before repair            shift  what the round did
+  ======  ===================================  =====  =====================================================
+  1       setup +0.077 ns, hold +0.025 ns      met    trim of 38 stages (buf_4 18, buf_2 17, buf_16 2,
+                                                      buf_8 1), one ``sram_early`` branch regrouped, about
+                                                      20 clock drivers upsized for slew
+  2       setup -0.044 ns, hold +0.009 ns      met    three ``host_request`` branches at 2.244 to 2.267 ns,
+                                                      regrouped to 2.338 to 2.363 ns (plan 2.35 ns)
+  3       met: setup +0.217 ns, hold +0.040 ns -      stopped while copying its database
+  ======  ===================================  =====  =====================================================
+
+  The third round stopped with a failed ``file copy``: ``flow/skew_schedule.tcl``,
+  which every functional round now sources, sets a global ``input`` to its
+  file channel, and the ECO kept its input database's name in a variable of
+  the same name. The ECO now names it ``eco_input`` (commit ``5ae945d``).
+* The ECO was started again at 07:55 with that change. The machine was
+  shut down at about 08:10, in its first round, and the build folder,
+  which lay outside the repository, was lost with it; run 126 has no final
+  database.
+
+Setup came back to +0.217 ns in the met round, against release 1.0's
++0.352 ns; the path behind that figure was not read before the run was
+lost.
+
+Run 127: the make of 7131463 from an empty build folder
+-------------------------------------------------------
+
+``make final`` of commit ``7131463`` on a clean clone with an empty build
+folder, at 8 threads to placement and 12 after, from 14:11 to 14:54.
+Placement ended at 14:16, the tree stage at 14:26 (563 buffers sized
+down), global route at 14:30 with setup +0.499 ns at slow, hold +0.042 ns
+at fast and no overflow (the figures of runs 124 and 126). Detailed routing
+ended with no violation and no antenna violation. The ECO's rounds printed
+the lines of run 126's first try (round 1: one scheduled branch early,
+setup +0.077 ns and hold +0.025 ns before repair, 765 nets rerouted;
+round 2: three branches early, setup -0.044 ns and hold +0.009 ns before
+repair, 108 nets rerouted) and met in round 3: no scheduled branch early,
+no pin over a limit, setup +0.217 ns and hold +0.040 ns functional, hold
++0.033 ns in shift. The final stage wrote the database, the three
+extractions and the GDS. The clock-tree check, the hold-area check, the
+power estimate and the views were not run on it before the work stopped.
+
+Run 128: CI
+-----------
+
+``.ci/run`` of commit ``7131463`` on a clean clone with an empty HOME and an
+empty build folder passed in 348 s, on an otherwise quiet machine beside
+the first stages of run 127. The last landing's CI, of commit ``7c10ce2``,
+passed in 813 s.

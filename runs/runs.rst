@@ -137,6 +137,10 @@ holds.
    122, 05:25, "ECO of 5ca2414 again from run 120's routed database, with the clock fanout repair; stopped in round 4 with one clock pin over the fanout limit, unseen by the violator pattern", 16, n/r, +0.105, 0, +0.038, 0, 0, n/r, n/r, `36 <36_clock_power.rst>`_
    123, 05:38, "CI of 77f837b (.ci/run, empty HOME), passed in 753 s", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `36 <36_clock_power.rst>`_
    124, 06:00, "clock-tree trial H: run 120's flow with gated subtrees kept at their size; global route, every clock target met", 16, n/r, +0.499, 0, +0.042, 0, -, n/r, n/r, `36 <36_clock_power.rst>`_
+   125, before 07:16, "ECO groups test on run 120's round-4 database: one functional round, 4 early branches regrouped, both clock nets over the fanout limit given a copy of their driver; stopped at the antenna report", 16, n/r, n/r, n/r, n/r, n/a, n/r, n/r, n/r, `36 <36_clock_power.rst>`_
+   126, 08:10, "flow of 7c10ce2's tree from run 114's placement: tree, routing, ECO met in round 3 and stopped copying its database; ECO again, lost with the machine in its first round", 16, n/r, +0.217, 0, +0.040, 0, 0, n/r, n/r, `36 <36_clock_power.rst>`_
+   127, 14:54, "make final of 7131463 from an empty build folder: every stage to the final database, ECO met in round 3; clock targets, power and views not read", 16, n/r, +0.217, 0, +0.040, 0, 0, n/r, n/r, `36 <36_clock_power.rst>`_
+   128, 14:17, "CI of 7131463 (.ci/run, empty HOME), passed in 348 s", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `36 <36_clock_power.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are

@@ -107,43 +107,53 @@ which broke the skew once globally routed). Power by part on
 typical, with release 1.0's workload activity; on 1.0's final database it
 reads 19.473 mW against the sign-off's 19.474 mW), in mW:
 
-| part | 1.0, sign-off (run 114) | run 120, tree stage | run 120, global route | run 120, routed, ECO round 4 | run 124 (this commit's tree), global route |
-| --- | --- | --- | --- | --- | --- |
-| tree buffers above the leaves | 3.991 | 2.683 | 2.716 | 2.903 | 2.808 |
-| leaf buffers | 3.911 | 3.003 | 2.984 | 2.962 | 2.969 |
-| balancing delays | 1.998 | 0.912 | 0.949 | 0.966 | 0.929 |
-| skew trim buffers | 1.327 | 0.091 | 0.093 | 0.555 | 0.118 |
-| muxes, trunk, root delays, clones, groups | 0.736 | 0.594 | 0.601 | 0.586 | 0.601 |
-| flops | 7.034 | 6.989 | 6.993 | 6.993 | 6.993 |
-| clock gates | 0.353 | 0.349 | 0.350 | 0.350 | 0.350 |
-| all other cells | 0.124 | 0.118 | 0.127 | 0.125 | 0.125 |
-| all instances | 19.474 | 14.738 | 14.814 | 15.440 | 14.894 |
+| part | 1.0, sign-off (run 114) | run 120, tree stage | run 120, global route | run 120, routed, ECO round 4 | run 124 (this commit's tree), global route | run 126 (same tree), routed, before the ECO |
+| --- | --- | --- | --- | --- | --- | --- |
+| tree buffers above the leaves | 3.991 | 2.683 | 2.716 | 2.903 | 2.808 | 2.835 |
+| leaf buffers | 3.911 | 3.003 | 2.984 | 2.962 | 2.969 | 2.987 |
+| balancing delays | 1.998 | 0.912 | 0.949 | 0.966 | 0.929 | 0.923 |
+| skew trim buffers | 1.327 | 0.091 | 0.093 | 0.555 | 0.118 | 0.116 |
+| muxes, trunk, root delays, clones, groups | 0.736 | 0.594 | 0.601 | 0.586 | 0.601 | 0.599 |
+| flops | 7.034 | 6.989 | 6.993 | 6.993 | 6.993 | 6.992 |
+| clock gates | 0.353 | 0.349 | 0.350 | 0.350 | 0.350 | 0.350 |
+| all other cells | 0.124 | 0.118 | 0.127 | 0.125 | 0.125 | 0.123 |
+| all instances | 19.474 | 14.738 | 14.814 | 15.440 | 14.894 | 14.923 |
 
-State at this commit: the flow of run 120 routed cleanly, and its ECO met
-setup and hold in four rounds, but two clock pins stayed over the kit's
-fanout limit of 8, where antenna diodes had joined three buffers on long
-clock nets; the ECO now copies such a net's driver. Run 122 ran the ECO
-again with that repair and showed that a fault in reading the report of
-violators hid one of the two pins, which is now mended; the ECO has not
-been run since. On run 120's last routed database the goal held by
-0.06 mW on the estimate above, setup kept +0.103 ns against 1.0's
-+0.352 ns, since the clock gates' own tree came out 0.28 ns earlier
-against the registers that drive their enables, and three registers of the
-`host_request` group arrived 0.16 to 0.18 ns before their plan, over the
-0.15 ns tolerance. So release 1.1 has no final database, no views, no
-sign-off run and no release run yet; `views/`, `runs/layout.png` and the
-targets table are release 1.0's.
+State at this commit: run 124 kept every buffer behind a clock gate at its
+size, since those toggle only with the gate's enable: slowed down, they had
+pushed the gated registers late, and the delays taken out above the gates
+to mend that had made the gates' clock early against the registers that
+drive their enables, which had cost run 120 its setup margin. At global
+route it met every clock target (skew outside the groups 0.555, 0.253 and
+0.492 ns, groups within their plans), with setup +0.499 ns and hold
++0.042 ns at fast (release 1.0 at the same stage: +0.429 and +0.033 ns)
+and 14.894 mW on the estimate. The ECO now also copies the driver of a
+clock net over the kit's fanout limit, and regroups, in every functional
+round, any scheduled branch that arrives more than 0.08 ns before its
+plan; a round is not met while one does.
 
-Run 124 then kept every buffer behind a clock gate at its size, since
-those toggle only with the gate's enable: slowed down, they had pushed the
-gated registers late, and the delays taken out above the gates to mend that
-had made the gates' clock early. At global route it met every clock target
-(skew outside the groups 0.555, 0.253 and 0.492 ns, groups within their
-plans), with setup +0.499 ns and hold +0.042 ns at fast (release 1.0 at
-the same stage: +0.429 and +0.033 ns) and 14.894 mW on the estimate. The
-flow of this commit is run 124's with the two ECO repairs; it has not been
-run past global route.
+Run 126 made that flow from release 1.0's placement: global route as in
+run 124, detailed routing with no violation, and 14.923 mW on the routed
+database before the ECO (clock network 7.459 mW, release 1.0: 11.963 mW).
+Its ECO regrouped one `sram_early` and three `host_request` branches and
+met setup and hold in its third round (+0.217 ns and +0.040 ns on that
+round's extraction, against 1.0's +0.352 ns and +0.038 ns at sign-off),
+then stopped on a variable name, now mended; its second try was lost with
+the machine, build folder included. Run 127, the make of commit `7131463`
+from an empty build folder, rebuilt the same tree and global route
+(563 buffers sized down; setup +0.499 ns, hold +0.042 ns, no overflow)
+and went on to its final database at 14:54: routing with no violation,
+the same ECO rounds as run 126 (met in round 3, setup +0.217 ns and hold
++0.040 ns functional, hold +0.033 ns in shift) and the GDS. Its clock
+targets, power and views have not been read from that database yet.
 
+So release 1.1 has no final database, no views, no sign-off run and no
+release run yet; `views/`, `runs/layout.png` and the targets table are
+release 1.0's. What is left: the ECO to its end on this flow, the clock
+targets and power on the final database, the committed views and picture,
+one `make signoff` with `--record`, and one release run with `--release`
+from an empty build folder. The record of every run is in
+`runs/36_clock_power.rst`.
 
 ## Closed and open
 
@@ -197,8 +207,8 @@ Closed:
   scan and the views with the closing run's figures, which the release run
   repeats.
 
-- CI time: the landing of commit `218f141` passed CI in 695 s, within
-  the aim of about 20 minutes, with the bench built as one process for each
+- CI time: the landing of commit `7c10ce2` passed CI in 813 s (the
+  landing of `218f141` in 695 s), within the aim of about 20 minutes, with the bench built as one process for each
   test (`runs/35_bench_processes.rst`).
 
 Open:
@@ -243,7 +253,8 @@ lock, design, bench, coverage and mutant checks on the RTL, the flow
 through detailed placement with the floorplan, scan and constraint checks
 (each also on a bad input that must fail), the early sign-off run on the
 placed database, and the own TMR and reset checks. CI passed on the
-landing of commit `218f141` in 695 s. The bench's simulations took 77 s in
+landing of commit `7c10ce2` in 813 s, and in 348 s on a clean clone of
+`7131463` on a quiet machine (run 128). The bench's simulations took 77 s in
 release 1.0's release run and 92 s in run 112, against an aim of 40 s.
 
 Other targets:
