@@ -473,3 +473,42 @@ Run 128: CI
 empty build folder passed in 348 s, on an otherwise quiet machine beside
 the first stages of run 127. The last landing's CI, of commit ``7c10ce2``,
 passed in 813 s.
+
+Run 129: the make of 1ce6d2f on a new machine
+---------------------------------------------
+
+The machine was replaced after run 127, and its build folder with it.
+``make backend THREADS=8 BACKEND_THREADS=12`` of commit ``1ce6d2f`` (the
+flow of ``7131463`` with documents added) on a clean clone with an empty
+build folder ran from 16:34 to 17:21 on an otherwise quiet machine:
+placement at 16:38, the tree stage at 16:47 (563 buffers sized down),
+global route at 16:51 (setup +0.499 ns, hold +0.042 ns, no overflow),
+detailed routing at 17:02, the ECO at 17:17, the final database at 17:18
+and the views at 17:21. Every ECO round printed run 127's lines (round 1:
+setup +0.077 ns and hold +0.025 ns before repair, one branch regrouped,
+9 nets split for fanout, one clock driver copied; round 2: setup
+-0.044 ns and hold +0.009 ns, three branches regrouped, 108 nets
+rerouted; round 3 met at setup +0.217 ns and hold +0.040 ns, +0.033 ns in
+shift).
+
+``scripts/check_clock_tree.tcl`` on the final database with the slow
+extraction::
+
+    group             members     min     max  planned
+    sram_early              7   1.341   1.435    1.400
+    copy_log_request        1   2.486   2.486    2.350
+    host_request            7   2.353   2.396    2.350
+    clock      sinks     min    mean     max    skew
+    clk_core    5966   1.341   2.176   2.486   0.581
+    clk_cfg      685   2.120   2.340   2.440   0.321
+    clk_pe      2037   1.811   2.072   2.226   0.415
+    PASS: clock tree: every sink at most 2.7 ns, skew at most 0.6 ns, groups within 0.15 ns
+
+``scripts/check_hold_area.tcl``: 1,197 ``sg13g2_dlygate4sd3_1``,
+19,547 um2 of 991,932 um2, 1.97% (PASS, under 8%).
+
+Against release 1.0 (run 114) the ``clk_core`` skew outside the groups rose
+from 0.493 to 0.581 ns and ``copy_log_request`` sits 0.136 ns late
+against 0.056 ns, both inside their limits with less room; insertion
+stays under 2.7 ns with 0.21 ns to spare. ``make update-views`` copied the
+LEF (unchanged), the three Liberty views and the picture.

@@ -141,6 +141,7 @@ holds.
    126, 08:10, "flow of 7c10ce2's tree from run 114's placement: tree, routing, ECO met in round 3 and stopped copying its database; ECO again, lost with the machine in its first round", 16, n/r, +0.217, 0, +0.040, 0, 0, n/r, n/r, `36 <36_clock_power.rst>`_
    127, 14:54, "make final of 7131463 from an empty build folder: every stage to the final database, ECO met in round 3; clock targets, power and views not read", 16, n/r, +0.217, 0, +0.040, 0, 0, n/r, n/r, `36 <36_clock_power.rst>`_
    128, 14:17, "CI of 7131463 (.ci/run, empty HOME), passed in 348 s", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `36 <36_clock_power.rst>`_
+   129, 17:21, "make backend of 1ce6d2f from an empty build folder on a new machine: the figures of run 127 to the final database, clock-tree and hold-area checks passed, views written", 16, n/r, +0.217, 0, +0.040, 0, 0, n/r, n/r, `36 <36_clock_power.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are
@@ -199,12 +200,12 @@ here.
 Layout
 ------
 
-``layout.png`` is the routed design of run 106 (final database of the
-closing run), drawn by ``scripts/unit_picture.py`` (``make views``) with
-the standard cells coloured by unit, the SRAM macros in dark grey and the
-TopMetal1 straps as thin lines, and reduced to 64 colors by
-``make update-views``. The release runs' final databases (runs 110 and
-114) are the same, and the pictures they drew equal run 106's byte for
-byte.
+``layout.png`` is the routed design of run 129 (final database of
+release 1.1's flow), drawn by ``scripts/unit_picture.py`` (``make views``)
+with the standard cells coloured by unit, the SRAM macros in dark grey and
+the TopMetal1 straps as thin lines, and reduced to 64 colors by
+``make update-views``. Release 1.0's picture, of run 106 and equal byte for
+byte to those of its release runs (runs 110 and 114), is the file at its
+commit.
 
 .. image:: layout.png
