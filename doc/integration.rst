@@ -21,9 +21,15 @@ its commit.
 
 Release 1.1 (clock power, run record *Clock power*) keeps the RTL, the
 pins, the outline, the placement and the scan chains of 1.0, and changes
-the clock tree and what the ECO adds. Its flow has not yet given a final
-database, and it has no sign-off. ``views/`` holds release 1.0's views, and
-every figure here is release 1.0's.
+the clock tree and what the ECO adds. Its sign-off run (run 130, ``make
+signoff`` of commit ``33add7c`` on the final database of run 129, which was
+made from an empty build folder) ended ``SIGNOFF PASS``; its release run
+has not been made yet. ``views/`` holds release 1.1's views. Where a
+figure depends on the clock tree (supply drop, clocks, port budgets,
+signal integrity), it is given for 1.1 (run 130) beside 1.0's. The
+outline, pins, supply straps and scan chains are the same in both: the
+LEF that ``make views`` wrote in run 129 equals 1.0's byte for byte, and
+the own scan check counted the chains below on run 129's database.
 
 The outline, pins, supply straps and scan chains are printed from a final
 database by::
@@ -138,17 +144,19 @@ Static IR drop is limited to 3% per rail (the requirements' target, and our
 sign-off limit). The chip's drop down to our straps adds to the drop inside
 the block, so the two levels share the 3%. Sign-off measures our part with
 ideal supplies on the 78 TopMetal1 pin shapes of each rail, at the power of
-the testbench's workload run (19.47 mW at typical, 12.35 mW of it in the
-clock, about 16 mA at 1.2 V). In the closing run it read:
+the testbench's workload run (release 1.0: 19.47 mW at typical, 12.35 mW
+of it in the clock, about 16 mA at 1.2 V; release 1.1: 15.28 mW, of which
+7.82 mW in the clock network's buffers and muxes, about 13 mA). It read:
 
-=====  ==========  =======
-rail   drop        share
-=====  ==========  =======
-VSS    1.49 mV     0.124%
-VDD    1.08 mV     0.090%
-=====  ==========  =======
+=====  ======================  ======================
+rail   1.0 (closing run)       1.1 (run 130)
+=====  ======================  ======================
+VSS    1.49 mV, 0.124%         1.27 mV, 0.106%
+VDD    1.08 mV, 0.090%         0.95 mV, 0.079%
+=====  ======================  ======================
 
-We therefore take 0.13% of each rail's 3% and leave 2.87% to the chip, from
+We therefore take 0.13% of each rail's 3%, which covers both releases,
+and leave 2.87% to the chip, from
 its supply pads down to our straps and along them, since the straps
 themselves were held ideal. Our own sign-off still checks the block against
 the whole 3%, so this split holds only as long as our figure stays where it
@@ -203,19 +211,22 @@ and 0.5 ns on ``clk_cfg``, hold 0.05 ns on both), which is the requirements'
 3% of the period and 50 ps.
 
 How much offset the layout would take is shown by the worst slacks between
-the two domains, as the closing run's sign-off recorded them per endpoint.
+the two domains, as the sign-off recorded them per endpoint
+(``scripts/integration_slacks.py`` on the sign-off folder).
 
-======================  ===========  ==========
-paths                   setup, slow  hold, fast
-======================  ===========  ==========
-clk_core to clk_cfg     2.540 ns     0.074 ns
-clk_cfg to clk_core     2.101 ns     0.111 ns
-======================  ===========  ==========
+======================  ==================  ==================
+paths                   1.0 (closing run)   1.1 (run 130)
+                        setup / hold        setup / hold
+======================  ==================  ==================
+clk_core to clk_cfg     2.540 / 0.074 ns    2.959 / 0.079 ns
+clk_cfg to clk_core     2.101 / 0.111 ns    1.103 / 0.155 ns
+======================  ==================  ==================
 
-A ``clk_cfg`` edge that arrives later than ``clk_core`` at the pins costs
-hold on the paths into ``clk_cfg`` (0.07 ns left at fast), and one that
-arrives earlier costs hold on the paths into ``clk_core`` (0.11 ns left at
-fast). The
+Setup is at slow and hold at fast. In 1.1, a ``clk_cfg`` edge that arrives
+later than ``clk_core`` at the pins costs hold on the paths into
+``clk_cfg`` (0.079 ns left at fast) and setup on the paths into
+``clk_core`` (1.10 ns left at slow), and one that arrives earlier costs
+hold on the paths into ``clk_core`` (0.155 ns left at fast). The
 chip must therefore deliver the two pins as sinks of one balanced tree, with
 the divider's output aligned to ``clk_core``, and keep any offset between
 them inside these slacks.
@@ -231,30 +242,34 @@ pins and theirs are sinks of one tree with at most 2.7 ns behind each, and
 the chip balances them so that the registers on both sides of a port see the
 same arrival (see Port budgets).
 
-The clock-tree check of the closing run measured at the slow corner, on the
-extracted parasitics of the final database:
+The clock-tree check measured at the slow corner, on the extracted
+parasitics of the final database (release 1.1: run 129's database, which
+run 130 signed off; release 1.0: the closing run):
 
-==========  =====  =========  =========  =========  ===================
-clock       sinks  min (ns)   mean (ns)  max (ns)   skew outside groups
-==========  =====  =========  =========  =========  ===================
-clk_core    5,966  1.333      2.135      2.446      0.493 ns
-clk_cfg       685  1.979      2.144      2.223      0.244 ns
-clk_pe      2,037  1.711      1.918      2.135      0.425 ns
-==========  =====  =========  =========  =========  ===================
+==========  =====  ===============================  ===============================
+clock       sinks  1.1: min / mean / max, skew      1.0: min / mean / max, skew
+==========  =====  ===============================  ===============================
+clk_core    5,966  1.341 / 2.176 / 2.486, 0.581 ns  1.333 / 2.135 / 2.446, 0.493 ns
+clk_cfg       685  2.120 / 2.340 / 2.440, 0.321 ns  1.979 / 2.144 / 2.223, 0.244 ns
+clk_pe      2,037  1.811 / 2.072 / 2.226, 0.415 ns  1.711 / 1.918 / 2.135, 0.425 ns
+==========  =====  ===============================  ===============================
 
-The ``clk_core`` sinks include the seven SRAM clock pins, which are clocked
-early on purpose (``sram_early``, 1.333 to 1.420 ns against a planned
+Skew is outside the scheduled groups. The ``clk_core`` sinks include the
+seven SRAM clock pins, which are clocked early on purpose (``sram_early``,
+1.341 to 1.435 ns in 1.1 and 1.333 to 1.420 ns in 1.0, against a planned
 1.4 ns) and set its minimum. The plan's mean of 2.0 ns is only a floor for
 the tree stage. In the closing run the ``clk_core`` tree came out at a mean
 of 2.241 ns on the stage's estimates, ``clk_cfg`` was brought up to it, and
 the routed block reads the means above. The Liberty views carry each clock
 pin's shortest and longest tree path per corner. At slow, for a rising edge,
-they read 1.307 to 2.426 ns on ``clk_core``, 1.952 to 2.203 ns on
-``clk_cfg`` and 1.688 to 2.112 ns on ``clk_pe`` (closing run).
+release 1.1's read 1.313 to 2.468 ns on ``clk_core``, 2.091 to 2.423 ns on
+``clk_cfg`` and 1.788 to 2.203 ns on ``clk_pe`` (1.0's: 1.307 to 2.426,
+1.952 to 2.203 and 1.688 to 2.112 ns).
 
 The skew schedule (``skew/frgw_skew_schedule.csv``) lists each offset group
 with its members, its planned latency at the slow corner, the latency
-measured on the release run and its reason. The chip's tree does not need to
+measured on release 1.1's final database (runs 129 and 130) and its
+reason. The chip's tree does not need to
 know the groups. Every timing arc of the Liberty views counts from the clock
 pin and includes the tree behind it.
 
@@ -284,17 +299,24 @@ Each budget counts from the mean clock arrival at the block's registers. The
 constraints name, for each clock, the register clock pin nearest that mean
 at every corner as the reference pin of their input and output delays, and
 the far end is built to the same arrival. The arrivals at those
-reference pins in the closing run's sign-off, and how far the port
-registers stood from them at slow, were:
+reference pins in release 1.1's sign-off (run 130), and how far the port
+registers stood from the mean at slow, were:
 
 =====================  =========  =========  =========  ====================
 clock                  slow (ns)  typ (ns)   fast (ns)  port registers, slow
 =====================  =========  =========  =========  ====================
-clk_core               2.136      1.381      0.948      within 0.128 ns
-clk_cfg                2.145      1.419      1.002      within 0.105 ns
-clk_pe                 1.916      1.263      0.881      within 0.100 ns
-scan_clk, shift        2.358      1.518      1.043      within 0.295 ns
+clk_core               2.177      1.392      0.938      within 0.224 ns
+clk_cfg                2.340      1.517      1.044      within 0.221 ns
+clk_pe                 2.074      1.347      0.924      within 0.154 ns
+scan_clk, shift        2.945      1.842      1.214      within 0.339 ns
 =====================  =========  =========  =========  ====================
+
+The functional rows are the arrivals at the reference registers
+(``scripts/integration_slacks.py``), the shift row the sign-off's mean
+arrival at the port registers. Release 1.0's closing run read 2.136,
+2.145, 1.916 and 2.358 ns at slow, within 0.128, 0.105, 0.100 and
+0.295 ns. The chip's far end must be built to the arrivals of the release
+that it integrates.
 
 The outside budget is the maximum input and output delay. The minimum delay
 is 0 ns both ways. What is left inside is the period less the outside budget
@@ -335,13 +357,15 @@ budget is short because the switch abuts the north edge, and the bus-driver
 budget covers the route to the pad ring. Every fabric and bus-driver port is
 registered next to its pin with no logic in between, except
 ``fab_out_ready``, which advances the egress output buffer directly. Its path
-met the 4.783 ns with 0.663 ns to spare at slow (closing run). ``fr_a_rxd``
+met the 4.783 ns with 0.488 ns to spare at slow in 1.1 (run 130; 1.0:
+0.663 ns). ``fr_a_rxd``
 and ``fr_b_rxd`` enter two-flop synchronizers, so their budget only bounds
 the wire to the first stage.
 
 With a minimum delay of 0 ns, hold at our inputs rests on the far end's
-clock arriving no earlier than our reference. The tightest input in the
-closing run was ``fab_in_data[18]``, with 0.057 ns of hold slack at fast.
+clock arriving no earlier than our reference. The tightest input in 1.1
+was ``fab_in_data[3]``, with 0.102 ns of hold slack at fast (run 130; in
+1.0, ``fab_in_data[18]`` with 0.057 ns).
 
 The reset pins have no budget. The constraints bound the wire from each
 reset pin to its synchronizers to 8.333 ns and cut its hold. In functional
@@ -433,7 +457,8 @@ chain   domain      flops
 
 That is all 8,681 flops. A load of the longest chain takes 1,192
 ``scan_clk`` cycles, 47.7 us at 25 MHz. The scan shift simulation through
-all eight chains passed on the closing run's final database.
+all eight chains passed on the closing run's final database, and on run
+129's (release 1.1) in run 130.
 
 In shift the tester holds:
 
@@ -457,7 +482,7 @@ Hand-off views
 
 ``make views``, which ``make backend`` and ``make signoff`` include, builds
 the views from the final database into ``build/views/``. The LEF and the
-three Liberty files of the closing run were copied into ``views/`` by
+three Liberty files of release 1.1 (run 129) were copied into ``views/`` by
 ``make update-views`` and are committed there. Every sign-off run compares
 them with the ones it rebuilds, the LEF exactly and the Liberty figures
 within 1%. The GDS, netlist and SPEF are not committed.
@@ -537,14 +562,27 @@ What the signed-off block of release 1.0 leaves for it (run 114):
   0.244 ns (``clk_cfg``) and 0.425 ns (``clk_pe``) against 0.6 ns, and
   123 ps of slew at the worst register clock pin at typical.
 
+What release 1.1 leaves for it (run 130):
+
+* setup: +0.217 ns at slow in the functional mode. The worst path runs
+  from ``u_deadline.g_entry[14].state[1]`` to
+  ``u_tx_sched_b.receive_left[5]`` through an ``sg13g2_nor4_1`` on 77 fF
+  (2.03 ns of slew, 1.73 ns of delay) and an ``sg13g2_nand3b_1`` on 56 fF
+  (0.99 ns of slew, 1.34 ns of delay). 1.0's worst path above reads
+  +0.249 ns;
+* hold: +0.040 ns at fast in both modes;
+* clock skew outside the scheduled groups: 0.581 ns (``clk_core``),
+  0.321 ns (``clk_cfg``) and 0.415 ns (``clk_pe``) against 0.6 ns, and
+  112 ps of slew at the worst register clock pin at typical.
+
 The chip's own analysis must cover at least: the delta delay on the
 block's clock trees, since a change of skew between launch and capture
 registers comes straight off the hold slack above; the delta delay on the
 slowest setup paths, such as the one above; and glitches on the
 asynchronous resets, the clock-gate enables and the clock mux selects.
-The clock tree of release 1.1 is built from smaller buffers, mostly
-``sg13g2_buf_4`` at its leaves, whose slower edges are more exposed; its
-figures follow with its sign-off.
+The clock tree of release 1.1 is built from smaller buffers, 331 of its
+349 leaves ``sg13g2_buf_4``, whose slower edges are more exposed, and its
+``clk_core`` skew leaves only 0.019 ns below the 0.6 ns limit.
 
 What rests on estimates
 -----------------------
@@ -556,7 +594,9 @@ What rests on estimates
   an extraction of its own. In the closing run it read the same worst
   setup slack at slow as the flow (0.352 ns) and the same functional hold
   at fast (0.050 ns), and 0.038 ns of hold at fast in shift where the flow
-  read 0.026 ns.
+  read 0.026 ns. In run 130 (release 1.1) it read the flow's setup
+  (0.217 ns) and functional hold (0.040 ns), and 0.040 ns in shift where
+  the flow read 0.033 ns.
 * The power behind the IR-drop figures comes from the workload run without
   cell delays, so glitch power is left out. The drop is static only.
 * DRC treats the SRAM macros as black boxes of the kit, and density was not

@@ -512,3 +512,76 @@ from 0.493 to 0.581 ns and ``copy_log_request`` sits 0.136 ns late
 against 0.056 ns, both inside their limits with less room; insertion
 stays under 2.7 ns with 0.21 ns to spare. ``make update-views`` copied the
 LEF (unchanged), the three Liberty views and the picture.
+
+Run 130: the sign-off of release 1.1
+------------------------------------
+
+``make signoff THREADS=8 BACKEND_THREADS=12`` on commit ``33add7c`` (run
+129's views and picture committed) in the clone of run 129, whose build
+folder every stage found up to date (content stamps unchanged), from 17:34
+to 18:05. Every own check passed, each also failing on its bad input (TMR
+count, TMR upset, four-state reset, scan shift through all eight chains,
+clock tree, hold area), and the sign-off command ended::
+
+    SIGNOFF PASS frgw: 30 passed; not applicable: frozen, levels, faults, record
+
+with the goal ``power_mw`` <= 15.5 among its ``goals`` items. Its figures
+went to ``runs/signoff.csv``: setup +0.217 ns (slow), hold +0.040 ns (fast,
+both modes), power 15.282 mW, cell area 991,932 um2, wire length
+3,589,220 um, the bench's 68 and 66 cycles, 44,282 synthesized cells. From
+its report: clock-pin slew 112 ps at typical, port-register skew 0.224 ns
+functional (``clk_core``, slow) and 0.339 ns in shift, IR drop 0.079%
+(VDD) and 0.106% (VSS), mutants 27 of 30 and 19 of 20, coverage 96.66% of
+lines and 94.92% of branches, DRC with its main and extra rules and LVS
+clean. ``make update-schedule`` then wrote the latencies of the clock-tree
+check (run 129) into the schedule's measured columns.
+
+``make power-breakdown`` on the sign-off's per-instance report::
+
+    part                                               instances  total (mW)  cells
+    tree buffers above the leaves (clkbuf_*)                1895     3.013    buf_16 1808, buf_8 87
+    leaf buffers (clkbuf_leaf_*)                             349     3.010    buf_4 331, buf_8 17, buf_16 1
+    balancing delays (delaybuf_*)                             62     0.959    buf_8 58, buf_16 4
+    skew trim buffers (*_trim_skew*)                          56     0.203    buf_2 22, buf_4 21, buf_8 10, buf_16 3
+    muxes, trunk drivers, root delays, clones, groups        100     0.632
+    flops (sg13g2_sdfrbpq_*)                                8681     6.993
+    clock gates (sg13g2_slgcp_1)                             210     0.350
+    all other cells                                       124368     0.123
+    clock network buffers and muxes, together               2462     7.816    (release 1.0: 11.963)
+    all instances                                         135721    15.282    (release 1.0: 19.474)
+
+Against run 126's routed database before the ECO (14.923 mW, the stage
+estimate) the sign-off reads 0.36 mW more, in the tree buffers above the
+leaves (+0.18), the skew trim (+0.09) and the balancing delays (+0.04):
+the ECO's stronger clock drivers, the copied driver and the regrouped
+branches.
+
+The setup margin was read on run 129's final database with its slow
+extraction, in an openroad session of the flow's own corner set-up
+(``report_checks -format full_clock_expanded``):
+
+* worst path, +0.217 ns: ``u_deadline.g_entry[14].state[1]`` to
+  ``u_tx_sched_b.receive_left[5]``. Launch clock 2.284 ns through
+  ``clkbuf_3_5_0``, ``clkbuf_5_20_0`` (``sg13g2_buf_8``) and
+  ``clkbuf_leaf_121`` (``sg13g2_buf_4``); capture 2.050 ns (early, after
+  derating) through ``clkbuf_3_4_0``, ``clkbuf_5_17_0`` and
+  ``clkbuf_leaf_131`` (``sg13g2_buf_4``); the two part below
+  ``clkbuf_1_1_0_clk_core_m_regs``, and the reconvergence credit is
+  0.151 ns. Below the common point the nominal arrivals are 0.750 and
+  0.742 ns, so the 0.08 ns that the path loses to the clock is the 5% OCV
+  on the unshared tree. The logic takes 7.0 ns, 3.1 ns of it in an
+  ``sg13g2_nor4_1`` on 77 fF and an ``sg13g2_nand3b_1`` on 56 fF.
+* 1.0's worst path, ``u_tx_sched_a.state[1]`` to the enable of
+  ``u_fab_in.g_counter[1].u_counter_gate``, +0.249 ns (1.0: +0.352 ns).
+  Launch clock 2.338 ns, through ``clkbuf_5_19_0`` (``sg13g2_buf_8``) and
+  ``clkbuf_leaf_145_clk_core_m_regs``, now an ``sg13g2_buf_4`` on 37 fF
+  with an 83 ps edge and 0.245 ns of delay (1.0: ``sg13g2_buf_8``, 39 fF,
+  52 ps); the gate's clock 1.506 ns on the ungated tree. The logic ends on
+  the same weak drivers as in 1.0 (``sg13g2_buf_1`` on 162 fF,
+  ``sg13g2_nand2_1`` on 110 fF with 1.37 ns).
+
+1.0's final database was not rebuilt, so its arrivals on these paths were
+not read and the loss is not split between launch and capture. What the
+reading shows is that both paths launch from leaves that the sizing took
+down one or two sizes, and that the sizing bound looks at a buffer's edge
+only, not at the setup slack of the registers below it.

@@ -28,137 +28,155 @@ the units lie where they did in 1.0.
 | release | commit | release run | verdict |
 | --- | --- | --- | --- |
 | 1.0 | `04ba196` | run 114, 21 December 2026, `make signoff SIGNOFF_FLAGS=--release` from an empty build folder (`runs/34_release_run.rst`) | `SIGNOFF PASS frgw: 31 passed` |
-| 1.1 (clock power) | not released | not made | in progress, not signed off (below) |
+| 1.1 (clock power) | the commit that records run 130 (the child of `33add7c`) | not yet made | recorded: `SIGNOFF PASS frgw: 30 passed` with the power goal met (run 130, `make signoff` of commit `33add7c`); the release run is still to come |
 
 A release is named by its commit: a clone of the repository carries no
 tags. Release 1.0 stays buildable from its commit.
 
 ## Targets and results
 
-Figures come from the release run of 1.0 (run 114,
+Two columns of figures. Release 1.0's come from its release run (run 114,
 `runs/34_release_run.rst`): `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of commit `04ba196` with `build/` on an empty
-folder, on 21 December 2026 from 19:48 to 22:23, with the RTL frozen at
-commit `16160f0` and `DEADLINE_ENTRIES` = 16. It built every stage, passed
-every own check and ended `SIGNOFF PASS frgw: 31 passed` with the release
-bars and exit status 0. Its databases, netlists and views equal those of
-the closing run (`runs/33_closing_run.rst`, make of commit `2d9ec89`, runs
-99 to 107, recorded in `runs/signoff.csv`) byte for byte, so every layout
-figure below is the same in both; the bench figures are the release
-run's.
+clean checkout of commit `04ba196` with `build/` on an empty folder, on
+21 December 2026 from 19:48 to 22:23, which ended
+`SIGNOFF PASS frgw: 31 passed` with the release bars. Its databases,
+netlists and views equal those of the closing run (`runs/33_closing_run.rst`,
+make of commit `2d9ec89`) byte for byte. Release 1.1's come from run 130
+(`runs/36_clock_power.rst`): `make signoff` with `--record` on a clean
+checkout of commit `33add7c` on 22 December 2026, 17:34 to 18:05, on the
+build folder of run 129 (the make of commit `1ce6d2f`, whose flow and
+inputs are the same, from an empty build folder), which every stage found
+up to date; it passed every own check and ended
+`SIGNOFF PASS frgw: 30 passed` (the record check is not applicable when a
+run records), and its figures are in `runs/signoff.csv`. Both have the RTL
+frozen at commit `16160f0`, `DEADLINE_ENTRIES` = 16, and the same
+synthesized netlist and placement.
 
 Setup slack is at the slow corner (1.08 V, 125 C) with extracted parasitics,
 5% OCV and 3% setup uncertainty, and hold is judged at every corner in both
 modes.
 
-| target | limit | measured | |
-| --- | --- | --- | --- |
-| clk_core at 120 MHz, setup | slack >= 0 | +0.352 ns (worst endpoint) | met |
-| hold, both modes, every corner | slack >= 0 | +0.050 ns (func, fast), +0.038 ns (shift, fast) | met |
-| electrical (slew, capacitance, fanout) | Liberty and SDC limits | no pin over | met |
-| clock-pin slew at typical | <= 150 ps | 123 ps, 0 of 8,681 register clock pins over | met |
-| port-register skew | <= 0.5 ns | 0.128 ns functional (clk_core, slow), 0.295 ns in shift | met |
-| insertion delay at every sink | <= 2.7 ns | clk_core 2.446 ns, clk_cfg 2.223 ns, clk_pe 2.135 ns | met |
-| skew outside scheduled groups | <= 0.6 ns | clk_core 0.493 ns, clk_cfg 0.244 ns, clk_pe 0.425 ns | met |
-| scheduled groups at slow | within 150 ps of plan | `sram_early` 1.333 to 1.420 ns against 1.4, loop groups 2.300 to 2.406 ns against 2.35 | met |
-| hold buffers | < 8% of cell area | 1.65% | met |
-| static IR drop per rail | <= 3% | 0.090% VDD, 0.124% VSS (static, fed at the 78 TopMetal1 pin shapes of each rail) | met |
-| receive-to-transmit latency, 64 words | <= 70 cycles | 68 | met |
-| copy, 64 words, banks free | <= 66 cycles | 66 | met |
-| mutants | at least 85%, 70% in control | 90% (27 of 30), control 95% (19 of 20) | met |
-| coverage | 90% of lines and branches | 96.66% of lines, 94.92% of branches | met |
-| placed instances | about 32,000 (estimate) | 49,153 placed; plan corrected to about 48,500 at 16 entries (`doc/spec.rst`, Placed size) | estimate |
-| synthesized cells | <= 96,000 | 44,282 | met |
-| die area (outline of the RTL freeze) | <= 2,655,000 um2 | 2,654,803 um2 | met |
-| DRC (kit deck), LVS | clean | no marker (main rules in the release run; the extra rules, which a release of over 10,000 cells leaves out, in the closing run on the same database), LVS clean | met |
-| power, workload run | reported | 19.47 mW | - |
+| target | limit | 1.0 (run 114) | 1.1 (run 130) | 1.1 |
+| --- | --- | --- | --- | --- |
+| clk_core at 120 MHz, setup | slack >= 0 | +0.352 ns | +0.217 ns | met |
+| hold, both modes, every corner | slack >= 0 | +0.050 ns (func, fast), +0.038 ns (shift, fast) | +0.040 ns (func, fast), +0.040 ns (shift, fast) | met |
+| electrical (slew, capacitance, fanout) | Liberty and SDC limits | no pin over | no pin over | met |
+| clock-pin slew at typical | <= 150 ps | 123 ps | 112 ps, 0 of 8,681 register clock pins over | met |
+| port-register skew | <= 0.5 ns functional, <= 1.2 ns in shift | 0.128 ns functional, 0.295 ns in shift | 0.224 ns functional (clk_core, slow), 0.339 ns in shift | met |
+| insertion delay at every sink | <= 2.7 ns | clk_core 2.446, clk_cfg 2.223, clk_pe 2.135 ns | clk_core 2.486, clk_cfg 2.440, clk_pe 2.226 ns | met |
+| skew outside scheduled groups | <= 0.6 ns | 0.493, 0.244, 0.425 ns | 0.581, 0.321, 0.415 ns | met |
+| scheduled groups at slow | within 150 ps of plan | `sram_early` 1.333 to 1.420 ns against 1.4, loop groups 2.300 to 2.406 ns against 2.35 | `sram_early` 1.341 to 1.435 ns, `host_request` 2.353 to 2.396 ns, `copy_log_request` 2.486 ns | met |
+| hold buffers | < 8% of cell area | 1.65% | 1.97% | met |
+| static IR drop per rail | <= 3% | 0.090% VDD, 0.124% VSS | 0.079% VDD, 0.106% VSS | met |
+| receive-to-transmit latency, 64 words | <= 70 cycles | 68 | 68 | met |
+| copy, 64 words, banks free | <= 66 cycles | 66 | 66 | met |
+| mutants | at least 85%, 70% in control | 90% (27 of 30), control 95% (19 of 20) | the same | met |
+| coverage | 90% of lines and branches | 96.66% of lines, 94.92% of branches | the same | met |
+| placed instances | about 32,000 (estimate) | 49,153 | 49,200 (fillers aside); plan corrected to about 48,500 at 16 entries (`doc/spec.rst`, Placed size) | estimate |
+| synthesized cells | <= 96,000 | 44,282 | 44,282 | met |
+| die area (outline of the RTL freeze) | <= 2,655,000 um2 | 2,654,803 um2 | 2,654,803 um2 | met |
+| DRC (kit deck), LVS | clean | no marker, LVS clean | no marker (main and extra rules), LVS clean | met |
+| power, workload run | 1.1 goal <= 15.5 mW | 19.47 mW | 15.28 mW | goal met |
 
 The clock-tree rows come from `scripts/check_clock_tree.tcl` on the final
 database with its extracted slow-corner parasitics, and the hold-buffer row
 from `scripts/check_hold_area.tcl`. The other rows are the sign-off
-command's.
+command's. Release 1.0's DRC ran its main rules in the release run and its
+extra rules, which a release of over 10,000 cells leaves out, in the
+closing run on the same database. Release 1.1's release run is still to
+come; until it repeats these figures, 1.1 is recorded, not released.
 
 The outline of the frozen RTL is a 1.5:1 core of 1,969.44 x 1,311.66 um
-(die 1,989.60 x 1,334.34 um, 2,654,803 um2), 60.15% utilized after routing
-(999,214 um2 of standard cells plus the macros). The requirements'
-estimate of about 32,000 placed instances is not a limit. The design
-places about 48,500 to 49,600 instances at `DEADLINE_ENTRIES` = 16, its
-lowest accepted value, mostly because the logic beside the flops came out
-about twice its planned size. `doc/spec.rst` (Placed size) corrects the
-plan with the count of each unit.
+(die 1,989.60 x 1,334.34 um, 2,654,803 um2). After routing, 1.1 uses
+59.87% of the core (991,932 um2 of standard cells and 554,729 um2 of
+macros; 1.0: 60.15%, 999,214 um2). The requirements' estimate of about
+32,000 placed instances is not a limit. The design places about 48,500 to
+49,600 instances at `DEADLINE_ENTRIES` = 16, its lowest accepted value,
+mostly because the logic beside the flops came out about twice its planned
+size. `doc/spec.rst` (Placed size) corrects the plan with the count of
+each unit.
 
-### Release 1.1 in progress: clock power
+### Release 1.1: clock power
 
 Release 1.0 spent 12.0 of its 19.47 mW in the clock network's buffers and
 muxes: the tree builder took the kit's largest buffer, `sg13g2_buf_16`, for
 almost every level and for every delay that it added, every leaf was an
 `sg13g2_buf_8`, and the skew trim put 176 buffers on the leaf nets of
-`clk_pe`. Release 1.1 aims at 15.5 mW or less on the same workload (a
-`[[goal]]` on `power_mw` in `signoff/frgw.toml`), with every target of 1.0
-kept and the RTL, synthesized netlist and placement unchanged.
+`clk_pe`. Release 1.1 sets a goal of 15.5 mW or less on the same workload
+(a `[[goal]]` on `power_mw` in `signoff/frgw.toml`), with every target of
+1.0 kept and the RTL, synthesized netlist and placement unchanged. Run 130
+read **15.282 mW**, 21.5% below 1.0.
 
 Its flow builds the tree as before, then takes every tree, leaf and delay
 buffer outside the gated subtrees down one size where its output edge at
-slow is faster than a bound (0.07 ns at the leaves, 0.09 ns above), and trims skew by delaying a whole
-early subtree at its highest net. The record (`runs/36_clock_power.rst`,
-runs 115 to 124) has the probes, the trials judged at the tree stage and at
-global route, and the one given up (delays rebuilt from `sg13g2_buf_4`,
-which broke the skew once globally routed). Power by part on
-`scripts/stage_power.tcl`'s estimate (the stage's database and wires at
-typical, with release 1.0's workload activity; on 1.0's final database it
-reads 19.473 mW against the sign-off's 19.474 mW), in mW:
+slow is faster than a bound (0.07 ns at the leaves, 0.09 ns above), keeps
+the buffers behind a clock gate at their size, since those toggle only
+with the gate's enable, and trims skew by delaying a whole early subtree
+at its highest net. The ECO copies the driver of a clock net over the
+kit's fanout limit and regroups, in every functional round, any scheduled
+branch that arrives more than 0.08 ns before its plan. The record
+(`runs/36_clock_power.rst`, runs 115 to 130) has the probes, the trials
+judged at the tree stage and at global route, and the one given up (delays
+rebuilt from `sg13g2_buf_4`, which broke the skew once globally routed).
 
-| part | 1.0, sign-off (run 114) | run 120, tree stage | run 120, global route | run 120, routed, ECO round 4 | run 124 (this commit's tree), global route | run 126 (same tree), routed, before the ECO |
-| --- | --- | --- | --- | --- | --- | --- |
-| tree buffers above the leaves | 3.991 | 2.683 | 2.716 | 2.903 | 2.808 | 2.835 |
-| leaf buffers | 3.911 | 3.003 | 2.984 | 2.962 | 2.969 | 2.987 |
-| balancing delays | 1.998 | 0.912 | 0.949 | 0.966 | 0.929 | 0.923 |
-| skew trim buffers | 1.327 | 0.091 | 0.093 | 0.555 | 0.118 | 0.116 |
-| muxes, trunk, root delays, clones, groups | 0.736 | 0.594 | 0.601 | 0.586 | 0.601 | 0.599 |
-| flops | 7.034 | 6.989 | 6.993 | 6.993 | 6.993 | 6.992 |
-| clock gates | 0.353 | 0.349 | 0.350 | 0.350 | 0.350 | 0.350 |
-| all other cells | 0.124 | 0.118 | 0.127 | 0.125 | 0.125 | 0.123 |
-| all instances | 19.474 | 14.738 | 14.814 | 15.440 | 14.894 | 14.923 |
+Power by part in mW, from the sign-off's per-instance power report
+(`make power-breakdown`, `scripts/power_breakdown.py`) for the two
+sign-off runs, and from `scripts/stage_power.tcl`'s estimate (the stage's
+database and wires at typical, with release 1.0's workload activity; on
+1.0's final database it reads 19.473 mW against the sign-off's 19.474 mW)
+for the trials:
 
-State at this commit: run 124 kept every buffer behind a clock gate at its
-size, since those toggle only with the gate's enable: slowed down, they had
-pushed the gated registers late, and the delays taken out above the gates
-to mend that had made the gates' clock early against the registers that
-drive their enables, which had cost run 120 its setup margin. At global
-route it met every clock target (skew outside the groups 0.555, 0.253 and
-0.492 ns, groups within their plans), with setup +0.499 ns and hold
-+0.042 ns at fast (release 1.0 at the same stage: +0.429 and +0.033 ns)
-and 14.894 mW on the estimate. The ECO now also copies the driver of a
-clock net over the kit's fanout limit, and regroups, in every functional
-round, any scheduled branch that arrives more than 0.08 ns before its
-plan; a round is not met while one does.
+| part | 1.0, sign-off (run 114) | run 124 (1.1's tree), global route | run 126 (same tree), routed, before the ECO | 1.1, sign-off (run 130) |
+| --- | --- | --- | --- | --- |
+| tree buffers above the leaves | 3.991 | 2.808 | 2.835 | 3.013 |
+| leaf buffers | 3.911 | 2.969 | 2.987 | 3.010 |
+| balancing delays | 1.998 | 0.929 | 0.923 | 0.959 |
+| skew trim buffers | 1.327 | 0.118 | 0.116 | 0.203 |
+| muxes, trunk, root delays, clones, groups | 0.736 | 0.601 | 0.599 | 0.632 |
+| flops | 7.034 | 6.993 | 6.992 | 6.993 |
+| clock gates | 0.353 | 0.350 | 0.350 | 0.350 |
+| all other cells | 0.124 | 0.125 | 0.123 | 0.123 |
+| all instances | 19.474 | 14.894 | 14.923 | 15.282 |
 
-Run 126 made that flow from release 1.0's placement: global route as in
-run 124, detailed routing with no violation, and 14.923 mW on the routed
-database before the ECO (clock network 7.459 mW, release 1.0: 11.963 mW).
-Its ECO regrouped one `sram_early` and three `host_request` branches and
-met setup and hold in its third round (+0.217 ns and +0.040 ns on that
-round's extraction, against 1.0's +0.352 ns and +0.038 ns at sign-off),
-then stopped on a variable name, now mended; its second try was lost with
-the machine, build folder included. Run 127, the make of commit `7131463`
-from an empty build folder, rebuilt the same tree and global route
-(563 buffers sized down; setup +0.499 ns, hold +0.042 ns, no overflow)
-and went on to its final database at 14:54: routing with no violation,
-the same ECO rounds as run 126 (met in round 3, setup +0.217 ns and hold
-+0.040 ns functional, hold +0.033 ns in shift) and the GDS. Its clock
-targets, power and views have not been read from that database yet.
+The clock network's buffers and muxes fell from 11.963 to 7.816 mW. The
+ECO added 0.36 mW over the routed database (larger clock drivers for slew,
+a copied clock driver, regrouped branches and their trim), which leaves the
+goal 0.22 mW of room. 331 of the 349 leaves are now `sg13g2_buf_4`, and 58
+of the 62 balancing delays `sg13g2_buf_8`. 1,808 of the 1,895 tree buffers
+above the leaves are still `sg13g2_buf_16`: most lie in the subtrees behind
+the 210 clock gates, which were kept at size.
 
-Run 129 made the same flow again from an empty build folder (make of
-commit `1ce6d2f`, 16:35 to 17:21, after the machine was replaced): the
-same global route, ECO rounds and met figures as run 127, then the views.
-On its final database with the slow extraction, the clock-tree check
-passed (insertion at most 2.486, 2.440 and 2.226 ns on `clk_core`,
-`clk_cfg` and `clk_pe`; skew outside the groups 0.581, 0.321 and
-0.415 ns; `sram_early` 1.341 to 1.435 ns, `copy_log_request` 2.486 ns,
-`host_request` 2.353 to 2.396 ns) and the hold-area check passed (1.97%).
-`views/` and `runs/layout.png` are now run 129's. Release 1.1 has no
-sign-off run and no release run yet, and the targets table above is
-release 1.0's. The record of every run is in `runs/36_clock_power.rst`.
+Margins against 1.0: setup +0.217 ns against +0.352 ns, hold +0.040 ns
+against +0.050 ns (functional) and +0.038 ns (shift). The setup margin
+lost 0.135 ns, and its cause was read on 1.1's final database at slow
+(`runs/36_clock_power.rst`, run 130):
+
+- 1.0's limiting path (`u_tx_sched_a.state[1]` to the enable of
+  `u_fab_in.g_counter[1].u_counter_gate`) now reads +0.249 ns. Its logic
+  is nearly unchanged (an `sg13g2_buf_1` on 162 fF and an `sg13g2_nand2_1`
+  on 110 fF with 1.37 ns of delay at its end; 1.0: 158 fF, 105 fF and
+  1.35 ns), so the loss lies in the clock. Its launch register's leaf,
+  `clkbuf_leaf_145_clk_core_m_regs`, was sized from `sg13g2_buf_8` to
+  `sg13g2_buf_4` (83 ps edge and 0.245 ns, where 1.0 had a 52 ps edge) and
+  the branch above it from `sg13g2_buf_16` to `sg13g2_buf_8`, and the
+  launch clock arrives at 2.338 ns while the clock gate's clock, on the
+  ungated tree, arrives at 1.506 ns. 1.0's arrivals on this path were not
+  read, so the split of the loss between the two sides is not measured.
+- The new limiting path, +0.217 ns, runs from
+  `u_deadline.g_entry[14].state[1]` to `u_tx_sched_b.receive_left[5]`:
+  7.0 ns of logic with an `sg13g2_nor4_1` on 77 fF (2.03 ns edge, 1.73 ns)
+  and an `sg13g2_nand3b_1` on 56 fF (1.34 ns). Launch and capture sit on
+  `sg13g2_buf_4` leaves of two branches that part at
+  `clkbuf_1_1_0_clk_core_m_regs`; their nominal arrivals below that point
+  differ by 8 ps, and the path loses 0.08 ns to the 5% OCV on 0.75 ns of
+  unshared tree on each side. Its slack in 1.0 was not read, since 1.0's
+  database was not rebuilt in this work, so the share of the clock sizing
+  in it is not separated.
+
+So the margin lost is a price of the leaf sizing, which does not look at
+the setup slack of the registers below a leaf. A sizing bound that keeps
+the leaves of launch registers on paths within about 0.4 ns of failing
+would likely win most of it back; it was not tried, and stays open below.
 
 ## Closed and open
 
@@ -169,10 +187,15 @@ commit `2d9ec89` printed `SIGNOFF PASS frgw` and passed every own check
 clean checkout of the release commit rebuilt the same final database byte
 for byte, passed every own check and printed `SIGNOFF PASS frgw` with the
 release bars, which leave nothing open (the release run). The commits of
-1.0 after its release commit changed only documents. Release 1.1, below,
-is in progress and not signed off: its flow (`flow/`) differs from 1.0's
-in the clock tree and the ECO, so a `make signoff` of the current commit
-builds 1.1's tree, not 1.0's.
+1.0 after its release commit changed only documents.
+
+Release 1.1 (clock power) is **signed off and recorded**: one `make
+signoff` of commit `33add7c` (run 130) printed `SIGNOFF PASS frgw: 30
+passed` with the power goal met at 15.282 mW and passed every own check.
+Its release run, `make signoff SIGNOFF_FLAGS=--release` from an empty build
+folder, has not been made yet, so 1.1 is not released. Its flow (`flow/`)
+differs from 1.0's in the clock tree and the ECO, so a `make signoff` of
+the current commit builds 1.1's tree, not 1.0's.
 
 Closed:
 
@@ -190,27 +213,31 @@ Closed:
   below.
 - Flow from ORFS synthesis through placement with long nets buffered,
   wire estimates fitted to extraction, clock tree with the skew schedule
-  (`skew/frgw_skew_schedule.csv`, with the latencies measured in the
-  closing run, whose tree the release run rebuilt unchanged), SRAM clock
+  (`skew/frgw_skew_schedule.csv`, with the latencies measured on 1.1's
+  final database of runs 129 and 130; 1.0's are in the file at its
+  commit), clock buffers sized by their edge outside the gated subtrees, SRAM clock
   repeaters and leaf buffers moved to their registers, repair, shift-mode hold repair, routing, ECO rounds on fresh
   extractions until setup and hold meet 0.02 ns in both modes and no
   register clock pin is on a weak or distant driver, fill, GDS and the
   hand-off views (`make views`).
-- The closing run and the release run: every row of the table above, each
-  from an empty build folder. Synthesis, placement, routing, the ECO and the
+- Release 1.0's closing run and release run: every row of its column in
+  the table above, each from an empty build folder.
+- Release 1.1's sign-off run (run 130): every row of its column, with the
+  power goal, on the database of run 129, which was made from an empty
+  build folder. Synthesis, placement, routing, the ECO and the
   views repeat byte for byte from one clean clone to another at the same
   thread counts (SPEF and GDS up to their time stamps).
 - Own checks on the final database, each also run on a bad input that must
   fail: TMR copies counted in the final netlist, TMR upset, four-state
   reset, scan shift through all eight chains, clock tree, hold-buffer area.
 - Hand-off views: the LEF and the slow, typical and fast Liberty views of
-  the closing run are committed in `views/` and named under `[[rebuilt]]`
-  in `signoff/frgw.toml`. The sign-off command's rebuilt check passed on
-  them against the closing run's own views (`signoff run --only rebuilt`,
-  run 108), and again in the release runs (runs 111 and 114).
-  `doc/integration.rst` gives pins, supply, clocks, port budgets, resets,
-  scan and the views with the closing run's figures, which the release run
-  repeats.
+  release 1.1 (run 129) are committed in `views/` and named under
+  `[[rebuilt]]` in `signoff/frgw.toml`; the sign-off command's rebuilt
+  check passed on them in run 130. Release 1.0's views, which passed the
+  same check in its closing and release runs (runs 108, 111 and 114), are
+  those of its commit. `doc/integration.rst` gives pins, supply, clocks,
+  port budgets, resets, scan and the views with 1.1's figures from run 130
+  beside 1.0's.
 
 - CI time: the landing of commit `1ce6d2f` passed CI in 388 s (the
   landings of `7c10ce2` in 813 s and of `218f141` in 695 s), within the aim
@@ -219,8 +246,12 @@ Closed:
 
 Open:
 
-- Release 1.1 (clock power) is not finished: its flow has not yet given a
-  final database, and it has had no sign-off and no release run (below).
+- Release 1.1's release run (`make signoff SIGNOFF_FLAGS=--release` from
+  an empty build folder) has not been made.
+- Release 1.1 keeps +0.217 ns of setup slack against 1.0's +0.352 ns. The
+  loss is a price of the leaf sizing, which does not look at the setup
+  slack of the registers below a leaf (Release 1.1 above); a slack-aware
+  bound was not tried.
 - Crosstalk was not analyzed: no tool of the flow or the sign-off computes
   coupling delay or glitches, and the clock trees are routed on the default
   rule with no spacing or shielding. `doc/integration.rst` (Signal
