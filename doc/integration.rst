@@ -23,8 +23,11 @@ Release 1.1 (clock power, run record *Clock power*) keeps the RTL, the
 pins, the outline, the placement and the scan chains of 1.0, and changes
 the clock tree and what the ECO adds. Its sign-off run (run 130, ``make
 signoff`` of commit ``33add7c`` on the final database of run 129, which was
-made from an empty build folder) ended ``SIGNOFF PASS``; its release run
-has not been made yet. ``views/`` holds release 1.1's views. Where a
+made from an empty build folder) ended ``SIGNOFF PASS``, and its release
+run (run 131, ``make signoff SIGNOFF_FLAGS=--release`` of commit
+``26e3f66``, the release commit of 1.1, from an empty build folder) rebuilt
+the same final database and views byte for byte and ended ``SIGNOFF PASS``
+with the release bars. ``views/`` holds release 1.1's views. Where a
 figure depends on the clock tree (supply drop, clocks, port budgets,
 signal integrity), it is given for 1.1 (run 130) beside 1.0's. The
 outline, pins, supply straps and scan chains are the same in both: the

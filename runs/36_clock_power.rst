@@ -585,3 +585,26 @@ not read and the loss is not split between launch and capture. What the
 reading shows is that both paths launch from leaves that the sizing took
 down one or two sizes, and that the sizing bound looks at a buffer's edge
 only, not at the setup slack of the registers below it.
+
+Run 131: the release run of 1.1
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8 BACKEND_THREADS=12`` on a
+clean clone of commit ``26e3f66``, the release commit of 1.1, with
+``build/`` on an empty folder, from 18:28 to 19:24 on an otherwise quiet
+machine. Placement ended at 18:30, the tree stage at 18:39, global route
+at 18:42, detailed routing at 18:52, the ECO at 19:05, the final database
+at 19:06 and the views at 19:09. Its final database, final netlist, LEF,
+the three Liberty views and the unit picture equal run 129's byte for
+byte (sha256 compared). Every own check passed, each also failing on its
+bad input, and the sign-off command ended::
+
+    SIGNOFF PASS frgw: 31 passed; not applicable: frozen, levels, faults
+
+with the release bars, the power goal among its ``goals`` items, and its
+record check comparing its 17 items with ``runs/signoff.csv`` (run 130):
+setup +0.217 ns, hold +0.040 ns, power 15.282 mW and the rest, the same.
+Its report gives the figures of run 130: clock-pin slew 112 ps, port
+skew 0.224 ns functional and 0.339 ns in shift, IR drop 0.079% and 0.106%,
+mutants 27 of 30 and 19 of 20, coverage 96.66% and 94.92%, and ``make
+power-breakdown`` printed run 130's table.

@@ -20,18 +20,20 @@ approximate. Buffers, clock tree and ties are light grey, and the thin lines
 are the TopMetal1 supply straps. The picture is drawn by
 `scripts/unit_picture.py` (`make views`) from the final database of
 release 1.1's flow (run 129, the make of commit `1ce6d2f` from an empty
-build folder, `runs/36_clock_power.rst`). Placement is release 1.0's, so
-the units lie where they did in 1.0.
+build folder, `runs/36_clock_power.rst`), which release 1.1's release
+run (run 131) drew again byte for byte. Placement is release 1.0's, so the
+units lie where they did in 1.0.
 
 ## Releases
 
 | release | commit | release run | verdict |
 | --- | --- | --- | --- |
 | 1.0 | `04ba196` | run 114, 21 December 2026, `make signoff SIGNOFF_FLAGS=--release` from an empty build folder (`runs/34_release_run.rst`) | `SIGNOFF PASS frgw: 31 passed` |
-| 1.1 (clock power) | the commit that records run 130 (the child of `33add7c`) | not yet made | recorded: `SIGNOFF PASS frgw: 30 passed` with the power goal met (run 130, `make signoff` of commit `33add7c`); the release run is still to come |
+| 1.1 (clock power) | `26e3f66` | run 131, 22 December 2026, `make signoff SIGNOFF_FLAGS=--release` from an empty build folder (`runs/36_clock_power.rst`) | `SIGNOFF PASS frgw: 31 passed`, power goal met |
 
 A release is named by its commit: a clone of the repository carries no
-tags. Release 1.0 stays buildable from its commit.
+tags. Release 1.0 stays buildable from its commit. The current release is
+1.1; the commits after `26e3f66` change only documents.
 
 ## Targets and results
 
@@ -48,7 +50,13 @@ build folder of run 129 (the make of commit `1ce6d2f`, whose flow and
 inputs are the same, from an empty build folder), which every stage found
 up to date; it passed every own check and ended
 `SIGNOFF PASS frgw: 30 passed` (the record check is not applicable when a
-run records), and its figures are in `runs/signoff.csv`. Both have the RTL
+run records), and its figures are in `runs/signoff.csv`. The release run
+of 1.1 (run 131), `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of commit `26e3f66` with `build/` on an empty folder, from 18:28
+to 19:24, passed every own check and ended `SIGNOFF PASS frgw: 31 passed`
+with the release bars; its figures equal run 130's (its record check
+compared all 17 with `runs/signoff.csv`), and its final database, netlist,
+views and picture equal run 129's byte for byte. Both releases have the RTL
 frozen at commit `16160f0`, `DEADLINE_ENTRIES` = 16, and the same
 synthesized netlist and placement.
 
@@ -83,8 +91,8 @@ database with its extracted slow-corner parasitics, and the hold-buffer row
 from `scripts/check_hold_area.tcl`. The other rows are the sign-off
 command's. Release 1.0's DRC ran its main rules in the release run and its
 extra rules, which a release of over 10,000 cells leaves out, in the
-closing run on the same database. Release 1.1's release run is still to
-come; until it repeats these figures, 1.1 is recorded, not released.
+closing run on the same database. Release 1.1's ran both in run 130; its
+release run (run 131) ran the main rules.
 
 The outline of the frozen RTL is a 1.5:1 core of 1,969.44 x 1,311.66 um
 (die 1,989.60 x 1,334.34 um, 2,654,803 um2). After routing, 1.1 uses
@@ -189,11 +197,14 @@ for byte, passed every own check and printed `SIGNOFF PASS frgw` with the
 release bars, which leave nothing open (the release run). The commits of
 1.0 after its release commit changed only documents.
 
-Release 1.1 (clock power) is **signed off and recorded**: one `make
-signoff` of commit `33add7c` (run 130) printed `SIGNOFF PASS frgw: 30
-passed` with the power goal met at 15.282 mW and passed every own check.
-Its release run, `make signoff SIGNOFF_FLAGS=--release` from an empty build
-folder, has not been made yet, so 1.1 is not released. Its flow (`flow/`)
+Release 1.1 (clock power) is **signed off and released** on commit
+`26e3f66`: one `make signoff` of commit `33add7c` (run 130) printed
+`SIGNOFF PASS frgw: 30 passed` with the power goal met at 15.282 mW and
+passed every own check, and one `make signoff SIGNOFF_FLAGS=--release` on
+a clean checkout of the release commit with an empty build folder (run
+131) rebuilt the same final database byte for byte, passed every own
+check and printed `SIGNOFF PASS frgw: 31 passed` with the release bars.
+Its flow (`flow/`)
 differs from 1.0's in the clock tree and the ECO, so a `make signoff` of
 the current commit builds 1.1's tree, not 1.0's.
 
@@ -222,9 +233,9 @@ Closed:
   hand-off views (`make views`).
 - Release 1.0's closing run and release run: every row of its column in
   the table above, each from an empty build folder.
-- Release 1.1's sign-off run (run 130): every row of its column, with the
-  power goal, on the database of run 129, which was made from an empty
-  build folder. Synthesis, placement, routing, the ECO and the
+- Release 1.1's sign-off run (run 130) and release run (run 131): every
+  row of its column, with the power goal, each on a database made from an
+  empty build folder (runs 129 and 131), the two equal byte for byte. Synthesis, placement, routing, the ECO and the
   views repeat byte for byte from one clean clone to another at the same
   thread counts (SPEF and GDS up to their time stamps).
 - Own checks on the final database, each also run on a bad input that must
@@ -246,8 +257,6 @@ Closed:
 
 Open:
 
-- Release 1.1's release run (`make signoff SIGNOFF_FLAGS=--release` from
-  an empty build folder) has not been made.
 - Release 1.1 keeps +0.217 ns of setup slack against 1.0's +0.352 ns. The
   loss is a price of the leaf sizing, which does not look at the setup
   slack of the registers below a leaf (Release 1.1 above); a slack-aware
