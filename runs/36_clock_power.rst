@@ -608,3 +608,9 @@ Its report gives the figures of run 130: clock-pin slew 112 ps, port
 skew 0.224 ns functional and 0.339 ns in shift, IR drop 0.079% and 0.106%,
 mutants 27 of 30 and 19 of 20, coverage 96.66% and 94.92%, and ``make
 power-breakdown`` printed run 130's table.
+
+Run 132: CI
+-----------
+
+``.ci/run`` of commit ``48c95bf`` on a clean clone with an empty HOME and an
+empty build folder passed in 341 s, on an otherwise quiet machine.

@@ -144,6 +144,7 @@ holds.
    129, 17:21, "make backend of 1ce6d2f from an empty build folder on a new machine: the figures of run 127 to the final database, clock-tree and hold-area checks passed, views written", 16, n/r, +0.217, 0, +0.040, 0, 0, n/r, n/r, `36 <36_clock_power.rst>`_
    130, 18:05, "make signoff of 33add7c (--record) on run 129's build folder: every own check passed, SIGNOFF PASS frgw: 30 passed, power 15.282 mW (goal 15.5)", 16, "49,200", +0.217, 0, +0.040, 0, 0, "991,932", 59.87, `36 <36_clock_power.rst>`_
    131, 19:24, "release run of 26e3f66 (make signoff SIGNOFF_FLAGS=--release) from an empty build folder: every own check passed, SIGNOFF PASS frgw: 31 passed, figures equal to run 130's", 16, "49,200", +0.217, 0, +0.040, 0, 0, "991,932", 59.87, `36 <36_clock_power.rst>`_
+   132, 19:43, "CI of 48c95bf (.ci/run, empty HOME), passed in 341 s", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `36 <36_clock_power.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are

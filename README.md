@@ -299,8 +299,8 @@ lock, design, bench, coverage and mutant checks on the RTL, the flow
 through detailed placement with the floorplan, scan and constraint checks
 (each also on a bad input that must fail), the early sign-off run on the
 placed database, and the own TMR and reset checks. CI passed on the
-landing of commit `1ce6d2f` in 388 s, and in 348 s on a clean clone of
-`7131463` on a quiet machine (run 128). The bench's simulations took 77 s in
+landing of commit `1ce6d2f` in 388 s, and in 341 s on a clean clone of
+`48c95bf` on a quiet machine (run 132). The bench's simulations took 77 s in
 release 1.0's release run and 92 s in run 112, against an aim of 40 s.
 
 Other targets:
