@@ -109,6 +109,9 @@ include flow/backend.mk
 # OWN CHECKS
 include tests/checks.mk
 
+# RELEASE 1.2
+include eco/sources.mk
+
 # SIGN-OFF
 SIGNOFF := signoff run signoff/frgw.toml
 SIGNOFF_OUT := build/signoff

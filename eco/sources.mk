@@ -1,0 +1,23 @@
+# RELEASE 1.2 SOURCES
+# The frozen RTL, bench and reference model are copied under build/eco1/src
+# and the patches of eco/ are applied there in order. The design file of
+# the copy names the patched files, so that the sign-off run of frgw-eco1
+# judges release 1.2 while rtl/ and tb/ stay those of release 1.1.
+ECO_DIR := build/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
+ECO_FROZEN := $(RTL) $(wildcard tb/*.sv) model/frgw_ref.py design.json
+
+.PHONY: eco-sources
+eco-sources: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/design.json: $(ECO_FROZEN) $(wildcard $(ECO_PATCHES)) eco/design.py
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/model
+	cp -r rtl tb $(ECO_SRC)/
+	cp model/frgw_ref.py $(ECO_SRC)/model/
+	cp design.json $(ECO_SRC)/
+	for patch in $(wildcard $(ECO_PATCHES)); do \
+	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	python3 eco/design.py $(ECO_SRC) > $@
