@@ -10,6 +10,11 @@ log through an AXI4-Lite slave on clk_cfg. ``DEADLINE_ENTRIES`` is 16 in
 this design, and ``VERSION[23:16]`` gives it, so software and testbench
 read it there.
 
+This is release 1.2. It differs from release 1.1 only in the PDU-dropped
+interrupt (``IRQ_STATUS[4]`` and ``IRQ_ENABLE[4]``, which read 0 in 1.1)
+and in ``VERSION[15:0]``, which reads 0x0002 (0x0001 in 1.1). Every other
+port, register, field and outcome is that of 1.1.
+
 Ports
 =====
 
@@ -375,9 +380,11 @@ VERSION (0x0004)
 =======  ==================  ======  ======
 bits     field               access  reset
 =======  ==================  ======  ======
-15:0     version             RO      0x0001
+15:0     version             RO      0x0002
 23:16    DEADLINE_ENTRIES    RO      0x10
 =======  ==================  ======  ======
+
+The version is 0x0002 from release 1.2 on and read 0x0001 in 1.1.
 
 CFG0 (0x0010)
 
@@ -702,6 +709,7 @@ bits     field                                        access  reset
 1        TMR mismatch (level of POC_STATUS[4])        RO      0
 2        POC state changed (sticky)                   W1C     0
 3        retired-missed counter nonzero (level)       RO      0
+4        PDU dropped (sticky)                         W1C     0
 =======  ===========================================  ======  =====
 
 IRQ_ENABLE (0x0094)
@@ -709,7 +717,7 @@ IRQ_ENABLE (0x0094)
 =======  ==============================  ======  =====
 bits     field                           access  reset
 =======  ==============================  ======  =====
-3:0      enable of IRQ_STATUS bit i      RW      0
+4:0      enable of IRQ_STATUS bit i      RW      0
 =======  ==============================  ======  =====
 
 ``irq`` is a register holding the OR of ``IRQ_STATUS & IRQ_ENABLE``, one
@@ -718,6 +726,11 @@ state of ``POC_STATUS`` differs from the cycle before, and a change in the
 cycle of a clearing write leaves it set. After a reset of clk_cfg or clk_pe
 the status restarts from 0, so bit 2 is set once when the first status
 arrives, unless the POC is in default config.
+
+A write of 1 to bit 2 or bit 4 clears that bit and needs ``wstrb[0]``. One
+write can clear both. Writes to bits 0, 1 and 3 are ignored. Bit 4 is
+described in section PDU-dropped interrupt below. In release 1.1 bit 4 and
+``IRQ_ENABLE[4]`` read 0 and ignored writes.
 
 Counters
 --------
@@ -756,6 +769,138 @@ k   event
 22  unrouted B
 23  PDUs written by fabric ingress
 ==  ===================================================================
+
+PDU-dropped interrupt
+---------------------
+
+``IRQ_STATUS[4]`` tells the host that a PDU was lost, so that it need not
+poll the counters. It is set by every event that one of these eight
+counters counts:
+
+==  ==========================================
+k   event
+==  ==========================================
+6   copy drop, oversize
+7   copy drop, buffer busy
+8   copy drop, deadline full
+9   fabric limit drop A
+10  fabric limit drop B
+11  ingress drop
+19  receive slot overflow A
+20  receive slot overflow B
+==  ==========================================
+
+Such an event is called a drop below. The bit stays set until the host
+writes 1 to it, and ``IRQ_ENABLE[4]`` passes it to ``irq``. The bit holds
+no count, so drops from several sources in one clk_core cycle, or in both
+halves of one clk_cfg cycle, set it once. The host reads the counters to
+learn which losses occurred.
+
+Drops arise on clk_core, and the bit is a clk_cfg register. clk_cfg rises
+with every second rising edge of clk_core. The clk_core cycle that starts at
+a rising edge of clk_cfg is the first half of that clk_cfg cycle, and the
+next one is its second half. A drop in clk_core cycle E is counted at the
+edge that ends E, as a counter counts it. The bit takes the drop at the
+first rising edge of clk_cfg after that edge, so a drop of a single clk_core
+cycle in either half of a clk_cfg cycle is never lost. Each unit with drops
+registers them before they cross the die, and one more clk_core register
+keeps them for a second clk_core cycle, so that a clk_cfg edge always falls
+within them. The path to clk_cfg is timed and has no synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - drop in clk_core cycle E
+     - bit set at the edge that ends
+     - ``irq`` rises at the edge that ends
+     - an uncontended read returns 1 when its AR handshake is at or after
+       the edge that ends
+   * - first half of a clk_cfg cycle
+     - E+1
+     - E+3
+     - E+1
+   * - second half of a clk_cfg cycle
+     - E+2
+     - E+4
+     - E+2
+
+In clk_cfg cycles, a drop in the first half of cycle C sets the bit at the
+end of C and a drop in its second half at the end of C+1. The ``irq`` column
+holds when ``IRQ_ENABLE[4]`` was written to 1 at or before the edge that
+sets the bit. Otherwise ``irq`` rises one clk_cfg cycle after the edge of
+the enabling write, and it falls one clk_cfg cycle after the edge that
+clears the bit or the enable.
+
+The following outcomes hold where the bit's requests meet. A clearing write
+acts at the rising edge of clk_cfg at which its ``s_axi_bvalid`` rises,
+called T, and K is the clk_core cycle that ends at T.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - requests
+     - outcome
+   * - drop and a clearing write of bit 4
+     - A drop taken at T leaves the bit set, as bit 2 does. These are the
+       drops in K-2 and K-1, that is in the second half of the clk_cfg
+       cycle before the write's and in the first half of the write's
+       cycle. A drop in K is taken one clk_cfg cycle after T, so the bit
+       reads 0 for one clk_cfg cycle and then 1. A drop in K-3 or earlier
+       was taken before T and is cleared.
+   * - drop and ``COUNTER_CLEAR``
+     - The counter loses the drop, as in section Counters and status, and
+       the bit takes it with the latency above. ``COUNTER_CLEAR`` neither
+       sets nor clears the bit.
+   * - drop whose counter stands at 0xFFFF
+     - The counter stays at 0xFFFF and the bit is set.
+   * - drops of several sources, or drops in both halves of one clk_cfg
+       cycle
+     - The bit is set once.
+   * - clearing write with ``wstrb[0]`` 0, or with bit 4 of the data 0
+     - The bit is unchanged.
+
+A reset of one domain alone acts on the bit as follows. The edges named are
+rising edges counted from the reset pin's change, as in *Integrating frgw*,
+section Resets. C is the second clk_cfg edge that samples
+``rst_core_n`` low, at which the core clear reaches clk_cfg, and G is the
+fourth clk_cfg edge that samples ``rst_cfg_n`` high, after which clk_cfg
+leaves its reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 40 24
+
+   * - reset
+     - bit after the reset
+     - drops before and during the reset
+     - ``irq`` at the release
+   * - ``rst_core_n``
+     - keeps its value
+     - A drop counted at a clk_core edge before C is taken. From C until
+       the core domain leaves its reset no drop is taken. This keeps out
+       the drops that stale FIFO words can cause just before the core
+       domain enters its reset (specification, section Resets), because
+       those are counted at least one clk_core cycle after C. The counters
+       are cleared by the reset. Drops from the first clk_core cycle after
+       the reset are taken as usual.
+     - Bit 4 adds no pulse, since it does not change. Bits 0 and 3
+       follow ``LOG_WPTR`` and the counters as in 1.1.
+   * - ``rst_cfg_n``
+     - 0, and ``IRQ_ENABLE[4]`` is 0
+     - The reset clears the bit, so a drop counted at a clk_core edge
+       before G leaves no trace in it, while the counters keep every drop.
+       A drop counted at G or later sets the bit.
+     - no pulse, since ``irq`` is 0 in the reset and ``IRQ_ENABLE`` is 0
+       after it
+   * - ``rst_pe_n``
+     - keeps its value
+     - Every drop is taken. The flush that the reset starts refuses claims,
+       and a copy or ingress PDU refused then is counted (copy drop deadline
+       full, ingress drop) and sets the bit.
+     - Bit 4 adds no pulse, since it only rises and then stays set. Bit 2
+       is set as in 1.1.
 
 Memory windows
 --------------
@@ -1480,7 +1625,9 @@ Counters and status
 
 ``COUNTER_CLEAR`` wins over an event in the same cycle, which is lost, so
 the counter reads 0 after it. A POC state change in the cycle of a write of
-1 to ``IRQ_STATUS[2]`` leaves the bit set.
+1 to ``IRQ_STATUS[2]`` leaves the bit set. ``IRQ_STATUS[4]`` against a
+clearing write, ``COUNTER_CLEAR`` and a saturated counter is given in
+section PDU-dropped interrupt.
 
 AXI read and write to one address
 ---------------------------------
