@@ -111,6 +111,8 @@ include tests/checks.mk
 
 # RELEASE 1.2
 include eco/sources.mk
+include eco/eco.mk
+include eco/checks.mk
 
 # SIGN-OFF
 SIGNOFF := signoff run signoff/frgw.toml

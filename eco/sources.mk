@@ -21,3 +21,18 @@ $(ECO_DIR)/design.json: $(ECO_FROZEN) $(wildcard $(ECO_PATCHES)) eco/design.py
 	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; \
 	done
 	python3 eco/design.py $(ECO_SRC) > $@
+
+# SYNTHESIS
+# The patched RTL is synthesised with the settings of flow/config.mk. Its
+# netlist gives the fan-in cones that the ECO copies into the database, and
+# the equivalence check of frgw-eco1 compares the ECO's netlist with it.
+ECO_ORFS := $(ECO_DIR)/orfs
+
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/design.json eco/config.mk flow/config.mk $(FUNC_SDC)
+	rm -rf $(ECO_ORFS)
+	timeout 7200 $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/eco/config.mk \
+	  WORK_HOME=$(CURDIR)/$(ECO_ORFS) NUM_CORES=$(THREADS) synth
+	cp $(ECO_ORFS)/results/ihp-sg13g2/frgw/base/1_2_yosys.v $@
+
+.PHONY: eco-synth
+eco-synth: $(ECO_DIR)/1_synth.v

@@ -1,0 +1,645 @@
+source [file join [file dirname [file normalize [info script]]] .. flow backend.tcl]
+source [file join $project_root eco settings.tcl]
+
+read_db $eco_start
+source [file join $eco_dir edit.tcl]
+set block [ord::get_db_block]
+set report [open [file join $eco_report_dir apply.txt] w]
+
+proc note {text} {
+  global report
+  puts $report $text
+  puts "eco1: $text"
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [iterm_location $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  }
+  return {}
+}
+
+# Names from the netlist carry brackets that the database escapes, but
+# for bits of vector ports.
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_net {name} {
+  global block
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [escaped $name]]
+  }
+  return $net
+}
+
+proc find_inst {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [escaped $name]]
+  }
+  return $inst
+}
+
+proc input_count {net} {
+  return [llength [clock_net_inputs $net]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# The net of a list of equal nets whose driver lies nearest to a place,
+# among those with room for one more load under the fanout limit. When all
+# are full, the load of the nearest one that lies nearest the place moves
+# to a new buffer on that net, which then drives the new pin too, so that
+# the net's fanout stays as it was.
+set split_count 0
+proc nearest_net {names place} {
+  global block max_tree_fanout new_insts split_count
+  set best ""
+  set best_distance 1e12
+  set nearest ""
+  set nearest_distance 1e12
+  foreach name $names {
+    set net [find_net $name]
+    if {$net eq "NULL"} {
+      error "net $name not found"
+    }
+    set here [driver_location $net]
+    if {$here eq ""} {
+      continue
+    }
+    set gap [distance $here $place]
+    if {$gap < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $gap
+    }
+    if {[input_count $net] >= $max_tree_fanout} {
+      continue
+    }
+    if {$gap < $best_distance} {
+      set best $net
+      set best_distance $gap
+    }
+  }
+  if {$best ne ""} {
+    return $best
+  }
+  if {$nearest eq ""} {
+    error "no driver found for [lrange $names 0 3]"
+  }
+  set moved ""
+  set moved_distance 1e12
+  foreach iterm [clock_net_inputs $nearest] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      continue
+    }
+    set gap [distance [iterm_location $iterm] $place]
+    if {$gap < $moved_distance} {
+      set moved $iterm
+      set moved_distance $gap
+    }
+  }
+  incr split_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] eco1_split_$split_count]
+  set output [odb::dbNet_create $block eco1_split_net_$split_count]
+  lappend new_insts $buffer
+  $moved disconnect
+  $moved connect $output
+  [$buffer findITerm A] connect $nearest
+  [$buffer findITerm X] connect $output
+  global estimates
+  dict set estimates [$buffer getName] [iterm_location $moved]
+  return $output
+}
+
+# FILL
+# Every fill cell is noted and taken out, so that the new cells can be
+# legalised into free sites. Fill that no new cell covers is put back under
+# its own name, master and place afterwards.
+set fill_before {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    lappend fill_before [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+note "[llength $fill_before] fill cells in the start database"
+
+# NETS AND CELLS
+set new_insts {}
+proc new_net {name} {
+  global block
+  set net [find_net $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [escaped $name]]
+  }
+  return $net
+}
+
+foreach entry $eco_registers {
+  lassign $entry name master output
+  new_net $output
+}
+
+# Leaf pins are first joined to the net nearest the cone's endpoint and
+# moved to the nearest copy once the cells have places.
+set leaf_pins {}
+set tie_nets {}
+proc connect_reference {iterm reference} {
+  global block leaf_pins tie_nets new_insts
+  set kind [lindex $reference 0]
+  if {$kind eq "new"} {
+    $iterm connect [new_net [lindex $reference 1]]
+  } elseif {$kind eq "leaf"} {
+    set names [lrange $reference 1 end]
+    set net [find_net [lindex $names 0]]
+    if {$net eq "NULL"} {
+      error "net [lindex $names 0] not found"
+    }
+    $iterm connect $net
+    lappend leaf_pins [list $iterm $names]
+  } elseif {$kind eq "tie"} {
+    set value [lindex $reference 1]
+    if {![dict exists $tie_nets $value]} {
+      set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+      set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco1_tie_$value]
+      set net [odb::dbNet_create $block eco1_tie_net_$value]
+      [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
+      lappend new_insts $tie
+      dict set tie_nets $value $net
+    }
+    $iterm connect [dict get $tie_nets $value]
+  } else {
+    error "unknown reference $reference"
+  }
+}
+
+foreach entry $eco_cells {
+  lassign $entry name master pins
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lappend new_insts $inst
+  foreach pin $pins {
+    connect_reference [$inst findITerm [lindex $pin 0]] [lrange $pin 1 end]
+  }
+}
+
+# CHANGED REGISTERS
+set old_nets {}
+foreach entry $eco_changed {
+  lassign $entry name pin reference
+  set inst [find_inst $name]
+  if {$inst eq "NULL"} {
+    error "register $name not found"
+  }
+  set iterm [$inst findITerm $pin]
+  lappend old_nets [$iterm getNet]
+  $iterm disconnect
+  connect_reference $iterm $reference
+}
+
+# ADDED REGISTERS
+foreach entry $eco_registers {
+  lassign $entry name master output data resets clocks
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [escaped $name]]
+  lappend new_insts $inst
+  [$inst findITerm Q] connect [find_net $output]
+  connect_reference [$inst findITerm D] $data
+  dict set register_choices $name [list $resets $clocks]
+}
+note "[llength $eco_cells] cone cells, [llength $eco_registers] added registers, [llength $eco_changed] registers with a new D cone"
+
+# DEAD LOGIC
+# Gates that fed only the old D cones of the changed registers now drive
+# nothing and are removed, with antenna diodes left alone on their nets.
+set removed {}
+set vacated {}
+set queue $old_nets
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[$net isSpecial] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver ""
+  set live 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[[$iterm getInst] getMaster] getName] ne $diode_cell} {
+      set live 1
+    }
+  }
+  if {$live || $driver eq ""} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {[string match sg13g2_sdf* $master] || $master in {sg13g2_slgcp_1 sg13g2_lgcp_1} || [[$driver getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $diode_cell} {
+      lappend removed [list [$inst getName] $diode_cell]
+      set box [$inst getBBox]
+      lappend vacated [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if {$input ne "NULL" && [$iterm isInputSignal] && ![$input isSpecial]} {
+      lappend queue $input
+    }
+  }
+  lappend removed [list [$driver getName] $master]
+  set box [$driver getBBox]
+  lappend vacated [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+}
+note "[llength $removed] cells of the old cones removed: [join [lmap entry $removed {lindex $entry 0}]]"
+
+# PLACES
+# Each new cell starts at the mean place of the pins it joins, which for
+# cone cells are found together over some rounds.
+set new_names [lmap inst $new_insts {$inst getName}]
+set estimates {}
+proc neighbour_places {inst} {
+  global estimates
+  set places {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer eq $inst} {
+        continue
+      }
+      if {[dict exists $estimates [$peer getName]]} {
+        lappend places [dict get $estimates [$peer getName]]
+      } elseif {[$peer isPlaced]} {
+        lappend places [iterm_location $other]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend places [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    }
+  }
+  return $places
+}
+proc mean_place {places} {
+  set x 0.0
+  set y 0.0
+  foreach place $places {
+    set x [expr {$x + [lindex $place 0]}]
+    set y [expr {$y + [lindex $place 1]}]
+  }
+  return [list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]]
+}
+set core [$block getCoreArea]
+set core_centre [list [ord::dbu_to_microns [expr {([$core xMin] + [$core xMax]) / 2}]] \
+  [ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]]
+foreach inst $new_insts {
+  dict set estimates [$inst getName] $core_centre
+}
+for {set round 0} {$round < 40} {incr round} {
+  foreach inst $new_insts {
+    set places [neighbour_places $inst]
+    if {[llength $places]} {
+      dict set estimates [$inst getName] [mean_place $places]
+    }
+  }
+}
+
+# LEAF COPIES, RESETS, CLOCKS AND SCAN ENABLE
+foreach entry $leaf_pins {
+  lassign $entry iterm names
+  if {[llength $names] < 2} {
+    continue
+  }
+  set place [dict get $estimates [[$iterm getInst] getName]]
+  $iterm disconnect
+  $iterm connect [nearest_net $names $place]
+}
+foreach entry $eco_registers {
+  lassign $entry name
+  set inst [find_inst $name]
+  set place [dict get $estimates [$inst getName]]
+  lassign [dict get $register_choices $name] resets clocks
+  [$inst findITerm RESET_B] connect [nearest_net $resets $place]
+  [$inst findITerm SCE] connect [nearest_net $eco_scan_enable_nets $place]
+  set clock [nearest_net $clocks $place]
+  [$inst findITerm CLK] connect $clock
+  note "register $name at [format {%.1f %.1f} {*}$place] on clock net [$clock getName] ([input_count $clock] loads with it)"
+}
+
+# SCAN CHAINS
+# Each added register follows the nearest register of its own clock net's
+# domain in that register's chain: it takes over the link to the next one.
+# Synchroniser stages are passed over.
+set chain_report [open $eco_chain_start]
+set chain_lines [split [string trim [read $chain_report]] "\n"]
+close $chain_report
+set chain_added {}
+foreach entry $eco_registers {
+  lassign $entry name master output data resets clocks
+  set inst [find_inst $name]
+  set place [dict get $estimates [$inst getName]]
+  set best ""
+  set best_distance 1e12
+  foreach clock_name $clocks {
+    foreach iterm [clock_net_inputs [find_net $clock_name]] {
+      set peer [$iterm getInst]
+      if {$peer eq $inst || ![string match sg13g2_sdf* [[$peer getMaster] getName]] || [lsearch $new_insts $peer] >= 0} {
+        continue
+      }
+      # A synchroniser's stages keep their scan links as they are.
+      if {[regexp {sync_(stage|chain)} [$peer getName]]} {
+        continue
+      }
+      set next ""
+      foreach load [[[$peer findITerm Q] getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "SCD" && [lsearch $new_insts [$load getInst]] < 0} {
+          set next $load
+        }
+      }
+      if {$next eq ""} {
+        continue
+      }
+      set gap [distance [location $peer] $place]
+      if {$gap < $best_distance} {
+        set best [list $peer $next]
+        set best_distance $gap
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no chain link near $name"
+  }
+  lassign $best peer next
+  [$inst findITerm SCD] connect [[$peer findITerm Q] getNet]
+  $next disconnect
+  $next connect [find_net $output]
+  lappend chain_added [list [$inst getName] [$peer getName]]
+  note "register $name stitched after [$peer getName], before [[$next getInst] getName]"
+}
+
+# LEGALISATION
+# Cells of the start database are locked, so that only new cells move.
+# Fill under a clock wire on Metal1 or Metal2 stays, so that no new cell
+# lands where the held clock wiring would block the access to its pins.
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set bucket 20000
+set clock_boxes {}
+set input [open [file join $eco_dir clock_metal.txt]]
+foreach line [split [string trim [read $input]] "\n"] {
+  lassign $line x_min y_min x_max y_max
+  for {set row [expr {$y_min / $row_height}]} {$row <= $y_max / $row_height} {incr row} {
+    for {set column [expr {$x_min / $bucket}]} {$column <= $x_max / $bucket} {incr column} {
+      dict lappend clock_boxes "$row,$column" $line
+    }
+  }
+}
+close $input
+set kept_fill {}
+set fill_free {}
+foreach entry $fill_before {
+  lassign $entry name master x y orient
+  set cell [[ord::get_db] findMaster $master]
+  set x_max [expr {$x + [$cell getWidth]}]
+  set y_max [expr {$y + [$cell getHeight]}]
+  set covered 0
+  for {set column [expr {$x / $bucket}]} {$column <= $x_max / $bucket && !$covered} {incr column} {
+    set key "[expr {$y / $row_height}],$column"
+    if {![dict exists $clock_boxes $key]} {
+      continue
+    }
+    foreach box [dict get $clock_boxes $key] {
+      lassign $box left bottom right top
+      if {$x < $right && $x_max > $left && $y < $top && $y_max > $bottom} {
+        set covered 1
+        break
+      }
+    }
+  }
+  if {$covered} {
+    lappend kept_fill $name
+  } else {
+    lappend fill_free $entry
+    odb::dbInst_destroy [$block findInst $name]
+  }
+}
+note "[llength $kept_fill] fill cells under clock wiring kept in place"
+set fill_before $fill_free
+set statuses {}
+foreach inst [$block getInsts] {
+  if {[lsearch $new_insts $inst] >= 0} {
+    continue
+  }
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+foreach inst $new_insts {
+  lassign [dict get $estimates [$inst getName]] x y
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+set moved 0
+foreach inst $new_insts {
+  set gap [distance [location $inst] [dict get $estimates [$inst getName]]]
+  if {$gap > 20.0} {
+    note "[$inst getName] legalised [format %.1f $gap] um from its estimate"
+  }
+}
+
+# Fill that overlaps no new cell goes back as it was. The sites that a
+# removed fill or logic cell leaves free around the new cells get new fill.
+set taken {}
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc overlaps {x y x_max y_max} {
+  global taken
+  set found {}
+  foreach box $taken {
+    lassign $box left bottom right top
+    if {$x < $right && $x_max > $left && $y < $top && $y_max > $bottom} {
+      lappend found $box
+    }
+  }
+  return $found
+}
+set refilled 0
+set fill_removed {}
+set gaps {}
+foreach entry $fill_before {
+  lassign $entry name master x y orient
+  set cell [[ord::get_db] findMaster $master]
+  set x_max [expr {$x + [$cell getWidth]}]
+  set y_max [expr {$y + [$cell getHeight]}]
+  if {![llength [overlaps $x $y $x_max $y_max]]} {
+    set inst [odb::dbInst_create $block $cell $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr refilled
+  } else {
+    lappend fill_removed $name
+    lappend gaps [list $x $y $x_max $y_max $orient]
+  }
+}
+foreach box $vacated {
+  lappend gaps [list {*}$box ""]
+}
+
+# Each gap, less the new cells in its row, is filled from the left with
+# the widest fill cell that fits.
+set fill_masters {}
+foreach name $fill_cells {
+  set cell [[ord::get_db] findMaster $name]
+  lappend fill_masters [list [$cell getWidth] $cell]
+}
+set fill_masters [lsort -integer -decreasing -index 0 $fill_masters]
+set site_width [[lindex [$block getRows] 0] getSpacing]
+proc row_orient {y} {
+  global block
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      return [$row getOrient]
+    }
+  }
+  error "no row at $y"
+}
+set fill_added 0
+foreach gap $gaps {
+  lassign $gap x y x_max y_max
+  set spans [list [list $x $x_max]]
+  foreach box [overlaps $x $y $x_max $y_max] {
+    lassign $box left bottom right top
+    set next {}
+    foreach span $spans {
+      lassign $span from to
+      if {$right <= $from || $left >= $to} {
+        lappend next $span
+        continue
+      }
+      if {$left > $from} {
+        lappend next [list $from $left]
+      }
+      if {$right < $to} {
+        lappend next [list $right $to]
+      }
+    }
+    set spans $next
+  }
+  set orient [row_orient $y]
+  foreach span $spans {
+    lassign $span from to
+    while {$to - $from >= $site_width} {
+      foreach entry $fill_masters {
+        lassign $entry width cell
+        if {$width <= $to - $from} {
+          incr fill_added
+          set inst [odb::dbInst_create $block $cell ECO1_FILL_$fill_added]
+          $inst setOrient $orient
+          $inst setLocation $from $y
+          $inst setPlacementStatus PLACED
+          set from [expr {$from + $width}]
+          break
+        }
+      }
+    }
+  }
+}
+global_connect
+note "[llength $fill_removed] fill cells removed under new cells, $refilled put back, $fill_added new fill cells in the sites left free"
+check_placement
+
+# ECO NETS
+# Every net that a new or removed cell touches loses its wires; the router
+# connects them again.
+set touched {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net $old_nets {
+  if {![catch {$net getName} name] && [$block findNet $name] ne "NULL"} {
+    dict set touched $name 1
+  }
+}
+foreach entry $chain_added {
+  foreach name $entry {
+    dict set touched [[[[$block findInst $name] findITerm Q] getNet] getName] 1
+  }
+}
+set touched_nets {}
+dict for {name value} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend touched_nets $name
+}
+note "[llength $touched_nets] nets to route"
+
+set names_file [open [file join $eco_dir eco_nets.txt] w]
+puts $names_file [join [lsort $touched_nets] "\n"]
+close $names_file
+set cells_file [open [file join $eco_dir eco_cells.txt] w]
+puts $cells_file [join [lmap inst $new_insts {$inst getName}] "\n"]
+close $cells_file
+set registers_file [open [file join $eco_dir added_registers.txt] w]
+foreach entry $eco_registers {
+  puts $registers_file [[find_inst [lindex $entry 0]] getName]
+}
+close $registers_file
+set chain_file [open [file join $eco_dir chain_inserts.txt] w]
+foreach entry $chain_added {
+  puts $chain_file [join $entry "\t"]
+}
+close $chain_file
+set removed_file [open [file join $eco_dir removed_cells.txt] w]
+foreach entry $removed {
+  puts $removed_file [join $entry "\t"]
+}
+foreach name $fill_removed {
+  puts $removed_file "$name\tfill"
+}
+close $removed_file
+close $report
+
+write_db [file join $eco_dir eco_1_placed.odb]
+write_def [file join $eco_dir eco_1_placed.def]
