@@ -118,7 +118,7 @@ include eco/checks.mk
 SIGNOFF := signoff run signoff/frgw.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci test bench early signoff own-checks
+.PHONY: ci test bench bench-eco1 early signoff own-checks
 
 # The bench, coverage and mutants on the RTL, the flow through placement
 # with its checks, the early sign-off run on the placed database and the
@@ -126,7 +126,7 @@ SIGNOFF_OUT := build/signoff
 # that the flow builds and is the longest part, so it is listed first and
 # the flow runs beside it. Shared stages are built once, every check has its
 # own log or database, and each sign-off run has its own --out.
-ci: bench flow-check check-floorplan-bad check-modes-bad early tmr tmr-bad tmr-upset tmr-upset-bad reset-x reset-x-bad
+ci: bench bench-eco1 flow-check check-floorplan-bad check-modes-bad early tmr tmr-bad tmr-upset tmr-upset-bad reset-x reset-x-bad
 
 test: ci
 
@@ -138,6 +138,12 @@ EARLY_CORES ?= 2
 
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(BENCH_CORES) --out $(SIGNOFF_OUT)/bench
+
+# The same checks on the patched RTL and bench of release 1.2.
+ECO_BENCH_CORES ?= 6
+bench-eco1: eco-sources
+	signoff run signoff/frgw_eco1.toml --only lock,design,bench,coverage,mutants -j $(ECO_BENCH_CORES) \
+	  --out $(SIGNOFF_OUT)/bench-eco1
 
 early: $(BUILD)/6_place.odb
 	$(SIGNOFF) --early $(BUILD)/6_place.odb -j $(EARLY_CORES) --out $(SIGNOFF_OUT)/early
