@@ -156,15 +156,29 @@ own-checks: tmr tmr-bad tmr-upset tmr-upset-bad reset-x reset-x-bad scan-shift s
 # A release compares its figures with runs/signoff.csv and the sign-off
 # command refuses to rewrite that file in the same run, so a release run
 # does not record.
-SIGNOFF_CORES ?= 12
+SIGNOFF_CORES ?= 7
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
-# A failed own check still lets the sign-off run, and fails the target after it.
-signoff: backend
+# Release 1.1 and the release 1.2 ECO are judged side by side, each with
+# its own checks and sign-off configuration. A failed own check still lets
+# the sign-off run, and fails the target after it.
+signoff:
+	$(MAKE) -k -j 2 signoff-frgw signoff-eco1
+
+.PHONY: signoff-frgw signoff-eco1
+signoff-frgw: backend
 	status=0; \
 	$(MAKE) -k own-checks CHECK_ODB=$(BUILD)/12_final.odb CHECK_STAGE=12_final CHECK_SYNTH=$(BUILD)/12_final.v || status=1; \
 	$(SIGNOFF) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/frgw || status=1; \
 	$(MAKE) power-breakdown || status=1; \
+	exit $$status
+
+signoff-eco1: backend
+	status=0; \
+	$(MAKE) eco || exit 1; \
+	$(MAKE) -k eco-own-checks || status=1; \
+	signoff run signoff/frgw_eco1.toml $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/frgw-eco1 || status=1; \
+	python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/frgw-eco1/power/instances.tsv > $(SIGNOFF_OUT)/frgw-eco1/power/breakdown.txt || status=1; \
 	exit $$status
 
 # Power by part (clock network, flops, gates, the rest) from the sign-off
