@@ -272,7 +272,8 @@ release 1.1's read 1.313 to 2.468 ns on ``clk_core``, 2.091 to 2.423 ns on
 The skew schedule (``skew/frgw_skew_schedule.csv``) lists each offset group
 with its members, its planned latency at the slow corner, the latency
 measured on release 1.1's final database (runs 129 and 130) and its
-reason. The chip's tree does not need to
+reason. Release 1.0's measured latencies are in the file at its commit.
+The chip's tree does not need to
 know the groups. Every timing arc of the Liberty views counts from the clock
 pin and includes the tree behind it.
 
@@ -488,7 +489,10 @@ the views from the final database into ``build/views/``. The LEF and the
 three Liberty files of release 1.1 (run 129) were copied into ``views/`` by
 ``make update-views`` and are committed there. Every sign-off run compares
 them with the ones it rebuilds, the LEF exactly and the Liberty figures
-within 1%. The GDS, netlist and SPEF are not committed.
+within 1%. The committed views are named under ``[[rebuilt]]`` in
+``signoff/frgw.toml``, and the check passed on those of 1.1 in run 130.
+Release 1.0's views, which passed the same check in runs 108, 111 and 114,
+are those of its commit. The GDS, netlist and SPEF are not committed.
 
 .. list-table::
    :header-rows: 1

@@ -331,6 +331,13 @@ The flow then adds more than the plan allowed:
 The deadline unit holds 5,468 of the 48,524 instances at 16 entries, so no
 accepted value of ``DEADLINE_ENTRIES`` brings the block near 32,000.
 
+The requirements' figure is an estimate, not a limit. The passes on the
+frozen RTL placed about 48,500 to 49,600 instances, and the final databases
+of the releases hold 49,153 (1.0, run 114) and 49,200 (1.1, run 130),
+fillers aside. After routing, the standard cells take 999,214 um2 in 1.0
+and 991,932 um2 in 1.1, which with the 554,729 um2 of macros is 60.15% and
+59.87% of the core.
+
 Data flow
 =========
 

@@ -6,7 +6,8 @@ SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``04ba196``, the release
 with ``build/`` on an empty folder, on 2026-12-21, with
 DEADLINE_ENTRIES = 16, 8 threads to placement and 12 after it. An earlier
 release run of the same stage inputs took two makes in one clone (runs 110
-and 111), and is kept below.
+and 111), and is kept below. The commits of 1.0 after its release commit
+changed only documents.
 
 Run 114, commit ``04ba196``, 19:48 to 22:23
 -------------------------------------------

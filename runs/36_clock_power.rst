@@ -424,16 +424,16 @@ the tree, repair and routing stages are the same in them as in ``7c10ce2``.
 * ECO, first try. Each functional round prints the timing of its fresh
   extraction before it repairs (setup at slow, hold at fast):
 
-  ======  ===================================  =====  =====================================================
-  round   functional, before repair            shift  what the round did
-  ======  ===================================  =====  =====================================================
-  1       setup +0.077 ns, hold +0.025 ns      met    trim of 38 stages (buf_4 18, buf_2 17, buf_16 2,
-                                                      buf_8 1), one ``sram_early`` branch regrouped, about
-                                                      20 clock drivers upsized for slew
-  2       setup -0.044 ns, hold +0.009 ns      met    three ``host_request`` branches at 2.244 to 2.267 ns,
-                                                      regrouped to 2.338 to 2.363 ns (plan 2.35 ns)
-  3       met: setup +0.217 ns, hold +0.040 ns -      stopped while copying its database
-  ======  ===================================  =====  =====================================================
+  ======  ======================================  =====  =====================================================
+  round   functional, before repair               shift  what the round did
+  ======  ======================================  =====  =====================================================
+  1       setup +0.077 ns, hold +0.025 ns         met    trim of 38 stages (buf_4 18, buf_2 17, buf_16 2,
+                                                         buf_8 1), one ``sram_early`` branch regrouped, about
+                                                         20 clock drivers upsized for slew
+  2       setup -0.044 ns, hold +0.009 ns         met    three ``host_request`` branches at 2.244 to 2.267 ns,
+                                                         regrouped to 2.338 to 2.363 ns (plan 2.35 ns)
+  3       met: setup +0.217 ns, hold +0.040 ns    -      stopped while copying its database
+  ======  ======================================  =====  =====================================================
 
   The third round stopped with a failed ``file copy``: ``flow/skew_schedule.tcl``,
   which every functional round now sources, sets a global ``input`` to its
@@ -519,7 +519,8 @@ Run 130: the sign-off of release 1.1
 ``make signoff THREADS=8 BACKEND_THREADS=12`` on commit ``33add7c`` (run
 129's views and picture committed) in the clone of run 129, whose build
 folder every stage found up to date (content stamps unchanged), from 17:34
-to 18:05. Every own check passed, each also failing on its bad input (TMR
+to 18:05. The make passes ``--record``, so the record check does not
+apply. Every own check passed, each also failing on its bad input (TMR
 count, TMR upset, four-state reset, scan shift through all eight chains,
 clock tree, hold area), and the sign-off command ended::
 
@@ -533,8 +534,10 @@ its report: clock-pin slew 112 ps at typical, port-register skew 0.224 ns
 functional (``clk_core``, slow) and 0.339 ns in shift, IR drop 0.079%
 (VDD) and 0.106% (VSS), mutants 27 of 30 and 19 of 20, coverage 96.66% of
 lines and 94.92% of branches, DRC with its main and extra rules and LVS
-clean. ``make update-schedule`` then wrote the latencies of the clock-tree
-check (run 129) into the schedule's measured columns.
+clean. The views of run 129, committed in ``views/`` and named under
+``[[rebuilt]]`` in ``signoff/frgw.toml``, passed the rebuilt check.
+``make update-schedule`` then wrote the latencies of the clock-tree check
+(run 129) into the schedule's measured columns.
 
 ``make power-breakdown`` on the sign-off's per-instance report::
 
@@ -570,21 +573,30 @@ extraction, in an openroad session of the flow's own corner set-up
   0.151 ns. Below the common point the nominal arrivals are 0.750 and
   0.742 ns, so the 0.08 ns that the path loses to the clock is the 5% OCV
   on the unshared tree. The logic takes 7.0 ns, 3.1 ns of it in an
-  ``sg13g2_nor4_1`` on 77 fF and an ``sg13g2_nand3b_1`` on 56 fF.
+  ``sg13g2_nor4_1`` on 77 fF (2.03 ns edge, 1.73 ns) and an
+  ``sg13g2_nand3b_1`` on 56 fF (1.34 ns). Its slack in 1.0 was not read.
 * 1.0's worst path, ``u_tx_sched_a.state[1]`` to the enable of
   ``u_fab_in.g_counter[1].u_counter_gate``, +0.249 ns (1.0: +0.352 ns).
   Launch clock 2.338 ns, through ``clkbuf_5_19_0`` (``sg13g2_buf_8``) and
   ``clkbuf_leaf_145_clk_core_m_regs``, now an ``sg13g2_buf_4`` on 37 fF
   with an 83 ps edge and 0.245 ns of delay (1.0: ``sg13g2_buf_8``, 39 fF,
-  52 ps); the gate's clock 1.506 ns on the ungated tree. The logic ends on
-  the same weak drivers as in 1.0 (``sg13g2_buf_1`` on 162 fF,
-  ``sg13g2_nand2_1`` on 110 fF with 1.37 ns).
+  52 ps); the gate's clock 1.506 ns on the ungated tree. The sizing took
+  the branch above the leaf from ``sg13g2_buf_16`` to ``sg13g2_buf_8`` and
+  the leaf from ``sg13g2_buf_8`` to ``sg13g2_buf_4``. The logic ends on the
+  same weak drivers as in 1.0 (``sg13g2_buf_1`` on 162 fF,
+  ``sg13g2_nand2_1`` on 110 fF with 1.37 ns, where 1.0 had 158 fF, 105 fF
+  and 1.35 ns), so the loss on this path lies in the clock.
 
 1.0's final database was not rebuilt, so its arrivals on these paths were
 not read and the loss is not split between launch and capture. What the
 reading shows is that both paths launch from leaves that the sizing took
 down one or two sizes, and that the sizing bound looks at a buffer's edge
 only, not at the setup slack of the registers below it.
+
+The 0.135 ns of setup margin lost against 1.0 is therefore a price of the
+leaf sizing. A bound that keeps the leaves of launch registers on paths
+within about 0.4 ns of failing would likely win most of it back. It was
+not tried.
 
 Run 131: the release run of 1.1
 -------------------------------
@@ -596,8 +608,11 @@ machine. Placement ended at 18:30, the tree stage at 18:39, global route
 at 18:42, detailed routing at 18:52, the ECO at 19:05, the final database
 at 19:06 and the views at 19:09. Its final database, final netlist, LEF,
 the three Liberty views and the unit picture equal run 129's byte for
-byte (sha256 compared). Every own check passed, each also failing on its
-bad input, and the sign-off command ended::
+byte (sha256 compared). As between runs 106 and 110 of release 1.0 (run
+record *Release run*), synthesis, placement, routing, the ECO and the views
+repeat byte for byte from one clean clone to another at the same thread
+counts, the SPEF and GDS up to their time stamps. Every own check passed,
+each also failing on its bad input, and the sign-off command ended::
 
     SIGNOFF PASS frgw: 31 passed; not applicable: frozen, levels, faults
 
@@ -607,10 +622,78 @@ setup +0.217 ns, hold +0.040 ns, power 15.282 mW and the rest, the same.
 Its report gives the figures of run 130: clock-pin slew 112 ps, port
 skew 0.224 ns functional and 0.339 ns in shift, IR drop 0.079% and 0.106%,
 mutants 27 of 30 and 19 of 20, coverage 96.66% and 94.92%, and ``make
-power-breakdown`` printed run 130's table.
+power-breakdown`` printed run 130's table. Its DRC ran the kit's main rules
+only, as the command does for a release of over 10,000 cells. Both sets
+ran on the same database in run 130.
 
 Run 132: CI
 -----------
 
 ``.ci/run`` of commit ``48c95bf`` on a clean clone with an empty HOME and an
 empty build folder passed in 341 s, on an otherwise quiet machine.
+
+The landings' CI passed in 695 s for commit ``218f141``, 813 s for
+``7c10ce2`` and 388 s for ``1ce6d2f``, within the aim of about 20 minutes,
+with the bench built as one process for each test (run record *Bench build
+time*).
+
+Release 1.1 against 1.0
+-----------------------
+
+Release 1.1 set a goal of 15.5 mW or less on the same workload (a
+``[[goal]]`` on ``power_mw`` in ``signoff/frgw.toml``). Every target of 1.0
+was kept, and the RTL, the synthesized netlist and the placement were left
+unchanged. Run 130 read 15.282 mW, 21.5% below 1.0.
+
+The flow builds the tree as in 1.0. It then takes every tree, leaf and
+delay buffer outside the gated subtrees down one size where its output edge
+at slow is faster than a bound, 0.07 ns at the leaves and 0.09 ns above.
+Buffers behind a clock gate keep their size, since they toggle only with
+the gate's enable. The skew trim delays a whole early subtree at its
+highest net. The ECO copies the driver of a clock net over the kit's
+fanout limit, and in every functional round it regroups any scheduled
+branch that arrives more than 0.08 ns before its plan. We gave up balancing
+delays rebuilt from ``sg13g2_buf_4``, which broke the skew once globally
+routed (runs 118 and 119).
+
+Power by part in mW. The sign-off columns are ``make power-breakdown`` on
+the sign-off's per-instance report. The two trials are
+``scripts/stage_power.tcl`` (the stage's database and wires at typical,
+with release 1.0's workload activity), which reads 19.473 mW on 1.0's
+final database against the sign-off's 19.474 mW.
+
+=========================================  ==========  =========  ===========  ==========
+part                                       1.0,        run 124,   run 126,     1.1,
+                                           sign-off    global     routed,      sign-off
+                                           (run 114)   route      before ECO   (run 130)
+=========================================  ==========  =========  ===========  ==========
+tree buffers above the leaves              3.991       2.808      2.835        3.013
+leaf buffers                               3.911       2.969      2.987        3.010
+balancing delays                           1.998       0.929      0.923        0.959
+skew trim buffers                          1.327       0.118      0.116        0.203
+muxes, trunk, root delays, clones, groups  0.736       0.601      0.599        0.632
+flops                                      7.034       6.993      6.992        6.993
+clock gates                                0.353       0.350      0.350        0.350
+all other cells                            0.124       0.125      0.123        0.123
+all instances                              19.474      14.894     14.923       15.282
+=========================================  ==========  =========  ===========  ==========
+
+Runs 124 and 126 have the tree of release 1.1. The clock network's buffers
+and muxes fell from 11.963 to 7.816 mW. The ECO added 0.36 mW over the
+routed database, which leaves the goal 0.22 mW of room. 331 of the 349
+leaves are now ``sg13g2_buf_4``, and 58 of the 62 balancing delays
+``sg13g2_buf_8``. 1,808 of the 1,895 tree buffers above the leaves are
+still ``sg13g2_buf_16``, and most of them lie in the subtrees behind the
+210 clock gates, which keep their size.
+
+================  ======================  ======================
+margin            1.0 (run 114)           1.1 (run 130)
+================  ======================  ======================
+setup, slow       +0.352 ns               +0.217 ns
+hold, functional  +0.050 ns               +0.040 ns
+hold, shift       +0.038 ns               +0.040 ns
+================  ======================  ======================
+
+Still open: the 0.135 ns of setup margin that the leaf sizing cost (Run 130
+above). A sizing bound that looks at the setup slack of the registers below
+a leaf has not been tried.

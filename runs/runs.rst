@@ -203,12 +203,20 @@ here.
 Layout
 ------
 
-``layout.png`` is the routed design of run 129 (final database of
-release 1.1's flow), drawn by ``scripts/unit_picture.py`` (``make views``)
-with the standard cells coloured by unit, the SRAM macros in dark grey and
-the TopMetal1 straps as thin lines, and reduced to 64 colors by
-``make update-views``. Release 1.0's picture, of run 106 and equal byte for
-byte to those of its release runs (runs 110 and 114), is the file at its
-commit.
+``layout.png`` is the routed block of run 129, 1,989.60 x 1,334.34 um. It
+is the final database of release 1.1's flow, the make of commit ``1ce6d2f``
+from an empty build folder, and release 1.1's release run (run 131) drew it
+again byte for byte. The picture is drawn by ``scripts/unit_picture.py``
+(``make views``) and reduced to 64 colors by ``make update-views``.
+
+The seven SRAM macros are dark grey and the standard cells are coloured by
+unit, channel B in the lighter tint of its unit. Synthesis flattens the
+design, so a gate without a unit in its name takes the unit of most of its
+neighbours, and the region edges are approximate. Buffers, clock tree and
+ties are light grey, and the thin lines are the TopMetal1 supply straps.
+The placement is release 1.0's, so the units lie where they did in 1.0.
+
+Release 1.0's picture, of run 106 and equal byte for byte to those of its
+release runs (runs 110 and 114), is the file at its commit.
 
 .. image:: layout.png
