@@ -233,7 +233,7 @@ The AXI4-Lite slave runs on clk_cfg with a 16-bit byte address and 32-bit
 data. Addresses are word aligned and bits [1:0] are ignored. ``wstrb`` is
 honoured on the storage registers (``CFG0`` to ``CFG7``, ``ROUTE_LO``,
 ``ROUTE_HI``, ``CORE_CTRL``, ``FETCH_LEAD``, ``LOG_RPTR``, ``IRQ_ENABLE`` and
-the clear bit of ``IRQ_STATUS``) and on the memory windows. A register of
+the clear bits of ``IRQ_STATUS``) and on the memory windows. A register of
 one byte needs ``wstrb[0]``. The command registers (``CFG_LOAD``,
 ``POC_CMD``, ``COUNTER_CLEAR``, ``ROUTE_CMD``) act on every write whatever
 its ``wstrb``. Write-only registers read 0, and a write to a read-only
@@ -825,8 +825,8 @@ within them. The path to clk_cfg is timed and has no synchronizer.
      - E+4
      - E+2
 
-In clk_cfg cycles, a drop in the first half of cycle C sets the bit at the
-end of C and a drop in its second half at the end of C+1. The ``irq`` column
+In clk_cfg cycles, a drop in the first half of cycle N sets the bit at the
+end of N and a drop in its second half at the end of N+1. The ``irq`` column
 holds when ``IRQ_ENABLE[4]`` was written to 1 at or before the edge that
 sets the bit. Otherwise ``irq`` rises one clk_cfg cycle after the edge of
 the enabling write, and it falls one clk_cfg cycle after the edge that
@@ -882,7 +882,7 @@ leaves its reset.
        the core domain leaves its reset no drop is taken. This keeps out
        the drops that stale FIFO words can cause just before the core
        domain enters its reset (specification, section Resets), because
-       those are counted at least one clk_core cycle after C. The counters
+       those are counted at C or later. The counters
        are cleared by the reset. Drops from the first clk_core cycle after
        the reset are taken as usual.
      - Bit 4 adds no pulse, since it does not change. Bits 0 and 3

@@ -1,6 +1,7 @@
 # RELEASE 1.2 SOURCES
 # The frozen RTL, bench and reference model are copied under build/eco1/src
-# and the patches of eco/ are applied there in order. The design file of
+# and the patches of eco/ are applied there in order. Each patch must
+# exist, so that a lost one stops the build. The design file of
 # the copy names the patched files, so that the sign-off run of frgw-eco1
 # judges release 1.2 while rtl/ and tb/ stay those of release 1.1.
 ECO_DIR := build/eco1
@@ -11,13 +12,13 @@ ECO_FROZEN := $(RTL) $(wildcard tb/*.sv) model/frgw_ref.py design.json
 .PHONY: eco-sources
 eco-sources: $(ECO_DIR)/design.json
 
-$(ECO_DIR)/design.json: $(ECO_FROZEN) $(wildcard $(ECO_PATCHES)) eco/design.py
+$(ECO_DIR)/design.json: $(ECO_FROZEN) $(ECO_PATCHES) eco/design.py
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/model
 	cp -r rtl tb $(ECO_SRC)/
 	cp model/frgw_ref.py $(ECO_SRC)/model/
 	cp design.json $(ECO_SRC)/
-	for patch in $(wildcard $(ECO_PATCHES)); do \
+	for patch in $(ECO_PATCHES); do \
 	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; \
 	done
 	python3 eco/design.py $(ECO_SRC) > $@
