@@ -13,7 +13,7 @@ index fc63961..b2623bb 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/tb/frgw_tb.sv b/tb/frgw_tb.sv
-index 54ef722..62dc74b 100644
+index 54ef722..923f3d7 100644
 --- a/tb/frgw_tb.sv
 +++ b/tb/frgw_tb.sv
 @@ -225,6 +225,7 @@ module frgw_tb;
@@ -951,13 +951,14 @@ index 54ef722..62dc74b 100644
      fork
        begin
          logic [31:0] id;
-@@ -2763,11 +3448,18 @@ module frgw_tb;
+@@ -2763,11 +3448,19 @@ module frgw_tb;
            fail($sformatf("read offered in cfg reset returned 0x%08h, response %0d", id, id_response));
          moment_done = 1;
        end
++      // a write of 1 to bit 2 only, which leaves bit 4 at its reset value
 +      begin
 +        logic [1:0] clear_response;
-+        axi_write(REG_IRQ_STATUS, IRQ_DROP, clear_response);
++        axi_write(REG_IRQ_STATUS, 32'h4, clear_response);
 +        if (clear_response != 2'b00)
 +          fail($sformatf("write of IRQ_STATUS offered in cfg reset answered %0d", clear_response));
 +        moment_write_done = 1;
@@ -971,7 +972,7 @@ index 54ef722..62dc74b 100644
      axi_abort_enable = 1;
      read_counter(CNT_RX_FRAMES_B, b_frames);
      read_counter(CNT_RX_ERRORS_B, b_errors);
-@@ -2779,6 +3471,8 @@ module frgw_tb;
+@@ -2779,6 +3472,8 @@ module frgw_tb;
      expect_reg(REG_CFG0 + 16'h10, 32'h0, '1, "CFG4 after a cfg reset");
      expect_reg(REG_FETCH_LEAD, 32'h4, '1, "FETCH_LEAD after a cfg reset");
      expect_reg(REG_XFER_STATUS, 32'h0, '1, "XFER_STATUS after a cfg reset");
@@ -980,7 +981,7 @@ index 54ef722..62dc74b 100644
      wait_poc(POC_NORMAL_ACTIVE, 5000, "POC state after a cfg reset");
      read_counters(after);
      for (int k = 0; k < 24; k++)
-@@ -2800,9 +3494,22 @@ module frgw_tb;
+@@ -2800,9 +3495,22 @@ module frgw_tb;
                       b_frames, b_errors, b_unrouted));
      at_slot(n + 1, 8, 0);
      counters_mark();
@@ -1003,7 +1004,7 @@ index 54ef722..62dc74b 100644
      reset_cycle_traffic(n + 2);
      drain(2, "after the cfg reset");
      read_counters(after);
-@@ -2822,6 +3529,8 @@ module frgw_tb;
+@@ -2822,6 +3530,8 @@ module frgw_tb;
      frame_t f;
      string held_a;
      string held_b;
@@ -1012,7 +1013,7 @@ index 54ef722..62dc74b 100644
      c = small_cluster(8);
      prepare(c);
      log_checking = 1;
-@@ -2855,6 +3564,11 @@ module frgw_tb;
+@@ -2855,6 +3565,11 @@ module frgw_tb;
        expect_log($sformatf("flushed %0d", k), LOG_FLUSHED, k % 2, route_set(1, 0, 11'(90 + k), 6'(n + 1)), 0, -1, -1);
        fabric_pdu($sformatf("pending %0d", k), 0, f);
      end
@@ -1024,7 +1025,7 @@ index 54ef722..62dc74b 100644
      f = pdu(4, n + 1, 4);
      u_cluster.expect_frame("B5 cut by the pe reset", 1, 5, n + 1, n + 1, f, 1);
      expect_log("64-word PDU flushed", LOG_FLUSHED, 0, route_set(1, 1, 80, 6'(n + 1)), 0, -1, -1);
-@@ -2906,11 +3620,23 @@ module frgw_tb;
+@@ -2906,11 +3621,23 @@ module frgw_tb;
      expect_counter(CNT_RX_ERRORS_B, 0, "B6 from the first cycle after the pe reset");
      expect_counter(CNT_UNROUTED_B, 0, "B6 from the first cycle after the pe reset");
      // a routed PDU before the restart is refused
@@ -1048,7 +1049,7 @@ index 54ef722..62dc74b 100644
      // restart, then eight further frames on A route
      poc_command(CMD_CONFIG);
      wait_poc(POC_CONFIG, 20_000, "CONFIG after a pe reset");
-@@ -2958,6 +3684,11 @@ module frgw_tb;
+@@ -2958,6 +3685,11 @@ module frgw_tb;
      if (!(command_response == 2'b00 && state == POC_CONFIG) && !(command_response == 2'b10 && state == POC_DEFAULT_CONFIG))
        fail($sformatf("CONFIG offered in the first cycle after a pe reset answered %0d, POC state %0d", command_response, state));
      expect_reg(REG_XFER_STATUS, 32'h0, 32'h3, "XFER_STATUS after a command at the end of a pe reset");
@@ -1060,7 +1061,7 @@ index 54ef722..62dc74b 100644
      drain(3, "after the pe reset");
      log_check(0);
      if (log_matched(held_a) != LOG_ROUTED_FABRIC || log_matched(held_b) != LOG_ROUTED_FABRIC)
-@@ -3123,6 +3854,7 @@ module frgw_tb;
+@@ -3123,6 +3855,7 @@ module frgw_tb;
    initial begin wait (test_go); if (test_name == "reset_cfg") begin test_reset_cfg(); test_done = 1; end end
    initial begin wait (test_go); if (test_name == "reset_pe") begin test_reset_pe(); test_done = 1; end end
    initial begin wait (test_go); if (test_name == "startup") begin test_startup(); test_done = 1; end end
@@ -1068,7 +1069,7 @@ index 54ef722..62dc74b 100644
  
    initial begin
      logic [31:0] data;
-@@ -3139,7 +3871,7 @@ module frgw_tb;
+@@ -3139,7 +3872,7 @@ module frgw_tb;
    initial begin
      wait (test_go);
      if (!(test_name inside {"host", "workload", "routing", "fabric", "deadline", "reset_core", "reset_cfg",
