@@ -13,7 +13,7 @@ index fc63961..b2623bb 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/tb/frgw_tb.sv b/tb/frgw_tb.sv
-index 54ef722..923f3d7 100644
+index 54ef722..e5f7dd1 100644
 --- a/tb/frgw_tb.sv
 +++ b/tb/frgw_tb.sv
 @@ -225,6 +225,7 @@ module frgw_tb;
@@ -552,18 +552,18 @@ index 54ef722..923f3d7 100644
 +  // drop between them.
 +  task automatic drop_step(input int moved[4], input string what, inout int base[4]);
 +    int now[4];
-+    int shared;
++    int pair_moved;
 +    copy_drop_counts(now);
-+    shared = 0;
++    pair_moved = 0;
 +    for (int k = 0; k < 4; k++) begin
 +      if (moved[k] < 0)
-+        shared += now[k] - base[k];
++        pair_moved += now[k] - base[k];
 +      else if (now[k] - base[k] != moved[k])
 +        fail($sformatf("%s: counter %0d moved by %0d, expected %0d", what, k < 3 ? CNT_COPY_OVERSIZE + k : CNT_INGRESS_DROP,
 +                       now[k] - base[k], moved[k]));
 +    end
-+    if ((moved[1] < 0 || moved[3] < 0) && shared != 1)
-+      fail($sformatf("%s: copy busy and ingress drop counters moved by %0d together, expected 1", what, shared));
++    if ((moved[1] < 0 || moved[3] < 0) && pair_moved != 1)
++      fail($sformatf("%s: copy busy and ingress drop counters moved by %0d together, expected 1", what, pair_moved));
 +    expect_drop_bit(1, what);
 +    reg_write(REG_IRQ_STATUS, IRQ_DROP);
 +    expect_drop_bit(0, $sformatf("%s, then a clearing write", what));
