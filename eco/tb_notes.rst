@@ -270,7 +270,7 @@ mutants, on the patched RTL and this bench, passed every check it ran.
      - 10 of 10
      - all
    * - run time of the ten runs
-     - 38.0 s
+     - 37.0 s
      - under 40 s
    * - lines covered
      - 96.7 % (2251 of 2328)
@@ -285,6 +285,7 @@ mutants, on the patched RTL and this bench, passed every check it ran.
      - 19 of 20
      - 14 of 20
 
-The ``host`` run grew from 0.1 s to 1.7 s, most of it the saturation, and
-``drops`` takes 1.7 s. The mutants figure stands at its bar only because of
+The run time moves by about a second with the load of the machine (38.0 s in
+the sign-off run before). The ``host`` run grew from 0.1 s to about 2 s, most
+of it the saturation, and ``drops`` takes about 2 s. The mutants figure stands at its bar only because of
 mutant 16 above.
