@@ -1,7 +1,13 @@
 source [file join [file dirname [file normalize [info script]]] .. flow backend.tcl]
 source [file join $project_root eco settings.tcl]
 
+# The start database is timed at the slow corner on its own extraction, so
+# that the added registers can be given leaf nets by their latency.
+load_corners {slow}
 read_db $eco_start
+set ::clock_tree_built 1
+read_constraints func
+read_spef [file join [file dirname $eco_start] 12_final_slow.spef]
 source [file join $eco_dir edit.tcl]
 set block [ord::get_db_block]
 set report [open [file join $eco_report_dir apply.txt] w]
@@ -329,6 +335,58 @@ for {set round 0} {$round < 40} {incr round} {
   }
 }
 
+# CLOCK LEAVES
+# An added register joins a leaf net of its clock whose registers arrive
+# near the domain's mean latency, among the leaves within reach, so that it
+# neither widens the domain's skew nor joins a scheduled group (sram_early,
+# copy_log_request and host_request lie 0.35 to 0.6 ns from the mean).
+set leaf_latency {}
+proc leaf_sink_latency {net} {
+  global leaf_latency
+  set name [$net getName]
+  if {![dict exists $leaf_latency $name]} {
+    set value ""
+    foreach iterm [clock_net_inputs $net] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+        set value [pin_latency [iterm_name $iterm]]
+        break
+      }
+    }
+    dict set leaf_latency $name $value
+  }
+  return [dict get $leaf_latency $name]
+}
+proc clock_leaf {names place} {
+  global max_tree_fanout leaf_reach
+  set latencies {}
+  set near {}
+  foreach name $names {
+    set net [find_net $name]
+    set here [driver_location $net]
+    set latency [leaf_sink_latency $net]
+    if {$here eq "" || $latency eq ""} {
+      continue
+    }
+    lappend latencies $latency
+    if {[input_count $net] < $max_tree_fanout} {
+      lappend near [list [distance $here $place] $latency $net]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  set near [lrange [lsort -real -index 0 $near] 0 [expr {$leaf_reach - 1}]]
+  set best ""
+  foreach entry $near {
+    lassign $entry gap latency net
+    if {$best eq "" || abs($latency - $mean) < abs([lindex $best 1] - $mean)} {
+      set best [list $gap $latency $net]
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf net of [lrange $names 0 2] has room for another register"
+  }
+  return [lindex $best 2]
+}
+
 # LEAF COPIES, RESETS, CLOCKS AND SCAN ENABLE
 foreach entry $leaf_pins {
   lassign $entry iterm names
@@ -339,6 +397,45 @@ foreach entry $leaf_pins {
   $iterm disconnect
   $iterm connect [nearest_net $names $place]
 }
+
+# LOAD ISOLATION
+# A net of release 1.1 whose paths keep less than isolation_slack of setup
+# slack gives the ECO's loads one buffer beside its driver, so that its own
+# paths see one small input instead of the wire to the new cells. In the
+# first trial a leaf on the 0.16 pF net of place12275 (sg13g2_buf_1) took
+# 52 ps from a gate enable of u_fab_in.
+set isolated {}
+foreach entry $leaf_pins {
+  lassign $entry iterm
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq "" || [lsearch $new_insts [$driver getInst]] >= 0} {
+    continue
+  }
+  set slack [get_property [sta::find_pin [iterm_name $driver]] slack_max]
+  if {$slack eq "" || $slack >= $isolation_slack} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $isolated $name]} {
+    set index [expr {[dict size $isolated] + 1}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $isolation_cell] eco1_isolate_$index]
+    set output [odb::dbNet_create $block eco1_isolate_net_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    lappend new_insts $buffer
+    dict set estimates [$buffer getName] [iterm_location $driver]
+    dict set isolated $name $output
+    note "net $name (setup slack [format %.3f $slack] ns) gives the ECO's loads a buffer"
+  }
+  $iterm disconnect
+  $iterm connect [dict get $isolated $name]
+}
 foreach entry $eco_registers {
   lassign $entry name
   set inst [find_inst $name]
@@ -346,9 +443,77 @@ foreach entry $eco_registers {
   lassign [dict get $register_choices $name] resets clocks
   [$inst findITerm RESET_B] connect [nearest_net $resets $place]
   [$inst findITerm SCE] connect [nearest_net $eco_scan_enable_nets $place]
-  set clock [nearest_net $clocks $place]
+  set clock [clock_leaf $clocks $place]
   [$inst findITerm CLK] connect $clock
-  note "register $name at [format {%.1f %.1f} {*}$place] on clock net [$clock getName] ([input_count $clock] loads with it)"
+  note "register $name at [format {%.1f %.1f} {*}$place] on clock net [$clock getName] ([input_count $clock] loads with it, sinks at [format %.3f [dict get $leaf_latency [$clock getName]]] ns)"
+}
+
+# CROSSING HOLD
+# An added register whose cone starts at registers of another clock gets a
+# delay cell at its D pin. The integration notes give the chip the worst
+# hold slack between clk_core and clk_cfg of release 1.1 (0.079 ns at
+# fast) as its allowance for a late clk_cfg, and the new path into
+# u_axi.irq_dropped left 0.037 ns without it.
+proc cone_clocks {net} {
+  global new_insts
+  set clocks {}
+  set seen {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        set clock_net [[$inst findITerm CLK] getNet]
+        lappend clocks [clock_root $clock_net]
+      } elseif {[lsearch $new_insts $inst] >= 0} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend queue [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $clocks]
+}
+proc clock_root {net} {
+  set pin [sta::find_pin [iterm_name [lindex [clock_net_inputs $net] 0]]]
+  set names {}
+  foreach clock [get_property $pin clocks] {
+    lappend names [get_name $clock]
+  }
+  return [lsort $names]
+}
+set delay_count 0
+foreach entry $eco_registers {
+  lassign $entry name
+  set inst [find_inst $name]
+  set own [clock_root [[$inst findITerm CLK] getNet]]
+  set data [$inst findITerm D]
+  set sources [cone_clocks [$data getNet]]
+  if {[llength $sources] == 0 || $sources eq [list $own]} {
+    continue
+  }
+  incr delay_count
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $crossing_delay_cell] eco1_hold_$delay_count]
+  set output [odb::dbNet_create $block eco1_hold_net_$delay_count]
+  set input [$data getNet]
+  $data disconnect
+  [$delay findITerm A] connect $input
+  [$delay findITerm X] connect $output
+  $data connect $output
+  lappend new_insts $delay
+  dict set estimates [$delay getName] [dict get $estimates [$inst getName]]
+  note "register [$inst getName] on $own takes data from $sources: delay cell [$delay getName] at its D pin"
 }
 
 # SCAN CHAINS

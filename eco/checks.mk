@@ -89,3 +89,10 @@ eco-frozen-check: $(ECO_DIR)/frgw_eco1.frozen.toml
 
 update-eco-frozen: $(ECO_DIR)/frgw_eco1.frozen.toml
 	cp $< $(ECO_FROZEN_TOML)
+
+# MEASURED SCHEDULE
+# Release 1.2's latencies of the scheduled groups, beside release 1.1's.
+.PHONY: update-eco-schedule
+update-eco-schedule: eco-check-clock-tree
+	python3 eco/schedule_measured.py skew/frgw_skew_schedule.csv $(ECO_CHECK_DIR)/measured.csv \
+	  skew/frgw_skew_measured.csv

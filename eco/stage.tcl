@@ -7,14 +7,7 @@ set report_dir $eco_report_dir
 set step $::env(ECO_STEP)
 set stem $::env(ECO_STEM)
 
-if {$step eq "load"} {
-  # The routed DEF, whose held nets kept the wiring of the placed one,
-  # becomes the round's database.
-  load_lefs
-  read_def [file join $eco_dir $stem.def]
-  global_connect
-  write_db [file join $eco_dir $stem.odb]
-} elseif {$step eq "extract"} {
+if {$step eq "extract"} {
   # Extraction drops the router's patches from the wires in memory, so it
   # runs in a session of its own.
   load_corners {slow fast}
@@ -31,8 +24,14 @@ if {$step eq "load"} {
     > [file join $eco_report_dir ${stem}_${mode}_setup.txt]
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 \
     > [file join $eco_report_dir ${stem}_${mode}_hold.txt]
-  puts [format "eco1: %s setup %.3f ns, hold %.3f ns" $mode \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "eco1: %s setup %.3f ns, hold %.3f ns, floors %.3f and %.3f ns" $mode $setup $hold \
+    $eco_setup_floor $eco_hold_floor]
+  if {$setup < $eco_setup_floor || $hold < $eco_hold_floor} {
+    puts "eco1: $mode misses its floors"
+    exit 1
+  }
 } else {
-  error "ECO_STEP must be load, extract or timing, not $step"
+  error "ECO_STEP must be extract or timing, not $step"
 }

@@ -1,0 +1,80 @@
+source [file join [file dirname [file normalize [info script]]] .. flow backend.tcl]
+source [file join $project_root eco settings.tcl]
+
+# The ECO's nets, whose wires the edit removed, are routed in the placed
+# database itself, as the ECO rounds of release 1.1 route theirs. A scratch
+# session from the DEF with every other net held as special wiring was
+# tried first (eco/route_held.py): its router could not reach pins under
+# held Metal2 and was left with 56 violations after 28 iterations in 27
+# minutes. The wiring of every net that the ECO did not touch is therefore
+# compared before and after here, so that a moved clock trunk or a rewired
+# neighbour is seen and counted.
+set stem $::env(ECO_STEM)
+load_corners {slow}
+read_db [file join $eco_dir $::env(ECO_INPUT).odb]
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# A net's wiring is known by its length and its count of wire entries,
+# which any rerouting changes.
+proc wiring {} {
+  global block
+  set wiring {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    set shapes ""
+    if {$wire ne "NULL"} {
+      set shapes [list [$wire length] [$wire count]]
+    }
+    dict set wiring [$net getName] $shapes
+  }
+  return $wiring
+}
+set wiring_before [wiring]
+
+global_route -start_incremental
+set routed [split [string trim [read [open [file join $eco_dir eco_nets.txt]]]] "\n"]
+foreach name $routed {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set route_options [list -output_drc [file join $eco_report_dir ${stem}_drc.rpt] -verbose 1]
+detailed_route {*}$route_options
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas $diode_cell
+  detailed_route {*}$route_options
+}
+
+set clocks_changed {}
+set signals_changed {}
+dict for {name shapes} [wiring] {
+  if {[lsearch -exact $routed $name] >= 0} {
+    continue
+  }
+  if {![dict exists $wiring_before $name] || [dict get $wiring_before $name] ne $shapes} {
+    if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+      lappend clocks_changed $name
+    } else {
+      lappend signals_changed $name
+    }
+  }
+}
+puts "eco1: [llength $routed] nets of the ECO routed"
+puts "eco1: [llength $clocks_changed] clock nets outside the ECO rewired: [lrange $clocks_changed 0 20]"
+puts "eco1: [llength $signals_changed] signal nets outside the ECO rewired by the router"
+set output [open [file join $eco_report_dir ${stem}_rewired.txt] w]
+foreach name $clocks_changed {
+  puts $output "clock\t$name"
+}
+foreach name $signals_changed {
+  puts $output "signal\t$name"
+}
+close $output
+rename_instance_named_nets
+write_db [file join $eco_dir $stem.odb]
