@@ -206,3 +206,103 @@ Second review
        (the output register and three queued words) directly, and the
        outputs stay registered.
      - ``fabric``, ``workload``
+
+Release 1.2
+===========
+
+The plan for ``IRQ_STATUS[4]`` as an ECO on the released database was
+reviewed before work started (findings 15 to 19). The specification change
+and the RTL and model patches were then reviewed again by working cases
+through the new bit and its crossing in simulation and by hand (findings
+20 to 22). The review of the patch found no fault in the bit itself: every
+latency, the clearing write at K-4 to K+1, ``COUNTER_CLEAR``, a saturated
+counter and each reset alone agree between the RTL, the tables of the
+interface specification and the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 36 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 15
+     - The timing rounds of release 1.1 trim the tree in their first round
+       and are met only with the domain skew within 0.5 ns, which 1.1's
+       0.581 ns never is. Every round also resizes, copies and regroups
+       clock drivers, and each such cell breaks the frozen clock tree.
+     - high
+     - The ECO has no rounds of its own on the tree. The edit guards timing
+       by its own rules (leaves by latency, load isolation, a delay cell on
+       the crossing), and a miss of 1.1's floors fails the stage. The clock
+       targets are measured by the own clock-tree check on the ECO's
+       extraction.
+     - ``make eco-timing``, ``make eco-check-clock-tree``; ``frozen`` in
+       the sign-off of frgw-eco1
+   * - 16
+     - The start database is filled, so a new cell needs fill removed,
+       which counts as a removed cell, and a resized cell that grows
+       against locked neighbours moves.
+     - high
+     - Cells of 1.1 are locked around legalisation. Fill is removed only
+       where a new cell lands, put back elsewhere under its own name, and
+       named under ``except`` by a generated table. No cell is resized.
+       The ceilings are the cones plus stated allowances.
+     - ``frozen`` and the goals ``cells_moved``, ``cells_added``,
+       ``cells_removed`` of frgw-eco1; ``make eco-frozen-check``
+   * - 17
+     - The router rewires neighbours and clock trunks, and clk_core skew
+       has 19 ps of room and ``copy_log_request`` 14 ps.
+     - high
+     - Fill under clock wiring on Metal1 and Metal2 stays, so no new cell
+       lies under a clock wire. The routing stage compares every net's
+       wiring before and after and reports the clock nets and the signal
+       nets that the router moved.
+     - ``make eco`` (route log), ``make eco-check-clock-tree``; goal
+       ``nets_rerouted``
+   * - 18
+     - The own checks read 1.1's files: scan shift compares with 1.1's
+       chain report and fails on the longer chain, four-state reset runs
+       the frozen RTL, and the clock-tree check reads the final stage of
+       the flow.
+     - medium
+     - Every own check and its bad-input twin runs on the ECO's netlist,
+       chain report, extraction and patched RTL. The chain report of the
+       ECO is derived from the start database and the list of inserts.
+     - ``make eco-own-checks``
+   * - 19
+     - The view pattern ``views/frgw_*.lib`` of the frozen configuration
+       would take views of 1.2 committed beside 1.1's.
+     - medium
+     - The views of 1.2 are built from the ECO's database into
+       ``build/eco1/views`` and committed in ``views/eco1``, named under
+       ``[[rebuilt]]`` of frgw-eco1.
+     - ``rebuilt`` in the release run of both configurations
+   * - 20
+     - The new path into clk_cfg could take up the chip's allowance for a
+       late clk_cfg, which the integration notes give as 1.1's worst hold
+       slack between clk_core and clk_cfg, 0.079 ns at fast. The first
+       trial left 0.037 ns on ``u_axi.irq_dropped``.
+     - medium
+     - An added register fed from another clock gets a delay cell at its
+       D pin.
+     - ``make eco-timing``; the clk_core to clk_cfg hold slack in the
+       ECO's record
+   * - 21
+     - The bench of 1.1 failed on the patched RTL (VERSION and the
+       ``IRQ_ENABLE`` field), and a missing bench patch was skipped by
+       the build without a message.
+     - low
+     - The bench patch updates both and adds the tests of 1.2. Every patch
+       of ``eco/`` is listed, so a missing one stops ``make eco-sources``.
+     - ``host``; ``make eco-sources``
+   * - 22
+     - Three wordings of the interface specification: stale FIFO drops
+       come at C or later, not one cycle after; the letter C named two
+       things in one section; the register map spoke of one clear bit of
+       ``IRQ_STATUS``.
+     - low
+     - Reworded.
+     - reading only; the core-reset case is covered by ``reset_core``

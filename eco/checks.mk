@@ -81,8 +81,8 @@ eco-lef-check: $(ECO_VIEWS)/frgw.lef
 # The [frozen] table of frgw-eco1 is generated from the ECO's lists and
 # must equal the committed one.
 ECO_FROZEN_TOML = signoff/frgw_eco1.frozen.toml
-$(ECO_DIR)/frgw_eco1.frozen.toml: $(ECO_DIR)/eco_1_placed.odb eco/frozen.py
-	python3 eco/frozen.py $(ECO_DIR)/removed_cells.txt $(ECO_DIR)/eco_cells.txt $(ECO_DIR)/added_registers.txt $@
+$(ECO_DIR)/frgw_eco1.frozen.toml: $(ECO_DIR)/eco_1_routed.odb eco/frozen.py
+	python3 eco/frozen.py $(ECO_DIR)/removed_cells.txt $(ECO_DIR)/removed_fill_route.txt $(ECO_DIR)/added_registers.txt $@
 
 eco-frozen-check: $(ECO_DIR)/frgw_eco1.frozen.toml
 	cmp $< $(ECO_FROZEN_TOML) || { echo "$(ECO_FROZEN_TOML) differs from the ECO's lists: make update-eco-frozen"; exit 1; }

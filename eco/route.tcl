@@ -1,5 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] .. flow backend.tcl]
 source [file join $project_root eco settings.tcl]
+source [file join $project_root eco fill.tcl]
 
 # The ECO's nets, whose wires the edit removed, are routed in the placed
 # database itself, as the ECO rounds of release 1.1 route theirs. A scratch
@@ -46,10 +47,50 @@ foreach name $routed {
 global_route -end_incremental
 set route_options [list -output_drc [file join $eco_report_dir ${stem}_drc.rpt] -verbose 1]
 detailed_route {*}$route_options
+# ANTENNAS
+# The start database is filled, so there are no free sites for diodes:
+# antenna faults are mended by jumpers to a higher layer alone.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas $diode_cell
+  repair_antennas $diode_cell -jumper_only
   detailed_route {*}$route_options
 }
+# A fault that jumpers leave gets a diode. All fill is taken out for the
+# repair, the other cells locked, and the fill put back where the diodes
+# left it room.
+set fill_removed {}
+if {[check_antennas]} {
+  set fill_before {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} {
+      lappend fill_before [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      odb::dbInst_destroy $inst
+    }
+  }
+  set statuses {}
+  foreach inst [$block getInsts] {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  repair_antennas $diode_cell
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]]} {
+      $inst setPlacementStatus [dict get $statuses [$inst getName]]
+    } else {
+      lappend diodes $inst
+    }
+  }
+  lassign [restore_fill $fill_before $diodes {} ECO1_DIODE_FILL_] fill_removed refilled fill_added
+  global_connect
+  check_placement
+  puts "eco1: [llength $diodes] antenna diodes, [llength $fill_removed] fill cells removed under them, $fill_added new fill cells"
+  detailed_route {*}$route_options
+}
+set output [open [file join $eco_dir removed_fill_route.txt] w]
+puts -nonewline $output [join [lmap name $fill_removed {string cat $name "\n"}] ""]
+close $output
+set antenna_nets [check_antennas]
+puts "eco1: $antenna_nets nets over an antenna ratio after the last reroute"
 
 set clocks_changed {}
 set signals_changed {}
