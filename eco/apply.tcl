@@ -400,11 +400,12 @@ foreach entry $leaf_pins {
 }
 
 # LOAD ISOLATION
-# A net of release 1.1 whose paths keep less than isolation_slack of setup
-# slack gives the ECO's loads one buffer beside its driver, so that its own
-# paths see one small input instead of the wire to the new cells. In the
-# first trial a leaf on the 0.16 pF net of place12275 (sg13g2_buf_1) took
-# 52 ps from a gate enable of u_fab_in.
+# A net of release 1.1 gives the ECO's loads one buffer beside its driver
+# when its paths keep less than isolation_slack of setup slack, or when
+# the new cell lies more than isolation_distance from the driver. Its own
+# paths then see one small input instead of the wire to the new cells. In
+# the first trials a new cell 300 um from an sg13g2_inv_1 put 0.17 pF on
+# its net and took 0.19 ns from a gate enable of u_fab_in.
 set isolated {}
 foreach entry $leaf_pins {
   lassign $entry iterm
@@ -419,8 +420,12 @@ foreach entry $leaf_pins {
     continue
   }
   set slack [get_property [sta::find_pin [iterm_name $driver]] slack_max]
-  if {$slack eq "" || $slack >= $isolation_slack} {
+  set gap [distance [iterm_location $driver] [dict get $estimates [[$iterm getInst] getName]]]
+  if {($slack eq "" || $slack >= $isolation_slack) && $gap <= $isolation_distance} {
     continue
+  }
+  if {$slack eq ""} {
+    set slack 1e9
   }
   set name [$net getName]
   if {![dict exists $isolated $name]} {
@@ -432,7 +437,7 @@ foreach entry $leaf_pins {
     lappend new_insts $buffer
     dict set estimates [$buffer getName] [iterm_location $driver]
     dict set isolated $name $output
-    note "net $name (setup slack [format %.3f $slack] ns) gives the ECO's loads a buffer"
+    note "net $name (setup slack [format %.3f $slack] ns, new load [format %.0f $gap] um away) gives the ECO's loads a buffer"
   }
   $iterm disconnect
   $iterm connect [dict get $isolated $name]

@@ -2,7 +2,7 @@
 patched RTL changes, and writes the edit that copies their fan-in cones
 from the patched netlist into the released one.
 
-Usage: cones.py LIBERTY NEW_NETLIST OLD_NETLIST WORK_DIR EDIT_TCL REPORT
+Usage: cones.py LIBERTY NEW_NETLIST OLD_NETLIST CRITICAL_NETS WORK_DIR EDIT_TCL REPORT
 """
 
 import os
@@ -184,13 +184,19 @@ def unproven(work, new, old, names, pins_new, pins_old, merged):
 # CUT POINTS
 # A net of a changed cone whose function a net of the released netlist
 # already has is taken from there. Candidates come from equal random
-# simulation values and are then proved by the same miter.
+# simulation values and are then proved by the same miter. Nets on paths
+# with little setup slack are never taken: in the first trial a cut on the
+# output of an sg13g2_inv_1 took 45 ps from a gate enable of u_fab_in.
 
-def cut_points(work, new, old, names, merged, signatures, roots):
+def escaped(name):
+    return name.replace('[', '\\[').replace(']', '\\]')
+
+
+def cut_points(work, new, old, names, merged, signatures, roots, critical):
     old_signatures = netlist.Signatures(old, HELD, merged)
     by_value = {}
     for net, driver in old.drivers.items():
-        if driver[0] == 'port':
+        if driver[0] == 'port' or escaped(net) in critical:
             continue
         instance = old.instances[driver[0]]
         if not old.cells.get(instance.master) or instance.master.startswith('sg13g2_tie'):
@@ -255,7 +261,8 @@ def tcl_list(items):
 
 
 def main():
-    liberty, new_path, old_path, work, edit_path, report_path = sys.argv[1:7]
+    liberty, new_path, old_path, critical_path, work, edit_path, report_path = sys.argv[1:8]
+    critical = set(open(critical_path).read().split())
     os.makedirs(work, exist_ok=True)
     cells = netlist.read_liberty(liberty)
     new = netlist.Netlist(new_path, 'frgw', cells)
@@ -286,7 +293,7 @@ def main():
         if instance.master not in SCAN_MASTERS:
             raise RuntimeError(f'added register {name} is a {instance.master}')
         roots.append((name, 'D', instance.pins['D'][0]))
-    cuts = cut_points(work, new, old, names, merged, signatures, [net for _, _, net in roots])
+    cuts = cut_points(work, new, old, names, merged, signatures, [net for _, _, net in roots], critical)
     cone_cells = []
     cone_nets = {}
     leaves = {}

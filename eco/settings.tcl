@@ -9,9 +9,11 @@ set eco_chain_start [file join $project_root build flow reports scan_chains.txt]
 # the one whose registers arrive nearest the domain's mean latency.
 set leaf_reach 6
 
-# Nets of release 1.1 with less setup slack than this give the ECO's loads
-# a buffer of their own.
+# Nets of release 1.1 with less setup slack than this, or whose new loads
+# lie further than isolation_distance (um) from their driver, give the
+# ECO's loads a buffer of their own.
 set isolation_slack 1.0
+set isolation_distance 50.0
 set isolation_cell sg13g2_buf_2
 
 # Delay at the D pin of an added register fed from another clock.

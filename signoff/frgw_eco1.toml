@@ -74,24 +74,30 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
 reason = "every access is a 32-bit word, so address bits 1 and 0 are ignored, as the interface specification states"
 
 # GOALS OF RELEASE 1.2
-# The ECO moves no cell of release 1.1. Its ceilings come from the
-# synthesized size of the changed cones, with the allowances derived in
-# the record of the ECO (runs/), and release 1.1's power goal stands.
+# The ECO moves no cell of release 1.1. The ceilings come from the edit,
+# before routing (runs/37_release_1_2_eco.rst): cells added, the 198 cone
+# cells and 7 registers of the synthesized patch, one load-isolation buffer
+# at most for each of the 212 leaf nets, one delay cell at most for each
+# added register, two tie cells and 10 antenna diodes; cells removed, the
+# 55 gates of the old cones that drive nothing and 10 diodes on them; nets
+# rerouted, the 219 nets of 1.1 that the edit connects, the 55 nets of the
+# removed gates and 100 neighbours for the router. Fill is left out of the
+# figures. Release 1.1's power goal stands.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 700
+max = 436
 
 [[goal]]
 figure = "cells_removed"
-max = 400
+max = 65
 
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 374
 
 [[goal]]
 figure = "power_mw"
