@@ -130,17 +130,16 @@ ci: bench bench-eco1 flow-check check-floorplan-bad check-modes-bad early tmr tm
 
 test: ci
 
-# Cores for each sign-off run, so that both fit beside the flow on a
-# 15-core machine. The bench run compiles three Verilator models of four
-# cores each, and below 9 cores the third waits for another to finish.
-BENCH_CORES ?= 10
+# Cores for each sign-off run, so that the two bench runs (releases 1.1
+# and 1.2) and the early run fit beside the flow on a 15-core machine.
+BENCH_CORES ?= 8
 EARLY_CORES ?= 2
 
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(BENCH_CORES) --out $(SIGNOFF_OUT)/bench
 
 # The same checks on the patched RTL and bench of release 1.2.
-ECO_BENCH_CORES ?= 6
+ECO_BENCH_CORES ?= 5
 bench-eco1: eco-sources
 	signoff run signoff/frgw_eco1.toml --only lock,design,bench,coverage,mutants -j $(ECO_BENCH_CORES) \
 	  --out $(SIGNOFF_OUT)/bench-eco1
