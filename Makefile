@@ -174,7 +174,7 @@ signoff-frgw: backend
 
 signoff-eco1: backend
 	status=0; \
-	$(MAKE) eco || exit 1; \
+	$(MAKE) eco || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
 	signoff run signoff/frgw_eco1.toml $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/frgw-eco1 || status=1; \
 	python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/frgw-eco1/power/instances.tsv > $(SIGNOFF_OUT)/frgw-eco1/power/breakdown.txt || status=1; \

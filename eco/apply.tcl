@@ -391,9 +391,6 @@ proc clock_leaf {names place} {
 # LEAF COPIES, RESETS, CLOCKS AND SCAN ENABLE
 foreach entry $leaf_pins {
   lassign $entry iterm names
-  if {[llength $names] < 2} {
-    continue
-  }
   set place [dict get $estimates [[$iterm getInst] getName]]
   $iterm disconnect
   $iterm connect [nearest_net $names $place]
@@ -572,6 +569,62 @@ foreach entry $eco_registers {
   lappend chain_added [list [$inst getName] [$peer getName]]
   note "register $name stitched after [$peer getName], before [[$next getInst] getName]"
 }
+
+# REPAIR OF THE NEW LOGIC
+# The new cells are timed at their estimated places on placement
+# parasitics, and repair may size them and buffer their nets. Every cell
+# and net of release 1.1 is untouchable here, so the repair reaches only
+# the ECO's own logic. Without it, the copied cones of the drop pulses
+# missed setup by up to 2.6 ns once routed (run 140).
+foreach inst $new_insts {
+  lassign [dict get $estimates [$inst getName]] x y
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+set new_names {}
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+}
+set new_net_names {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set new_net_names [[$iterm getNet] getName] 1
+    }
+  }
+}
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+foreach inst $new_insts {
+  unset_dont_touch [sta::find_instance [$inst getName]]
+}
+dict for {name value} $new_net_names {
+  set net [sta::find_net $name]
+  if {$net ne "NULL"} {
+    unset_dont_touch $net
+  }
+}
+set_dont_use $dont_use_cells
+set_corner_parasitics
+estimate_parasitics -placement
+set before_repair [lmap inst [$block getInsts] {$inst getName}]
+repair_design
+repair_timing -setup -setup_margin $repair_setup_margin -skip_pin_swap
+set known {}
+foreach name $before_repair {
+  dict set known $name 1
+}
+set repair_added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $known [$inst getName]]} {
+    lappend new_insts $inst
+    dict set estimates [$inst getName] [location $inst]
+    incr repair_added
+  }
+}
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+note "repair of the new logic: $repair_added cells added, worst setup on placement estimates [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"
 
 # LEGALISATION
 # Cells of the start database are locked, so that only new cells move.

@@ -2,7 +2,7 @@
 patched RTL changes, and writes the edit that copies their fan-in cones
 from the patched netlist into the released one.
 
-Usage: cones.py LIBERTY NEW_NETLIST OLD_NETLIST CRITICAL_NETS WORK_DIR EDIT_TCL REPORT
+Usage: cones.py LIBERTY NEW_NETLIST OLD_NETLIST CRITICAL_NETS NET_ARRIVALS WORK_DIR EDIT_TCL REPORT
 """
 
 import os
@@ -192,8 +192,37 @@ def escaped(name):
     return name.replace('[', '\\[').replace(']', '\\]')
 
 
-def cut_points(work, new, old, names, merged, signatures, roots, critical):
+# A cut net's latest arrival (slow corner, from the clock's source) plus a
+# level's delay for each cell the cone still puts after it must stay within
+# the period and the mean register latency, less the setup time and a
+# margin.
+LEVEL_NS = 0.35
+ARRIVAL_BOUND_NS = 8.333 + 2.1 - 0.5 - 0.5
+
+
+def depths(new, signatures, roots):
+    """Cells of the cone between each of its nets and the nearest root
+    that the net feeds, counted along the longest way."""
+    depth = {net: 0 for net in roots}
+    frontier = list(roots)
+    while frontier:
+        following = []
+        for net in frontier:
+            if net in CONSTANTS or signatures.is_leaf(net):
+                continue
+            instance = new.instances[new.drivers[net][0]]
+            for pin in new.cells[instance.master].inputs:
+                source = (instance.pins.get(pin) or [None])[0]
+                if source and depth.get(source, -1) < depth[net] + 1:
+                    depth[source] = depth[net] + 1
+                    following.append(source)
+        frontier = following
+    return depth
+
+
+def cut_points(work, new, old, names, merged, signatures, roots, critical, arrivals):
     old_signatures = netlist.Signatures(old, HELD, merged)
+    level = depths(new, signatures, roots)
     by_value = {}
     for net, driver in old.drivers.items():
         if driver[0] == 'port' or escaped(net) in critical:
@@ -220,7 +249,8 @@ def cut_points(work, new, old, names, merged, signatures, roots, critical):
     for net in cone:
         if net in roots:
             continue
-        candidates = by_value.get(signatures.value(net))
+        candidates = [name for name in by_value.get(signatures.value(net), [])
+                      if arrivals.get(escaped(name), 0.0) + LEVEL_NS * level.get(net, 0) <= ARRIVAL_BOUND_NS]
         if candidates:
             # the candidate with the fewest loads
             proposed[net] = min(candidates, key=lambda name: (len(old.loads.get(name, [])), name))
@@ -261,8 +291,12 @@ def tcl_list(items):
 
 
 def main():
-    liberty, new_path, old_path, critical_path, work, edit_path, report_path = sys.argv[1:8]
+    liberty, new_path, old_path, critical_path, arrivals_path, work, edit_path, report_path = sys.argv[1:9]
     critical = set(open(critical_path).read().split())
+    arrivals = {}
+    for line in open(arrivals_path):
+        name, value = line.split()
+        arrivals[name] = float(value)
     os.makedirs(work, exist_ok=True)
     cells = netlist.read_liberty(liberty)
     new = netlist.Netlist(new_path, 'frgw', cells)
@@ -293,7 +327,7 @@ def main():
         if instance.master not in SCAN_MASTERS:
             raise RuntimeError(f'added register {name} is a {instance.master}')
         roots.append((name, 'D', instance.pins['D'][0]))
-    cuts = cut_points(work, new, old, names, merged, signatures, [net for _, _, net in roots], critical)
+    cuts = cut_points(work, new, old, names, merged, signatures, [net for _, _, net in roots], critical, arrivals)
     cone_cells = []
     cone_nets = {}
     leaves = {}

@@ -38,11 +38,38 @@ set wiring_before [wiring]
 
 global_route -start_incremental
 set routed [split [string trim [read [open [file join $eco_dir eco_nets.txt]]]] "\n"]
+# A net that the edit created in an earlier session is unknown to the
+# incremental router, which routes only what changes in its own session
+# (touching a pin was not enough), so each such net is made again here under
+# its own name, with the same pins. Nets of 1.1 lose their wires.
 foreach name $routed {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$net eq "NULL"} {
+    error "net $name of the ECO not found"
   }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    continue
+  }
+  set sig_type [$net getSigType]
+  set rule [$net getNonDefaultRule]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  set fresh [odb::dbNet_create $block ${name}_eco1_fresh]
+  $fresh setSigType $sig_type
+  if {$rule ne "NULL"} {
+    $fresh setNonDefaultRule $rule
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
 }
 global_route -end_incremental
 set route_options [list -output_drc [file join $eco_report_dir ${stem}_drc.rpt] -verbose 1]
@@ -91,6 +118,17 @@ puts -nonewline $output [join [lmap name $fill_removed {string cat $name "\n"}] 
 close $output
 set antenna_nets [check_antennas]
 puts "eco1: $antenna_nets nets over an antenna ratio after the last reroute"
+
+set unrouted {}
+foreach name $routed {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets of the ECO have no wire: [lrange $unrouted 0 9]"
+}
 
 set clocks_changed {}
 set signals_changed {}

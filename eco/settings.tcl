@@ -18,3 +18,7 @@ set isolation_cell sg13g2_buf_2
 
 # Delay at the D pin of an added register fed from another clock.
 set crossing_delay_cell sg13g2_dlygate4sd3_1
+
+# Setup margin of the repair of the new logic on placement estimates,
+# which routing then gives back in part.
+set repair_setup_margin 0.5
