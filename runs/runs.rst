@@ -145,6 +145,18 @@ holds.
    130, 18:05, "make signoff of 33add7c (--record) on run 129's build folder: every own check passed, SIGNOFF PASS frgw: 30 passed, power 15.282 mW (goal 15.5)", 16, "49,200", +0.217, 0, +0.040, 0, 0, "991,932", 59.87, `36 <36_clock_power.rst>`_
    131, 19:24, "release run of 26e3f66 (make signoff SIGNOFF_FLAGS=--release) from an empty build folder: every own check passed, SIGNOFF PASS frgw: 31 passed, figures equal to run 130's", 16, "49,200", +0.217, 0, +0.040, 0, 0, "991,932", 59.87, `36 <36_clock_power.rst>`_
    132, 19:43, "CI of 48c95bf (.ci/run, empty HOME), passed in 341 s", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `36 <36_clock_power.rst>`_
+   133, 21:55, "ECO routing, held nets in a scratch session, stopped", 16, n/r, n/r, n/r, n/r, -, 238, n/r, n/r, `37 <37_release_1_2_eco.rst>`_
+   134, 22:35, "ECO routing, neighbours free, stopped", 16, n/r, n/r, n/r, n/r, -, 56, n/r, n/r, `37 <37_release_1_2_eco.rst>`_
+   135, 22:40, "ECO, new nets unrouted", 16, n/r, n/r, n/r, -0.413, -, 0, n/r, n/r, `37 <37_release_1_2_eco.rst>`_
+   136, 22:50, "ECO, new nets unrouted", 16, n/r, n/r, n/r, n/r, -, 0, n/r, n/r, `37 <37_release_1_2_eco.rst>`_
+   137, 23:37, "ECO, new nets unrouted", 16, n/r, n/r, n/r, n/r, -, 0, n/r, n/r, `37 <37_release_1_2_eco.rst>`_
+   138, 23:55, "ECO, new nets unrouted", 16, n/r, n/r, n/r, n/r, -, 0, n/r, n/r, `37 <37_release_1_2_eco.rst>`_
+   139, 00:04, "ECO, new nets unrouted", 16, n/r, n/r, n/r, n/r, -, 0, n/r, n/r, `37 <37_release_1_2_eco.rst>`_
+   140, 00:32, "record run of 51cd4d5, stopped", 16, n/r, n/r, n/r, n/r, -, n/r, n/r, n/r, `37 <37_release_1_2_eco.rst>`_
+   141, 00:56, "ECO, new nets routed", 16, n/r, -2.632, n/r, +0.036, -, 0, n/r, n/r, `37 <37_release_1_2_eco.rst>`_
+   142, 01:21, "ECO, cuts bounded by arrival", 16, n/r, -0.629, n/r, +0.036, -, 0, n/r, n/r, `37 <37_release_1_2_eco.rst>`_
+   143, 01:45, "ECO repair round, failed", 16, n/r, -0.629, n/r, n/r, -, n/r, n/r, n/r, `37 <37_release_1_2_eco.rst>`_
+   144, 02:24, "sign-off of frgw-eco1 on run 142, SIGNOFF FAIL", 16, n/r, -0.629, -0.629, +0.036, -, 0, "996,300", n/r, `37 <37_release_1_2_eco.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are

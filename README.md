@@ -22,7 +22,7 @@ SRAM macros in dark grey and the standard cells coloured by unit
 | --- | --- | --- | --- | --- |
 | 1.0 | `04ba196` | run 107, `make signoff` of `2d9ec89` ([Closing run](runs/33_closing_run.rst)) | run 114, 21 December 2026, `make signoff SIGNOFF_FLAGS=--release` from an empty build folder ([Release run](runs/34_release_run.rst)) | `SIGNOFF PASS frgw: 31 passed` |
 | 1.1 (clock power) | `26e3f66` | run 130, `make signoff` of `33add7c` ([Clock power](runs/36_clock_power.rst)) | run 131, 22 December 2026, `make signoff SIGNOFF_FLAGS=--release` from an empty build folder ([Clock power](runs/36_clock_power.rst)) | `SIGNOFF PASS frgw: 31 passed`, power goal met |
-| 1.2 | open | open | open | open |
+| 1.2 (PDU-drop interrupt, ECO) | open | not made | not made | `SIGNOFF FAIL frgw-eco1` on the working build (run 144): setup -0.629 ns, slew, two ceilings ([Release 1.2](runs/37_release_1_2_eco.rst)) |
 
 A release is named by its commit, since a clone of the repository carries
 no tags, and release 1.0 stays buildable from its commit. The current
@@ -41,27 +41,27 @@ the same synthesized netlist and placement. Setup slack is at the slow
 corner (1.08 V, 125 C) with extracted parasitics, 5% OCV and 3% setup
 uncertainty, and hold is judged at every corner in both modes.
 
-| target | limit | 1.0 (run 114) | 1.1 (run 130) | 1.2 | verdict, 1.1 |
+| target | limit | 1.0 (run 114) | 1.1 (run 130) | 1.2 (run 144, not signed off) | verdict, 1.1 |
 | --- | --- | --- | --- | --- | --- |
-| clk_core at 120 MHz, setup | slack >= 0 | +0.352 ns | +0.217 ns | | met |
-| hold, both modes, every corner | slack >= 0 | +0.050 ns (func, fast), +0.038 ns (shift, fast) | +0.040 ns (func, fast), +0.040 ns (shift, fast) | | met |
-| electrical (slew, capacitance, fanout) | Liberty and SDC limits | no pin over | no pin over | | met |
+| clk_core at 120 MHz, setup | slack >= 0 | +0.352 ns | +0.217 ns | -0.629 ns (1 endpoint of 18,237)
+| hold, both modes, every corner | slack >= 0 | +0.050 ns (func, fast), +0.038 ns (shift, fast) | +0.040 ns (func, fast), +0.040 ns (shift, fast) | +0.036 ns (func, fast)
+| electrical (slew, capacitance, fanout) | Liberty and SDC limits | no pin over | no pin over | 2 pins over in slew
 | clock-pin slew at typical | <= 150 ps | 123 ps | 112 ps, 0 of 8,681 register clock pins over | | met |
 | port-register skew | <= 0.5 ns functional, <= 1.2 ns in shift | 0.128 ns functional, 0.295 ns in shift | 0.224 ns functional (clk_core, slow), 0.339 ns in shift | | met |
-| insertion delay at every sink | <= 2.7 ns | clk_core 2.446, clk_cfg 2.223, clk_pe 2.135 ns | clk_core 2.486, clk_cfg 2.440, clk_pe 2.226 ns | | met |
-| skew outside scheduled groups | <= 0.6 ns | 0.493, 0.244, 0.425 ns | 0.581, 0.321, 0.415 ns | | met |
-| scheduled groups at slow | within 150 ps of plan | `sram_early` 1.333 to 1.420 ns against 1.4, loop groups 2.300 to 2.406 ns against 2.35 | `sram_early` 1.341 to 1.435 ns, `host_request` 2.353 to 2.396 ns, `copy_log_request` 2.486 ns | | met |
+| insertion delay at every sink | <= 2.7 ns | clk_core 2.446, clk_cfg 2.223, clk_pe 2.135 ns | clk_core 2.486, clk_cfg 2.440, clk_pe 2.226 ns | clk_core 2.487, clk_cfg 2.433, clk_pe 2.228 ns
+| skew outside scheduled groups | <= 0.6 ns | 0.493, 0.244, 0.425 ns | 0.581, 0.321, 0.415 ns | 0.587, 0.309, 0.414 ns
+| scheduled groups at slow | within 150 ps of plan | `sram_early` 1.333 to 1.420 ns against 1.4, loop groups 2.300 to 2.406 ns against 2.35 | `sram_early` 1.341 to 1.435 ns, `host_request` 2.353 to 2.396 ns, `copy_log_request` 2.486 ns | `sram_early` 1.343 to 1.435 ns, `host_request` 2.355 to 2.451 ns, `copy_log_request` 2.487 ns
 | hold buffers | < 8% of cell area | 1.65% | 1.97% | | met |
 | static IR drop per rail | <= 3% | 0.090% VDD, 0.124% VSS | 0.079% VDD, 0.106% VSS | | met |
-| receive-to-transmit latency, 64 words | <= 70 cycles | 68 | 68 | | met |
-| copy, 64 words, banks free | <= 66 cycles | 66 | 66 | | met |
+| receive-to-transmit latency, 64 words | <= 70 cycles | 68 | 68 | 68
+| copy, 64 words, banks free | <= 66 cycles | 66 | 66 | 66
 | mutants | at least 85%, 70% in control | 90% (27 of 30), control 95% (19 of 20) | the same | | met |
 | coverage | 90% of lines and branches | 96.66% of lines, 94.92% of branches | the same | | met |
 | placed instances | about 32,000 (estimate) | 49,153 | 49,200 (fillers aside) | | estimate |
-| synthesized cells | <= 96,000 | 44,282 | 44,282 | | met |
-| die area (outline of the RTL freeze) | <= 2,655,000 um2 | 2,654,803 um2 | 2,654,803 um2 | | met |
-| DRC (kit deck), LVS | clean | no marker, LVS clean | no marker (main and extra rules), LVS clean | | met |
-| power, workload run | 1.1 goal <= 15.5 mW | 19.47 mW | 15.28 mW | | goal met |
+| synthesized cells | <= 96,000 | 44,282 | 44,282 | 44,490
+| die area (outline of the RTL freeze) | <= 2,655,000 um2 | 2,654,803 um2 | 2,654,803 um2 | 2,654,803 um2
+| DRC (kit deck), LVS | clean | no marker, LVS clean | no marker (main and extra rules), LVS clean | no marker, LVS clean
+| power, workload run | 1.1 goal <= 15.5 mW | 19.47 mW | 15.28 mW | 15.35 mW
 
 The clock-tree rows come from `scripts/check_clock_tree.tcl` and the
 hold-buffer row from `scripts/check_hold_area.tcl`, both on the final
@@ -71,8 +71,9 @@ about 48,500 placed instances at 16 entries.
 
 ## Closed and open
 
-Releases 1.0 and 1.1 are **signed off and released**. Release 1.2 is
-**open and not signed off**.
+Releases 1.0 and 1.1 are **signed off and released**, and 1.1 is the
+current release. Release 1.2 is **open and not signed off**: its ECO is
+built and judged, and misses setup by 0.629 ns on one new path.
 
 Closed:
 
@@ -89,7 +90,7 @@ Closed:
 
 Open:
 
-- Release 1.2 adds the PDU-dropped interrupt, and its figures, record run and release run are still to come ([frgw ports and registers](doc/interface.rst)).
+- Release 1.2 (PDU-dropped interrupt as an ECO on 1.1's database): setup -0.629 ns and two slew misses on new logic, cells added and nets rerouted over their ceilings, and the router moved three clock nets that the ECO did not touch; no record or release run ([Release 1.2](runs/37_release_1_2_eco.rst), `signoff/pending`). Its specification, RTL, bench and model patches and review are done, and its bench, coverage and mutants pass in CI; of the own checks on the ECO's files only the clock-tree check was run (passed on run 142) ([frgw ports and registers](doc/interface.rst), [Design review](doc/design_review.rst), section Release 1.2).
 - Release 1.1 keeps +0.217 ns of setup slack against 1.0's +0.352 ns, a price of the leaf sizing ([Clock power](runs/36_clock_power.rst), section Run 130).
 - Crosstalk was not analyzed ([Integrating frgw](doc/integration.rst), section Signal integrity).
 - Equivalence leaves one of 27,631 compare points to random simulation ([Integrating frgw](doc/integration.rst), section What rests on estimates).
