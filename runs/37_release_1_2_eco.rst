@@ -174,3 +174,11 @@ What is open
 * The three clock nets rewired by the router, and the scratch session
   that would have held them, which did not converge.
 * No record or release run of 1.2 was made; release 1.1 stays the release.
+* Of the own checks on the ECO's files (``make eco-own-checks``), only the
+  clock-tree check was run, on run 142. Scan shift on the ECO's netlist and
+  chain report, four-state reset on the patched RTL and netlist, TMR,
+  hold area, the LEF comparison (run on run 139's LEF only) and their
+  bad-input twins were written but not run on run 142.
+
+Run 145, local CI of ``066c62a`` with an empty HOME, passed in 576 s with
+the bench, coverage and mutants of release 1.2 beside those of 1.1.

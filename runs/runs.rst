@@ -157,6 +157,7 @@ holds.
    142, 01:21, "ECO, cuts bounded by arrival", 16, n/r, -0.629, n/r, +0.036, -, 0, n/r, n/r, `37 <37_release_1_2_eco.rst>`_
    143, 01:45, "ECO repair round, failed", 16, n/r, -0.629, n/r, n/r, -, n/r, n/r, n/r, `37 <37_release_1_2_eco.rst>`_
    144, 02:24, "sign-off of frgw-eco1 on run 142, SIGNOFF FAIL", 16, n/r, -0.629, -0.629, +0.036, -, 0, "996,300", n/r, `37 <37_release_1_2_eco.rst>`_
+   145, 02:50, "CI of 066c62a (.ci/run, empty HOME), with the release 1.2 bench, passed in 576 s", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `37 <37_release_1_2_eco.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are
