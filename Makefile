@@ -11,6 +11,8 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SETTINGS := flow/settings.tcl
 FUNC_SDC := constraints/frgw_func.sdc
 SHIFT_SDC := constraints/frgw_shift.sdc
+SYNTH_CONFIG := flow/config.mk
+SYNTH_INPUTS := flow/config.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn gplace place picture flow-check check-floorplan \
@@ -28,7 +30,7 @@ $(BUILD)/$(1).sum: FORCE | $(filter $(BUILD)/%,$(2))
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call content,1_synth,$(RTL) flow/config.mk $(FUNC_SDC)))
+$(eval $(call content,1_synth,$(RTL) $(SYNTH_INPUTS) $(FUNC_SDC)))
 $(eval $(call content,2_floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl $(SETTINGS) $(FUNC_SDC)))
 $(eval $(call content,3_scan,$(BUILD)/2_floorplan.odb flow/scan_replace.tcl $(SETTINGS) $(FUNC_SDC)))
 $(eval $(call content,4_pdn,$(BUILD)/3_scan.odb flow/pdn.tcl $(SETTINGS) $(FUNC_SDC)))
@@ -39,7 +41,7 @@ $(eval $(call content,6_place,$(BUILD)/5_gplace.odb flow/place.tcl $(SETTINGS) $
 # SYNTHESIS
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 	rm -rf $(ORFS_WORK)
-	timeout 7200 $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	timeout 7200 $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SYNTH_CONFIG) \
 	  WORK_HOME=$(CURDIR)/$(ORFS_WORK) NUM_CORES=$(THREADS) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
@@ -114,6 +116,9 @@ include eco/sources.mk
 include eco/eco.mk
 include eco/checks.mk
 
+# THE 125 MHz GRADE
+include flow/frgw125/grade.mk
+
 # SIGN-OFF
 SIGNOFF := signoff run signoff/frgw.toml
 SIGNOFF_OUT := build/signoff
@@ -126,7 +131,7 @@ SIGNOFF_OUT := build/signoff
 # that the flow builds and is the longest part, so it is listed first and
 # the flow runs beside it. Shared stages are built once, every check has its
 # own log or database, and each sign-off run has its own --out.
-ci: bench bench-eco1 flow-check check-floorplan-bad check-modes-bad early tmr tmr-bad tmr-upset tmr-upset-bad reset-x reset-x-bad
+ci: bench bench-eco1 flow-check check-floorplan-bad check-modes-bad early frgw125-grade-ci tmr tmr-bad tmr-upset tmr-upset-bad reset-x reset-x-bad
 
 test: ci
 
@@ -165,10 +170,12 @@ SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 # memory report from two steps into one file, and under the jobs of -j 2
 # the two steps overlapped and the report was read half written (a release
 # run from an empty build folder stopped so, run 152).
+# The 125 MHz grade is built and judged beside them (flow/frgw125/grade.mk).
 signoff:
 	$(MAKE) synth
 	$(MAKE) eco-synth
-	$(MAKE) -k -j 2 signoff-frgw signoff-eco1
+	$(MAKE) frgw125-synth
+	$(MAKE) -k -j 3 signoff-frgw signoff-eco1 signoff-frgw125
 
 .PHONY: signoff-frgw signoff-eco1
 signoff-frgw: backend
@@ -180,7 +187,7 @@ signoff-frgw: backend
 
 signoff-eco1: backend
 	status=0; \
-	$(MAKE) eco || status=1; \
+	flock $(ECO_DIR).lock $(MAKE) eco || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
 	signoff run signoff/frgw_eco1.toml $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/frgw-eco1 || status=1; \
 	python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/frgw-eco1/power/instances.tsv > $(SIGNOFF_OUT)/frgw-eco1/power/breakdown.txt || status=1; \

@@ -6,6 +6,7 @@ BACKEND_LOGS = $(FLOW_OUT)/logs
 OPENROAD_RUN = openroad -no_init -threads $(BACKEND_THREADS) -exit
 STAGE_LIMIT = timeout 4h
 BACKEND_TCL = flow/settings.tcl flow/backend.tcl
+SCHEDULE = skew/frgw_skew_schedule.csv
 VIEW_CORNERS = slow typ fast
 
 # A stage's log stays in the logs folder. On failure its tail is printed.
@@ -21,12 +22,12 @@ backend: final views
 # Each stage reruns when the content of its inputs changes (the content
 # stamps of the Makefile).
 BACKEND_SDC = constraints/frgw_func.sdc constraints/frgw_shift.sdc
-$(eval $(call content,7_cts,$(FLOW_OUT)/$(PLACED_DB) flow/cts.tcl flow/skew_schedule.tcl skew/frgw_skew_schedule.csv $(BACKEND_TCL) $(BACKEND_SDC)))
+$(eval $(call content,7_cts,$(FLOW_OUT)/$(PLACED_DB) flow/cts.tcl flow/skew_schedule.tcl $(SCHEDULE) $(BACKEND_TCL) $(BACKEND_SDC)))
 $(eval $(call content,8_repair,$(FLOW_OUT)/7_cts.odb flow/repair.tcl $(BACKEND_TCL) $(BACKEND_SDC)))
 $(eval $(call content,8_shift,$(FLOW_OUT)/8_repair.odb flow/shift_hold.tcl $(BACKEND_TCL) $(BACKEND_SDC)))
 $(eval $(call content,9_groute,$(FLOW_OUT)/8_shift.odb flow/route.tcl $(BACKEND_TCL) $(BACKEND_SDC)))
 $(eval $(call content,10_route,$(FLOW_OUT)/9_groute.odb flow/route.tcl $(BACKEND_TCL) $(BACKEND_SDC)))
-$(eval $(call content,11_eco,$(FLOW_OUT)/10_route.odb flow/eco.tcl flow/eco_rounds.sh flow/skew_schedule.tcl flow/regroup.tcl skew/frgw_skew_schedule.csv $(BACKEND_TCL) $(BACKEND_SDC)))
+$(eval $(call content,11_eco,$(FLOW_OUT)/10_route.odb flow/eco.tcl flow/eco_rounds.sh flow/skew_schedule.tcl flow/regroup.tcl $(SCHEDULE) $(BACKEND_TCL) $(BACKEND_SDC)))
 $(eval $(call content,12_final,$(FLOW_OUT)/11_eco.odb flow/finish.tcl scripts/layout_image.py $(BACKEND_TCL) $(BACKEND_SDC)))
 
 cts: $(FLOW_OUT)/7_cts.odb
@@ -104,11 +105,13 @@ $(VIEWS_OUT)/frgw_units.png: $(FLOW_OUT)/views.sum
 	timeout 20m klayout -b -rd def_file=$(FLOW_OUT)/12_final.def -rd png_file=$(CURDIR)/$@ -r scripts/unit_picture.py
 
 # The committed views and picture, taken from a whole run.
+VIEWS_DIR = views
+LAYOUT_PICTURE = runs/layout.png
 .PHONY: update-views
 update-views: views
-	mkdir -p views
-	cp $(VIEWS_OUT)/frgw.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/frgw_$(corner).lib) views/
-	magick $(VIEWS_OUT)/frgw_units.png -colors 64 PNG8:runs/layout.png
+	mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_OUT)/frgw.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/frgw_$(corner).lib) $(VIEWS_DIR)/
+	magick $(VIEWS_OUT)/frgw_units.png -colors 64 PNG8:$(LAYOUT_PICTURE)
 
 # OWN CHECKS
 # CHECK_STAGE picks the database; the final one is judged on its extracted
@@ -132,14 +135,16 @@ update-schedule: $(FLOW_OUT)/$(CHECK_STAGE).odb
 	@mkdir -p $(BACKEND_SCRATCH)
 	CHECK_DB=$< $(CHECK_SPEF) CHECK_MEASURED=$(BACKEND_SCRATCH)/measured.csv timeout 30m \
 	  openroad -no_init -exit scripts/check_clock_tree.tcl
-	python3 scripts/schedule_measured.py skew/frgw_skew_schedule.csv $(BACKEND_SCRATCH)/measured.csv
+	python3 scripts/schedule_measured.py $(SCHEDULE) $(BACKEND_SCRATCH)/measured.csv
 
 # Each check must fail on a bad input. The schedule is given the wrong
 # planned latency for the macros, and the database 20,000 extra hold cells.
+SRAM_PLANNED = 1.4
+SRAM_WRONG = 0.9
 check-clock-tree-bad: $(FLOW_OUT)/$(CHECK_STAGE).odb
 	@mkdir -p $(BACKEND_SCRATCH)
-	sed 's/^\(sram_early,[^,]*\),1\.4,/\1,0.9,/' skew/frgw_skew_schedule.csv > $(BACKEND_SCRATCH)/bad_schedule.csv
-	! grep -q '^sram_early,[^,]*,1\.4,' $(BACKEND_SCRATCH)/bad_schedule.csv
+	sed 's/^\(sram_early,[^,]*\),$(SRAM_PLANNED),/\1,$(SRAM_WRONG),/' $(SCHEDULE) > $(BACKEND_SCRATCH)/bad_schedule.csv
+	! grep -q '^sram_early,[^,]*,$(SRAM_PLANNED),' $(BACKEND_SCRATCH)/bad_schedule.csv
 	CHECK_DB=$< CHECK_SCHEDULE=$(BACKEND_SCRATCH)/bad_schedule.csv $(CHECK_SPEF) timeout 30m \
 	  openroad -no_init -exit scripts/check_clock_tree.tcl > $(BACKEND_SCRATCH)/bad_schedule.log 2>&1; \
 	  status=$$?; tail -5 $(BACKEND_SCRATCH)/bad_schedule.log; \

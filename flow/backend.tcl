@@ -62,9 +62,10 @@ set latency_tolerance 0.04
 set size_down {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4}
 set size_leaf_slew 0.07
 set size_level_slew 0.09
+set leaf_keep_slack ""                  ;# ns; empty sizes every leaf by its edge alone
 
 # SKEW SCHEDULE
-set schedule_file [file join $project_root skew frgw_skew_schedule.csv]
+set schedule_file [file join $project_root skew ${grade}_skew_schedule.csv]
 set schedule_cells {sg13g2_buf_2 sg13g2_buf_4}
 set max_tree_fanout 8
 
@@ -98,6 +99,10 @@ set antenna_margin 30
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+if {$grade ne "frgw"} {
+  source [file join $flow_dir $grade backend.tcl]
+}
 
 # The platform's wire and layer values are nominal too. Each corner's
 # estimates take the same spread, so that they are not 12% light at the

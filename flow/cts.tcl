@@ -303,10 +303,31 @@ proc behind_clock_gate {inst} {
   return 0
 }
 
+# Worst setup slack of the paths that the registers of a leaf net launch.
+proc launch_slack {net} {
+  set worst 1e9
+  foreach iterm [clock_net_inputs $net] {
+    set inst [$iterm getInst]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set slack [get_property [sta::find_pin [iterm_name $output]] slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
 # Tree, leaf, balancing delay, clone and split buffers go down one size
 # where their output edge at slow is faster than the bound for their kind.
-# The decisions are all taken on the slews before any change.
+# Where leaf_keep_slack is set, a leaf whose registers launch a path with
+# less setup slack than that keeps its size. The decisions are all taken on
+# the slews and slacks before any change.
 set resized {}
+set kept_leaves 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -330,6 +351,10 @@ foreach inst [$block getInsts] {
       break
     }
   }
+  if {$leaf && $leaf_keep_slack ne "" && [launch_slack [[$inst findITerm X] getNet]] < $leaf_keep_slack} {
+    incr kept_leaves
+    continue
+  }
   set slew [get_property [sta::find_pin $name/X] slew_max]
   if {$slew ne "" && $slew < ($leaf ? $size_leaf_slew : $size_level_slew)} {
     lappend resized $inst [dict get $size_down $master]
@@ -345,6 +370,10 @@ dict for {change count} $size_counts {
   puts $size_report [format "%-34s %5d" $change $count]
 }
 puts "cts: [expr {[llength $resized] / 2}] clock buffers sized down"
+if {$leaf_keep_slack ne ""} {
+  puts $size_report [format "%-34s %5d" "leaves kept for launch slack" $kept_leaves]
+  puts "cts: $kept_leaves leaves kept at their size for launch slack under $leaf_keep_slack ns"
+}
 
 close $size_report
 detailed_placement

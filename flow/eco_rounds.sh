@@ -5,7 +5,9 @@ rounds=$1
 logs=$2
 shift 2
 openroad=("$@")
-build=build/flow
+
+# The logs lie in the build folder of the flow that runs, 1.1's or a grade's.
+build=$(dirname "$logs")
 
 stage() {
   local name=$1

@@ -51,6 +51,9 @@ set site_width 0.48
 set row_height 3.78
 set core_width [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
 set core_height [expr {$row_height * round($core_width / $aspect_ratio / $row_height)}]
+if {[llength $fixed_core]} {
+  lassign $fixed_core core_width core_height
+}
 set margin_x [expr {$core_margin_sites * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

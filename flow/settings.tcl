@@ -1,6 +1,18 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set project_root [file dirname $flow_dir]
+
+# SPEED GRADE
+# FLOW_GRADE=frgw125 selects the 125 MHz grade. It builds in a folder of its
+# own, reads its own constraints and skew schedule, and its settings in
+# flow/frgw125 are read over the ones below.
+set grade frgw
+if {[info exists ::env(FLOW_GRADE)]} {
+  set grade $::env(FLOW_GRADE)
+}
 set build_dir [file join $project_root build flow]
+if {$grade ne "frgw"} {
+  set build_dir [file join $project_root build $grade flow]
+}
 set report_dir [file join $build_dir reports]
 file mkdir $report_dir
 
@@ -18,6 +30,7 @@ set aspect_ratio 1.5
 set macro_halo 20.0
 set core_margin_sites 21              ;# 10.08 um
 set core_margin_rows 3                ;# 11.34 um
+set fixed_core {}                     ;# um; empty sizes the core by target_utilization
 
 # Planned places, as in the floorplan drawing of the plan (core 1,850 x 1,233 um)
 set plan_width 1850.0
@@ -80,6 +93,7 @@ set macro_strap_pitch 24.0
 
 # PLACEMENT
 set place_density 0.60
+set unit_regions {}
 
 # ELECTRICAL REPAIR
 # Long nets are buffered from placement on, so that no weak driver reaches
@@ -138,9 +152,9 @@ proc load_stage {database} {
 # A name in the SDC that matches nothing is only a warning in OpenSTA, so
 # the warnings are collected and turned into an error.
 proc read_constraints {mode} {
-  global project_root
+  global project_root grade
   utl::teeStringBegin
-  set failed [catch {read_sdc [file join $project_root constraints frgw_$mode.sdc]} message]
+  set failed [catch {read_sdc [file join $project_root constraints ${grade}_$mode.sdc]} message]
   set log [utl::teeStringEnd]
   if {$failed} {
     error "reading the $mode constraints failed: $message"
@@ -186,4 +200,8 @@ proc set_parasitics {} {
 proc write_stage {database} {
   global build_dir
   write_db [file join $build_dir $database]
+}
+
+if {$grade ne "frgw"} {
+  source [file join $flow_dir $grade settings.tcl]
 }
