@@ -308,3 +308,70 @@ interface specification and the reference model.
      - low
      - Reworded.
      - reading only; the core-reset case is covered by ``reset_core``
+
+The 125 MHz grade
+=================
+
+The plan for the 125 MHz grade (``frgw125``) was reviewed before work
+started, with the requirements and the released project, by working the
+budgets through at 8.0 ns (findings 23 and 24). Findings 25 to 27 came up
+in the grade's first runs, from cases that the plan did not work through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 36 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 23
+     - The worst path of 1.0 and 1.2 ends at the enable of
+       ``u_fab_in.g_counter[1].u_counter_gate``, +0.174 ns in 1.2 and so
+       about -0.10 ns at 8.0 ns, with the gate clocked 0.83 ns before its
+       launch register and weak drivers at its end. The plan named only
+       the deadline path for sizing, and credited the slack-aware leaf rule
+       with 0.135 ns where one path gains about 0.05 ns.
+     - medium
+     - Clock-gate enable paths are a binding class, read by name at
+       placement and after each sizing change. The leaf rule is counted at
+       about 0.05 ns a path.
+     - placed reading of the grade (``scripts/probes/placed_paths.tcl``)
+       and the grade's record
+   * - 24
+     - The reset bound ``set_max_delay 8.333`` would fail against the
+       locked ``max_delay_ns`` of 8.0, and the design file gave clk_core at
+       8.333 ns, so the bench would run at the wrong period and the power
+       check would never judge the 16.15 mW goal.
+     - medium
+     - Every ``set_max_delay`` of the grade's constraints is 8.0 ns, and
+       the grade has its own design file with clk_core at 8.0 ns and
+       clk_cfg at 16.0 ns.
+     - ``signoff run signoff/frgw125.toml --only design``; the power check
+       of ``frgw125``
+   * - 25
+     - Sized from its synthesized area at 53%, the grade's core came out
+       at 1,970.40 x 1,315.44 um, a die of 1,990.56 x 1,338.12 um, since
+       the patched RTL is 0.1% larger than 1.1's. That is neither 1.2's
+       outline nor under the locked die area of 2,655,000 um2.
+     - high
+     - The grade takes 1.2's core (``fixed_core``), and starts at 53.10%.
+     - the grade's LEF against 1.2's (``grade-lef-check``) and ``frozen``
+       with pins, pin order and outline
+   * - 26
+     - The ECO rounds looked for their round markers and copied their
+       parasitics in 1.1's build folder, whatever flow ran them, so the
+       grade's rounds read 1.1's markers and stopped in round 3.
+     - high
+     - ``flow/eco_rounds.sh`` takes its build folder from its log folder.
+     - the grade's ECO stage; 1.1's rebuild compared byte for byte
+   * - 27
+     - The macros could not be clocked at the planned 1.05 ns: the branch
+       to the macro farthest from the south clock pin needed a tap earlier
+       than any net of the tree, and the tree stage stopped.
+     - medium
+     - The macros are planned at 1.25 ns. The tree gives the registers a
+       mean of 2.3 to 2.4 ns at the tree stage, not 2.0 ns, so the read
+       keeps more time than in the 120 MHz grade.
+     - the grade's tree stage; clock-tree check of the grade

@@ -495,7 +495,12 @@ same muxes, but no mode of the constraints times it.
 
 In functional mode the chip holds ``scan_mode`` and ``scan_en`` at 0, which
 the functional constraints assume, and parks ``scan_in``. Each ``scan_out``
-then follows the last flop of its chain and carries no timed data.
+then follows the last flop of its chain and carries no timed data. Some
+chains end on a register without reset, so a ``scan_out`` can stay unknown
+after reset in functional mode (the four-state reset check on the final
+netlists of 1.1 and 1.2 sees it, and leaves ``scan_out`` out for that
+reason). The chip must not decode ``scan_out`` outside test, nor let an
+unknown on it reach its own X checks.
 
 Hand-off views
 ==============

@@ -1280,6 +1280,59 @@ latency at the slow corner, and no sink may exceed 2.7 ns. Hold repair after
 the schedule must stay under 8% of the standard-cell area. The schedule is
 handed over with the block (see ``integration.rst``).
 
+The 125 MHz grade
+-----------------
+
+The grade ``frgw125`` is the RTL of release 1.2 implemented again from
+synthesis for a gateway whose switch and interconnect run at 125 MHz. It
+has the function, bench and reference model of 1.2, the same SRAMs, modes,
+clock names and ports, and 1.2's outline and pins, so a chip can take
+either grade in the same place. Its limits are ``signoff/frgw125.limits.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 46
+
+   * - clock
+     - period
+     - setup / hold uncertainty
+     - note
+   * - clk_core
+     - 8.0 ns
+     - 0.24 / 0.05 ns
+     - 125 MHz at slow, 1.08 V, 125 C
+   * - clk_cfg
+     - 16.0 ns
+     - 0.48 / 0.05 ns
+     - clk_core divided by two, rising edges aligned, cross paths at 8.0 ns
+   * - clk_pe
+     - 12.5 ns
+     - 0.375 / 0.05 ns
+     - unchanged
+   * - scan_clk
+     - 40 ns
+     - 1.2 / 0.05 ns
+     - shift only, unchanged
+
+The port budgets stay absolute: 3.3 ns on the fabric ports, 7.5 ns on
+AXI4-Lite and ``irq``, 6.9 ns on the bus-driver pins and 16 ns in shift,
+counted from the mean clock arrival. Every ``set_max_delay`` (clk_pe
+crossings both ways, scan ports and resets) is 8.0 ns. The grade's
+constraints are ``constraints/frgw125_func.sdc`` and ``frgw125_shift.sdc``
+and its design file is written from 1.2's with clk_core at 8.0 ns and
+clk_cfg at 16.0 ns (``flow/frgw125/design.py``). Every target of the block
+holds at the grade, and power on the workload run has a goal of 16.15 mW,
+1.1's 15.5 mW scaled by 125/120.
+
+Synthesis at 8.0 ns gives the same netlist as 1.2's at 8.333 ns, since the
+area script of ABC does not read the period. The patched RTL is 0.1%
+larger than 1.1's, so the grade takes 1.2's core (1,969.44 x 1,311.66 um)
+instead of sizing its own, and starts at 53.10%. Its skew schedule is
+``skew/frgw125_skew_schedule.csv``: the macros at 1.25 ns and the two loop
+groups at 2.35 ns, which is as late as the 2.7 ns cap allows with the
+150 ps window. The reasons are in the file and in the grade's record
+(``runs/38_grade_125.rst``).
+
 Verification
 ============
 

@@ -32,6 +32,7 @@ set tree_cluster_size 8                 ;# fanout limit of the kit, clocks inclu
 set tree_buffer_distance 400
 set tree_drive_cell sg13g2_buf_16      ;# drives the trunk from the mux
 set trim_window 0.5
+set trim_windows {}                     ;# per clock, over trim_window
 set latency_cap 2.3                     ;# 2.7 ns at every sink, less the drift seen from tree to routed
 
 # Mean register latency at the slow corner after the tree. clk_cfg is
@@ -88,6 +89,7 @@ set eco_hold_margin 0.05
 set eco_clock_slew_bound 0.16           ;# slow corner, for 150 ps at typical (typical reads 0.6 to 0.85 of slow)
 set eco_clock_group_span 100.0         ;# um; registers further apart on one clock net on sg13g2_buf_16 get a driver of their own
 set eco_clock_clone_cell sg13g2_buf_8
+set regroup_late_window ""              ;# ns; empty leaves late scheduled branches as they are
 
 # ROUTING
 # Metal3 at 0.5 left about 40 gcells east of the south pins over by one or
@@ -113,6 +115,14 @@ proc set_corner_parasitics {} {
   foreach corner [sta::scenes] {
     apply_wire_values $corner [dict get $capacitance_scale $corner]
   }
+}
+
+proc clock_trim_window {clock} {
+  global trim_window trim_windows
+  if {[dict exists $trim_windows $clock]} {
+    return [dict get $trim_windows $clock]
+  }
+  return $trim_window
 }
 
 proc load_corners {corners} {

@@ -36,14 +36,16 @@ proc worst_slack {side} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
 }
 
+# Widest skew of any domain past its trim window, in ns.
 proc domain_skew {} {
-  set widest 0.0
+  set widest -1e9
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     set values {}
     dict for {pin corners} $pins {
       lappend values [dict get $corners slow]
     }
-    set widest [expr {max($widest, [sta::time_sta_ui [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]])}]
+    set skew [sta::time_sta_ui [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+    set widest [expr {max($widest, $skew - [clock_trim_window $clock])}]
   }
   return $widest
 }
@@ -148,7 +150,7 @@ set electrical [expr {$mode eq "func" ? [llength [electrical_pins]] : 0}]
 set slow_clocks [expr {$mode eq "func" ? [llength [slow_clock_nets 1]] : 0}]
 set setup_met [expr {$mode ne "func" || [worst_slack max] >= $eco_setup_floor}]
 set hold_met [expr {[worst_slack min] >= $eco_hold_floor}]
-set skew_met [expr {!$::env(ECO_TRIM) || [domain_skew] <= $trim_window}]
+set skew_met [expr {!$::env(ECO_TRIM) || [domain_skew] <= 0.0}]
 
 # GROUPS
 # Every functional round reads the scheduled branches, and one that
@@ -164,8 +166,11 @@ if {$mode eq "func"} {
   set regroup_apply 0
   set regroup_report_file ${output}_groups_before.txt
   source [file join $flow_dir regroup.tcl]
-  set groups_met [expr {$regroup_early == 0}]
+  set groups_met [expr {$regroup_early == 0 && $regroup_late == 0}]
   puts "eco: $regroup_early scheduled branches more than [format %.3f $regroup_window] ns before their plan"
+  if {$regroup_late_window ne ""} {
+    puts "eco: $regroup_late scheduled branches more than [format %.3f $regroup_late_window] ns after their plan"
+  }
 }
 puts "eco: $electrical pins over an electrical limit, $slow_clocks clock nets on a weak driver or with registers apart, over [format %.3f $eco_clock_slew_bound] ns of slew at a register or macro"
 puts [format "eco: setup %.3f ns, hold %.3f ns, floors %.3f and %.3f ns" [worst_slack max] [worst_slack min] $eco_setup_floor $eco_hold_floor]

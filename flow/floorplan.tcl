@@ -51,8 +51,13 @@ set site_width 0.48
 set row_height 3.78
 set core_width [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
 set core_height [expr {$row_height * round($core_width / $aspect_ratio / $row_height)}]
+# A fixed core is put on the same grid products as a sized one. A width
+# typed as 1969.44 is not 0.48 x 4103 in floating point, and the macros
+# and south pins, floored to the sites, then land one site apart.
 if {[llength $fixed_core]} {
-  lassign $fixed_core core_width core_height
+  lassign $fixed_core width height
+  set core_width [expr {$site_width * round($width / $site_width)}]
+  set core_height [expr {$row_height * round($height / $row_height)}]
 }
 set margin_x [expr {$core_margin_sites * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]

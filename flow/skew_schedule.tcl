@@ -260,7 +260,7 @@ if {"late" in $schedule_steps} {
         }
       }
       lassign $latest pin latency
-      if {$latency <= $latency_cap && $latency - $earliest <= $trim_window} {
+      if {$latency <= $latency_cap && $latency - $earliest <= [clock_trim_window $clock]} {
         break
       }
       set padding ""
@@ -376,7 +376,7 @@ if {"trim" in $schedule_steps} {
       set sorted [lsort -real [dict values $latencies]]
       if {$floor eq ""} {
         set top [lindex $sorted end]
-        set floor [expr {$top - $trim_window}]
+        set floor [expr {$top - [clock_trim_window $clock]}]
       }
       puts $trim_report [format "%-9s pass %d  %d sinks  min %.3f  median %.3f  max %.3f  floor %.3f" $clock $pass \
         [llength $sorted] [lindex $sorted 0] [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end] $floor]

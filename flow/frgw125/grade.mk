@@ -26,8 +26,8 @@ GRADE_VARS = FLOW_GRADE=$(GRADE) BUILD=$(GRADE_FLOW) FLOW_OUT=$(GRADE_FLOW) \
 
 # The planned macro latency of the grade's schedule, and the wrong one that
 # the clock-tree check must refuse.
-GRADE_SRAM_PLANNED = 1.05
-GRADE_SRAM_WRONG = 0.55
+GRADE_SRAM_PLANNED = 1.25
+GRADE_SRAM_WRONG = 0.75
 
 .PHONY: frgw125-design
 frgw125-design: $(GRADE_DIR)/design.json

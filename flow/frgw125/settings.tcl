@@ -7,6 +7,7 @@ set fixed_core {1969.44 1311.66}
 # PLACEMENT
 # No unit is held in a region. The protocol core's registers held beside
 # their pins in the west strip (unit_regions {protocol_core {u_pe.*} {0 330
-# 400 1010}}) shortened the clk_pe tree's reach by 39% at placement, but
-# made the clk_core tree 0.24 ns later at its mean, and no branch of it then
-# came early enough to clock the macros at their planned 1.05 ns.
+# 400 1010}}) shortened the clk_pe tree's reach by 39% at placement and
+# gained 0.18 ns on the worst clk_core path there, but the clk_core tree
+# came out 0.15 ns later at its mean, which the 2.7 ns insertion cap cannot
+# spare.

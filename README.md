@@ -110,7 +110,7 @@ Open:
 
 The test command, which CI runs (`.ci/run`), is
 
-    make synth && make -j 5 --output-sync=target ci
+    make synth && make frgw125-synth && make -j 5 --output-sync=target ci
 
 Synthesis goes first on its own, since the flow's synthesis writes two files
 from one recipe. The rest then runs side by side: the sign-off command's
