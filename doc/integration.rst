@@ -565,6 +565,48 @@ address and response bits that the block never reads or drives
 ``s_axi_rresp[0]``). The chip can time shift from the netlist, the SPEF and
 the shift constraints.
 
+The 125 MHz grade
+=================
+
+The grade ``frgw125`` is built for a chip whose switch and interconnect run
+clk_core at 125 MHz. It is not signed off (see the README), and the figures
+below are those of its best layout so far, run 163, read by the own checks
+and a working sign-off run, not by a record run.
+
+A chip takes either grade in the same place. The outline (die
+1,989.60 x 1,334.34 um), every signal pin with its layer, place and order,
+and the TopMetal1 supply straps are those of release 1.2: the grade's LEF
+equals 1.2's above the obstructions (``make frgw125-grade-lef-check``), and
+the sign-off command's ``frozen`` check with ``ports``, ``pins``,
+``pin_order`` and ``outline`` against 1.2's final database passed. The
+obstructions cover the metal that each layout uses, to x = 1,981.105 um in
+the grade against 1,979.665 um in 1.2, so the chip must keep the same
+clearance along the east edge for both. The grade's views are in
+``views/frgw125/`` and ``make frgw125-views`` writes them with its GDS,
+netlist, SPEF and SDC per mode into ``build/frgw125/views``.
+
+The grade's constraints are ``constraints/frgw125_func.sdc`` and
+``frgw125_shift.sdc``: clk_core at 8.0 ns, clk_cfg at 16.0 ns, the same
+absolute port budgets counted from the mean clock arrival, and every
+``set_max_delay`` at 8.0 ns. Clock-tree figures at slow on the extraction
+of run 163:
+
+==========  =====  =========================  =========================
+clock       sinks  min / mean / max           skew outside the groups
+==========  =====  =========================  =========================
+clk_core    5,971  1.199 / 2.157 / 2.762 ns   0.848 ns (over 0.6 ns)
+clk_cfg       687  1.964 / 2.185 / 2.273 ns   0.309 ns
+clk_pe      2,037  1.850 / 2.081 / 2.189 ns   0.339 ns
+==========  =====  =========================  =========================
+
+The macros are clocked at 1.199 to 1.307 ns (planned 1.25 ns), the
+``host_request`` registers at 2.290 to 2.394 ns and ``copy_log_request`` at
+2.384 ns (both planned 2.35 ns). Twenty clk_core registers of
+``u_deadline.g_entry[14]``, behind its field gate, arrive at 2.715 to
+2.762 ns, over the 2.7 ns cap. The scan chains hold 1,192, 1,193, 1,193,
+1,193, 1,193, 687, 1,018 and 1,019 flops, and the scan shift simulation
+passed on the grade's netlist and chain report.
+
 Signal integrity
 ----------------
 

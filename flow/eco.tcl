@@ -206,6 +206,27 @@ if {$::env(ECO_TRIM)} {
   # check (signal 8 in pointOffMacro) until the placer had run once in the
   # session. The routed placement is legal, so nothing moves.
   detailed_placement
+
+  # The trim never aims above the ceiling: a domain whose latest sink is
+  # later than that gets a wider window, so that its floor stays the
+  # ceiling less its own window. In the 125 MHz grade's run 161 one
+  # register at 2.972 ns set clk_core's floor at 2.472 ns, and the trim
+  # lifted 837 registers past the 2.7 ns cap. Release 1.1's latest was
+  # 2.521 ns, under the ceiling.
+  set trim_ceiling 2.55
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set values {}
+    dict for {pin corners} $pins {
+      lappend values [dict get $corners slow]
+    }
+    set top [sta::time_sta_ui [tcl::mathfunc::max {*}$values]]
+    if {$top > $trim_ceiling} {
+      set window [clock_trim_window $clock]
+      dict set trim_windows $clock [expr {$window + $top - $trim_ceiling}]
+      puts [format "eco: %s latest at %.3f ns, trim floor %.3f ns under the ceiling of %.2f ns" $clock $top \
+        [expr {$trim_ceiling - $window}] $trim_ceiling]
+    }
+  }
   set schedule_steps {trim}
   set trim_report_file ${output}_skew_trim.txt
   source [file join $flow_dir skew_schedule.tcl]

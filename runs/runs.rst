@@ -167,6 +167,16 @@ holds.
    152, 06:11, "release run of 0353d08 from an empty build folder, failed in synthesis: the two syntheses ran side by side and ORFS read its memory report half written", 16, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `37 <37_release_1_2_eco.rst>`_
    153, 07:49, "release run of bda76b3 (make signoff SIGNOFF_FLAGS=--release) from an empty build folder: every own check passed, SIGNOFF PASS frgw (31 passed) and SIGNOFF PASS frgw-eco1 (32 passed), figures equal to runs 130 and 151", 16, "49,475", +0.174, 0, +0.035, 0, 0, "995,657", 60.02, `37 <37_release_1_2_eco.rst>`_
    154, 08:06, "CI of f7b24b3 (.ci/run, empty HOME), with the release 1.2 bench, passed in 585 s", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `37 <37_release_1_2_eco.rst>`_
+   155, 11:28, "125 MHz grade from synthesis, outline sized from area: ECO met at +0.096 ns in round 2, then stopped in round 3 on 1.1's round markers", 16, n/r, +0.096, 0, +0.043, 0, 0, n/r, 52.92, `38 <38_grade_125.rst>`_
+   156, 11:32, "125 MHz grade, protocol core region at placement (without and with a group)", 16, n/r, +0.411, 0, n/r, -, -, n/r, n/r, `38 <38_grade_125.rst>`_
+   157, 11:37, "125 MHz grade, region and fixed core, tree stage stopped: no tap early enough for the macros at 1.05 ns", 16, n/r, n/r, n/r, n/r, -, -, n/r, 53.10, `38 <38_grade_125.rst>`_
+   158, 12:10, "1.1 rebuilt with the grade's flow changes: final database and netlist equal to run 153's", 16, "49,200", +0.217, 0, +0.040, 0, 0, n/r, n/r, `38 <38_grade_125.rst>`_
+   159, 11:53, "125 MHz grade, fixed core, tree stage stopped: no tap early enough for the macros at 1.05 ns", 16, n/r, +0.264, 0, n/r, -, -, n/r, 53.10, `38 <38_grade_125.rst>`_
+   160, 12:57, "125 MHz grade, macros at 1.25 ns: ECO met in round 4; south pins one site off 1.2's, clock tree 4 misses, power 17.339 mW", 16, n/r, +0.054, 0, +0.044, 0, 0, n/r, 53.10, `38 <38_grade_125.rst>`_
+   161, 14:24, "125 MHz grade, fixed core on grid products, clk_pe trim window 0.4 ns, late branches give back stages: ECO met in round 3; trim lifted clk_core to a mean of 2.574 ns, 837 sinks over 2.7 ns", 16, n/r, +0.055, 0, +0.043, 0, 0, n/r, 53.10, `38 <38_grade_125.rst>`_
+   162, 13:44, "1.1 rebuilt from the tree stage with the per-clock trim window and the late-branch rule: final database and netlist equal to run 153's", 16, "49,200", +0.217, 0, +0.040, 0, 0, n/r, n/r, `38 <38_grade_125.rst>`_
+   163, 15:16, "125 MHz grade, ECO stage again on run 161's routed database with the trim ceiling: met in round 4; clk_core skew 0.848 ns, 20 sinks over 2.7 ns", 16, n/r, +0.099, 0, +0.040, 0, 0, n/r, 53.10, `38 <38_grade_125.rst>`_
+   164, 15:45, "working sign-off of frgw125 on run 163 (not --record): bench host fails at 8.0 ns, power 16.012 mW, frozen (pins, pin order, outline) passed", 16, n/r, +0.099, 0, +0.040, 0, n/r, n/r, 53.10, `38 <38_grade_125.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are

@@ -1,0 +1,314 @@
+The 125 MHz grade (``frgw125``)
+===============================
+
+The grade is the RTL of release 1.2 implemented again from synthesis at
+8.0 ns, with 1.2's outline and pins. ``make frgw125-TARGET`` runs any target
+of the flow for it with ``FLOW_GRADE=frgw125``, in ``build/frgw125``, with
+its own constraints (``constraints/frgw125_*.sdc``), skew schedule
+(``skew/frgw125_skew_schedule.csv``) and settings (``flow/frgw125/``), which
+are read over 1.1's. ``signoff/frgw125.toml`` signs it off against the
+locked ``signoff/frgw125.limits.toml``. The runs below are numbered on from
+release 1.2's and ran on 23 December 2026.
+
+Synthesis
+---------
+
+ORFS synthesis of the patched RTL at 8.0 ns gives the same netlist, byte
+for byte, as 1.2's synthesis at 8.333 ns: the area script of ABC, which the
+flow uses since it gave the faster logic on this kit, does not read the
+period. The margin at 8.0 ns therefore has to come from placement, the tree
+and repair.
+
+Paths at placement
+------------------
+
+``scripts/probes/placed_paths.tcl`` reads the worst setup path of each
+binding class on the placed database at slow, with OCV, uncertainty, scan
+flops and clock gates in, and with the planned arrivals of the schedule put
+on the ideal clocks (registers at the 2.0 ns mean, the macros and loop
+groups at their plan; clock gates take the mean too). Run 155 had the
+macros planned at 1.05 ns, run 160 at 1.25 ns:
+
+========================  =========  =========  ==================================================================
+class                     run 155    run 160    worst path in run 160
+========================  =========  =========  ==================================================================
+all of clk_core           +0.280     +0.472     ``u_rx_writer_a.job_copy`` to ``u_copy.cl_cycle[5]``
+SRAM read                 +1.182     +1.214     ``u_route_way0`` ``A_DOUT[62]`` to ``u_route.result_hit[0]``
+SRAM address and write    +1.822     +1.819     ``u_copy.src_b`` to ``u_txbuf_b`` ``A_WEN``
+``copy_log_request``      +0.826     +0.962     ``u_copy.src_b`` to ``u_copy.lg_req``
+``host_request``          +1.740     +1.843     ``u_copy.src_b`` to ``u_host_bridge.request[0]``
+deadline to tx sched A    +1.115     +0.994     ``u_deadline.flush_q`` to ``u_tx_sched_a.d_entry[0]``
+deadline to tx sched B    +0.802     +1.187     ``u_deadline.flush_q`` to ``u_tx_sched_b.d_entry[0]``
+clock-gate enables        +2.668     +2.529     a clk_pe crossing into ``u_rx_writer_a``'s counter gates
+fabric inputs             +0.556     +0.955     ``fab_out_ready`` to ``u_fab_out``
+fabric outputs            +3.138     +3.174     ``u_fab_out.fab_out_last`` to its pin
+all of clk_cfg            +2.480     +2.049     ``u_host_bridge.hb_ack`` to ``u_axi.hb_wdata``
+========================  =========  =========  ==================================================================
+
+Placed timing at slow was within 5% of the period in every class, so the
+tree followed without a change of synthesis or placement settings. With
+ideal clocks the placement can not show what binds later: the clock gates
+sit on the ungated tree 0.8 to 1.3 ns before the registers that drive their
+enables, and routing makes weak drivers on long nets slower. At the tree
+stage of run 155 the worst paths were such enables (``u_fifo_rx_a.rd_bin[0]``
+to the header gates of ``u_rx_writer_a``, -1.262 ns before repair, and
+``u_rx_writer_a.job_copy`` to the count gates of ``u_copy``), then
+``u_fab_in.skid_read[0]`` to ``u_fab_in.cl_cycle``. Repair on placement
+estimates closed all of them (+0.039 ns), as it did in 1.x.
+
+Floorplan
+---------
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+Run 155 sized the core from the synthesized area at 53%, as 1.1's flow
+does. The patched RTL is 0.1% larger than 1.1's, so the core came out at
+1,970.40 x 1,315.44 um, a die of 1,990.56 x 1,338.12 um (2,663,628 um2),
+which is neither 1.2's outline nor under the locked die area of
+2,655,000 um2. The grade now takes 1.2's core (``fixed_core``) and starts at
+53.10%.
+
+Typed as 1,969.44 um, the fixed width is not the product 0.48 x 4,103 that
+1.1's sizing computes. The macro places are floored to the sites, and in
+run 160 routing way 1 and the 18 south pins landed one site (0.48 um) east
+of 1.2's. The LEF compare found it::
+
+    17c17
+    <         RECT  887.42 0 887.62 1 ;
+    ---
+    >         RECT  886.94 0 887.14 1 ;
+
+The fixed core is now put on the same grid products as a sized one, so the
+grade's floorplan, macros and pins are those of 1.1 and 1.2.
+
+A region for the protocol core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Left free, the placer puts the protocol core's registers along the north
+band, away from the ``fr_*`` and ``clk_pe`` pins on the west edge, and the
+clk_pe tree spans the core. Run 156 held the 1,322 cells named ``u_pe.*``
+(its registers; synthesis names the gates without hierarchy) in a box of
+the west strip, x = 0 to 400 um and y = 330 to 1,010 um from the core's
+corner, with ``flow/global_place.tcl``'s ``unit_regions``. A region that
+holds the cells directly was ignored by global placement (same placement,
+same slacks); one that holds them through a group was kept.
+``scripts/probes/pe_region.tcl`` on both placements (the trial placed with
+4 threads, the flow with 8):
+
+=====================================  ======================  ======================
+figure at placement                    no region (run 155)     region (run 156)
+=====================================  ======================  ======================
+clk_pe registers, 10th to 90th pct.    x 118 to 1,832 um,      x 128 to 697 um,
+                                       y 832 to 1,176 um       y 147 to 983 um
+summed distance from the clk_pe pin    2,155,163 um            1,305,664 um
+``fr_*`` inputs, worst setup           +3.803 ns               +4.129 ns
+``fr_*`` outputs, worst setup          +3.722 ns               +3.629 ns
+clk_pe, worst setup                    +2.057 ns               +2.161 ns
+crossings (set_max_delay), worst       +1.337 ns               +2.342 ns
+clk_core, worst setup                  +0.232 ns               +0.411 ns
+=====================================  ======================  ======================
+
+The region shortens the clk_pe tree's reach by 39% and gains on every
+class but the bus-driver outputs. With the region and the fixed core, run
+157 built the tree: the clk_core registers came out at a mean of 2.562 ns
+at the tree stage, against 2.413 ns without the region in run 159. Why the
+clk_core tree came out later was not traced. The tree stage then stopped
+on the macros' branch (below). With the 2.7 ns cap at every sink and the
+clk_core skew of 1.x near 0.58 ns, 0.15 ns more mean latency cannot be
+spared, so the region is not used. The clk_pe tree's reach and power stay
+as in 1.x.
+
+Clock tree and schedule
+-----------------------
+
+The tree is built as in 1.1. Its registers came out at a mean of 2.32 to
+2.41 ns at the tree stage (runs 155 and 160), not the plan's 2.0 ns, as in
+1.1 (2.402 ns), and clk_cfg was brought up to it.
+
+* **Macros.** The plan put them at about 1.05 ns. In run 155 the schedule
+  reached 1.031 to 1.073 ns. In runs 157 and 159 it stopped::
+
+      Error: cts.tcl, 442 no tree net arrives before 0.3032863457330076 ns
+
+  The branch to one macro, run from a tap to its pin with a repeater every
+  250 um, landed late, and each retry asked for an earlier tap, until no
+  net of the tree arrived early enough. 1.05 ns lies at the edge of what
+  the tree gives the macro farthest from the south pin. The grade's
+  schedule plans 1.25 ns: with the registers at 2.3 to 2.4 ns that is
+  1.1 ns ahead of them, so the read keeps 8.9 ns from macro clock to the
+  capture edge against 8.7 ns in 1.x, and the address and write pins keep
+  their hold. Run 160 reached 1.233 to 1.296 ns at the tree stage.
+* **Loop groups.** ``copy_log_request`` and ``host_request`` stay at
+  2.35 ns. With the registers' mean at 2.3 to 2.4 ns that is no longer a
+  delay, and it is as late as the 2.7 ns cap allows with the 150 ps window,
+  so their input paths are won by repair. They kept +0.96 and +1.84 ns at
+  placement (table above).
+* **Leaves sized by launch slack.** ``leaf_keep_slack`` 0.4 ns keeps a
+  leaf at its size where a register below it launches a path under 0.4 ns
+  of setup slack at the tree stage. It kept 34 leaves in runs 155 and 160,
+  31 in run 161 (2 in run 157, with the region). What the kept leaves won
+  on the worst paths was not isolated: no run of the grade sized its
+  leaves by their edge alone, so the plan's figure of about 0.05 ns a path
+  stays unmeasured here.
+
+Routed layouts
+--------------
+
+Run 155 (outline sized from area) met setup and hold in the ECO's second
+round, +0.096 ns and +0.043 ns. Its third round then stopped::
+
+    Error: eco.tcl, 32 cannot read file .../build/frgw125/flow/11_eco_3_func_slow.spef.
+
+``flow/eco_rounds.sh`` looked for its round markers and copied its
+parasitics in ``build/flow``, 1.1's folder, whatever flow ran it, so the
+grade read 1.1's markers. It now takes the build folder from its log
+folder. The copies went to intermediate files of 1.1's ECO in the working
+build folder; 1.1's final database was not touched.
+
+Run 160 (fixed core, macros at 1.25 ns) met setup and hold in round 4:
+
+===========================  =========================  ========================
+stage                        setup (slow)               hold (fast)
+===========================  =========================  ========================
+tree, before repair          -1.533 ns                  -0.183 ns (slow)
+global route                 +0.344 ns                  +0.025 ns
+routed, before the ECO       -0.280 ns                  -0.055 ns
+ECO rounds 2, 3 and 4        -0.042, +0.002, +0.054 ns  +0.044 ns
+===========================  =========================  ========================
+
+The own checks on it found four misses of the clock-tree check, and the
+pins one site off (above)::
+
+    host_request u_host_bridge.request[5]$_DFFE_PN0P_/CLK at 2.892 ns, planned 2.350 ns
+    clk_pe skew outside scheduled groups 0.631 ns, over 0.6 ns
+    clk_core u_host_bridge.request[5]$_DFFE_PN0P_/CLK at 2.892 ns, over 2.7 ns
+    FAIL: clock tree: 4 misses
+
+* ``request[5]``'s leaf (``clkbuf_leaf_142``, an ``sg13g2_buf_4``) came
+  out of routing with 0.228 ns of slew at its input and 0.27 ns of delay,
+  and its branch kept the two schedule stages that the tree stage had
+  given it. The ECO added stages to an early branch but took none from a
+  late one. Now a branch more than 0.12 ns after its plan gives back its
+  own stages (``regroup_late_window``).
+* clk_pe's skew was 0.50 ns after the first round's trim and 0.631 ns
+  after the later rounds' repairs. The trim window is now per clock, 0.4 ns
+  for clk_pe.
+* The hold buffers took 2.15% of the cell area.
+* Power on the workload run, measured by the sign-off command on run
+  160's final database (``--only power``), was 17.339 mW against the goal
+  of 16.15 mW. By part (``scripts/power_breakdown.py``), against release
+  1.2's 15.349 mW:
+
+  ==========================================  ==========  ==========
+  part (mW)                                   run 160     1.2
+  ==========================================  ==========  ==========
+  tree buffers above the leaves               3.022       3.015
+  leaf buffers                                3.207       3.043
+  balancing delays                            1.051       0.961
+  skew trim buffers                           1.651       0.203
+  muxes, trunk drivers, clones, groups        0.607       0.631
+  flops                                       7.215       7.022
+  clock gates                                 0.363       0.350
+  all other cells                             0.224       0.124
+  ==========================================  ==========  ==========
+
+  The leaves carry 53 ``sg13g2_buf_8`` against 17 in 1.2, from the kept
+  leaves, about 0.16 mW, and the clock parts scale by 125/120. The trim
+  buffers take 1.45 mW more than in 1.2: 246 of them, 85 of them
+  ``sg13g2_buf_8`` or ``_16`` on upper tree nets. The first round's trim
+  found clk_core's latest register at 2.827 ns, so its floor was 2.327 ns
+  and it lifted about half the domain (median 2.288 ns).
+
+Run 161 (the three changes above) met setup and hold in round 3, +0.055 ns
+and +0.043 ns, and clk_pe's skew came down to 0.363 ns with every group
+within its window. But its first-round trim met a clk_core register at
+2.972 ns::
+
+    clk_core  pass 1  5956 sinks  min 1.875  median 2.216  max 2.972  floor 2.472
+    clk_core  pass 2  5956 sinks  min 2.078  median 2.605  max 2.972  floor 2.472
+
+and lifted the domain to a mean of 2.574 ns: 837 sinks came out over the
+2.7 ns cap (clk_core 1.208 / 2.574 / 2.882 ns, skew 0.767 ns). The trim
+takes the domain's latest sink as its reference, wherever that lies. In
+1.1 the latest was 2.521 ns at that point. The ECO now keeps the trim's
+floor under a ceiling of 2.55 ns, the cap less 0.15 ns of drift, and a
+later sink is left for the clock-tree check to report. Run 163 reran the
+ECO stage on run 161's routed database with that rule.
+
+Run 163
+-------
+
+With the ceiling, the first round's trim kept its floor at 2.05 ns::
+
+    11_eco_1_func eco: clk_core latest at 2.972 ns, trim floor 2.050 ns under the ceiling of 2.55 ns
+    11_eco_1_func eco: 5 scheduled branches more than 0.120 ns after their plan
+
+and the ECO met in round 4, setup +0.099 ns and hold +0.045 ns
+(functional) and +0.040 ns (shift). The clock-tree check on its
+extraction::
+
+    clk_core    5971   1.199   2.157   2.762   0.848
+    clk_cfg      687   1.964   2.185   2.273   0.309
+    clk_pe      2037   1.850   2.081   2.189   0.339
+      clk_core skew outside scheduled groups 0.848 ns, over 0.6 ns
+      20 sinks over 2.7 ns
+
+clk_core's mean came back from 2.574 to 2.157 ns and the groups lie within
+their windows (macros 1.199 to 1.307 ns against 1.25, ``host_request``
+2.290 to 2.394 ns and ``copy_log_request`` 2.384 ns against 2.35), but the
+late registers that the trim had been lifting the domain towards are now
+left late: twenty registers of ``u_deadline.g_entry[14]``, behind its field
+gate, at 2.715 to 2.762 ns, against the rest of the domain from about
+1.91 ns (2.762 less the skew). Why that subtree is late was not traced,
+and nothing after the tree takes delay out of a subtree: the trim only
+adds it. That is the next fix, at the subtree's cause, and it was not
+tried in this working period.
+
+Targets of run 163
+------------------
+
+======================================  ====================  ============================  =======
+target                                  limit                 run 163                       verdict
+======================================  ====================  ============================  =======
+setup at 8.0 ns, slow                   >= 0                  +0.099 ns (ECO's extraction)  met
+hold, both modes                        >= 0                  +0.045 ns func, +0.040 shift  met
+clk_core insertion at every sink        <= 2.7 ns             2.762 ns, 20 sinks over       missed
+skew outside groups                     <= 0.6 ns             0.848, 0.309, 0.339 ns        missed
+scheduled groups at slow                within 150 ps         within (see above)            met
+hold buffers                            < 8% of cell area     1.80%                         met
+pins and outline                        1.2's                 equal (LEF, ``frozen``)       met
+power, workload run (goal)              <= 16.15 mW           16.012 mW                     met
+bench at 8.0 ns                         every test passes     ``host`` fails                missed
+======================================  ====================  ============================  =======
+
+Power on the workload run, from the working sign-off run on run 163's
+final database, is 16.012 mW against the goal of 16.15 mW, down from run
+160's 17.339 mW. The trim ceiling took the trim buffers from 246
+(1.651 mW) to 99 (0.300 mW); the kept leaves carry 39 ``sg13g2_buf_8`` and
+2 ``sg13g2_buf_16`` against 17 and 1 in 1.2 (leaf buffers 3.238 mW against
+3.043 mW), and the flops and clock gates scale with the clock.
+
+The rest of the sign-off's figures of run 163 are in the table of
+``runs/runs.rst`` and the README.
+
+What is open
+------------
+
+* clk_core's late gated subtree (above): insertion over the cap and skew
+  over 0.6 ns in run 163.
+* The bench's ``host`` test fails at 8.0 ns: its search for a write of 1 to
+  ``IRQ_STATUS[2]`` in the cycle of a POC state change starts one clk_cfg
+  cycle later on each of its 40 tries, and at the grade's clock ratio to
+  clk_pe no try lands in the cycle of a step. The bench is locked at 1.2's,
+  so the grade cannot change it. The change it needs is in the bench alone:
+  a search over the clk_pe phase, or more tries. Coverage and mutants then
+  do not run, since they need every test to pass on the RTL first.
+* The schedule's measured columns are empty: filling them changes the
+  tree stage's inputs, and was left for a layout that meets its targets.
+* No record run and no release run of the grade were made.
+* What the kept leaves won on their paths was not isolated (above).
+* Release 1.1's final database was rebuilt byte for byte with the grade's
+  changes to the shared scripts up to the per-clock trim window and the
+  late-branch rule (runs 158 and 162), but not yet with the trim ceiling
+  and the views' folder, which came after.

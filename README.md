@@ -10,11 +10,13 @@ routed the same way. A deadline unit retires PDUs that miss their slot. The
 host reaches registers and memories over AXI4-Lite. The block is one flat
 level with seven SRAM macros.
 
-![frgw routed, cells coloured by unit](runs/layout.png)
+![frgw125 routed, cells coloured by unit](runs/frgw125_layout.png)
 
-The routed block of release 1.1 (run 129), 1,989.60 x 1,334.34 um, with the
-SRAM macros in dark grey and the standard cells coloured by unit
-([Runs](runs/runs.rst), section Layout).
+The routed block of the 125 MHz grade (run 163, not signed off),
+1,989.60 x 1,334.34 um, with the SRAM macros in dark grey and the standard
+cells coloured by unit. Release 1.1's layout (run 129) is
+`runs/layout.png`, and release 1.2's, with the cells that its ECO added
+marked, is `runs/eco1_layout.png` ([Release 1.2](runs/37_release_1_2_eco.rst)).
 
 ## Releases
 
@@ -23,6 +25,11 @@ SRAM macros in dark grey and the standard cells coloured by unit
 | 1.0 | `04ba196` | run 107, `make signoff` of `2d9ec89` ([Closing run](runs/33_closing_run.rst)) | run 114, 21 December 2026, `make signoff SIGNOFF_FLAGS=--release` from an empty build folder ([Release run](runs/34_release_run.rst)) | `SIGNOFF PASS frgw: 31 passed` |
 | 1.1 (clock power) | `26e3f66` | run 130, `make signoff` of `33add7c` ([Clock power](runs/36_clock_power.rst)) | run 131, 22 December 2026, `make signoff SIGNOFF_FLAGS=--release` from an empty build folder ([Clock power](runs/36_clock_power.rst)) | `SIGNOFF PASS frgw: 31 passed`, power goal met |
 | 1.2 (PDU-drop interrupt, ECO) | `bda76b3` | run 151, `make signoff` of `e40d58a` ([Release 1.2](runs/37_release_1_2_eco.rst)) | run 153, 23 December 2026, `make signoff SIGNOFF_FLAGS=--release` from an empty build folder ([Release 1.2](runs/37_release_1_2_eco.rst)) | `SIGNOFF PASS frgw: 31 passed` and `SIGNOFF PASS frgw-eco1: 32 passed`, `frozen` judged, goals met |
+
+The 125 MHz grade (`frgw125`, planned as release 1.3) is **not signed
+off** and has no record or release run: its best layout (run 163) misses
+the clock-tree targets on clk_core, and the bench's `host` test fails at
+8.0 ns (Closed and open). Release 1.2 stays the current release.
 
 A release is named by its commit, since a clone of the repository carries
 no tags, and release 1.0 stays buildable from its commit. The current
@@ -67,6 +74,23 @@ uncertainty, and hold is judged at every corner in both modes.
 | power, workload run | 1.1 goal <= 15.5 mW | 19.47 mW | 15.28 mW | 15.35 mW | 1.1 and 1.2 met |
 | ECO ceilings (1.2 only) | moved 0, added <= 362, removed <= 65, rerouted <= 835 | | | moved 0, added 342, removed 63, resized 0, rerouted 802 | met |
 
+The 125 MHz grade (`frgw125`, `signoff/frgw125.toml`) has no record run
+yet. Its best layout (run 163, made from the flow of the commit that adds
+this table: `73bb2f5` with the ECO's trim ceiling and the grade's own view
+folder) measures, in a working sign-off run (run 164) and the own checks ([125 MHz grade](runs/38_grade_125.rst)):
+
+| target | limit | 125 MHz grade (run 163) | verdict |
+| --- | --- | --- | --- |
+| clk_core at 125 MHz, setup | slack >= 0 | +0.099 ns | met |
+| hold, both modes | slack >= 0 | +0.045 ns (func), +0.040 ns (shift) | met |
+| insertion delay at every sink | <= 2.7 ns | clk_core 2.762 (20 sinks over), clk_cfg 2.273, clk_pe 2.189 ns | missed |
+| skew outside scheduled groups | <= 0.6 ns | 0.848, 0.309, 0.339 ns | missed |
+| scheduled groups at slow | within 150 ps of plan | `sram_early` 1.199 to 1.307 ns against 1.25, `host_request` 2.290 to 2.394 ns, `copy_log_request` 2.384 ns against 2.35 | met |
+| hold buffers | < 8% of cell area | 1.80% | met |
+| outline and pins of 1.2 | equal | equal (`frozen`, LEF above its obstructions) | met |
+| bench, coverage, mutants at 8.0 ns | every test passes | `host` fails | missed |
+| power, workload run | grade goal <= 16.15 mW | 16.012 mW | met |
+
 The clock-tree rows come from `scripts/check_clock_tree.tcl` and the
 hold-buffer row from `scripts/check_hold_area.tcl`, both on the final
 database with its slow extraction (for 1.2, the ECO's). The other rows are the sign-off
@@ -95,11 +119,12 @@ Closed:
 
 Open:
 
+- The 125 MHz grade (`frgw125`) is not signed off: clk_core misses the 2.7 ns insertion cap and the 0.6 ns skew at twenty registers of one gated subtree, and the locked bench's `host` test fails at 8.0 ns, so coverage, mutants and gate-level runs fail too. No record or release run was made, and its schedule's measured columns are empty. Each miss stands in `signoff/pending` ([125 MHz grade](runs/38_grade_125.rst), section What is open).
 - Release 1.2 gives up 0.043 ns of 1.1's setup margin (+0.174 against +0.217 ns) on 1.1's own worst path, which the cones now read through an isolation buffer; the clock wiring is kept by the placed-database route (no clock net rewired in runs 151 and 153), not held by construction; the ECO's ceilings were derived a second time, after the first derivation left out the new nets ([Release 1.2](runs/37_release_1_2_eco.rst), sections Ceilings and What is open).
 - Release 1.1 keeps +0.217 ns of setup slack against 1.0's +0.352 ns, a price of the leaf sizing ([Clock power](runs/36_clock_power.rst), section Run 130).
 - Crosstalk was not analyzed ([Integrating frgw](doc/integration.rst), section Signal integrity).
 - Equivalence leaves one of 27,631 compare points to random simulation ([Integrating frgw](doc/integration.rst), section What rests on estimates).
-- The `clk_pe` tree spans the core, and a placement region for the protocol core was not tried ([specification](doc/spec.rst), section Placement as built).
+- The `clk_pe` tree spans the core. A placement region for the protocol core was tried on the 125 MHz grade and made the clk_core tree 0.15 ns later, so it is not used ([125 MHz grade](runs/38_grade_125.rst), section Floorplan).
 - The TMR upset is checked only by `make tmr-upset`, not by a bench run ([specification](doc/spec.rst), section Test plan).
 - The bench's simulations take 77 to 92 s against an aim of 40 s ([Release run](runs/34_release_run.rst), [Bench build time](runs/35_bench_processes.rst)).
 - Mutant 18 is a listed miss, and the bench cannot see the cycle in which `COUNTER_CLEAR` acts ([Testbench notes](tb/notes.rst)).
@@ -135,6 +160,8 @@ Other targets:
 | `make eco` | release 1.2: the ECO on release 1.1's final database, with its views, in `build/eco1/` |
 | `make eco-own-checks` | release 1.2: every own check and its bad input on the ECO's netlist, chain report, extraction and patched RTL |
 | `make update-eco-views`, `make update-eco-frozen`, `make update-eco-schedule` | release 1.2: copy its views into `views/eco1/`, write the `[frozen]` table `signoff/frgw_eco1.frozen.toml`, write `skew/frgw_skew_measured.csv` |
+| `make frgw125-TARGET` | any target above for the 125 MHz grade, in `build/frgw125/` (for example `make frgw125-backend`, `make frgw125-grade-own-checks`); `make signoff` also builds and signs off the grade as `frgw125` |
+| `make eco-picture` | release 1.2's layout with the ECO's cells marked, into `runs/eco1_layout.png` |
 | `make model` | the two Murphi models and the reference model's self-test (needs Debian's `rumur`) |
 
 Every stage writes its database under `build/flow/` and reruns only when the
@@ -154,12 +181,12 @@ KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs
 | `tb/` | the self-checking top-level testbench and its notes |
 | `tests/` | own checks (scan shift, four-state reset, TMR upset) and their bad inputs |
 | `model/` | Murphi models and the reference model |
-| `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | ORFS synthesis settings and our own Tcl stages |
+| `constraints/` | SDC for the functional and scan-shift modes, `frgw125_*` for the 125 MHz grade |
+| `flow/` | ORFS synthesis settings and our own Tcl stages, and in `flow/frgw125/` the 125 MHz grade's settings, design file and make targets |
 | `eco/` | release 1.2: RTL and model patches, applied to a copy by `make eco-sources`, and the ECO stages |
 | `scripts/` | floorplan, clock-tree, hold-area and TMR checks, power by part and of a stage database, clock wire and integration timing figures, and in `probes/` the two probes of the clock-power record |
-| `skew/` | the skew schedule hand-off file, with the planned latency of each group and the measured latency that `make update-schedule` fills in, and `frgw_skew_measured.csv`, the latencies of releases 1.1 and 1.2 side by side |
-| `views/` | the LEF and Liberty views (slow, typical, fast) of release 1.1, copied by `make update-views`, and in `views/eco1/` those of release 1.2 |
+| `skew/` | the skew schedule hand-off file, with the planned latency of each group and the measured latency that `make update-schedule` fills in, and `frgw_skew_measured.csv`, the latencies of releases 1.1 and 1.2 side by side, and `frgw125_skew_schedule.csv`, the 125 MHz grade's schedule |
+| `views/` | the LEF and Liberty views (slow, typical, fast) of release 1.1, copied by `make update-views`, in `views/eco1/` those of release 1.2, and in `views/frgw125/` those of the 125 MHz grade's run 163 |
 | `signoff/` | sign-off configurations, locked limits and `signoff/pending` |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
