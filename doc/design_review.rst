@@ -314,7 +314,7 @@ The 125 MHz grade
 
 The plan for the 125 MHz grade (``frgw125``) was reviewed before work
 started, with the requirements and the released project, by working the
-budgets through at 8.0 ns (findings 23 and 24). Findings 25 to 27 came up
+budgets through at 8.0 ns (findings 23 and 24). Findings 25 to 29 came up
 in the grade's first runs, from cases that the plan did not work through.
 
 .. list-table::
@@ -375,3 +375,21 @@ in the grade's first runs, from cases that the plan did not work through.
        mean of 2.3 to 2.4 ns at the tree stage, not 2.0 ns, so the read
        keeps more time than in the 120 MHz grade.
      - the grade's tree stage; clock-tree check of the grade
+   * - 28
+     - The ECO's trim takes the latest sink of a domain as its reference.
+       One register at 2.972 ns after routing set clk_core's floor at
+       2.472 ns, and the trim lifted 837 registers past the 2.7 ns cap; at
+       2.827 ns in the run before, it put 246 buffers (1.65 mW) on the
+       tree.
+     - high
+     - The trim's floor stays under a ceiling of 2.55 ns. Release 1.1's
+       latest sink was 2.521 ns there, so 1.1 is untouched.
+     - the grade's clock-tree check and power (run 163: clk_core mean
+       2.157 ns, 99 trim buffers, 16.012 mW); the late sinks are listed
+   * - 29
+     - The view stage wrote the grade's Liberty and SDC views into 1.1's
+       view folder.
+     - medium
+     - The view stage writes a grade's views into its own folder.
+     - ``make frgw125-views``; 1.1's views under ``rebuilt`` in its next
+       sign-off run

@@ -289,8 +289,20 @@ final database, is 16.012 mW against the goal of 16.15 mW, down from run
 2 ``sg13g2_buf_16`` against 17 and 1 in 1.2 (leaf buffers 3.238 mW against
 3.043 mW), and the flops and clock gates scale with the clock.
 
-The rest of the sign-off's figures of run 163 are in the table of
-``runs/runs.rst`` and the README.
+The working sign-off run on run 163 (run 164, without ``--record``) ended::
+
+    figures: bench_rx_to_tx_cycles=68 bench_copy_cycles=66 synth_cells=44490 die_area_um2=2.6548e+06 core_area_um2=2.5832e+06 cell_area_um2=9.9456e+05 wire_length_um=3.6262e+06 power_mw=16.012 period_ns=8 setup_slack_ns=0.098955 hold_slack_ns=0.05019 timed_endpoints=43684 exceptions=15 excepted_endpoints=3214 max_delays_ns=8
+    SIGNOFF FAIL frgw125 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim, rebuilt, record; not applicable: levels, faults
+
+DRC, LVS, IR, equivalence, the RTL compare, timing in both modes at every
+corner, the electrical limits, the goals and ``frozen`` (ports, pins, pin
+order and outline against 1.2's final database) passed. ``rebuilt`` failed
+because the grade's views were committed only after the run started, and
+``record`` because no record run was made. The own checks on run 163: TMR
+count and upset, four-state reset on the RTL and on the grade's netlist,
+scan shift through all eight chains, hold area, the LEF compare and the
+floorplan check passed, each bad-input twin failed as it must, and the
+clock-tree check failed as above.
 
 What is open
 ------------

@@ -82,7 +82,9 @@ folder) measures, in a working sign-off run (run 164) and the own checks ([125 M
 | target | limit | 125 MHz grade (run 163) | verdict |
 | --- | --- | --- | --- |
 | clk_core at 125 MHz, setup | slack >= 0 | +0.099 ns | met |
-| hold, both modes | slack >= 0 | +0.045 ns (func), +0.040 ns (shift) | met |
+| hold, both modes | slack >= 0 | +0.050 ns | met |
+| DRC (kit deck), LVS | clean | no marker, LVS clean | met |
+| receive-to-transmit, copy (64 words) | <= 70 and <= 66 cycles | 68 and 66 | met |
 | insertion delay at every sink | <= 2.7 ns | clk_core 2.762 (20 sinks over), clk_cfg 2.273, clk_pe 2.189 ns | missed |
 | skew outside scheduled groups | <= 0.6 ns | 0.848, 0.309, 0.339 ns | missed |
 | scheduled groups at slow | within 150 ps of plan | `sram_early` 1.199 to 1.307 ns against 1.25, `host_request` 2.290 to 2.394 ns, `copy_log_request` 2.384 ns against 2.35 | met |
