@@ -324,3 +324,13 @@ What is open
   changes to the shared scripts up to the per-clock trim window and the
   late-branch rule (runs 158 and 162), but not yet with the trim ceiling
   and the views' folder, which came after.
+
+Continuous integration
+----------------------
+
+CI now runs the grade's synthesis after 1.1's, then its flow through
+placement with the floorplan, scan and constraint checks and their bad
+inputs, and ``signoff run --early`` of ``frgw125`` on its placed database,
+beside those of 1.1 and 1.2. A local run of ``.ci/run`` with an empty HOME
+on a clean clone of ``d90075e`` passed in 811 s (run 165), against 585 s
+before the grade.

@@ -177,6 +177,7 @@ holds.
    162, 13:44, "1.1 rebuilt from the tree stage with the per-clock trim window and the late-branch rule: final database and netlist equal to run 153's", 16, "49,200", +0.217, 0, +0.040, 0, 0, n/r, n/r, `38 <38_grade_125.rst>`_
    163, 15:16, "125 MHz grade, ECO stage again on run 161's routed database with the trim ceiling: met in round 4; clk_core skew 0.848 ns, 20 sinks over 2.7 ns", 16, n/r, +0.099, 0, +0.040, 0, 0, n/r, 53.10, `38 <38_grade_125.rst>`_
    164, 15:45, "working sign-off of frgw125 on run 163 (not --record): bench host fails at 8.0 ns, power 16.012 mW, frozen (pins, pin order, outline) passed", 16, n/r, +0.099, 0, +0.040, 0, n/r, n/r, 53.10, `38 <38_grade_125.rst>`_
+   165, 15:57, "CI of d90075e (.ci/run, empty HOME), with the 125 MHz grade's flow through placement, its checks and early sign-off, passed in 811 s", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `38 <38_grade_125.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are
