@@ -90,6 +90,10 @@ set eco_clock_slew_bound 0.16           ;# slow corner, for 150 ps at typical (t
 set eco_clock_group_span 100.0         ;# um; registers further apart on one clock net on sg13g2_buf_16 get a driver of their own
 set eco_clock_clone_cell sg13g2_buf_8
 set regroup_late_window ""              ;# ns; empty leaves late scheduled branches as they are
+set late_branch_target ""               ;# ns; empty leaves late gated branches as they are
+# A moved gate's enables keep this much setup beyond its gain, before the
+# round's repair, which then sizes their paths against the earlier clock.
+set late_branch_enable_margin 0.0
 
 # ROUTING
 # Metal3 at 0.5 left about 40 gcells east of the south pins over by one or

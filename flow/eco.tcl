@@ -172,9 +172,114 @@ if {$mode eq "func"} {
     puts "eco: $regroup_late scheduled branches more than [format %.3f $regroup_late_window] ns after their plan"
   }
 }
+# LATE GATED BRANCHES
+# A clock gate whose unscheduled registers routing left later than
+# late_branch_target moves one net up its tree: its clock input goes to
+# the input net of the buffer that drives it, which takes that buffer's
+# delay and wire out of the gate's subtree alone. It moves only when that
+# net has room under the fanout limit and the gate's enable and scan enable
+# keep late_branch_enable_margin of setup beyond the gain. Each functional
+# round moves a gate one net at most and reads it again on the next
+# extraction, so that a gate that the round's slew repair already brings
+# back moves no further.
+proc gate_subtree_sinks {net} {
+  set sinks {}
+  foreach iterm [clock_net_inputs $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend sinks {*}[gate_subtree_sinks [[$inst findITerm X] getNet]]
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+      lappend sinks {*}[gate_subtree_sinks [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc pin_setup_slack {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    return 1e6
+  }
+  set slack [get_property $pin slack_max]
+  return [expr {[string is double -strict $slack] ? $slack : 1e6}]
+}
+
+set late_gates {}
+set late_nets {}
+if {$mode eq "func" && $late_branch_target ne ""} {
+  set scheduled_names {}
+  foreach entry $schedule {
+    foreach pattern [lindex $entry 1] {
+      foreach iterm [member_pins $pattern] {
+        dict set scheduled_names [iterm_name $iterm] 1
+      }
+    }
+  }
+  # Register and macro clock pins with their latency at slow; antenna
+  # diodes on the subtree's nets are no sinks.
+  set sink_latency {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict set sink_latency [iterm_name [sta::sta_to_db_pin $pin]] [sta::time_sta_ui [dict get $corners slow]]
+    }
+  }
+  # The latest subtrees come first to the room on an upper net.
+  set late_candidates {}
+  foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+      continue
+    }
+    set latest ""
+    foreach iterm [gate_subtree_sinks [[$gate findITerm GCLK] getNet]] {
+      set name [iterm_name $iterm]
+      if {[dict exists $scheduled_names $name] || ![dict exists $sink_latency $name]} {
+        continue
+      }
+      set latency [dict get $sink_latency $name]
+      if {$latest eq "" || $latency > $latest} {
+        set latest $latency
+      }
+    }
+    if {$latest ne "" && $latest > $late_branch_target} {
+      lappend late_candidates [list $gate $latest]
+    }
+  }
+  set added {}
+  set late_report [open [file join $report_dir ${output}_late_gates.txt] w]
+  foreach candidate [lsort -real -decreasing -index 1 $late_candidates] {
+    lassign $candidate gate latest
+    set gate_name [$gate getName]
+    set clock_net [[$gate findITerm CLK] getNet]
+    set driver [[$clock_net getFirstOutput] getInst]
+    set action ""
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      set action "left: driven by [[$driver getMaster] getName]"
+    } else {
+      set upper [[$driver findITerm A] getNet]
+      set gain [expr {[pin_latency $gate_name/CLK] - [pin_latency [$driver getName]/A]}]
+      set enable_slack [expr {min([pin_setup_slack $gate_name/GATE], [pin_setup_slack $gate_name/SCE])}]
+      set room [expr {$max_tree_fanout - [llength [clock_net_inputs $upper]] - ([dict exists $added [$upper getName]] ? [dict get $added [$upper getName]] : 0)}]
+      if {$room < 1} {
+        set action "left: [$upper getName] is at the fanout limit"
+      } elseif {$enable_slack < $gain + $late_branch_enable_margin} {
+        set action [format "left: enable slack %.3f ns for a gain of %.3f ns" $enable_slack $gain]
+      } else {
+        set action [format "moved to %s, about %.3f ns earlier, enable slack %.3f ns" [$upper getName] $gain $enable_slack]
+        dict incr added [$upper getName]
+        lappend late_gates [list $gate $upper]
+      }
+    }
+    puts $late_report [format "%-55s latest %.3f ns, on %s: %s" $gate_name $latest [$driver getName] $action]
+  }
+  close $late_report
+  puts "eco: [llength $late_gates] clock gates with registers after [format %.3f $late_branch_target] ns move one net up"
+}
 puts "eco: $electrical pins over an electrical limit, $slow_clocks clock nets on a weak driver or with registers apart, over [format %.3f $eco_clock_slew_bound] ns of slew at a register or macro"
 puts [format "eco: setup %.3f ns, hold %.3f ns, floors %.3f and %.3f ns" [worst_slack max] [worst_slack min] $eco_setup_floor $eco_hold_floor]
-if {$setup_met && $hold_met && $skew_met && $groups_met && $electrical == 0 && $slow_clocks == 0} {
+if {$setup_met && $hold_met && $skew_met && $groups_met && $electrical == 0 && $slow_clocks == 0 && ![llength $late_gates]} {
   puts "eco: met on the extracted parasitics"
   file copy -force [file join $build_dir $eco_input.odb] [file join $build_dir $output.odb]
   close [open [file join $build_dir $output.met] w]
@@ -192,6 +297,15 @@ proc snapshot {} {
 
 set placement_before [snapshot]
 global_route -start_incremental
+
+foreach entry $late_gates {
+  lassign $entry gate upper
+  set iterm [$gate findITerm CLK]
+  dict set late_nets [[$iterm getNet] getName] [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $upper
+  dict set late_nets [$upper getName] $upper
+}
 
 # CLOCK TRIM
 # Registers that routing left more than the trim window ahead of the
@@ -483,6 +597,10 @@ dict for {name state} [snapshot] {
 }
 # A net that lost registers to a new driver keeps no wire to them.
 dict for {name net} $reshaped_nets {
+  dict set touched $name $net
+}
+# A net that lost or gained a clock gate is routed again.
+dict for {name net} $late_nets {
   dict set touched $name $net
 }
 dict for {name net} $touched {

@@ -20,3 +20,15 @@ set trim_windows {clk_pe 0.4}
 # one (0.08 ns), so that a branch that gives back a stage of up to 0.2 ns
 # does not come out early and take it again in the next round.
 set regroup_late_window 0.12
+
+# A clock gate whose registers end after 2.48 ns moves one net up its tree
+# in the ECO. Each deadline entry's field gate clocks 50 registers spread
+# over 1.3 mm of the south half, and routing made those subtrees 0.45 to
+# 0.6 ns later than the tree stage had estimated them, against about
+# 0.2 ns for the rest of clk_core: after the ECO of run 163 the subtrees of
+# entries 9 and 14 ended at 2.745 and 2.762 ns, over the 2.7 ns cap, and
+# with entries 0 and 15 at 2.62 to 2.63 ns they set clk_core's skew outside
+# the groups at 0.848 ns. The domain's earliest free registers lie at
+# 1.91 ns, so a register after 2.51 ns breaks the 0.6 ns skew bound; the
+# target keeps 0.03 ns of that for the reroutes.
+set late_branch_target 2.48
