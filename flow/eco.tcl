@@ -174,14 +174,23 @@ if {$mode eq "func"} {
 }
 # LATE GATED BRANCHES
 # A clock gate whose unscheduled registers routing left later than
-# late_branch_target moves one net up its tree: its clock input goes to
-# the input net of the buffer that drives it, which takes that buffer's
-# delay and wire out of the gate's subtree alone. It moves only when that
-# net has room under the fanout limit and the gate's enable and scan enable
-# keep late_branch_enable_margin of setup beyond the gain. Each functional
-# round moves a gate one net at most and reads it again on the next
-# extraction, so that a gate that the round's slew repair already brings
-# back moves no further.
+# late_branch_target takes its clock from an earlier net of its tree,
+# which takes the delay between the two out of the gate's subtree alone.
+# The net is the input net of the buffer that drives the gate, or another
+# net of the same tree with a load within late_branch_reach of the gate,
+# and the gain is read at that net's load nearest to the gate. A move may
+# not put the subtree's earliest register ahead of the earliest
+# unscheduled register of the rest of its domain: in run 166, which took
+# the input net alone and bounded the gain from below only, entry 9's gate
+# moved a second time for 0.019 ns over the target and gained 0.275 ns.
+# Of the nets that bring the latest register under the target, the one
+# with the smallest gain is taken; where none does, the one with the
+# largest gain over late_branch_min_gain, and the next round reads the
+# gate again. A net needs room under the fanout
+# limit, and the gate's enable and scan enable must keep
+# late_branch_enable_margin of setup beyond the gain. Each functional
+# round moves a gate once at most and reads it again on the next
+# extraction.
 proc gate_subtree_sinks {net} {
   set sinks {}
   foreach iterm [clock_net_inputs $net] {
@@ -207,6 +216,32 @@ proc pin_setup_slack {name} {
   return [expr {[string is double -strict $slack] ? $slack : 1e6}]
 }
 
+# The driver at the top of the buffers above a net, or NULL where a clock
+# gate stands above it.
+proc tree_root_driver {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      return NULL
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+# A moved gate joins a net with a load within this reach (um) of it, and a
+# move gains at least the smaller bound (ns), which a reroute of two clock
+# nets can take back.
+set late_branch_reach 150.0
+set late_branch_min_gain 0.05
 set late_gates {}
 set late_nets {}
 if {$mode eq "func" && $late_branch_target ne ""} {
@@ -218,64 +253,158 @@ if {$mode eq "func" && $late_branch_target ne ""} {
       }
     }
   }
-  # Register and macro clock pins with their latency at slow; antenna
-  # diodes on the subtree's nets are no sinks.
+  # Register and macro clock pins with their clock and latency at slow;
+  # antenna diodes on the subtree's nets are no sinks.
   set sink_latency {}
+  set sink_clock {}
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     dict for {pin corners} $pins {
-      dict set sink_latency [iterm_name [sta::sta_to_db_pin $pin]] [sta::time_sta_ui [dict get $corners slow]]
+      set name [iterm_name [sta::sta_to_db_pin $pin]]
+      dict set sink_latency $name [sta::time_sta_ui [dict get $corners slow]]
+      dict set sink_clock $name $clock
     }
   }
-  # The latest subtrees come first to the room on an upper net.
+  # Unscheduled registers of each domain, earliest first.
+  set free_sinks {}
+  dict for {name latency} $sink_latency {
+    if {![dict exists $scheduled_names $name]} {
+      dict lappend free_sinks [dict get $sink_clock $name] [list $latency $name]
+    }
+  }
+  dict for {clock entries} $free_sinks {
+    dict set free_sinks $clock [lsort -real -index 0 $entries]
+  }
+  # Nets of the main trees, with their loads and the driver at their top.
+  set tree_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    if {![string match sg13g2_buf_* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+      continue
+    }
+    set root [tree_root_driver $net]
+    if {$root ne "NULL"} {
+      lappend tree_nets [list $net $root]
+    }
+  }
   set late_candidates {}
   foreach gate [$block getInsts] {
     if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
       continue
     }
     set latest ""
+    set earliest ""
+    set members {}
     foreach iterm [gate_subtree_sinks [[$gate findITerm GCLK] getNet]] {
       set name [iterm_name $iterm]
       if {[dict exists $scheduled_names $name] || ![dict exists $sink_latency $name]} {
         continue
       }
       set latency [dict get $sink_latency $name]
+      dict set members $name 1
       if {$latest eq "" || $latency > $latest} {
         set latest $latency
       }
+      if {$earliest eq "" || $latency < $earliest} {
+        set earliest $latency
+        set clock [dict get $sink_clock $name]
+      }
     }
     if {$latest ne "" && $latest > $late_branch_target} {
-      lappend late_candidates [list $gate $latest]
+      lappend late_candidates [list $gate $latest $earliest $clock $members]
     }
   }
   set added {}
   set late_report [open [file join $report_dir ${output}_late_gates.txt] w]
   foreach candidate [lsort -real -decreasing -index 1 $late_candidates] {
-    lassign $candidate gate latest
+    lassign $candidate gate latest earliest clock members
     set gate_name [$gate getName]
     set clock_net [[$gate findITerm CLK] getNet]
-    set driver [[$clock_net getFirstOutput] getInst]
-    set action ""
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      set action "left: driven by [[$driver getMaster] getName]"
-    } else {
-      set upper [[$driver findITerm A] getNet]
-      set gain [expr {[pin_latency $gate_name/CLK] - [pin_latency [$driver getName]/A]}]
-      set enable_slack [expr {min([pin_setup_slack $gate_name/GATE], [pin_setup_slack $gate_name/SCE])}]
-      set room [expr {$max_tree_fanout - [llength [clock_net_inputs $upper]] - ([dict exists $added [$upper getName]] ? [dict get $added [$upper getName]] : 0)}]
-      if {$room < 1} {
-        set action "left: [$upper getName] is at the fanout limit"
-      } elseif {$enable_slack < $gain + $late_branch_enable_margin} {
-        set action [format "left: enable slack %.3f ns for a gain of %.3f ns" $enable_slack $gain]
-      } else {
-        set action [format "moved to %s, about %.3f ns earlier, enable slack %.3f ns" [$upper getName] $gain $enable_slack]
-        dict incr added [$upper getName]
-        lappend late_gates [list $gate $upper]
+    set root [tree_root_driver $clock_net]
+    set arrival [pin_latency $gate_name/CLK]
+    # Earliest unscheduled register of the domain outside this subtree.
+    set floor ""
+    foreach entry [dict get $free_sinks $clock] {
+      if {![dict exists $members [lindex $entry 1]]} {
+        set floor [lindex $entry 0]
+        break
       }
+    }
+    set need [expr {$latest - $late_branch_target}]
+    set limit [expr {$floor eq "" ? 1e6 : $earliest - $floor}]
+    set enable_slack [expr {min([pin_setup_slack $gate_name/GATE], [pin_setup_slack $gate_name/SCE])}]
+    set gx [ord::dbu_to_microns [[$gate getBBox] xMin]]
+    set gy [ord::dbu_to_microns [[$gate getBBox] yMin]]
+    set upper ""
+    set driver [[$clock_net getFirstOutput] getInst]
+    if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      set upper [[$driver findITerm A] getNet]
+    }
+    set best ""
+    set part ""
+    set refused ""
+    if {$root eq "NULL"} {
+      set refused "behind another gate or off the tree"
+    } else {
+      foreach entry $tree_nets {
+        lassign $entry net net_root
+        if {$net_root ne $root || $net eq $clock_net} {
+          continue
+        }
+        # The load nearest to the gate, or the driver for the input net
+        # above the gate.
+        set nearest ""
+        set distance 1e9
+        foreach iterm [clock_net_inputs $net] {
+          lassign [iterm_location $iterm] x y
+          set d [expr {abs($x - $gx) + abs($y - $gy)}]
+          if {$d < $distance} {
+            set distance $d
+            set nearest $iterm
+          }
+        }
+        if {$nearest eq "" || ($distance > $late_branch_reach && $net ne $upper)} {
+          continue
+        }
+        set at [pin_latency [iterm_name $nearest]]
+        if {$at eq ""} {
+          continue
+        }
+        set gain [expr {$arrival - $at}]
+        set room [expr {$max_tree_fanout - [llength [clock_net_inputs $net]] - ([dict exists $added [$net getName]] ? [dict get $added [$net getName]] : 0)}]
+        if {$gain < $late_branch_min_gain || $gain > $limit || $room < 1 || $enable_slack < $gain + $late_branch_enable_margin} {
+          if {$net eq $upper} {
+            set refused [format "input net %s: gain %.3f ns against %.3f to %.3f ns, room %d, enable slack %.3f ns" \
+              [$net getName] $gain $need $limit $room $enable_slack]
+          }
+          continue
+        }
+        if {$gain >= $need} {
+          if {$best eq "" || $gain < [lindex $best 1]} {
+            set best [list $net $gain $distance]
+          }
+        } elseif {$part eq "" || $gain > [lindex $part 1]} {
+          set part [list $net $gain $distance]
+        }
+      }
+    }
+    if {$best eq ""} {
+      set best $part
+    }
+    if {$best eq ""} {
+      set action "left: no net qualifies ($refused)"
+    } else {
+      lassign $best net gain distance
+      set action [format "moved to %s, about %.3f ns earlier (needs %.3f to %.3f), %.0f um away, enable slack %.3f ns" \
+        [$net getName] $gain $need $limit $distance $enable_slack]
+      dict incr added [$net getName]
+      lappend late_gates [list $gate $net]
     }
     puts $late_report [format "%-55s latest %.3f ns, on %s: %s" $gate_name $latest [$driver getName] $action]
   }
   close $late_report
-  puts "eco: [llength $late_gates] clock gates with registers after [format %.3f $late_branch_target] ns move one net up"
+  puts "eco: [llength $late_gates] clock gates with registers after [format %.3f $late_branch_target] ns take an earlier net"
 }
 puts "eco: $electrical pins over an electrical limit, $slow_clocks clock nets on a weak driver or with registers apart, over [format %.3f $eco_clock_slew_bound] ns of slew at a register or macro"
 puts [format "eco: setup %.3f ns, hold %.3f ns, floors %.3f and %.3f ns" [worst_slack max] [worst_slack min] $eco_setup_floor $eco_hold_floor]

@@ -258,9 +258,11 @@ clk_core's mean came back from 2.574 to 2.157 ns and the groups lie within
 their windows (macros 1.199 to 1.307 ns against 1.25, ``host_request``
 2.290 to 2.394 ns and ``copy_log_request`` 2.384 ns against 2.35), but the
 late registers that the trim had been lifting the domain towards are now
-left late: twenty registers of ``u_deadline.g_entry[14]``, behind its field
-gate, at 2.715 to 2.762 ns, against the rest of the domain from about
-1.91 ns (2.762 less the skew). Why that subtree is late was not traced,
+left late: twenty registers behind the field gates of two deadline entries,
+13 of ``u_deadline.g_entry[14]`` and 7 of ``u_deadline.g_entry[9]`` (an
+earlier version of this record named entry 14 alone), at 2.715 to
+2.762 ns, against the rest of the domain from about 1.91 ns (2.762 less
+the skew). Why those subtrees are late was not traced then (see run 166),
 and nothing after the tree takes delay out of a subtree: the trim only
 adds it. That is the next fix, at the subtree's cause, and it was not
 tried in this working period.

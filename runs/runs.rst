@@ -178,6 +178,9 @@ holds.
    163, 15:16, "125 MHz grade, ECO stage again on run 161's routed database with the trim ceiling: met in round 4; clk_core skew 0.848 ns, 20 sinks over 2.7 ns", 16, n/r, +0.099, 0, +0.040, 0, 0, n/r, 53.10, `38 <38_grade_125.rst>`_
    164, 15:45, "working sign-off of frgw125 on run 163 (not --record): bench host fails at 8.0 ns, power 16.012 mW, frozen (pins, pin order, outline) passed", 16, n/r, +0.099, 0, +0.040, 0, n/r, n/r, 53.10, `38 <38_grade_125.rst>`_
    165, 15:57, "CI of d90075e (.ci/run, empty HOME), with the 125 MHz grade's flow through placement, its checks and early sign-off, passed in 811 s", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `38 <38_grade_125.rst>`_
+   166, 19:03, "125 MHz grade from the tree stage, the ECO moves late clock gates one net up: met in round 4; every sink under 2.7 ns (latest 2.610 ns), clk_core skew 0.734 ns", 16, n/r, +0.075, 0, +0.042, 0, 0, n/r, 53.10, `38 <38_grade_125.rst>`_
+   167, 18:55, "1.1 rebuilt from the tree stage with the trim ceiling, the grade's view folder and the late-gate step (off for 1.1): final database and netlist equal to run 153's", 16, "49,200", +0.217, 0, +0.040, 0, 0, n/r, n/r, `38 <38_grade_125.rst>`_
+   168, 19:46, "working sign-off of frgw125 on run 166 (not --record): clocks fails at two register clock pins (160.57 ps at typical), bench host fails at 8.0 ns, power 15.878 mW", 16, n/r, +0.075, 0, +0.050, 0, 0, "995,770", 53.10, `38 <38_grade_125.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are
