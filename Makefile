@@ -23,11 +23,13 @@ all: place
 # CONTENT STAMPS
 # Each stage lists its inputs in a .sum file, which is rewritten only when a
 # file's content changes. A stage then reruns on content, never on dates.
+# The list goes to a file named by the shell's process number first, since
+# make signoff's parallel branches read the same stamps: in run 170 two of
+# them wrote one .new file, and the second mv found it gone.
 define content
 $(BUILD)/$(1).sum: FORCE | $(filter $(BUILD)/%,$(2))
 	@mkdir -p $(BUILD)/logs
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@tmp=$$@.new.$$$$$$$$; sha256sum $(2) > $$$$tmp; if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 endef
 
 $(eval $(call content,1_synth,$(RTL) $(SYNTH_INPUTS) $(FUNC_SDC)))

@@ -393,3 +393,28 @@ in the grade's first runs, from cases that the plan did not work through.
      - The view stage writes a grade's views into its own folder.
      - ``make frgw125-views``; 1.1's views under ``rebuilt`` in its next
        sign-off run
+   * - 30
+     - Each deadline entry's field gate clocks 50 registers spread over
+       1.3 mm of the south half; routing made those subtrees 0.3 to
+       0.65 ns later than the tree stage had estimated them, against about
+       0.2 ns for the rest of clk_core, and the ECO could only add delay.
+       In run 163 twenty registers of entries 14 and 9 ended at up to
+       2.762 ns.
+     - high
+     - In each functional round of the grade's ECO, a clock gate whose
+       registers end after 2.48 ns takes its clock from an earlier net of
+       its tree, chosen by the gain read at that net's nearest load, with
+       room under the fanout limit, setup on the gate's enables, and no
+       register put ahead of the domain's earliest. Off for 1.1 and 1.2.
+     - the grade's clock-tree check (run 166: latest 2.610 ns, skew
+       0.734 ns; run 169: latest 2.468 ns, skew 0.640 ns, still over
+       0.6 ns); 1.1 rebuilt byte for byte (run 167)
+   * - 31
+     - The bench's ``host`` test cannot pass at 8.0 ns: every write of its
+       train lands an odd number of clk_cfg cycles from the POC state
+       change, and its 40 tries repeat six cases.
+     - medium
+     - None in the grade: the bench is locked at release 1.2's. Its fix
+       is a search that also moves the POC command against clk_pe.
+     - ``scripts/probes/host_gaps.sh`` at 8.0 and 8.333 ns; listed in
+       ``signoff/pending``

@@ -570,8 +570,8 @@ The 125 MHz grade
 
 The grade ``frgw125`` is built for a chip whose switch and interconnect run
 clk_core at 125 MHz. It is not signed off (see the README), and the figures
-below are those of its best layout so far, run 163, read by the own checks
-and a working sign-off run, not by a record run.
+below are those of its best layout so far, run 169, read by the own checks
+and by the sign-off command.
 
 A chip takes either grade in the same place. The outline (die
 1,989.60 x 1,334.34 um), every signal pin with its layer, place and order,
@@ -589,21 +589,23 @@ The grade's constraints are ``constraints/frgw125_func.sdc`` and
 ``frgw125_shift.sdc``: clk_core at 8.0 ns, clk_cfg at 16.0 ns, the same
 absolute port budgets counted from the mean clock arrival, and every
 ``set_max_delay`` at 8.0 ns. Clock-tree figures at slow on the extraction
-of run 163:
+of run 169:
 
 ==========  =====  =========================  =========================
 clock       sinks  min / mean / max           skew outside the groups
 ==========  =====  =========================  =========================
-clk_core    5,971  1.199 / 2.157 / 2.762 ns   0.848 ns (over 0.6 ns)
-clk_cfg       687  1.964 / 2.185 / 2.273 ns   0.309 ns
-clk_pe      2,037  1.850 / 2.081 / 2.189 ns   0.339 ns
+clk_core    5,971  1.198 / 2.105 / 2.468 ns   0.640 ns (over 0.6 ns)
+clk_cfg       687  1.977 / 2.197 / 2.287 ns   0.310 ns
+clk_pe      2,037  1.851 / 2.081 / 2.189 ns   0.338 ns
 ==========  =====  =========================  =========================
 
-The macros are clocked at 1.199 to 1.307 ns (planned 1.25 ns), the
-``host_request`` registers at 2.290 to 2.394 ns and ``copy_log_request`` at
-2.384 ns (both planned 2.35 ns). Twenty clk_core registers of
-``u_deadline.g_entry[14]``, behind its field gate, arrive at 2.715 to
-2.762 ns, over the 2.7 ns cap. The scan chains hold 1,192, 1,193, 1,193,
+The macros are clocked at 1.198 to 1.307 ns (planned 1.25 ns), the
+``host_request`` registers at 2.283 to 2.385 ns and ``copy_log_request`` at
+2.371 ns (both planned 2.35 ns). Every sink is under the 2.7 ns cap; the
+skew outside the groups is 0.640 ns, since four registers of the fabric
+ports (``u_fab_in.ready_d1``, ``skid_read[1]``, ``in_valid`` and
+``u_fab_out.lg_req``) arrive at 1.828 to 1.840 ns, and one register clock
+pin reads 150.9 ps of slew at typical. The scan chains hold 1,192, 1,193, 1,193,
 1,193, 1,193, 687, 1,018 and 1,019 flops, and the scan shift simulation
 passed on the grade's netlist and chain report.
 

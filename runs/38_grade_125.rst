@@ -306,26 +306,259 @@ scan shift through all eight chains, hold area, the LEF compare and the
 floorplan check passed, each bad-input twin failed as it must, and the
 clock-tree check failed as above.
 
+Late gated subtrees (runs 166 and 169)
+--------------------------------------
+
+The late registers of run 163 belong to the field gates of the deadline
+entries. Each entry's gate clocks the 50 registers of its fields, and
+placement spreads them over the south half of the core, from x = 628 to
+1,968 um and y = 76 to 556 um, next to the comparators and schedulers
+that read them. Each gate stands near x = 1,090 to 1,330 um, y = 220 to
+330 um, hangs on a leaf of the main tree, and drives three levels of
+``sg13g2_buf_16`` whose nets span 600 to 950 um. The probe below read the
+same subtrees on each stage's database of run 161 (latest register,
+slow corner, estimated parasitics up to global routing, extracted after
+it):
+
+==============  =========  ===========  ==============  ===================
+entry           tree       global       routed          after the ECO
+                stage      route        (10_route)      (run 163)
+==============  =========  ===========  ==============  ===================
+9               2.398 ns   2.601 ns     2.972 ns        2.745 ns
+14              2.225 ns   2.525 ns     2.884 ns        2.762 ns
+0               2.424 ns   2.496 ns     2.694 ns        2.624 ns
+15              2.338 ns   2.495 ns     2.700 ns        2.634 ns
+clk_core, all   2.436 ns   2.601 ns     2.972 ns        2.762 ns
+==============  =========  ===========  ==============  ===================
+
+Routing made these subtrees 0.3 to 0.65 ns later than the tree stage had
+estimated them, where the rest of clk_core moved by about 0.2 ns. Why
+routing costs them more was not traced further: their nets are the
+longest below any gate, and they run where the entries' gates sit, the
+area east of the south pins that needed the Metal3 adjustment of 0.35 to
+route. The tree stage balanced them as it saw them, and the ECO's trim only
+adds delay.
+
+The ECO now takes delay out of such a subtree at its gate. In each
+functional round, a clock gate whose latest unscheduled register is
+later than ``late_branch_target`` moves one net up its tree: its clock
+pin goes to the input net of the buffer that drives it, which takes that
+buffer's delay and its wire out of the gate's subtree alone. A gate moves
+only when that net has room under the fanout limit of 8, and when its
+enable and scan-enable pins keep setup slack for the earlier clock
+(``late_branch_enable_margin``, 0 ns: the round's repair then sizes their
+paths against it). The latest subtrees come first to the room on a net.
+Each round moves a gate one net at most and reads it again on the next
+extraction. The grade sets the target to 2.48 ns: its earliest free
+clk_core registers lay at 1.91 ns, so a register after 2.51 ns breaks the
+0.6 ns skew bound. 1.1 and 1.2 leave the target empty, and the step does
+not run for them.
+
+Run 166 reran the grade from the tree stage, since the setting lives with
+the backend's; its stages up to the routed database repeated run 161's
+(the ECO's first round read the same setup of -0.146 ns on it). The ECO
+moved 16 gates in round 1, one in round 2 and two in round 3, and met in
+round 4 at setup +0.075 ns and hold +0.050 ns (functional) and +0.042 ns
+(shift). Each round's report is ``11_eco_N_func_late_gates.txt``. The
+clock-tree check on the final extraction::
+
+    clk_core    5971   1.208   2.130   2.610   0.734
+    clk_cfg      687   1.975   2.195   2.290   0.315
+    clk_pe      2037   1.851   2.081   2.190   0.339
+      clk_core skew outside scheduled groups 0.734 ns, over 0.6 ns
+
+Every sink is now under the 2.7 ns cap (latest 2.610 ns, against
+2.762 ns), and the skew outside the groups is 0.734 ns (0.848 ns). The
+groups lie within their windows (macros 1.208 to 1.308 ns, ``host_request``
+2.271 to 2.392 ns, ``copy_log_request`` 2.388 ns). What is left:
+
+* The subtrees of entries 11, 2, 4, 0 and 6 end at 2.50 to 2.61 ns. In the
+  later rounds each was left where it was, since the net above them,
+  ``clknet_3_4_0_clk_core_m``, was at the fanout limit once round 1 had
+  moved four gates onto it (entry 9's second move freed one place, which
+  entry 15 took in round 3). Entry 11 was also left in round 3 for its
+  enable, which kept 0.302 ns of setup against a gain of 0.329 ns.
+* Every move reroutes the net that the gate leaves and the one that it
+  joins, and a reroute of a long clock net moves its other loads: entry
+  11, which never moved, read 2.528 ns before round 2 and 2.730 ns after
+  it, once round 2 had moved entry 9 off the net above its leaf.
+* Entry 9 moved twice, the second time in round 2 at 2.499 ns, 0.019 ns
+  over the target, for a gain of 0.275 ns. Its registers now start at
+  1.934 ns. The rule bounds a move's gain from below, not from above.
+* The earliest free registers are 23 of ``u_rx_writer_b.job_fields`` at
+  1.876 to 1.89 ns, so the skew window ends at 2.476 ns.
+* The working sign-off run (run 168) found two register clock pins of the
+  fab_in route gate's subtree over the clock-slew limit at typical:
+  ``u_fab_in.route_kind[0]`` and ``u_fab_in.cl_slot[2]``, 160.57 ps
+  against 150 ps (0.208 ns at slow on the ECO's extraction, against the
+  ECO's bound of 0.16 ns). Both lie 210 um from their leaf buffer, an
+  ``sg13g2_buf_16``, and the ECO's clock-slew rule would give them a
+  driver of their own on the leaf's input net, which is at the fanout
+  limit; the rule then leaves the net, and the round counts it as met. Run 163 had no such pin
+  (the sign-off's ``clocks`` check passed), so this follows from the
+  reroutes of run 166's moves.
+
+Run 169 reran the ECO stage on run 166's routed database with the rule
+refined by that reading. A late gate may now take any net of its own tree
+with a load within 150 um of it (the input net above it at any distance),
+and the gain is read at that net's load nearest to the gate. Of the nets
+that bring the subtree's latest register under the target, the one with
+the smallest gain is taken; where none does, the one with the largest
+gain over 0.05 ns, and the next round reads the gate again. No move may
+put the subtree's earliest register ahead of the earliest unscheduled
+register of the rest of its domain, a bound meant for moves such as entry
+9's second one in run 166. The reach and the least gain are constants of
+the ECO script, so the stages before it did not run again. Round 1 moved
+20 gates (entry 11 was left, its enable keeping 0.060 ns of setup), round
+2 found no gate over the target, and the ECO met in round 3 at setup
++0.171 ns and hold +0.050 ns (functional) and +0.033 ns (shift). The
+clock-tree check::
+
+    clk_core    5971   1.198   2.105   2.468   0.640
+    clk_cfg      687   1.977   2.197   2.287   0.310
+    clk_pe      2037   1.851   2.081   2.189   0.338
+      clk_core skew outside scheduled groups 0.640 ns, over 0.6 ns
+
+The latest clk_core register is now at 2.468 ns and the groups lie within
+their windows (macros 1.198 to 1.307 ns, ``host_request`` 2.283 to
+2.385 ns, ``copy_log_request`` 2.371 ns). The skew misses by 0.040 ns at
+the early end: ``u_fab_in.ready_d1``, ``u_fab_in.skid_read[1]``,
+``u_fab_in.in_valid`` and ``u_fab_out.lg_req`` arrive at 1.828 to
+1.840 ns, and the next registers at 1.886 ns. The ECO's trim, which would
+lift them, runs in the first round only. ``signoff run --only clocks`` on
+run 169 found one register clock pin over the slew limit at typical,
+``u_fab_in.route_kind[0]`` at 150.9 ps (two pins at 160.57 ps in run 166),
+the same register 210 um from its leaf.
+
+Three attempts on the clock tree's targets were made in this grade: the
+trim ceiling (run 163), the gate moves of run 166, and the refined moves
+of run 169. Insertion is met since run 166; skew outside the groups went
+from 0.848 to 0.734 to 0.640 ns and stays open. What would close it,
+untried: a trim in the last round for the few registers under the
+window, and, at its cause, the deadline entries' field gates put one
+level higher at the tree stage (they need 0.75 to 0.9 ns more than a leaf
+below them once routed), so that the router builds their nets once; or
+each entry's registers kept together at placement, which lengthens the
+deadline query to both transmit schedulers. The slew pin needs a driver
+of its own that the full net above its leaf cannot feed; the ECO's rule
+for it does not look further up the tree.
+
+The bench's ``host`` test at 8.0 ns
+-----------------------------------
+
+``scripts/probes/host_gaps.sh`` builds a copy of the patched bench with
+one display line added where the test reads each write's distance from
+the rise of ``irq``, and runs the test at the periods given. The copy is
+not the bench that sign-off runs and is not committed. The distance is the
+gap less the acting edge, in clk_cfg cycles; 0 is a write in the cycle of
+the POC state change. At 8.0 ns::
+
+    try  0 delay 0:   5   1  -3  -7 -11 -15 -19 -23
+    try  1 delay 1:   3  -1  -5  -9 -13 -17 -21 -25
+    try  2 delay 2:   7   3  -1  -5  -9 -13 -17 -21
+    try  3 delay 3:   3  -1  -5  -9 -13 -17 -21 -25
+    try  4 delay 4:   5   1  -3  -7 -11 -15 -19 -23
+    try  5 delay 5:  -1  -5  -9 -13 -17 -21 -25 -29
+    try  6 delay 0:   5   1  -3  -7 -11 -15 -19 -23
+    (tries 6 to 39 repeat tries 0 to 5)
+
+and at 8.333 ns (release 1.2's clock) try 4 already gives even
+distances and try 8 meets (``9 tries, write 2 of a train met a POC state
+change in its cycle``). At 8.0 ns the writes of a train lie 4 cycles apart
+and every distance is odd, and the tries with the same delay give the
+same distances, so the 40 tries test six cases. The design sets the
+bit on each step, and every try passes its other checks; the miss is the
+search's. The bench is locked at 1.2's, so the grade cannot change it. Its
+fix is in the bench alone: a search that also moves the POC command
+against clk_pe, so that even distances come up.
+Run 170: the record run
+-----------------------
+
+``make signoff`` (with ``--record``) on a clean clone of commit
+``f87c625``, with ``build/`` seeded by a copy of the build folder of run
+167 (1.1 rebuilt, and 1.2's ECO from release run 153) and of run 169's
+grade folder, from 20:37 to 21:58. 1.1's ECO stage ran again, since the
+ECO script had changed, and gave the same database: its final stage was up
+to date by content, and 1.1's final database and netlist have the sha256
+of run 153 (``647b2cf0...`` and ``4c4af60a...``). 1.2's ECO stages ran
+again too, since they read the backend's settings, and repeated run 151
+(setup +0.174 ns, hold +0.035 ns functional and +0.033 ns shift). The
+grade's stages were up to date. The command ended::
+
+    SIGNOFF PASS frgw: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS frgw-eco1: 31 passed; not applicable: levels, faults, record
+    SIGNOFF OPEN frgw125 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, clocks; not applicable: levels, faults, record
+
+``frgw`` and ``frgw-eco1`` gave their recorded figures again. ``frgw125``
+wrote its first rows into ``runs/signoff.csv``: setup +0.171 ns, hold
++0.050 ns, power 15.804 mW on the workload run (goal 16.15 mW), cell area
+994,309 um2; DRC, LVS, IR, equivalence, the RTL compare, timing in both
+modes at every corner, ``frozen`` (ports, pins, pin order and outline
+against 1.2's final database) and ``rebuilt`` passed. ``clocks`` is open
+on ``u_fab_in.route_kind[0]`` (150.9 ps), and bench, coverage, mutants and
+gatesim on the ``host`` test. Every own check of 1.1 and of the grade ran;
+the grade's clock-tree check failed (skew 0.640 ns), the rest passed, and
+each bad-input twin failed as it must.
+
+The run also showed a fault in ``make signoff``: its parallel branches
+read the same content stamps, and two of them wrote
+``build/flow/1_synth.sum.new`` and ``build/eco1/clock_metal.sum.new`` at
+once; the second ``mv`` found the file gone, and the branch of 1.2 skipped
+its own checks (``eco-own-checks`` not remade). Its sign-off ran and
+passed. The stamps now go through a file named by the shell's process
+number. 1.2's own checks were then run alone on run 170's build folder
+(run 171): every one passed (TMR count and upset, four-state reset on the
+RTL and on the ECO's netlist, scan shift through all eight chains, the
+clock tree, hold buffers at 1.96% of cell area, the LEF compare and the
+compare of the frozen lists), and each bad-input twin failed as it must.
+
+Targets of run 170
+------------------
+
+======================================  ====================  ==============================  =======
+target                                  limit                 run 170 (layout of run 169)     verdict
+======================================  ====================  ==============================  =======
+setup at 8.0 ns, slow                   >= 0                  +0.171 ns                       met
+hold, both modes                        >= 0                  +0.050 ns                       met
+clk_core insertion at every sink        <= 2.7 ns             2.468 ns                        met
+skew outside groups                     <= 0.6 ns             0.640, 0.310, 0.338 ns          missed
+clock-pin slew at typical               <= 150 ps             150.9 ps at one register        missed
+scheduled groups at slow                within 150 ps         within (above)                  met
+hold buffers                            < 8% of cell area     1.86%                           met
+pins and outline                        1.2's                 equal (LEF, ``frozen``)         met
+power, workload run (goal)              <= 16.15 mW           15.804 mW                       met
+DRC, LVS                                clean                 clean                           met
+bench at 8.0 ns                         every test passes     ``host`` fails                  missed
+======================================  ====================  ==============================  =======
+
+Power by part (``scripts/power_breakdown.py`` on run 170's power report):
+15.804 mW in all, of which tree buffers above the leaves 3.068 mW, leaf
+buffers 3.245 mW, balancing delays 0.968 mW, 50 trim buffers 0.079 mW
+(74 and 0.095 mW in run 168, 99 and 0.300 mW in run 164), flops 7.216 mW
+and clock gates 0.363 mW. The gate moves took trim buffers out of the
+first round, since fewer registers were left far ahead of the latest.
+
 What is open
 ------------
 
-* clk_core's late gated subtree (above): insertion over the cap and skew
-  over 0.6 ns in run 163.
-* The bench's ``host`` test fails at 8.0 ns: its search for a write of 1 to
-  ``IRQ_STATUS[2]`` in the cycle of a POC state change starts one clk_cfg
-  cycle later on each of its 40 tries, and at the grade's clock ratio to
-  clk_pe no try lands in the cycle of a step. The bench is locked at 1.2's,
-  so the grade cannot change it. The change it needs is in the bench alone:
-  a search over the clk_pe phase, or more tries. Coverage and mutants then
-  do not run, since they need every test to pass on the RTL first.
+* clk_core's skew outside the groups: 0.640 ns in run 169, over 0.6 ns,
+  after three attempts (runs 163, 166 and 169); every sink is under the
+  2.7 ns cap since run 166 (above).
+* One register clock pin over the slew limit at typical in run 169:
+  ``u_fab_in.route_kind[0]``, 150.9 ps against 150 ps (above). It appeared
+  with the gate moves of run 166 and was not attacked on its own.
+* The bench's ``host`` test fails at 8.0 ns: every write of its train
+  lands an odd number of clk_cfg cycles from the POC state change, so none
+  lands in its cycle, and its 40 tries repeat six cases (above). The bench
+  is locked at 1.2's, so the grade cannot change it; the change it needs
+  is in the bench alone. Coverage and mutants then do not run, since they
+  need every test to pass on the RTL first, and gate-level simulation
+  fails on the same test.
+* No release run of the grade was made, since its sign-off leaves items
+  open.
 * The schedule's measured columns are empty: filling them changes the
   tree stage's inputs, and was left for a layout that meets its targets.
-* No record run and no release run of the grade were made.
 * What the kept leaves won on their paths was not isolated (above).
-* Release 1.1's final database was rebuilt byte for byte with the grade's
-  changes to the shared scripts up to the per-clock trim window and the
-  late-branch rule (runs 158 and 162), but not yet with the trim ceiling
-  and the views' folder, which came after.
 
 Continuous integration
 ----------------------

@@ -181,6 +181,9 @@ holds.
    166, 19:03, "125 MHz grade from the tree stage, the ECO moves late clock gates one net up: met in round 4; every sink under 2.7 ns (latest 2.610 ns), clk_core skew 0.734 ns", 16, n/r, +0.075, 0, +0.042, 0, 0, n/r, 53.10, `38 <38_grade_125.rst>`_
    167, 18:55, "1.1 rebuilt from the tree stage with the trim ceiling, the grade's view folder and the late-gate step (off for 1.1): final database and netlist equal to run 153's", 16, "49,200", +0.217, 0, +0.040, 0, 0, n/r, n/r, `38 <38_grade_125.rst>`_
    168, 19:46, "working sign-off of frgw125 on run 166 (not --record): clocks fails at two register clock pins (160.57 ps at typical), bench host fails at 8.0 ns, power 15.878 mW", 16, n/r, +0.075, 0, +0.050, 0, 0, "995,770", 53.10, `38 <38_grade_125.rst>`_
+   169, 20:09, "125 MHz grade, ECO stage again on run 166's routed database with the refined gate moves: met in round 3; clk_core latest 2.468 ns, skew 0.640 ns; one clock pin at 150.9 ps at typical", 16, n/r, +0.171, 0, +0.033, 0, n/r, n/r, 53.10, `38 <38_grade_125.rst>`_
+   170, 21:58, "make signoff of f87c625 (--record) on a seeded build folder: SIGNOFF PASS frgw (30 passed), SIGNOFF PASS frgw-eco1 (31 passed), SIGNOFF OPEN frgw125 (26 passed; open: bench, coverage, mutants, gatesim, clocks); 1.2's own checks skipped by a race on a content stamp", 16, n/r, +0.171, 0, +0.050, 0, 0, "994,309", 53.10, `38 <38_grade_125.rst>`_
+   171, 22:05, "1.2's own checks alone on run 170's build folder: every one passed, every bad-input twin failed", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `38 <38_grade_125.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are

@@ -29,3 +29,18 @@ frgw-eco1,setup_slack_ns,0.173689
 frgw-eco1,synth_cells,44490
 frgw-eco1,timed_endpoints,43686
 frgw-eco1,wire_length_um,3.61783e+06
+frgw125,bench_copy_cycles,66
+frgw125,bench_rx_to_tx_cycles,68
+frgw125,cell_area_um2,994309
+frgw125,core_area_um2,2.58324e+06
+frgw125,die_area_um2,2.6548e+06
+frgw125,excepted_endpoints,3214
+frgw125,exceptions,15
+frgw125,hold_slack_ns,0.050192
+frgw125,max_delays_ns,8
+frgw125,period_ns,8
+frgw125,power_mw,15.804
+frgw125,setup_slack_ns,0.171412
+frgw125,synth_cells,44490
+frgw125,timed_endpoints,43684
+frgw125,wire_length_um,3.62538e+06

@@ -12,7 +12,7 @@ level with seven SRAM macros.
 
 ![frgw125 routed, cells coloured by unit](runs/frgw125_layout.png)
 
-The routed block of the 125 MHz grade (run 163, not signed off),
+The routed block of the 125 MHz grade (run 169, not signed off),
 1,989.60 x 1,334.34 um, with the SRAM macros in dark grey and the standard
 cells coloured by unit. Release 1.1's layout (run 129) is
 `runs/layout.png`, and release 1.2's, with the cells that its ECO added
@@ -27,9 +27,12 @@ marked, is `runs/eco1_layout.png` ([Release 1.2](runs/37_release_1_2_eco.rst)).
 | 1.2 (PDU-drop interrupt, ECO) | `bda76b3` | run 151, `make signoff` of `e40d58a` ([Release 1.2](runs/37_release_1_2_eco.rst)) | run 153, 23 December 2026, `make signoff SIGNOFF_FLAGS=--release` from an empty build folder ([Release 1.2](runs/37_release_1_2_eco.rst)) | `SIGNOFF PASS frgw: 31 passed` and `SIGNOFF PASS frgw-eco1: 32 passed`, `frozen` judged, goals met |
 
 The 125 MHz grade (`frgw125`, planned as release 1.3) is **not signed
-off** and has no record or release run: its best layout (run 163) misses
-the clock-tree targets on clk_core, and the bench's `host` test fails at
-8.0 ns (Closed and open). Release 1.2 stays the current release.
+off**: its record run (run 170, `make signoff` of `f87c625`) ended `SIGNOFF OPEN frgw125`, since its best layout
+(run 169) misses the clock-tree skew outside the groups on clk_core
+(0.640 ns against 0.6 ns) and the clock-pin slew at one register
+(150.9 ps against 150 ps), and the locked bench's `host` test fails at
+8.0 ns (Closed and open). It has no release run, and release 1.2 stays the
+current release.
 
 A release is named by its commit, since a clone of the repository carries
 no tags, and release 1.0 stays buildable from its commit. The current
@@ -74,24 +77,24 @@ uncertainty, and hold is judged at every corner in both modes.
 | power, workload run | 1.1 goal <= 15.5 mW | 19.47 mW | 15.28 mW | 15.35 mW | 1.1 and 1.2 met |
 | ECO ceilings (1.2 only) | moved 0, added <= 362, removed <= 65, rerouted <= 835 | | | moved 0, added 342, removed 63, resized 0, rerouted 802 | met |
 
-The 125 MHz grade (`frgw125`, `signoff/frgw125.toml`) has no record run
-yet. Its best layout (run 163, made from the flow of the commit that adds
-this table: `73bb2f5` with the ECO's trim ceiling and the grade's own view
-folder) measures, in a working sign-off run (run 164) and the own checks ([125 MHz grade](runs/38_grade_125.rst)):
+The 125 MHz grade (`frgw125`, `signoff/frgw125.toml`) is not signed off.
+Its best layout is run 169, built by the flow of commit `f87c625`. Its record run (run 170, `make signoff`
+of `f87c625`) and the own checks measure ([125 MHz grade](runs/38_grade_125.rst)):
 
-| target | limit | 125 MHz grade (run 163) | verdict |
+| target | limit | 125 MHz grade (run 170) | verdict |
 | --- | --- | --- | --- |
-| clk_core at 125 MHz, setup | slack >= 0 | +0.099 ns | met |
+| clk_core at 125 MHz, setup | slack >= 0 | +0.171 ns | met |
 | hold, both modes | slack >= 0 | +0.050 ns | met |
 | DRC (kit deck), LVS | clean | no marker, LVS clean | met |
 | receive-to-transmit, copy (64 words) | <= 70 and <= 66 cycles | 68 and 66 | met |
-| insertion delay at every sink | <= 2.7 ns | clk_core 2.762 (20 sinks over), clk_cfg 2.273, clk_pe 2.189 ns | missed |
-| skew outside scheduled groups | <= 0.6 ns | 0.848, 0.309, 0.339 ns | missed |
-| scheduled groups at slow | within 150 ps of plan | `sram_early` 1.199 to 1.307 ns against 1.25, `host_request` 2.290 to 2.394 ns, `copy_log_request` 2.384 ns against 2.35 | met |
-| hold buffers | < 8% of cell area | 1.80% | met |
+| insertion delay at every sink | <= 2.7 ns | clk_core 2.468, clk_cfg 2.287, clk_pe 2.189 ns | met |
+| skew outside scheduled groups | <= 0.6 ns | 0.640, 0.310, 0.338 ns | missed |
+| clock-pin slew at typical | <= 150 ps | 150.9 ps at one register (`u_fab_in.route_kind[0]`) | missed |
+| scheduled groups at slow | within 150 ps of plan | `sram_early` 1.198 to 1.307 ns against 1.25, `host_request` 2.283 to 2.385 ns, `copy_log_request` 2.371 ns against 2.35 | met |
+| hold buffers | < 8% of cell area | 1.86% | met |
 | outline and pins of 1.2 | equal | equal (`frozen`, LEF above its obstructions) | met |
 | bench, coverage, mutants at 8.0 ns | every test passes | `host` fails | missed |
-| power, workload run | grade goal <= 16.15 mW | 16.012 mW | met |
+| power, workload run | grade goal <= 16.15 mW | 15.804 mW | met |
 
 The clock-tree rows come from `scripts/check_clock_tree.tcl` and the
 hold-buffer row from `scripts/check_hold_area.tcl`, both on the final
@@ -121,7 +124,7 @@ Closed:
 
 Open:
 
-- The 125 MHz grade (`frgw125`) is not signed off: clk_core misses the 2.7 ns insertion cap and the 0.6 ns skew at twenty registers of one gated subtree, and the locked bench's `host` test fails at 8.0 ns, so coverage, mutants and gate-level runs fail too. No record or release run was made, and its schedule's measured columns are empty. Each miss stands in `signoff/pending` ([125 MHz grade](runs/38_grade_125.rst), section What is open).
+- The 125 MHz grade (`frgw125`) is not signed off (record run 170: `SIGNOFF OPEN frgw125`). clk_core's skew outside the groups is 0.640 ns against 0.6 ns, after three attempts (runs 163, 166 and 169). One register clock pin reads 150.9 ps against 150 ps at typical. The locked bench's `host` test fails at 8.0 ns, since every write of its search lands an odd number of clk_cfg cycles from the POC step; coverage, mutants and gate-level runs fail with it, and only a change to the locked bench can fix it. No release run was made, and the schedule's measured columns are empty. Each miss stands in `signoff/pending` ([125 MHz grade](runs/38_grade_125.rst), section What is open).
 - Release 1.2 gives up 0.043 ns of 1.1's setup margin (+0.174 against +0.217 ns) on 1.1's own worst path, which the cones now read through an isolation buffer; the clock wiring is kept by the placed-database route (no clock net rewired in runs 151 and 153), not held by construction; the ECO's ceilings were derived a second time, after the first derivation left out the new nets ([Release 1.2](runs/37_release_1_2_eco.rst), sections Ceilings and What is open).
 - Release 1.1 keeps +0.217 ns of setup slack against 1.0's +0.352 ns, a price of the leaf sizing ([Clock power](runs/36_clock_power.rst), section Run 130).
 - Crosstalk was not analyzed ([Integrating frgw](doc/integration.rst), section Signal integrity).
