@@ -184,6 +184,7 @@ holds.
    169, 20:09, "125 MHz grade, ECO stage again on run 166's routed database with the refined gate moves: met in round 3; clk_core latest 2.468 ns, skew 0.640 ns; one clock pin at 150.9 ps at typical", 16, n/r, +0.171, 0, +0.033, 0, n/r, n/r, 53.10, `38 <38_grade_125.rst>`_
    170, 21:58, "make signoff of f87c625 (--record) on a seeded build folder: SIGNOFF PASS frgw (30 passed), SIGNOFF PASS frgw-eco1 (31 passed), SIGNOFF OPEN frgw125 (26 passed; open: bench, coverage, mutants, gatesim, clocks); 1.2's own checks skipped by a race on a content stamp", 16, n/r, +0.171, 0, +0.050, 0, 0, "994,309", 53.10, `38 <38_grade_125.rst>`_
    171, 22:05, "1.2's own checks alone on run 170's build folder: every one passed, every bad-input twin failed", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `38 <38_grade_125.rst>`_
+   172, 22:31, "CI of 4b608da (.ci/run, empty HOME), with the per-process content stamps, passed in 795 s", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `38 <38_grade_125.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are
