@@ -7,7 +7,12 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/frgw/base
 OPENROAD := timeout 7200 openroad -no_init -threads $(THREADS) -exit
 KLAYOUT := timeout 1200 klayout -b
 
-RTL := $(sort $(wildcard rtl/*.sv))
+# The flow synthesizes release 1.4, the frozen RTL with the patches of
+# releases 1.2 and 1.4 (patches/sources.mk), so the synthesis stamp takes
+# the frozen files and the patches. The 125 MHz grade passes its own list.
+FROZEN_RTL := $(sort $(wildcard rtl/*.sv))
+RTL := $(FROZEN_RTL) eco/rtl.patch patches/rtl.patch
+SYNTH_SOURCES := build/release/design.json
 SETTINGS := flow/settings.tcl
 FUNC_SDC := constraints/frgw_func.sdc
 SHIFT_SDC := constraints/frgw_shift.sdc
@@ -41,7 +46,7 @@ $(eval $(call content,5_modes,$(BUILD)/5_gplace.odb flow/check_mode.tcl $(SETTIN
 $(eval $(call content,6_place,$(BUILD)/5_gplace.odb flow/place.tcl $(SETTINGS) $(FUNC_SDC)))
 
 # SYNTHESIS
-$(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.sum | $(SYNTH_SOURCES)
 	rm -rf $(ORFS_WORK)
 	timeout 7200 $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SYNTH_CONFIG) \
 	  WORK_HOME=$(CURDIR)/$(ORFS_WORK) NUM_CORES=$(THREADS) synth
@@ -113,10 +118,12 @@ include flow/backend.mk
 # OWN CHECKS
 include tests/checks.mk
 
-# RELEASE 1.2
+# SOURCES OF RELEASES 1.2 AND 1.4
+# The ECO stages of release 1.2 (eco/eco.mk, eco/checks.mk) ran on release
+# 1.1's database and are left out of the build since release 1.4 has a
+# layout of its own. Its patches stay in use.
 include eco/sources.mk
-include eco/eco.mk
-include eco/checks.mk
+include patches/sources.mk
 
 # THE 125 MHz GRADE
 include flow/frgw125/grade.mk
@@ -133,23 +140,25 @@ SIGNOFF_OUT := build/signoff
 # that the flow builds and is the longest part, so it is listed first and
 # the flow runs beside it. Shared stages are built once, every check has its
 # own log or database, and each sign-off run has its own --out.
-ci: bench bench-eco1 flow-check check-floorplan-bad check-modes-bad early frgw125-grade-ci tmr tmr-bad tmr-upset tmr-upset-bad reset-x reset-x-bad
+ci: bench flow-check check-floorplan-bad check-modes-bad early frgw125-grade-ci rtl-checks
 
 test: ci
 
-# Cores for each sign-off run, so that the two bench runs (releases 1.1
-# and 1.2) and the early run fit beside the flow on a 15-core machine.
-BENCH_CORES ?= 8
+# Cores for each sign-off run, so that the bench run and the early run fit
+# beside the flow on a 15-core machine.
+BENCH_CORES ?= 10
 EARLY_CORES ?= 2
 
-bench:
+bench: sources
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(BENCH_CORES) --out $(SIGNOFF_OUT)/bench
 
-# The same checks on the patched RTL and bench of release 1.2.
-ECO_BENCH_CORES ?= 5
-bench-eco1: eco-sources
-	signoff run signoff/frgw_eco1.toml --only lock,design,bench,coverage,mutants -j $(ECO_BENCH_CORES) \
-	  --out $(SIGNOFF_OUT)/bench-eco1
+# The short own checks on the RTL of release 1.4 and its synthesized netlist.
+RELEASE_TMR_SOURCES = $(addprefix $(RELEASE_SRC)/,rtl/frgw_pkg.sv rtl/frgw_tmr_reg.sv rtl/frgw_poc.sv) \
+  tests/tmr_upset/frgw_tmr_upset_tb.sv
+.PHONY: rtl-checks
+rtl-checks: sources $(BUILD)/1_synth.v
+	$(MAKE) -k tmr tmr-bad tmr-upset tmr-upset-bad reset-x reset-x-bad \
+	  CHECK_RTL="$$($(RELEASE_RTL_FILES))" TMR_UPSET_SOURCES="$(RELEASE_TMR_SOURCES)"
 
 early: $(BUILD)/6_place.odb
 	$(SIGNOFF) --early $(BUILD)/6_place.odb -j $(EARLY_CORES) --out $(SIGNOFF_OUT)/early
@@ -165,34 +174,25 @@ own-checks: tmr tmr-bad tmr-upset tmr-upset-bad reset-x reset-x-bad scan-shift s
 SIGNOFF_CORES ?= 7
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
-# Release 1.1 and the release 1.2 ECO are judged side by side, each with
-# its own checks and sign-off configuration. A failed own check still lets
-# the sign-off run, and fails the target after it.
+# Release 1.4 and the 125 MHz grade are judged side by side, each with its
+# own checks and sign-off configuration. A failed own check still lets the
+# sign-off run, and fails the target after it.
 # Both syntheses run first and one at a time: ORFS's synthesis writes its
 # memory report from two steps into one file, and under the jobs of -j 2
 # the two steps overlapped and the report was read half written (a release
 # run from an empty build folder stopped so, run 152).
-# The 125 MHz grade is built and judged beside them (flow/frgw125/grade.mk).
 signoff:
 	$(MAKE) synth
-	$(MAKE) eco-synth
 	$(MAKE) frgw125-synth
-	$(MAKE) -k -j 3 signoff-frgw signoff-eco1 signoff-frgw125
+	$(MAKE) -k -j 2 signoff-frgw signoff-frgw125
 
-.PHONY: signoff-frgw signoff-eco1
-signoff-frgw: backend
+.PHONY: signoff-frgw
+signoff-frgw: backend sources
 	status=0; \
-	$(MAKE) -k own-checks CHECK_ODB=$(BUILD)/12_final.odb CHECK_STAGE=12_final CHECK_SYNTH=$(BUILD)/12_final.v || status=1; \
+	$(MAKE) -k own-checks CHECK_ODB=$(BUILD)/12_final.odb CHECK_STAGE=12_final CHECK_SYNTH=$(BUILD)/12_final.v \
+	  CHECK_RTL="$$($(RELEASE_RTL_FILES))" TMR_UPSET_SOURCES="$(RELEASE_TMR_SOURCES)" || status=1; \
 	$(SIGNOFF) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/frgw || status=1; \
 	$(MAKE) power-breakdown || status=1; \
-	exit $$status
-
-signoff-eco1: backend
-	status=0; \
-	flock $(ECO_DIR).lock $(MAKE) eco || status=1; \
-	$(MAKE) -k eco-own-checks || status=1; \
-	signoff run signoff/frgw_eco1.toml $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/frgw-eco1 || status=1; \
-	python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/frgw-eco1/power/instances.tsv > $(SIGNOFF_OUT)/frgw-eco1/power/breakdown.txt || status=1; \
 	exit $$status
 
 # Power by part (clock network, flops, gates, the rest) from the sign-off

@@ -405,7 +405,8 @@ in the grade's first runs, from cases that the plan did not work through.
        registers end after 2.48 ns takes its clock from an earlier net of
        its tree, chosen by the gain read at that net's nearest load, with
        room under the fanout limit, setup on the gate's enables, and no
-       register put ahead of the domain's earliest. Off for 1.1 and 1.2.
+       register put ahead of the domain's earliest. Off for 1.1 and 1.2, on
+       for release 1.4.
      - the grade's clock-tree check (run 166: latest 2.610 ns, skew
        0.734 ns; run 169: latest 2.468 ns, skew 0.640 ns, still over
        0.6 ns); 1.1 rebuilt byte for byte (run 167)
@@ -414,7 +415,89 @@ in the grade's first runs, from cases that the plan did not work through.
        train lands an odd number of clk_cfg cycles from the POC state
        change, and its 40 tries repeat six cases.
      - medium
-     - None in the grade: the bench is locked at release 1.2's. Its fix
-       is a search that also moves the POC command against clk_pe.
+     - None in the grade, which carries release 1.2's bench. Its fix is a
+       search that also moves the POC command against clk_pe, and was not
+       made.
      - ``scripts/probes/host_gaps.sh`` at 8.0 and 8.333 ns; listed in
        ``signoff/pending``
+
+Release 1.4
+===========
+
+The repair of the deadline unit and the transmit path (release 1.4) was
+reviewed as a plan, from the requirements, the specification and the
+interface specification with the repair's changes, without the RTL, by
+working cases through it cycle by cycle (findings 32 to 38). Each fix went
+into the RTL patch ``patches/rtl.patch`` and the documents before the
+layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 36 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 32
+     - A claim decided in the cycle in which the fetch position leaves
+       cycle c, with target c, is never marked behind if the mark is set on
+       the move itself, and an entry reused in that cycle can be marked
+       from its previous occupant's target.
+     - high
+     - The mark is a level: set in every cycle in which the target is
+       neither the fetch cycle nor the next one, kept until the next claim,
+       which wins in its own cycle.
+     - ``retire`` parts 1a and 1b (claims held across cycle boundaries).
+       The claim in the exact cycle of the move has no directed test.
+   * - 33
+     - ``rst_core_n`` alone while a frame is on the bus: a result for a
+       header taken before the reset could name a new entry.
+     - high
+     - None needed in the RTL. The clear of the pe side of the FIFOs cuts
+       the frame at once (section Transmission) and holds the codec's
+       result register in reset, so no result leaves. The Resets section
+       now names the six FIFOs.
+     - No directed test of a result across a core reset.
+   * - 34
+     - ``HALT`` with a PDU on the bus or at the FIFO head: the codec's
+       result arrives before the snapshot that starts the flush, so the
+       entry would log kind 3 and set ``IRQ_STATUS[3]``.
+     - medium
+     - The result carries its cause. A header discarded or a frame cut
+       because the POC is out of normal active or the channel is disabled
+       gives result flushed, and the entry logs kind 4.
+     - ``deadline`` (halt with a 64-word PDU on B, kind 4 expected), which
+       failed on an RTL without the cause and passes with it
+   * - 35
+     - After a not-sent result the entry had no state and no retire rule,
+       and the done rows of the collision table were stale.
+     - medium
+     - State unsent, a retire candidate. Results of both codecs are taken
+       in one cycle, and the flush retire wins over a result for one entry.
+     - ``retire`` part 3 (a dynamic PDU that does not fit)
+   * - 36
+     - A not-sent result can arrive while the scheduler still streams the
+       PDU, and a new claimant could write the buffer under the stream.
+     - medium
+     - A streaming entry holds its buffer, and an unsent entry is retired
+       only once its stream has ended.
+     - No directed test. The codec discards the remaining words, since
+       they carry no first mark.
+   * - 37
+     - ``rst_pe_n`` falling about when a frame's FES ends clears its sent
+       result in the crossing, and the flush logs the whole frame kind 4.
+     - medium
+     - Stated in *frgw ports and registers*, section Deadline unit: kind 2
+       or kind 4 within that window, kind 2 outside it.
+     - No directed test.
+   * - 38
+     - The plan gave no header field for the entry, no result word and no
+       depth or full rule for the result FIFO.
+     - low
+     - Entry bits 5:3 in [29:27] and 2:0 in [8:6] of the header, a result
+       word {result, entry}, a FIFO four words deep, and a codec that takes
+       a header only when the result FIFO has room.
+     - ``retire`` (every sent PDU's result names its entry), ``crossings``
+       in the sign-off run

@@ -428,12 +428,17 @@ ports (the full effect is in the specification, section Resets).
      - Every AXI register returns to its reset value, and with ``CORE_CTRL``
        at 0 ``fab_in_ready`` stays 0 and egress finishes the PDU it has
        started, then stops, until the host enables them again. The protocol
-       core keeps running, and PDUs already pending are still sent.
+       core keeps running, and fetching goes on with the channel enables
+       applied at the last ``CFG_LOAD``. Until the host writes ``CFG0`` to
+       ``CFG3`` back, a PDU already pending is sent only where a fetch point
+       of the reset values still comes, and is otherwise retired as missed
+       (specification, section Resets).
    * - ``rst_pe_n``
      - The transmit enables go inactive at once, so a frame being sent ends
        early, and the node leaves the cluster until the host configures and
        starts it again. ``CFG_LOAD`` and ``POC_CMD`` answer SLVERR while
-       ``clk_pe`` is in reset.
+       ``clk_pe`` is in reset, up to the ``clk_cfg`` edge given in the
+       specification, section Resets.
 
 In shift mode ``scan_mode`` forces every synchronized reset inactive, and
 the tester holds the three reset pins high as well.
@@ -569,7 +574,8 @@ The 125 MHz grade
 =================
 
 The grade ``frgw125`` is built for a chip whose switch and interconnect run
-clk_core at 125 MHz. It is not signed off (see the README), and the figures
+clk_core at 125 MHz. It carries the RTL of release 1.2, without the repair
+of release 1.4. It is not signed off (see the README), and the figures
 below are those of its best layout so far, run 169, read by the own checks
 and by the sign-off command.
 

@@ -10,10 +10,16 @@ log through an AXI4-Lite slave on clk_cfg. ``DEADLINE_ENTRIES`` is 16 in
 this design, and ``VERSION[23:16]`` gives it, so software and testbench
 read it there.
 
-This is release 1.2. It differs from release 1.1 only in the PDU-dropped
-interrupt (``IRQ_STATUS[4]`` and ``IRQ_ENABLE[4]``, which read 0 in 1.1)
-and in ``VERSION[15:0]``, which reads 0x0002 (0x0001 in 1.1). Every other
-port, register, field and outcome is that of 1.1.
+This is release 1.4. Release 1.2 differs from release 1.1 only in the
+PDU-dropped interrupt (``IRQ_STATUS[4]`` and ``IRQ_ENABLE[4]``, which read
+0 in 1.1) and in ``VERSION[15:0]``, which reads 0x0002 (0x0001 in 1.1).
+Release 1.4 keeps the ports and registers of 1.2, ``VERSION`` included, and
+repairs three outcomes of the deadline unit and the transmit path: a PDU
+whose target cycle has passed is retired missed however late it is
+committed (section Deadline unit), fetching follows the channel enables
+applied at the last ``CFG_LOAD`` (section Transmit fetch), and a PDU counts
+and logs as transmitted only when its frame went out whole (section
+Transmission).
 
 Ports
 =====
@@ -464,7 +470,11 @@ CFG7 (0x002C) is reserved and reads 0.
 
 The protocol core uses CFG0 to CFG6 only after ``CFG_LOAD`` and only in POC
 config. The transmit schedulers read CFG0 to CFG3 directly, so the host
-writes them only while the POC is not in normal active.
+writes them only while the POC is not in normal active, or, after a reset
+of clk_cfg alone, with the values that the protocol core applied. They
+take the channel enables of CFG4 as the protocol core applied them, so a
+write of CFG4 without a load, or its reset with clk_cfg, leaves fetching
+alone.
 
 CFG_LOAD (0x0030)
 
@@ -493,7 +503,8 @@ bits     field          access  reset
 A write sends the command to the protocol core. ``XFER_STATUS[1]`` is 1
 until the handshake has completed, and a write while it is busy answers
 SLVERR and sends nothing. During a reset of clk_pe both transfers read busy,
-so ``CFG_LOAD`` and ``POC_CMD`` answer SLVERR then.
+so ``CFG_LOAD`` and ``POC_CMD`` answer SLVERR then. The specification,
+section Resets, gives the edge at which they read idle again.
 
 ====  =================  =====================================================
 code  command            effect
@@ -569,6 +580,10 @@ bits     field                                           access  reset
 29:28    segment: 0 static, 1 dynamic, 2 symbol, 3 NIT   RO      0
 31       POC in normal active                            RO      0
 =======  ==============================================  ======  =====
+
+Like ``TIME``, it reads 0 after a reset of clk_core or clk_pe until the
+first snapshot arrives, and both slot counters then read 1 until the
+schedule runs.
 
 CORE_CTRL (0x0050)
 
@@ -755,7 +770,7 @@ k   event
 10  fabric limit drop B
 11  ingress drop (oversize, busy, full, malformed, destination kind
     fabric or discard)
-12  retired after transmission (kind 2)
+12  retired after transmission (kind 2, the frame went out whole)
 13  retired missed
 14  retired flushed
 15  PDUs sent to the fabric (counted at the last word)
@@ -932,7 +947,7 @@ offered in that cycle is accepted in the next. ``rvalid`` with its data and
 A write answers after its effect: a register write at the edge that writes
 it, a window write once the bank has granted it. Without contention a
 register or unmapped read completes its R handshake two clk_cfg cycles
-after the AR handshake, and a window read four cycles after it. Window and
+after the AR handshake, and a window read five cycles after it. Window and
 ``ROUTE_CMD`` accesses wait for the core domain and its bank arbiter, and
 there is no timeout.
 
@@ -984,14 +999,15 @@ Egress
 Ingress
   ``fab_in_ready`` is 0 from word 0 until the lookup, the claim and the
   buffer are settled, and whenever the block cannot take more words. It is
-  0 while ``CORE_CTRL[1]`` is clear and from the cycle after a reset of
-  clk_core begins. A PDU is handled as follows:
+  0 while ``CORE_CTRL[1]`` is clear and from the eighth clk_core edge after
+  ``rst_core_n`` falls, when the core domain enters its reset. A PDU is
+  handled as follows:
 
   #. Word 0 is looked up with key {origin 1, channel, slot, cycle}. A word 0
      that carries ``fab_in_last`` ends a PDU that is dropped without a
      lookup.
   #. Word 1 is ignored. If it carries ``fab_in_last`` the PDU ends there and
-     is dropped.
+     is dropped, counted as ingress miss when its lookup missed.
   #. The PDU is accepted for a claim only on a hit with destination kind
      transmit A or B, length above 0, buffer size above 0 and
      ceil(length/2) words at most the buffer size.
@@ -1035,7 +1051,7 @@ when it is not.
      - unrouted
    * - status not ok
      - slot freed
-     - (rx errors only)
+     - rx errors, and route miss when its key missed
    * - route miss
      - slot freed
      - route miss
@@ -1132,8 +1148,13 @@ order:
    is 0, the status word carries last.
 
 A PDU for transmission is a header with first set ([26:16] slot, [15:9]
-payload length, [5:0] target cycle) followed by its payload words, the
-final one with last set. A PDU of length 0 is never fetched.
+payload length, [5:0] target cycle, and the deadline entry with its bits
+5:3 in [29:27] and 2:0 in [8:6]) followed by its payload words, the final
+one with last set. A PDU of length 0 is never fetched.
+
+The codec answers each header it takes from its transmit FIFO with a result
+word on a FIFO of its own back to clk_core: [7:6] result (0 missed, 1 sent,
+2 flushed) and [5:0] the entry.
 
 Bus timing
 ==========
@@ -1283,7 +1304,12 @@ segment. No dynamic frame is therefore sent in the first cycle after the
 schedule starts.
 
 The header of a PDU must be at the FIFO head at least one cycle before the
-action point, two in the dynamic segment. The codec cleans the head of its
+action point, two in the dynamic segment. Each header taken from the FIFO
+gets one result (FIFO words). It is sent once the frame has ended whole
+with its FES, flushed when the header is discarded or the frame cut short
+because the POC is out of normal active or the channel is disabled, and
+missed for any other discard or cut. A header leaves the FIFO only when the
+result FIFO has room. The codec cleans the head of its
 transmit FIFO all the time, one word every two cycles. It discards a word
 that is not a header (first clear), a header whose cycle differs from the
 current one or whose slot lies below the channel's slot counter, and every
@@ -1437,8 +1463,9 @@ to halt in the next cycle.
 Transmit fetch
 --------------
 
-A channel fetches only when it is enabled in CFG4 and the POC is in normal
-active with a valid snapshot. Its scheduler fetches static slot S when the
+A channel fetches only when the configuration applied at the last
+``CFG_LOAD`` enables it (CFG4) and the POC is in normal active with a valid
+snapshot. Its scheduler fetches static slot S when the
 snapshot macrotick is at least ``max(0, AP(S) - FETCH_LEAD)``, with
 ``AP(S) = (S-1) x static slot length + action point offset``. It fetches
 dynamic slot S when the channel's slot counter reaches S-1 in the dynamic
@@ -1515,10 +1542,12 @@ way first and invalidates the old one afterwards.
 Deadline unit
 -------------
 
-An entry is free, claimed, pending, transmitting, or sent (done received,
-waiting for its log word). Every state but free holds its buffer busy and
-counts in ``DEADLINE_USED``, which follows claims and retires two cycles
-late.
+An entry is free, claimed, pending, transmitting, sent (its frame went out
+whole) or unsent (no frame went out), the last two waiting for their log
+word. Every state but free counts in ``DEADLINE_USED``, which follows claims
+and retires two cycles late. A claimed or pending entry holds its buffer
+busy, and a transmitting or unsent one until its scheduler has put the last
+word into the transmit FIFO.
 
 * Claims. One claim is served a cycle, ingress before copy. A claim in
   cycle N is answered in N+1 and takes the lowest free index. A refusal has
@@ -1529,16 +1558,29 @@ late.
   pending entries of its channel with its slot and cycle as they stood in
   N, and the lowest index is chosen. It misses if that entry has meanwhile
   been chosen for retire or the flush is on, with no fallback to another
-  entry. On a hit the entry is transmitting from N+2.
+  entry. On a hit the entry is transmitting from N+2. An entry marked behind
+  (below) never matches.
+* Results. The result words of both codecs are taken in the cycle they
+  arrive. A result for an entry that is transmitting makes it sent (result
+  sent) or unsent (missed or flushed), and is ignored in any other state.
+* Behind. An entry whose target cycle is neither the fetch cycle of its
+  channel nor the next one is marked behind, and stays so until it is
+  claimed again. Targets are set to one of those two cycles, so the mark
+  means that the target cycle has passed, however long ago.
 * Retires. Each cycle one entry is chosen, lowest index first, from the
-  sent entries, the pending entries whose slot the channel's fetch position
-  has passed, and during the flush all pending and transmitting ones. It is
+  sent entries, the unsent entries whose stream has ended, the pending
+  entries whose slot the channel's fetch position has passed or that are
+  marked behind, and during the flush all pending and transmitting ones. It is
   retired in the next cycle if it still qualifies and the log can take a
   word, and is free for a new claim from the cycle after that. A missed
   entry is retired at least 3 cycles after the fetch position passes it.
   When the log is blocked the choice rotates among the candidates.
-* Log kind. A sent entry logs kind 2, also during a flush. Otherwise an
-  entry chosen during the flush logs kind 4, and any other kind 3.
+* Log kind. A sent entry logs kind 2, also during a flush. An unsent entry
+  whose result was flushed logs kind 4. Otherwise an entry chosen during the
+  flush logs kind 4, and any other kind 3. When ``rst_pe_n`` falls from 6
+  clk_pe cycles before to 4 clk_core cycles after the end of a frame's FES,
+  the clear can take its result on the way, and the entry logs kind 2 or
+  kind 4.
 
 .. list-table::
    :header-rows: 1
@@ -1556,7 +1598,7 @@ late.
      - Independent. The busy check sees the committed entry in use.
    * - commit and abort of one entry
      - The abort wins and the entry is free.
-   * - commit, abort or done on an entry in another state
+   * - commit, abort or result on an entry in another state
      - Ignored.
    * - commit and a query of that slot
      - An entry committed in cycle t is seen by queries from t+1 on.
@@ -1565,20 +1607,18 @@ late.
        they never meet on one entry.
    * - query answer and retire choice on one entry
      - The query misses and the entry is retired missed.
-   * - done in the cycle of the query answer for that entry
-     - Ignored. A scheduler never sends one that early.
-   * - dones of both schedulers
-     - Both taken.
-   * - done and a retire of another entry
-     - Both. The done entry logs kind 2 later.
-   * - done and the flush retire of one entry
+   * - results of both codecs
+     - Both taken. They name entries of different channels.
+   * - result and a retire of another entry
+     - Both. The entry of the result is retired later.
+   * - result and the flush retire of one entry
      - The flush wins. One log word of kind 4, nothing counted as sent.
    * - retire, copy log and egress log
      - One log word a cycle, the copy first (kind 0), then the retire, then
        egress (kind 1). The log order is the grant order. The copy asks for
        its log word the cycle after its commit, before the entry can
-       retire, so the routed word of a PDU always comes before its retire
-       word.
+       retire, so the routed word of a copied PDU always comes before its
+       retire word.
    * - two pending entries for one channel, slot and cycle
      - The lower index is sent, the other is retired missed.
    * - claim while no entry is free
@@ -1598,15 +1638,19 @@ refused full and queries miss, and pending and transmitting entries are
 retired one a cycle with kind 4. A claimed entry is kept until its owner
 commits it (it is then flushed) or aborts it. An ingress PDU that the switch
 stalls therefore keeps the flush on, and claims refused, until it ends. The
-schedulers drop their query and stream without a done while the cause
-holds.
+schedulers drop their query and stream while the cause holds, and a result
+that arrives for an entry already retired is ignored. A header that the
+codec took before a reset of either side of its FIFOs gets no result, and
+its entry is flushed.
 
 Transmit message buffer busy
 ----------------------------
 
-A second PDU for a buffer that is claimed, pending, transmitting or sent is
-refused and dropped, and the first goes out unchanged. The buffer can be
-claimed again from the cycle after the first entry's retire.
+A second PDU for a buffer that is claimed, pending, or still being streamed
+into the transmit FIFO is refused and dropped, and the first goes out
+unchanged. The buffer can be claimed again from the cycle after the
+scheduler has put its last word into the transmit FIFO, or, for an entry
+that was never streamed, from the cycle after its retire.
 
 Jobs
 ----

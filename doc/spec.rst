@@ -26,8 +26,8 @@ held 51,446 instances at 32 entries, so it is set to 16, the lowest
 accepted value. No accepted value reaches the estimate (see Placed size).
 
 Ports, registers, word formats and the outcome of every collision on a
-common resource are specified in ``interface.rst``. Integration with the chip
-is described in ``integration.rst``.
+common resource are specified in *frgw ports and registers*. Integration
+with the chip is described in *Integrating frgw*.
 
 What the block leaves out
 -------------------------
@@ -410,13 +410,19 @@ has not yet been fetched, else the next cycle.
 Each transmit scheduler walks the slots of its channel in order. It queries
 the deadline unit for slot S at a programmed fetch point ``FETCH_LEAD``
 macroticks before the action point of S, so a route into the next slot still
-goes out. On a hit it streams a header word (target cycle and slot) and the
-payload into its transmit FIFO, marked first and last, and reports the entry
-done. The codec sends a frame only when its header matches the current cycle
-and slot, and discards any frame that is late.
+goes out. On a hit it streams a header word (target cycle, slot and entry) and the
+payload into its transmit FIFO, marked first and last. The codec sends a
+frame only when its header matches the current cycle and slot, and discards
+any frame that is late. For every header it takes from the FIFO it returns
+a result to the deadline unit on a small FIFO of its own: sent when the
+frame has ended whole, flushed when the POC or the channel's enable stopped
+it, and missed otherwise. Only a sent PDU counts and logs as transmitted.
 
-Each cycle the deadline unit retires one entry whose fetch point has passed
-(missed), logs it and counts it. When the POC leaves normal active, or
+Each cycle the deadline unit retires one entry, logs it and counts it: one
+with a result, or one whose fetch point has passed (missed). Targets are
+set to the fetch cycle or the next one, so an entry whose target is neither
+is marked behind, and a PDU committed cycles after its target cycle is
+retired missed however late it comes. When the POC leaves normal active, or
 clk_pe is reset, both schedulers are reset and every entry is retired and
 logged as flushed.
 
@@ -577,11 +583,12 @@ entry, and a buffer is identified by its channel and base.
      - deadline unit
      - nobody
    * - transmitting
-     - scheduler of the channel
-     - nobody, the scheduler reads it
-   * - sent
+     - scheduler of the channel until its last word is in the transmit
+       FIFO, then the deadline unit until the codec's result
+     - nobody while the scheduler reads it, then the next claimant
+   * - sent, unsent
      - deadline unit, until the retire is logged
-     - nobody
+     - nobody while a stream reads it, then the next claimant
 
 The transitions are:
 
@@ -592,10 +599,14 @@ The transitions are:
 * commit: claimed to pending, after the last buffer write.
 * abort (ingress only): claimed to free, without a log word.
 * query hit: pending to transmitting.
-* done: transmitting to sent, then free when the retire is logged as
-  retired after transmission.
+* stream end: the scheduler's last word is in the transmit FIFO. The entry
+  stays transmitting, and its buffer may be claimed again.
+* result: transmitting to sent when the frame went out whole, then free when
+  the retire is logged as retired after transmission. Transmitting to unsent
+  otherwise, then free once the stream has ended, logged as retired missed,
+  or as retired flushed when the POC or the channel's enable stopped it.
 * missed: pending to free when its slot lies behind the channel's fetch
-  position, logged as retired missed.
+  position or it is marked behind, logged as retired missed.
 * flush, described below, logged as retired flushed.
 
 The flush starts when the core side sees the clk_pe clear, or when a valid
@@ -603,21 +614,21 @@ snapshot shows the POC out of normal active, and it stays on until no entry
 is in use, whether or not its cause still holds. A short clk_pe reset
 therefore still retires every entry. While it is on, no query hits and no
 entry is retired missed. Pending and transmitting entries are retired one a
-cycle as flushed, and a transmitting entry does not wait for its done.
+cycle as flushed, and a transmitting entry does not wait for its result,
+which is ignored when it comes.
 A claimed entry stays in use, with its buffer busy, until its owner commits
 it (it is then retired as flushed) or aborts it (freed without a log).
-While the cause holds the schedulers drop their query and stream and send
-no done.
+While the cause holds the schedulers drop their query and stream.
 
-A buffer that is claimed, pending or transmitting is therefore never
-written by the copy or ingress, and a second PDU on the same route is
-dropped and counted until the first has gone. For each PDU the log shows
-the routed word (kind 0) before its retire word. Ranges that overlap without
-an equal base are not detected. The host's access to a transmit buffer is
-never blocked or checked, and a host write into a buffer held by an entry
-may appear in the PDU sent from it. Software therefore writes transmit
-buffers only while routing and ingress are disabled and ``DEADLINE_USED``
-reads 0.
+A buffer that is claimed, pending or still being streamed is therefore
+never written by the copy or ingress, and a second PDU on the same route is
+dropped and counted until the first has been streamed. For each copied PDU the log
+shows the routed word (kind 0) before its retire word, and an ingress PDU
+has only its retire word. Ranges that overlap without an equal base are not
+detected. The host's access to a transmit buffer is never blocked or
+checked, and a host write into a buffer held by an entry may appear in the
+PDU sent from it. Software therefore writes transmit buffers only while
+routing and ingress are disabled and ``DEADLINE_USED`` reads 0.
 
 Model checking
 --------------
@@ -832,6 +843,11 @@ Crossings
    * - status and TMR flags, clk_pe to clk_cfg
      - four-phase request and acknowledge, running all the time, about
        100 ns behind the protocol core
+   * - transmit results, clk_pe to clk_core
+     - the FIFO scheme above, four words deep. The codec takes a header
+       from its transmit FIFO only when the result FIFO has room for its
+       result and none is on its way, so no result is lost, and the core
+       side takes a word every cycle.
    * - fr_a_rxd, fr_b_rxd
      - two-flop synchronizer
    * - clk_cfg and clk_core
@@ -921,8 +937,9 @@ rst_core_n alone
   log word, all receive slots are free, and the counters, ``LOG_WPTR``,
   ``DEADLINE_USED`` and ``LATENCY`` read 0. ``TIME`` reads not valid until
   the next snapshot arrives. SRAM contents (routing table, buffers, log)
-  are kept. The pe side of the four FIFOs and of the snapshot is cleared
-  first, so a frame on the bus at that moment is lost and the codec
+  are kept. The pe side of the six FIFOs (receive, transmit and transmit
+  result of each channel) and of the snapshot is cleared first, so a frame
+  on the bus at that moment is lost, with no result, and the codec
   transmits nothing but its own key slot frame. The protocol core keeps its
   POC state and stays in the cluster. The AXI registers keep their values,
   and a core-window or ``ROUTE_CMD`` access answers SLVERR from the moment
@@ -940,11 +957,18 @@ rst_cfg_n alone
   configuration and no phantom command, and keeps running in its POC state.
   A request already accepted before the reset may still be delivered, always
   with its own data. A host request waiting in the core domain is cancelled.
-  PDUs already pending are still sent, but the schedulers read ``CFG0`` to
-  ``CFG3`` and ``FETCH_LEAD`` from the AXI registers, so until the host
-  writes them again their fetch points follow the reset values. The codec
-  checks every header against the current cycle and slot, so a PDU is never
-  sent in a wrong slot, though it may be retired as missed.
+  Fetching goes on, since it follows the channel enables that the protocol
+  core applied at the last ``CFG_LOAD``, not the ``CFG4`` register. The
+  schedulers read ``CFG0`` to ``CFG3`` and ``FETCH_LEAD`` from the AXI
+  registers, though, so until the host writes them again their fetch points
+  follow the reset values, which give no static slot. A PDU already pending
+  is therefore sent only where such a fetch point still comes, and is
+  otherwise retired as missed, at the latest when the fetch position moves
+  to the next cycle. The codec checks every header against the current
+  cycle and slot, so a PDU is never sent in a wrong slot. The host then
+  writes ``CFG0`` to ``CFG3`` back with the values that the protocol core
+  applied, which the rule of section CFG0 to CFG7 of *frgw ports and
+  registers* allows in normal active.
 
 rst_pe_n alone
   The protocol core returns to POC default config and leaves the cluster.
@@ -956,7 +980,10 @@ rst_pe_n alone
   words until one arrives with its first mark set. The cfg side of the
   configuration and status transfers is cleared, so a configuration or
   command in flight is lost. Both transfers read busy while clk_pe is in
-  reset, so ``CFG_LOAD`` and ``POC_CMD`` answer SLVERR then. The host must
+  reset, so ``CFG_LOAD`` and ``POC_CMD`` answer SLVERR then. They read idle
+  again from the third clk_cfg edge after ``rst_pe_n`` rises, which can be
+  a clk_pe cycle before the protocol core leaves its reset, and a load or
+  command taken then is delivered when it does. The host must
   configure the core again (``CONFIG``, ``CFG_LOAD``, ``READY``, ``RUN``).
   The configuration applied in the protocol core returns to the reset
   values of CFG0 to CFG6 (80 microticks per macrotick, a TSS of 5 bits,
@@ -968,8 +995,8 @@ rst_pe_n alone
   ``READY`` and ``RUN`` without a new load start a node that neither
   sends nor receives.
 
-Each reset pin must stay low for the minimum time given in
-``integration.rst``, with all three clocks running, so that the neighbours'
+Each reset pin must stay low for the minimum time given in *Integrating
+frgw*, section Resets, with all three clocks running, so that the neighbours'
 clears still hold when the own-domain reset asserts. Between the early
 clears and the late own reset there is a window of at most 8 clk_core or 6
 clk_pe cycles in which the own side of a FIFO sees the far pointer jump back
@@ -1278,16 +1305,18 @@ The schedule is applied after the tree is built, one leaf net at a time,
 and before timing repair. Each group must lie within 150 ps of its planned
 latency at the slow corner, and no sink may exceed 2.7 ns. Hold repair after
 the schedule must stay under 8% of the standard-cell area. The schedule is
-handed over with the block (see ``integration.rst``).
+handed over with the block (see *Integrating frgw*).
 
 The 125 MHz grade
 -----------------
 
-The grade ``frgw125`` is the RTL of release 1.2 implemented again from
-synthesis for a gateway whose switch and interconnect run at 125 MHz. It
-has the function, bench and reference model of 1.2, the same SRAMs, modes,
-clock names and ports, and 1.2's outline and pins, so a chip can take
-either grade in the same place. Its limits are ``signoff/frgw125.limits.toml``.
+The grade ``frgw125`` is the RTL of release 1.2 (the frozen RTL with the
+patch ``eco/rtl.patch``) implemented again from synthesis for a gateway
+whose switch and interconnect run at 125 MHz. It has the function, bench
+and reference model of 1.2, without the repair of release 1.4
+(``patches/``), the same SRAMs, modes, clock names and ports, and 1.2's
+outline and pins, which release 1.4 keeps, so a chip can take either grade
+in the same place. Its limits are ``signoff/frgw125.limits.toml``.
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,4 @@
-"""Writes the design file of release 1.2 from the patched copy's own."""
+"""Writes the design file of a patched copy from the copy's own, with its paths."""
 
 import json
 import sys

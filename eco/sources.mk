@@ -7,7 +7,7 @@
 ECO_DIR := build/eco1
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
-ECO_FROZEN := $(RTL) $(wildcard tb/*.sv) model/frgw_ref.py design.json
+ECO_FROZEN := $(FROZEN_RTL) $(wildcard tb/*.sv) model/frgw_ref.py design.json
 
 .PHONY: eco-sources
 eco-sources: $(ECO_DIR)/design.json

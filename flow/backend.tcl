@@ -32,7 +32,12 @@ set tree_cluster_size 8                 ;# fanout limit of the kit, clocks inclu
 set tree_buffer_distance 400
 set tree_drive_cell sg13g2_buf_16      ;# drives the trunk from the mux
 set trim_window 0.5
-set trim_windows {}                     ;# per clock, over trim_window
+# The trim brings clk_pe's registers within 0.4 ns of its latest. On a new
+# placement the repair rounds after the trim moved clk_pe's earliest
+# registers 0.13 ns earlier again (the 125 MHz grade's run 160, skew 0.631
+# ns), and release 1.4's first routed trial read 0.745 ns before the ECO
+# (run 173).
+set trim_windows {clk_pe 0.4}           ;# per clock, over trim_window
 set latency_cap 2.3                     ;# 2.7 ns at every sink, less the drift seen from tree to routed
 
 # Mean register latency at the slow corner after the tree. clk_cfg is
@@ -89,8 +94,22 @@ set eco_hold_margin 0.05
 set eco_clock_slew_bound 0.16           ;# slow corner, for 150 ps at typical (typical reads 0.6 to 0.85 of slow)
 set eco_clock_group_span 100.0         ;# um; registers further apart on one clock net on sg13g2_buf_16 get a driver of their own
 set eco_clock_clone_cell sg13g2_buf_8
-set regroup_late_window ""              ;# ns; empty leaves late scheduled branches as they are
-set late_branch_target ""               ;# ns; empty leaves late gated branches as they are
+# A scheduled branch more than 0.12 ns after its plan gives back its own
+# stages. Routing made a host_request leaf up to 0.65 ns slower than the
+# tree stage had estimated it, on the grade's first layout (2.892 ns against
+# 2.35, run 160) and on release 1.4's first routed trial (3.001 ns, run
+# 173). The window is wider than the early one (0.08 ns), so that a branch
+# that gives back a stage of up to 0.2 ns does not come out early and take
+# it again in the next round.
+set regroup_late_window 0.12            ;# ns; empty leaves late scheduled branches as they are
+# A clock gate whose registers end after 2.48 ns moves one net up its tree.
+# Each deadline entry's field gate clocks 50 registers spread over the
+# south half, and routing makes those subtrees later than the tree stage
+# estimates, far more than the rest of clk_core: 2.76 to 2.90 ns for entry
+# 0 in release 1.4's first routed trial (run 173). The domain's earliest
+# free registers lie near 1.9 ns, so a register after 2.5 ns breaks the
+# 0.6 ns skew bound; the target keeps 0.03 ns of that for the reroutes.
+set late_branch_target 2.48             ;# ns; empty leaves late gated branches as they are
 # A moved gate's enables keep this much setup beyond its gain, before the
 # round's repair, which then sizes their paths against the earlier clock.
 set late_branch_enable_margin 0.0

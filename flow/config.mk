@@ -3,7 +3,8 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export DESIGN_NAME = frgw
 export PLATFORM = ihp-sg13g2
 
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+# Release 1.4: the frozen RTL with its patches, copied by make sources
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/build/release/src/rtl/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/frgw_func.sdc
 export SYNTH_HDL_FRONTEND = slang
 

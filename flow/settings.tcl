@@ -30,7 +30,12 @@ set aspect_ratio 1.5
 set macro_halo 20.0
 set core_margin_sites 21              ;# 10.08 um
 set core_margin_rows 3                ;# 11.34 um
-set fixed_core {}                     ;# um; empty sizes the core by target_utilization
+# Release 1.4 keeps the core of the RTL freeze (die 1,989.60 x 1,334.34 um)
+# and with it the pins of releases 1.1 and 1.2. Its patched RTL places 1.4%
+# more area than the frozen RTL, and sized from that at 53% its die came out
+# 2,004.48 x 1,345.68 um, over the die limit (run 174). In the freeze's core
+# it starts at 53.9%.
+set fixed_core {1969.44 1311.66}      ;# um; empty sizes the core by target_utilization
 
 # Planned places, as in the floorplan drawing of the plan (core 1,850 x 1,233 um)
 set plan_width 1850.0

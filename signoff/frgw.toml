@@ -1,5 +1,5 @@
 include = "signoff/frgw.limits.toml"
-design = "design.json"
+design = "build/release/design.json"
 patience = 4
 
 [vars]
@@ -43,6 +43,8 @@ from = ["u_fifo_rx_a.rd_gray", "u_fifo_rx_a.wr_gray", "u_fifo_rx_b.rd_gray", "u_
         "u_fifo_tx_a.rd_gray", "u_fifo_tx_a.wr_gray", "u_fifo_tx_b.rd_gray", "u_fifo_tx_b.wr_gray",
         "u_fifo_rx_a.rd_bin[3]", "u_fifo_rx_a.wr_bin[3]", "u_fifo_rx_b.rd_bin[3]", "u_fifo_rx_b.wr_bin[3]",
         "u_fifo_tx_a.rd_bin[3]", "u_fifo_tx_a.wr_bin[3]", "u_fifo_tx_b.rd_bin[3]", "u_fifo_tx_b.wr_bin[3]",
+        "u_fifo_res_a.rd_gray", "u_fifo_res_a.wr_gray", "u_fifo_res_b.rd_gray", "u_fifo_res_b.wr_gray",
+        "u_fifo_res_a.rd_bin[2]", "u_fifo_res_a.wr_bin[2]", "u_fifo_res_b.rd_bin[2]", "u_fifo_res_b.wr_bin[2]",
         "u_cfg_xfer.cfg_request", "u_cfg_xfer.cfg_seen", "u_cfg_xfer.cmd_request", "u_cfg_xfer.cmd_seen",
         "u_time_xfer.snap_request", "u_time_xfer.snap_ack", "u_time_xfer.status_request", "u_time_xfer.status_ack"]
 reason = "Gray-coded FIFO pointers (synthesis merges each pointer's top Gray bit with its binary twin) and the four-phase request and acknowledge levels of the configuration, snapshot and status transfers"
@@ -58,7 +60,8 @@ reason = "each raw reset enters its own domain and each neighbour domain only th
 [[crossing]]
 scheme = "qualified"
 from = ["u_time_xfer.snap_hold", "u_time_xfer.status_hold", "u_cfg_xfer.pe_cfg_data", "u_cfg_xfer.pe_cmd_code",
-        "u_fifo_rx_a.g_entry[*].word", "u_fifo_rx_b.g_entry[*].word", "u_fifo_tx_a.g_entry[*].word", "u_fifo_tx_b.g_entry[*].word"]
+        "u_fifo_rx_a.g_entry[*].word", "u_fifo_rx_b.g_entry[*].word", "u_fifo_tx_a.g_entry[*].word", "u_fifo_tx_b.g_entry[*].word",
+        "u_fifo_res_a.g_entry[*].word", "u_fifo_res_b.g_entry[*].word"]
 reason = "held data, read only after the synchronized request or the synchronized Gray pointer shows it stable"
 
 # STRUCTURE
@@ -72,10 +75,11 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every access is a 32-bit word, so address bits 1 and 0 are ignored, as the interface specification states"
 
-# GOALS OF RELEASE 1.1
-# Power of the workload run at most 15.5 mW, about 20% below the 19.47 mW
-# of release 1.0, of which the clock network's buffers took 12.0 mW. It is
-# a goal of this release, not a limit of the specification.
+# GOALS
+# Power of the workload run at most 15.5 mW, the goal of release 1.1, about
+# 20% below the 19.47 mW of release 1.0, of which the clock network's
+# buffers took 12.0 mW. Release 1.4 keeps it. It is a goal of the releases,
+# not a limit of the specification.
 [[goal]]
 figure = "power_mw"
 max = 15.5

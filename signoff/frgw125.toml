@@ -76,10 +76,11 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
 reason = "every access is a 32-bit word, so address bits 1 and 0 are ignored, as the interface specification states"
 
 # PIN COMPATIBILITY
-# The grade replaces release 1.2 in the same place on the chip, so its ports,
-# pin shapes, pin order and outline must be those of 1.2's final database.
+# The grade replaces the current release in the same place on the chip, so
+# its ports, pin shapes, pin order and outline must be those of release
+# 1.4's final database, which keeps the pins of releases 1.1 and 1.2.
 [frozen]
-start = "build/eco1/eco_final.odb"
+start = "build/flow/12_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # GOALS OF THE GRADE

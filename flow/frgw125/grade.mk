@@ -14,7 +14,7 @@ GRADE_SIGNOFF := signoff run signoff/$(GRADE).toml
 # The RTL list is expanded when the recipe runs, after eco-sources has
 # written the patched copy.
 GRADE_VARS = FLOW_GRADE=$(GRADE) BUILD=$(GRADE_FLOW) FLOW_OUT=$(GRADE_FLOW) \
-  RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" \
+  RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" SYNTH_SOURCES=$(ECO_DIR)/design.json \
   SYNTH_CONFIG=flow/$(GRADE)/config.mk SYNTH_INPUTS="flow/$(GRADE)/config.mk flow/config.mk" \
   FUNC_SDC=constraints/$(GRADE)_func.sdc SHIFT_SDC=constraints/$(GRADE)_shift.sdc BACKEND_SDC="$(GRADE_SDC)" \
   SETTINGS="$(GRADE_SETTINGS)" BACKEND_TCL="$(GRADE_SETTINGS) flow/backend.tcl flow/$(GRADE)/backend.tcl" \
@@ -45,14 +45,15 @@ frgw125-%: eco-sources $(GRADE_DIR)/design.json FORCE
 # its bad-input twin runs on the grade's own netlist, chain report,
 # extraction and placed database, with the patched RTL of release 1.2.
 GRADE_CHECK_DIR = $(GRADE_DIR)/checks
-GRADE_FLOW_CHECKS = $(ECO_CHECKS) backend-checks
+GRADE_FLOW_CHECKS = tmr tmr-bad tmr-upset tmr-upset-bad reset-x reset-x-bad scan-shift scan-shift-bad backend-checks
+GRADE_RTL_FILES = python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))'
 
 .PHONY: grade-own-checks grade-reset-x-netlist grade-reset-x-netlist-bad grade-lef-check grade-lef-check-bad
 grade-own-checks: $(FLOW_OUT)/12_final.odb
 	status=0; \
 	$(MAKE) -k $(GRADE_FLOW_CHECKS) CHECK_ODB=$(FLOW_OUT)/12_final.odb \
 	  CHECK_STITCH=$(FLOW_OUT)/reports/scan_chains.txt CHECK_SYNTH=$(FLOW_OUT)/12_final.v \
-	  CHECK_RTL="$$($(ECO_RTL_FILES))" \
+	  CHECK_RTL="$$($(GRADE_RTL_FILES))" \
 	  TMR_UPSET_SOURCES="$(addprefix $(ECO_SRC)/,rtl/frgw_pkg.sv rtl/frgw_tmr_reg.sv rtl/frgw_poc.sv) tests/tmr_upset/frgw_tmr_upset_tb.sv" \
 	  || status=1; \
 	$(MAKE) -k grade-reset-x-netlist grade-reset-x-netlist-bad grade-lef-check grade-lef-check-bad \
@@ -87,15 +88,13 @@ grade-ci: flow-check check-floorplan-bad check-modes-bad early
 
 # SIGN-OFF OF THE GRADE
 # The grade's flow, views and own checks, then the sign-off run. Its pin
-# compatibility is judged against the final database of release 1.2, which
-# signoff-eco1 builds beside it, so both take that database under one lock
-# and it is built once.
+# compatibility is judged against the final database of release 1.4, which
+# has the pins of releases 1.1 and 1.2.
 .PHONY: signoff-frgw125
 signoff-frgw125: backend
 	status=0; \
 	$(MAKE) frgw125-backend || status=1; \
 	$(MAKE) -k frgw125-grade-own-checks || status=1; \
-	flock $(ECO_DIR).lock $(MAKE) $(ECO_DIR)/eco_final.odb || status=1; \
 	$(GRADE_SIGNOFF) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/frgw125 || status=1; \
 	python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/frgw125/power/instances.tsv > $(SIGNOFF_OUT)/frgw125/power/breakdown.txt || status=1; \
 	exit $$status

@@ -124,6 +124,8 @@ Closed:
 
 Open:
 
+- Release 1.4 (repair of the deadline unit and the transmit path, `patches/`) is in progress: its RTL, bench and model patches and the flow on them are in the tree, and its layout and sign-off are not done yet. Release 1.2 stays the current release.
+
 - The 125 MHz grade (`frgw125`) is not signed off (record run 170: `SIGNOFF OPEN frgw125`). clk_core's skew outside the groups is 0.640 ns against 0.6 ns, after three attempts (runs 163, 166 and 169). One register clock pin reads 150.9 ps against 150 ps at typical. The locked bench's `host` test fails at 8.0 ns, since every write of its search lands an odd number of clk_cfg cycles from the POC step; coverage, mutants and gate-level runs fail with it, and only a change to the locked bench can fix it. No release run was made, and the schedule's measured columns are empty. Each miss stands in `signoff/pending` ([125 MHz grade](runs/38_grade_125.rst), section What is open).
 - Release 1.2 gives up 0.043 ns of 1.1's setup margin (+0.174 against +0.217 ns) on 1.1's own worst path, which the cones now read through an isolation buffer; the clock wiring is kept by the placed-database route (no clock net rewired in runs 151 and 153), not held by construction; the ECO's ceilings were derived a second time, after the first derivation left out the new nets ([Release 1.2](runs/37_release_1_2_eco.rst), sections Ceilings and What is open).
 - Release 1.1 keeps +0.217 ns of setup slack against 1.0's +0.352 ns, a price of the leaf sizing ([Clock power](runs/36_clock_power.rst), section Run 130).
@@ -144,11 +146,11 @@ The test command, which CI runs (`.ci/run`), is
 
 Synthesis goes first on its own, since the flow's synthesis writes two files
 from one recipe. The rest then runs side by side: the sign-off command's
-lock, design, bench, coverage and mutant checks on the RTL and on the
-patched RTL of release 1.2, the flow through detailed placement with the
+lock, design, bench, coverage and mutant checks on the patched RTL and
+bench of release 1.4, the flow through detailed placement with the
 floorplan, scan and constraint checks (each also on a bad input that must
-fail), the early sign-off run on the placed database, and the own TMR and
-reset checks.
+fail), the early sign-off run on the placed database, the same for the
+125 MHz grade, and the own TMR and reset checks.
 
 Other targets:
 
@@ -157,16 +159,13 @@ Other targets:
 | `make place` | ORFS synthesis, then our own openroad stages to `build/flow/6_place.odb` |
 | `make backend` | clock tree with the skew schedule, repair, routing, ECO, fill, GDS and hand-off views |
 | `make views` | the hand-off views in `build/views/`: LEF, Liberty per corner, SDC per mode, GDS, netlist, SPEF and the picture above |
-| `make signoff` | everything to GDS and the views, the own checks on the final database, the whole sign-off run of `frgw`, then the ECO of release 1.2 with its own checks and the sign-off run of `frgw-eco1`, each recorded in `runs/signoff.csv`, and the power by part. `SIGNOFF_FLAGS=--release` adds the release bars and compares the figures with that file instead of rewriting it |
+| `make sources` | the patched copy of release 1.4 (frozen RTL, bench and model with the patches of `eco/` and `patches/`) in `build/release/` |
+| `make signoff` | everything to GDS and the views, the own checks on the final database and the whole sign-off run of `frgw` (release 1.4), and the same for the 125 MHz grade (`frgw125`), each recorded in `runs/signoff.csv`, and the power by part. `SIGNOFF_FLAGS=--release` adds the release bars and compares the figures with that file instead of rewriting it |
 | `make update-views` | copies the LEF and Liberty views into `views/` and the picture into `runs/` after a whole run |
 | `make update-schedule` | writes the measured latencies of the final database into `skew/frgw_skew_schedule.csv` |
 | `make power-breakdown` | the power by part from the last sign-off run's per-instance report |
 | `make own-checks` | TMR count and upset, four-state reset, scan shift, clock tree and hold area, each with its bad input |
-| `make eco` | release 1.2: the ECO on release 1.1's final database, with its views, in `build/eco1/` |
-| `make eco-own-checks` | release 1.2: every own check and its bad input on the ECO's netlist, chain report, extraction and patched RTL |
-| `make update-eco-views`, `make update-eco-frozen`, `make update-eco-schedule` | release 1.2: copy its views into `views/eco1/`, write the `[frozen]` table `signoff/frgw_eco1.frozen.toml`, write `skew/frgw_skew_measured.csv` |
 | `make frgw125-TARGET` | any target above for the 125 MHz grade, in `build/frgw125/` (for example `make frgw125-backend`, `make frgw125-grade-own-checks`); `make signoff` also builds and signs off the grade as `frgw125` |
-| `make eco-picture` | release 1.2's layout with the ECO's cells marked, into `runs/eco1_layout.png` |
 | `make model` | the two Murphi models and the reference model's self-test (needs Debian's `rumur`) |
 
 Every stage writes its database under `build/flow/` and reruns only when the
@@ -188,10 +187,11 @@ KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs
 | `model/` | Murphi models and the reference model |
 | `constraints/` | SDC for the functional and scan-shift modes, `frgw125_*` for the 125 MHz grade |
 | `flow/` | ORFS synthesis settings and our own Tcl stages, and in `flow/frgw125/` the 125 MHz grade's settings, design file and make targets |
-| `eco/` | release 1.2: RTL and model patches, applied to a copy by `make eco-sources`, and the ECO stages |
+| `eco/` | release 1.2: RTL, bench and model patches, applied to a copy by `make eco-sources` (the 125 MHz grade's sources) and by `make sources`, and the ECO stages of release 1.2, which `make` no longer includes and which run at commit `0969363` (`make eco`, `make eco-own-checks`, `make eco-picture`) |
+| `patches/` | release 1.4: RTL, bench and model patches on top of those of `eco/`, the bench notes of release 1.4, and `sources.mk` |
 | `scripts/` | floorplan, clock-tree, hold-area and TMR checks, power by part and of a stage database, clock wire and integration timing figures, and in `probes/` the two probes of the clock-power record |
 | `skew/` | the skew schedule hand-off file, with the planned latency of each group and the measured latency that `make update-schedule` fills in, and `frgw_skew_measured.csv`, the latencies of releases 1.1 and 1.2 side by side, and `frgw125_skew_schedule.csv`, the 125 MHz grade's schedule |
-| `views/` | the LEF and Liberty views (slow, typical, fast) of release 1.1, copied by `make update-views`, in `views/eco1/` those of release 1.2, and in `views/frgw125/` those of the 125 MHz grade's run 163 |
+| `views/` | the LEF and Liberty views (slow, typical, fast) of release 1.1, copied by `make update-views`, in `views/eco1/` those of release 1.2, and in `views/frgw125/` those of the 125 MHz grade's run 169 |
 | `signoff/` | sign-off configurations, locked limits and `signoff/pending` |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
