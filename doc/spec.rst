@@ -635,10 +635,13 @@ Model checking
 
 The ownership protocol was model-checked in Murphi before the deadline RTL
 was written. ``make model`` runs both models outside CI with rumur (C built
-with -O2 -mcx16, two threads) and then the reference model's self-test. Its
-last run, at commit ``c8c213a`` with rumur 2025.02.02, found no error in
-either model, passed all 77 self-test cases and took 3.5 minutes with
-compilation (run record *Model run*).
+with -O2 -mcx16, two threads) and then the reference model's self-test.
+Release 1.4 extends both models with the codec's result and the behind
+mark. Their last run, with rumur 2025.02.02 on the models of release 1.4
+and the reference model with its patches, found no error in either model,
+passed all 105 self-test checks and took 5 minutes 45 seconds with
+compilation (run record *Release 1.4*). Release 1.2's models had taken 93 s
+and 56 s on the same machine.
 
 .. list-table::
    :header-rows: 1
@@ -650,16 +653,18 @@ compilation (run record *Model run*).
      - run time
    * - ``model/mbuf_ownership.m``
      - messages between copy, ingress, host, one scheduler and the deadline
-       unit, at 2 entries and one channel of 2 buffers of 2 words
-     - 3,312,484
-     - 126 s
+       unit, at 2 entries and one channel of 2 buffers of 2 words, with the
+       codec's result on each frame
+     - 5,542,436
+     - 166 s
    * - ``model/deadline_pipeline.m``
      - the deadline unit cycle by cycle, one rule a clk_core cycle, with its
        claim, commit, query, done, retire and log ports, at 2 entries, 2
        channels of one buffer, one slot a cycle, copy, ingress, both
-       schedulers and the egress log
-     - 989,400
-     - 72 s
+       schedulers and the egress log, a codec per channel with its result,
+       the behind mark and a cycle count modulo 3
+     - 1,470,150
+     - 171 s
 
 Both models hold one entry per buffer and check that a claimant writes and
 commits only an entry it holds, that every answer is one the entry's state
@@ -689,9 +694,24 @@ The models leave out the following:
   cycle compare are checked in the reference model instead. Two buffers per
   channel (4.1 million states) ran past ten minutes and were cut.
 * In the pipeline model the cycle moves on only when both schedulers rest
-  and no entry is a cycle behind, since a FlexRay cycle lasts far longer
-  than a copy and a retire sweep. The two flush causes are one state, and
-  the CFG4 enables are left to the message model.
+  and the codecs are idle, since a FlexRay cycle lasts far longer than a
+  copy and a retire sweep. Only a claim held by ingress may stay open over
+  cycle changes, any number of them. The cycle count runs modulo 3, so an
+  entry two cycles behind compares as one for the next cycle, as one 63
+  behind does with the 6-bit count. Only channel A's codec holds and
+  chooses its result, while channel B's reports at once. With both free the
+  run passed five minutes and was cut. The two flush causes are one state.
+* The channel enables are fixed for a run in the message model and left out
+  of the pipeline model. A version of the message model that changed them
+  at a load out of normal active found no error in 279 s and was cut for
+  time. A load is taken only in POC config, where the flush has emptied the
+  table or is emptying it.
+* Both models take every result as delivered, or lost with the clk_pe
+  clear, before the POC is back in normal active, since a restart lasts far
+  longer than the result path. The message model lets a not-sent result
+  free an entry while its stream runs and stops checking the stream's reads
+  then, which allows more than the RTL, where the buffer stays held until
+  the stream ends.
 
 Against the first set of rules the models found the failing cases below.
 Each is now a directed test.
@@ -723,7 +743,8 @@ Each is now a directed test.
    * - M4
      - A route into a disabled channel takes an entry that is never
        queried, missed or flushed, until the table is full.
-     - Same rule as M3, with the CFG4 enable part of ``fetch_active``.
+     - Same rule as M3, with the channel enable applied at the last
+       ``CFG_LOAD`` part of ``fetch_active``.
    * - M5, P4
      - The flush frees an entry while its scheduler still streams the
        buffer, and a new claim writes it.

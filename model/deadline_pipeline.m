@@ -14,10 +14,11 @@ type
   FetchSlot: 1..SLOTS+1;
   Port: 0..1;
   Choice: 0..CHANNELS*BASES;
-  EntryState: enum {FREE, CLAIMED, PENDING, TRANSMITTING, SENT};
+  EntryState: enum {FREE, CLAIMED, PENDING, TRANSMITTING, SENT, UNSENT};
   TargetCycle: enum {PREVIOUS, CURRENT, NEXT};   -- against the cycle the schedulers fetch for
   PocState: enum {NO_SNAPSHOT, ACTIVE, FLUSH};   -- FLUSH: pe_clr_n low, or snapshot valid and not normal active
   PocEvent: enum {STAY, TO_ACTIVE, TO_FLUSH, TO_NO_SNAPSHOT, NEW_CYCLE};
+  CodecEvent: enum {HOLD, SEND, DISCARD};
 
   Entry: record
     state: EntryState;
@@ -26,6 +27,8 @@ type
     base: Base;
     slot: Slot;
     cycle: TargetCycle;
+    behind: boolean;
+    passed: boolean;         -- its target cycle has passed, whatever the mark says
     old: boolean;            -- in use while a flush cause was seen
   end;
 
@@ -50,7 +53,13 @@ type
     entry: EntryIndex;
     fetch_slot: FetchSlot;
     query_slot: Slot;
-    done: Pick;              -- d_valid, d_entry
+  end;
+
+  -- A codec event stands for its report as it reaches the deadline unit.
+  FrameState: enum {K_IDLE, K_OPEN, K_CLOSED};   -- K_OPEN: header in the FIFO, stream still running
+  Codec: record
+    state: FrameState;
+    entry: EntryIndex;
   end;
 
   ClaimAnswer: record
@@ -72,6 +81,7 @@ var
   claimants: array[Port] of Claimant;
   copy_log: Pick;                            -- lg_req[0] and the PDU it logs
   schedulers: array[Channel] of Scheduler;
+  codecs: array[Channel] of Codec;
   fetch_active: boolean;                     -- scheduler output, one cycle behind the snapshot
   poc: PocState;
   quiet: boolean;            -- no new job or POC change, and no agent waits, from here on
@@ -112,24 +122,63 @@ begin
   endswitch;
 end;
 
--- A FlexRay cycle lasts far longer than a copy or a retire sweep, so the
--- cycle only moves on once nothing held or requested is a cycle behind and
--- both schedulers rest.
+-- A quiet codec sends a whole PDU at once, and discards one whose stream
+-- the flush cause has dropped.
+function codec_acts(x: Channel): boolean;
+begin
+  return codecs[x].state = K_CLOSED | (codecs[x].state = K_OPEN & !run());
+end;
+
+-- Out of normal active a sent report stands for a frame that ended before
+-- the POC left it.
+function codec_event_valid(x: Channel; event: CodecEvent): boolean;
+begin
+  switch event
+  case HOLD:
+    return !(quiet & codec_acts(x));
+  case SEND:
+    return codecs[x].state = K_CLOSED & (run() | !quiet);
+  else
+    return codecs[x].state != K_IDLE & !(quiet & (!codec_acts(x) | codec_event_valid(x, SEND)));
+  endswitch;
+end;
+
+function frame_in_flight(): boolean;
+begin
+  return exists x: Channel do codecs[x].state != K_IDLE endexists;
+end;
+
+-- A stream whose PDU the codec has already reported
+function discarded(x: Channel): boolean;
+begin
+  return schedulers[x].state = S_STREAM & codecs[x].state = K_IDLE;
+end;
+
+-- A request is answered within two cycles, a report comes a few cycles
+-- after its frame, and a copy or a retire sweep is done well within a
+-- FlexRay cycle. The cycle therefore moves on only when no request is a
+-- cycle behind, both schedulers rest, the codecs hold no PDU, and no entry
+-- is behind unless ingress holds its claim, which it may do for any number
+-- of cycles. A restart takes longer still, so no report is in flight when
+-- the POC reaches normal active.
 function poc_event_valid(event: PocEvent): boolean;
 begin
   switch event
   case STAY:
     return !(quiet & poc_event_valid(NEW_CYCLE));
   case TO_ACTIVE:
-    return !quiet & poc != ACTIVE;
+    return !quiet & poc != ACTIVE & !frame_in_flight();
   case TO_FLUSH:
     return !quiet & poc != FLUSH;
   case TO_NO_SNAPSHOT:
     return !quiet & poc = FLUSH;
   case NEW_CYCLE:
     return poc = ACTIVE
-         & (forall x: Channel do schedulers[x].state = S_IDLE endforall)
-         & (forall e: EntryIndex do !(in_use(e) & entries[e].cycle = PREVIOUS) endforall)
+         & (forall x: Channel do schedulers[x].state = S_IDLE & codecs[x].state = K_IDLE endforall)
+         & (forall e: EntryIndex do
+              !(in_use(e) & (entries[e].state != CLAIMED | entries[e].owner = COPY)
+                & (entries[e].cycle = PREVIOUS | entries[e].behind))
+            endforall)
          & (forall p: Port do !(claimants[p].state = C_REQUEST & claimants[p].cycle = PREVIOUS) endforall);
   endswitch;
 end;
@@ -139,9 +188,19 @@ begin
   return (slot >= schedulers[x].fetch_slot ? CURRENT : NEXT);
 end;
 
+-- The cycle count runs modulo 3 here instead of 64, so an entry two cycles
+-- behind is compared as one for the next cycle, as the 6-bit compare does
+-- with an entry 63 cycles behind.
 function shifted(cycle: TargetCycle): TargetCycle;
 begin
-  return (cycle = NEXT ? CURRENT : PREVIOUS);
+  switch cycle
+  case NEXT:
+    return CURRENT;
+  case CURRENT:
+    return PREVIOUS;
+  else
+    return NEXT;
+  endswitch;
 end;
 
 -- STARTSTATE
@@ -174,7 +233,10 @@ begin
   for x: Channel do
     schedulers[x].state := S_IDLE;
     schedulers[x].fetch_slot := 1;
-    schedulers[x].done.valid := false;
+  endfor;
+  undefine codecs;
+  for x: Channel do
+    codecs[x].state := K_IDLE;
   endfor;
   fetch_active := false;
   poc := NO_SNAPSHOT;
@@ -183,10 +245,13 @@ end;
 
 -- CLOCK
 
+-- Only the codec of channel A takes its time. That of channel B acts as a
+-- quiet codec does, to keep the run short.
 ruleset copy_choice: Choice; ingress_choice: Choice; step_a: boolean; step_b: boolean;
-        poc_event: PocEvent do
+        codec_a: CodecEvent; poc_event: PocEvent do
   rule "core clock"
-    claimant_choice_valid(COPY, copy_choice) & claimant_choice_valid(INGRESS, ingress_choice)
+    codec_event_valid(0, codec_a)
+    & claimant_choice_valid(COPY, copy_choice) & claimant_choice_valid(INGRESS, ingress_choice)
     & (step_a ? scheduler_step_valid(0) : !(quiet & scheduler_step_valid(0)))
     & (step_b ? scheduler_step_valid(1) : !(quiet & scheduler_step_valid(1)))
     & poc_event_valid(poc_event)
@@ -204,6 +269,7 @@ ruleset copy_choice: Choice; ingress_choice: Choice; step_a: boolean; step_b: bo
     commit: array[EntryIndex] of boolean;
     abort: array[EntryIndex] of boolean;
     done: array[EntryIndex] of boolean;
+    sent: array[EntryIndex] of boolean;
     query_hit: array[Channel] of boolean;
     query_take: array[EntryIndex] of boolean;
     next_query_choice: array[Channel] of Pick;
@@ -217,12 +283,15 @@ ruleset copy_choice: Choice; ingress_choice: Choice; step_a: boolean; step_b: bo
     copy_grant: boolean;
     egress_grant: boolean;
     step: array[Channel] of boolean;
+    codec_event: array[Channel] of CodecEvent;
     choice: array[Port] of Choice;
   begin
     flush_cause := poc = FLUSH;
     flushing := flush_held | flush_cause;
     step[0] := step_a;
     step[1] := step_b;
+    codec_event[0] := codec_a;
+    codec_event[1] := ((codecs[1].state = K_CLOSED & run()) ? SEND : (codec_acts(1) ? DISCARD : HOLD));
     choice[COPY] := copy_choice;
     choice[INGRESS] := ingress_choice;
     for e: EntryIndex do
@@ -230,10 +299,13 @@ ruleset copy_choice: Choice; ingress_choice: Choice; step_a: boolean; step_b: bo
       commit[e] := false;
       abort[e] := false;
       done[e] := false;
+      sent[e] := false;
       query_take[e] := false;
     endfor;
 
     -- CLAIM PORT
+    -- A request that waited across a cycle boundary carries a target that the
+    -- fetch position has already left, so its entry is marked at the claim.
     -- A port whose cl_done is high in this cycle still holds its request, so it is skipped once.
     take[INGRESS] := claimants[INGRESS].state = C_REQUEST
                      & !(claim_answer.valid & claim_answer.port = INGRESS);
@@ -268,13 +340,15 @@ ruleset copy_choice: Choice; ingress_choice: Choice; step_a: boolean; step_b: bo
             next[e].base := request.base;
             next[e].slot := request.slot;
             next[e].cycle := request.cycle;
+            next[e].behind := request.cycle = PREVIOUS;
+            next[e].passed := request.cycle = PREVIOUS;
             next[e].old := false;
           endalias;
         endif;
       endalias;
     endif;
 
-    -- COMMIT, ABORT AND DONE
+    -- COMMIT, ABORT AND REPORT
     if claimants[COPY].state = C_WRITE & choice[COPY] = 1 then
       commit[claimants[COPY].entry] := true;
     endif;
@@ -294,14 +368,26 @@ ruleset copy_choice: Choice; ingress_choice: Choice; step_a: boolean; step_b: bo
         cover "claim and commit in one cycle" claim_seen;
       endif;
     endfor;
+    -- A report finds its entry transmitting unless the flush has retired it,
+    -- and the POC is then out of normal active until every report is in.
     for x: Channel do
-      if schedulers[x].done.valid then
-        if entries[schedulers[x].done.entry].state != TRANSMITTING then
-          error "done for an entry that is not transmitting";
-        endif;
-        done[schedulers[x].done.entry] := true;
+      if codec_event[x] != HOLD then
+        alias e: codecs[x].entry do
+          if entries[e].state = TRANSMITTING then
+            done[e] := true;
+            sent[e] := codec_event[x] = SEND;
+            cover "sent report during the flush" codec_event[x] = SEND & flushing;
+            cover "not-sent report during the flush" codec_event[x] = DISCARD & flushing;
+            cover "report while the stream runs" codecs[x].state = K_OPEN & schedulers[x].state = S_STREAM;
+          elsif run() then
+            error "report for an entry that left transmitting without a flush";
+          else
+            cover "report ignored after the flush retire" true;
+          endif;
+        endalias;
       endif;
     endfor;
+    cover "reports of both channels in one cycle" codec_event[0] != HOLD & codec_event[1] != HOLD;
 
     -- QUERY
     -- The lowest match is registered in the q_req cycle. The answer cycle only
@@ -316,6 +402,9 @@ ruleset copy_choice: Choice; ingress_choice: Choice; step_a: boolean; step_b: bo
             if entries[e].old then
               error "PDU claimed before a flush found by a query";
             endif;
+            if entries[e].passed then
+              error "query hit an entry whose cycle has passed";
+            endif;
             query_take[e] := true;
           endif;
         endalias;
@@ -325,7 +414,7 @@ ruleset copy_choice: Choice; ingress_choice: Choice; step_a: boolean; step_b: bo
       if schedulers[x].state = S_ASK then
         for e: EntryIndex do
           if !next_query_choice[x].valid & entries[e].state = PENDING & entries[e].channel = x
-             & entries[e].cycle = CURRENT & entries[e].slot = schedulers[x].query_slot then
+             & entries[e].cycle = CURRENT & !entries[e].behind & entries[e].slot = schedulers[x].query_slot then
             next_query_choice[x].valid := true;
             next_query_choice[x].entry := e;
           endif;
@@ -337,10 +426,12 @@ ruleset copy_choice: Choice; ingress_choice: Choice; step_a: boolean; step_b: bo
 
     -- LATE ENTRIES
     for e: EntryIndex do
-      next_late[e] := in_use(e) & fetch_active
-                      & (entries[e].cycle = PREVIOUS
-                         | (entries[e].cycle = CURRENT
-                            & entries[e].slot < schedulers[entries[e].channel].fetch_slot));
+      next_late[e] := in_use(e)
+                      & (entries[e].behind
+                         | (fetch_active
+                            & (entries[e].cycle = PREVIOUS
+                               | (entries[e].cycle = CURRENT
+                                  & entries[e].slot < schedulers[entries[e].channel].fetch_slot))));
     endfor;
 
     -- RETIRE
@@ -349,7 +440,7 @@ ruleset copy_choice: Choice; ingress_choice: Choice; step_a: boolean; step_b: bo
     retire_ok := false;
     if selected.valid then
       alias e: selected.entry do
-        retire_ok := entries[e].state = SENT | entries[e].state = PENDING
+        retire_ok := entries[e].state = SENT | entries[e].state = UNSENT | entries[e].state = PENDING
                      | (selected_flush & entries[e].state = TRANSMITTING);
       endalias;
     endif;
@@ -362,17 +453,25 @@ ruleset copy_choice: Choice; ingress_choice: Choice; step_a: boolean; step_b: bo
           error "retire logged before the routed log of the same PDU";
         endif;
         cover "retire sent" entries[e].state = SENT;
+        cover "retire sent during the flush" entries[e].state = SENT & selected_flush;
         cover "retire missed" entries[e].state = PENDING & !selected_flush;
+        cover "retire missed behind" entries[e].state = PENDING & !selected_flush & entries[e].behind;
+        cover "retire not sent" entries[e].state = UNSENT & !selected_flush;
         cover "retire flushed" entries[e].state != SENT & selected_flush;
+        cover "retire not sent as flushed" entries[e].state = UNSENT & selected_flush;
         cover "claim and retire in one cycle" claim_seen;
-        cover "done and retire in one cycle" exists x: Channel do schedulers[x].done.valid endexists;
+        cover "report and retire in one cycle" exists x: Channel do codec_event[x] != HOLD endexists;
+        cover "report and the flush retire of one entry in one cycle"
+          exists x: Channel do
+            codec_event[x] != HOLD & codecs[x].entry = e & entries[e].state = TRANSMITTING
+          endexists;
         cover "query answer and retire in one cycle" query_choice[0].valid | query_choice[1].valid;
       endalias;
     endif;
 
     -- RETIRE CHOICE
     for e: EntryIndex do
-      candidate[e] := entries[e].state = SENT
+      candidate[e] := entries[e].state = SENT | entries[e].state = UNSENT
                       | (late[e] & entries[e].state = PENDING & !flush_held)
                       | (flush_held & (entries[e].state = PENDING | entries[e].state = TRANSMITTING));
     endfor;
@@ -420,9 +519,9 @@ ruleset copy_choice: Choice; ingress_choice: Choice; step_a: boolean; step_b: bo
           undefine next[e];
           next[e].state := FREE;
         elsif done[e] then
-          next[e].state := SENT;
+          next[e].state := (sent[e] ? SENT : UNSENT);
         endif;
-      case SENT:
+      case SENT, UNSENT:
         if retire & selected.entry = e then
           undefine next[e];
           next[e].state := FREE;
@@ -489,11 +588,19 @@ ruleset copy_choice: Choice; ingress_choice: Choice; step_a: boolean; step_b: bo
       copy_log.valid := false;
     endif;
 
+    -- CODECS
+    -- The header enters the FIFO first, so a PDU can be reported not sent
+    -- while its scheduler still streams the payload.
+    for x: Channel do
+      if codec_event[x] != HOLD then
+        undefine codecs[x];
+        codecs[x].state := K_IDLE;
+      endif;
+    endfor;
+
     -- SCHEDULERS
     for x: Channel do
       alias scheduler: schedulers[x] do
-        undefine scheduler.done;
-        scheduler.done.valid := false;
         if !run() then
           scheduler.state := S_IDLE;
           undefine scheduler.entry;
@@ -515,16 +622,22 @@ ruleset copy_choice: Choice; ingress_choice: Choice; step_a: boolean; step_b: bo
             endif;
             undefine scheduler.query_slot;
             if query_hit[x] then
+              if codecs[x].state != K_IDLE then
+                error "stream starts while the codec holds a PDU";
+              endif;
               scheduler.state := S_STREAM;
               scheduler.entry := query_choice[x].entry;
+              codecs[x].state := K_OPEN;
+              codecs[x].entry := query_choice[x].entry;
             else
               scheduler.state := S_IDLE;
             endif;
           case S_STREAM:
             if step[x] then
+              if codecs[x].state = K_OPEN then
+                codecs[x].state := K_CLOSED;
+              endif;
               scheduler.state := S_IDLE;
-              scheduler.done.valid := true;
-              scheduler.done.entry := scheduler.entry;
               undefine scheduler.entry;
             endif;
           endswitch;
@@ -571,6 +684,11 @@ ruleset copy_choice: Choice; ingress_choice: Choice; step_a: boolean; step_b: bo
     case NEW_CYCLE:
       for e: EntryIndex do
         if in_use(e) then
+          cover "claimed entry marked behind" entries[e].cycle = CURRENT & entries[e].state = CLAIMED;
+          if entries[e].cycle = CURRENT then
+            entries[e].behind := true;
+            entries[e].passed := true;
+          endif;
           entries[e].cycle := shifted(entries[e].cycle);
         endif;
       endfor;
@@ -589,7 +707,7 @@ endruleset;
 
 function drained(): boolean;
 begin
-  return !copy_log.valid
+  return !copy_log.valid & !frame_in_flight()
        & (forall e: EntryIndex do !in_use(e) endforall)
        & (forall p: Port do claimants[p].state = C_IDLE endforall)
        & (forall x: Channel do schedulers[x].state = S_IDLE endforall);
@@ -635,8 +753,14 @@ invariant "no entry held by two claimants"
 
 invariant "scheduler streams a transmitting entry of its channel"
   forall x: Channel do
-    schedulers[x].state = S_STREAM
+    (schedulers[x].state = S_STREAM & !discarded(x))
     -> (entries[schedulers[x].entry].state = TRANSMITTING & entries[schedulers[x].entry].channel = x)
+  endforall;
+
+invariant "the codec holds a transmitting entry of its channel in normal active"
+  forall x: Channel do
+    (codecs[x].state != K_IDLE & run())
+    -> (entries[codecs[x].entry].state = TRANSMITTING & entries[codecs[x].entry].channel = x)
   endforall;
 
 invariant "an entry from before a flush keeps the flush held"

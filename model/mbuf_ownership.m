@@ -31,12 +31,20 @@ type
     malformed: boolean;
   end;
 
-  SchedulerState: enum {S_IDLE, S_ANSWER, S_STREAM, S_DONE};
+  SchedulerState: enum {S_IDLE, S_ANSWER, S_STREAM};
   Scheduler: record
     state: SchedulerState;
     hit: boolean;
     entry: EntryIndex;
     read: 0..WORDS;
+    discarded: boolean;      -- the codec has already reported the PDU being streamed
+  end;
+
+  -- One PDU an entry at most is between the scheduler and the deadline unit.
+  FrameState: enum {F_NONE, F_OPEN, F_CLOSED};   -- F_OPEN: stream still running
+  Frame: record
+    state: FrameState;
+    stale: boolean;          -- in flight while a flush cause was seen
   end;
 
 var
@@ -44,6 +52,7 @@ var
   memory: array[BufferIndex] of array[WordIndex] of Tag;
   clients: array[Writer] of Client;
   scheduler: Scheduler;
+  frames: array[EntryIndex] of Frame;
   poc: PocState;
   pe_clear: boolean;
   channel_enabled: boolean;
@@ -94,6 +103,11 @@ begin
   return forall e: EntryIndex do !in_use(e) endforall;
 end;
 
+function codec_empty(): boolean;
+begin
+  return forall e: EntryIndex do frames[e].state = F_NONE endforall;
+end;
+
 function claim_refused(c: Writer): boolean;
 begin
   return buffer_busy(clients[c].buffer) | flush_condition() | !fetch_active();
@@ -133,12 +147,21 @@ begin
   free_entry(e);
 end;
 
+procedure clear_frame(e: EntryIndex);
+begin
+  undefine frames[e];
+  frames[e].state := F_NONE;
+end;
+
 -- Every entry in use is marked in the cycle the flush condition is seen.
 procedure start_flush();
 begin
   for e: EntryIndex do
     if in_use(e) then
       entries[e].flushed := true;
+    endif;
+    if frames[e].state != F_NONE then
+      frames[e].stale := true;
     endif;
   endfor;
   reset_scheduler();
@@ -163,6 +186,10 @@ ruleset enabled: boolean do
       clients[c].state := W_IDLE;
     endfor;
     reset_scheduler();
+    undefine frames;
+    for e: EntryIndex do
+      frames[e].state := F_NONE;
+    endfor;
     poc := NO_SNAPSHOT;
     pe_clear := false;
     channel_enabled := enabled;
@@ -173,8 +200,10 @@ endruleset;
 
 -- PROTOCOL CORE
 
+-- A restart takes far longer than the path of a report, so every report
+-- has been taken by the time the POC is back in normal active.
 rule "POC reaches normal active"
-  !quiet & poc != ACTIVE & !pe_clear
+  !quiet & poc != ACTIVE & !pe_clear & codec_empty()
 ==>
 begin
   poc := ACTIVE;
@@ -394,25 +423,35 @@ rule "scheduler takes answer"
 ==>
 begin
   if scheduler.hit then
+    if frames[scheduler.entry].state != F_NONE then
+      error "second PDU of one entry in the codec";
+    endif;
     scheduler.state := S_STREAM;
     scheduler.read := 0;
+    scheduler.discarded := false;
+    frames[scheduler.entry].state := F_OPEN;
+    frames[scheduler.entry].stale := false;
   else
     reset_scheduler();
   endif;
 end;
 
+-- Once the codec has reported the PDU, the rest of the stream goes into a
+-- frame that is never sent, and the buffer may have a new owner.
 rule "scheduler reads a word"
   scheduler.state = S_STREAM & scheduler.read < WORDS
 ==>
 begin
-  alias entry: entries[scheduler.entry] do
-    if entry.state != TRANSMITTING then
-      error "stream from a buffer whose entry is not transmitting";
-    endif;
-    if memory[entry.buffer][scheduler.read] != owner_tag(entry.owner) & !entry.host_written then
-      error "transmitted word differs from the committed data";
-    endif;
-  endalias;
+  if !scheduler.discarded then
+    alias entry: entries[scheduler.entry] do
+      if entry.state != TRANSMITTING then
+        error "stream from a buffer whose entry is not transmitting";
+      endif;
+      if memory[entry.buffer][scheduler.read] != owner_tag(entry.owner) & !entry.host_written then
+        error "transmitted word differs from the committed data";
+      endif;
+    endalias;
+  endif;
   scheduler.read := scheduler.read + 1;
 end;
 
@@ -420,23 +459,43 @@ rule "scheduler streamed the last word"
   scheduler.state = S_STREAM & scheduler.read = WORDS
 ==>
 begin
-  scheduler.state := S_DONE;
-end;
-
-rule "deadline takes done"
-  scheduler.state = S_DONE
-==>
-begin
-  if entries[scheduler.entry].state != TRANSMITTING then
-    error "done for an entry that is not transmitting";
+  if !scheduler.discarded then
+    frames[scheduler.entry].state := F_CLOSED;
   endif;
-  cover "sent while the other writer waits on the same buffer"
-    exists c: Writer do
-      clients[c].state = W_CLAIM & clients[c].buffer = entries[scheduler.entry].buffer
-    endexists;
-  retire(scheduler.entry);
   reset_scheduler();
 end;
+
+-- CODEC
+
+-- A report stands for the codec's outcome as the deadline unit takes it.
+-- Sent and not sent retire alike here, and only a PDU whose stream has
+-- ended can go out whole. A PDU still being streamed can only be discarded.
+ruleset e: EntryIndex do
+  rule "deadline takes the report of a PDU"
+    frames[e].state != F_NONE
+  ==>
+  begin
+    if entries[e].state = TRANSMITTING then
+      cover "sent while the other writer waits on the same buffer"
+        frames[e].state = F_CLOSED
+        & exists c: Writer do
+            clients[c].state = W_CLAIM & clients[c].buffer = entries[e].buffer
+          endexists;
+      cover "report of a flushed entry" entries[e].flushed;
+      cover "not-sent report while the stream runs" frames[e].state = F_OPEN;
+      retire(e);
+    else
+      if !frames[e].stale then
+        error "report for an entry that left transmitting without a flush";
+      endif;
+      cover "report ignored after the flush retire" true;
+    endif;
+    if scheduler.state = S_STREAM & scheduler.entry = e & frames[e].state = F_OPEN then
+      scheduler.discarded := true;
+    endif;
+    clear_frame(e);
+  end;
+endruleset;
 
 -- DEADLINE RETIRE
 
@@ -469,8 +528,14 @@ invariant "one writer per buffer"
     & clients[COPY].buffer = clients[INGRESS].buffer);
 
 invariant "scheduler holds a transmitting entry"
-  (scheduler.state = S_STREAM | scheduler.state = S_DONE)
+  (scheduler.state = S_STREAM & !scheduler.discarded)
   -> entries[scheduler.entry].state = TRANSMITTING;
+
+invariant "the codec holds a transmitting entry"
+  forall e: EntryIndex do
+    ((frames[e].state = F_OPEN | frames[e].state = F_CLOSED) & !frames[e].stale)
+    -> entries[e].state = TRANSMITTING
+  endforall;
 
 rule "inputs stop"
   !quiet
@@ -482,5 +547,5 @@ end;
 -- Stopping the inputs in any state must bring back an empty table and
 -- idle clients. This also stands in for the deadlock check.
 liveness "the table drains once the inputs stop"
-  quiet & table_empty() & scheduler.state = S_IDLE
+  quiet & table_empty() & codec_empty() & scheduler.state = S_IDLE
   & (forall c: Writer do clients[c].state = W_IDLE endforall);
