@@ -2,7 +2,7 @@ Runs
 ====
 
 These are the implementation runs of ``frgw`` on this machine, numbered in
-the order they started, on 2026-12-20, from run 79 on 2026-12-21, from run 115 on 2026-12-22 and from run 139 on 2026-12-23. The
+the order they started, on 2026-12-20, from run 79 on 2026-12-21, from run 115 on 2026-12-22, from run 139 on 2026-12-23 and from run 173 on 2026-12-24. The
 time is when each run ended. Each run that decided something has a record,
 and the figures of every run are in the table. ``signoff.csv`` holds the
 figures of the last whole sign-off run recorded with ``--record``, so the
@@ -185,6 +185,12 @@ holds.
    170, 21:58, "make signoff of f87c625 (--record) on a seeded build folder: SIGNOFF PASS frgw (30 passed), SIGNOFF PASS frgw-eco1 (31 passed), SIGNOFF OPEN frgw125 (26 passed; open: bench, coverage, mutants, gatesim, clocks); 1.2's own checks skipped by a race on a content stamp", 16, n/r, +0.171, 0, +0.050, 0, 0, "994,309", 53.10, `38 <38_grade_125.rst>`_
    171, 22:05, "1.2's own checks alone on run 170's build folder: every one passed, every bad-input twin failed", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `38 <38_grade_125.rst>`_
    172, 22:31, "CI of 4b608da (.ci/run, empty HOME), with the per-process content stamps, passed in 795 s", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `38 <38_grade_125.rst>`_
+   173, 07:27, "release 1.2's RTL with release 1.1's flow and settings from synthesis, core sized at 53%: after detailed routing clk_core latest 3.001 ns, skew 1.083 ns, 157 sinks over 2.7 ns; stopped in ECO round 1", 16, n/r, -1.011, n/r, -0.034, 0, n/r, n/r, n/r, `39 <39_release_1_4.rst>`_
+   174, 07:28, "release 1.4's RTL, core sized from its area at 53%: die 2,004.48 x 1,345.68 um, over the die limit; stopped in detailed routing", 16, n/r, +0.056, n/r, +0.050, n/r, n/r, n/r, 53.00, `39 <39_release_1_4.rst>`_
+   175, 08:33, "release 1.4 in the freeze's core with the grade's late-branch, late-gate and clk_pe trim settings: met in ECO round 4; clk_core latest 2.475 ns, skew 0.498 ns; hold buffers 1.35%", 16, "50,354", +0.103, 0, +0.033, 0, 0, "1,010,013", 53.86, `39 <39_release_1_4.rst>`_
+   176, 10:13, "working sign-off of run 175 (not --record) with every own check: SIGNOFF FAIL frgw (27 passed; clocks 211.69 ps at u_fab_in.route_kind[0], power 15.52 mW against 15.5, views and record not yet updated); every own check passed", 16, "50,354", +0.103, 0, +0.033, 0, 0, "1,010,013", 53.86, `39 <39_release_1_4.rst>`_
+   177, 10:38, "125 MHz grade rebuilt from synthesis with release 1.4's flow: met in ECO round 3 at +0.171 ns, LEF and Liberty views equal to run 169's", 16, n/r, +0.171, 0, +0.050, 0, n/r, n/r, 53.10, `39 <39_release_1_4.rst>`_
+   178, 12:40, "make signoff of 5220557 (--record) on a build folder seeded with runs 175 and 177: SIGNOFF OPEN frgw (28 passed; open: clocks 211.69 ps, goals power 15.52 mW), SIGNOFF OPEN frgw125 (26 passed; open as in run 170); every own check of release 1.4 passed, the grade's clock-tree check failed as listed", 16, "50,354", +0.103, 0, +0.033, 0, 0, "1,010,013", 53.86, `39 <39_release_1_4.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are

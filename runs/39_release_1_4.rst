@@ -1,0 +1,236 @@
+Release 1.4: repair of the deadline unit and the transmit path
+==============================================================
+
+Release 1.4 repairs three outcomes of release 1.2. An entry whose target
+cycle has passed was neither retired nor queried until the 6-bit cycle
+count came round, so a PDU committed two or more cycles late went out 64
+cycles late. After a reset of clk_cfg alone the schedulers stopped
+fetching, since their channel enables were the CFG4 register. A PDU was
+logged and counted as sent once its last word entered the transmit FIFO,
+whatever the codec then did with it. The RTL, bench and model changes are
+the patches of ``patches/``, applied after those of release 1.2 by ``make
+sources``. The repair needs new registers and a crossing (a result FIFO per
+channel), so release 1.4 is a new layout from synthesis, not an ECO, and
+release 1.2's ECO stages leave the build.
+
+The repair
+----------
+
+* Each deadline entry is marked behind in every cycle in which its target
+  is neither the fetch cycle of its channel nor the next one, and keeps the
+  mark until it is claimed again. A marked pending entry is retired missed
+  and never matches a query. The first form of the rule set the mark on the
+  move of the fetch cycle; the plan's review (finding 32) and the pipeline
+  model (2,971 states) both showed a claim decided just after the move that
+  the mark never reached.
+* The snapshot carries the channel enables that the protocol core applied
+  at the last ``CFG_LOAD`` (bits 49 and 50), and the schedulers fetch on
+  those.
+* The transmit header carries the entry (bits 5:3 in [29:27], 2:0 in
+  [8:6]). The codec answers every header it takes with a result word
+  ({result, entry}) on a FIFO of four words to clk_core: sent when the frame
+  ended whole with its FES, flushed when the POC or the channel's enable
+  stopped it, missed otherwise. It takes a header only when the result FIFO
+  has room and no result is on its way. The deadline unit has two new states
+  (unsent for missed, and one for flushed) and retires an unsent entry only
+  once its scheduler's stream has ended. A streaming entry holds its buffer,
+  which is free for a new claim once the last word is in the FIFO, as in
+  release 1.2.
+
+The first RTL failed two checks of release 1.2's bench, which were kept as
+they are. ``deadline`` expected kind 4 for a frame cut by ``HALT``, and got
+kind 3, since the codec's result arrived before the snapshot that starts the
+flush; the result now carries its cause. ``routing`` offers an ingress PDU
+for a buffer while the previous PDU from it is on the bus, and the first RTL
+refused it busy, since the entry held its buffer until the result; the
+buffer is now held only while it streams. All ten runs of release 1.2 then
+passed.
+
+The bench adds the run ``retire`` (``patches/tb_notes.rst``). Each of its
+parts fails on release 1.2's RTL and passes on release 1.4's. The sign-off
+command's mutant check on the first bench left two survivors in the new
+logic, 6 (``st_entry[1]`` stuck at 0 in the stream decode) and 109 (channel
+B's sent result stuck at 0 for one entry). Part 4 of ``retire`` sweeps every
+entry index and catches both, shown on hand-built copies of each mutant for
+every candidate entry.
+
+Layout runs
+-----------
+
+Run 173 built release 1.2's RTL with release 1.1's flow and settings from
+synthesis, as a first read of a new layout, while the repair was written.
+After detailed routing the clock tree had come apart::
+
+    clk_core    5971   1.262   2.287   3.001   1.083
+    clk_pe      2037   1.578   2.075   2.322   0.745
+      host_request u_host_bridge.request[5]$_DFFE_PN0P_/CLK at 3.001 ns, planned 2.350 ns
+      157 sinks over 2.7 ns
+    eco: setup -1.011 ns, hold -0.034 ns, floors 0.020 and 0.020 ns
+
+These are the cases that the 125 MHz grade met on its first layouts (run
+record *125 MHz grade*): a host_request leaf that routing made 0.65 ns
+slower than the tree stage had estimated, and deadline entries' field gates
+late by up to 0.4 ns (``u_deadline.g_entry[0]`` at 2.76 to 2.90 ns). Run 173
+was stopped in its first ECO round.
+
+Run 174 built release 1.4's RTL the same way and was stopped in detailed
+routing: sized from its own area at 53%, the die came out 2,004.48 x
+1,345.68 um (2,697,388 um2), over the die limit, and off the pins of 1.2::
+
+    placed area              1391456 um2
+    core                  1984.32 x 1323.00 um
+    die                   2004.48 x 1345.68 um
+
+The patched RTL places 1.4% more area than the frozen RTL (8,850 flops
+against 8,688). Run 175 therefore keeps the freeze's core (die 1,989.60 x
+1,334.34 um) and takes three settings of the grade for release 1.4, each
+with its reason in ``flow/backend.tcl``: late scheduled branches give back
+their stages (0.12 ns window), clock gates whose registers end after 2.48
+ns move one net up their tree, and clk_pe is trimmed to a 0.4 ns window.
+The floorplan check now holds the placed utilization to the starting one
+that the floorplan stage reports for a fixed core (53.86%), with the same
+2.5 points for placement; it failed once on a missing report and once on a
+report of 50.86%, as it must. Run 175::
+
+    utilization 56.00 % (cells 891832 um2, macros 554729 um2, core 2583236 um2)
+    9_groute   slow  setup wns 0.211  hold wns 0.151, fast hold wns 0.036, overflow 0
+    10_route   clk_core 1.306 2.360 2.691 0.611, copy_log_request 2.438, host_request 2.372 to 2.466
+    11_eco_1_func eco: 23 clock gates with registers after 2.480 ns take an earlier net
+    11_eco_1_func eco: setup -0.606 ns, hold -0.001 ns, floors 0.020 and 0.020 ns
+    11_eco_2_func eco: setup -0.042 ns, hold 0.049 ns, floors 0.020 and 0.020 ns
+    11_eco_3_func eco: setup -0.050 ns, hold 0.041 ns, floors 0.020 and 0.020 ns
+    11_eco_4_func eco: setup 0.103 ns, hold 0.050 ns, floors 0.020 and 0.020 ns
+    11_eco_4_shift eco: met on the extracted parasitics
+
+On the final database with its slow extraction, the clock-tree check
+passed::
+
+    sram_early         7   1.346   1.427    1.400
+    copy_log_request       1   2.384   2.384    2.350
+    host_request       7   2.313   2.415    2.350
+    clk_core    6013   1.346   2.260   2.475   0.498
+    clk_cfg      687   2.047   2.299   2.401   0.354
+    clk_pe      2157   1.878   2.071   2.251   0.373
+    PASS: clock tree: every sink at most 2.7 ns, skew at most 0.6 ns, groups within 0.15 ns
+
+The LEF of run 175 equals release 1.2's above the obstructions, so its
+outline and pins are 1.2's.
+
+Sign-off
+--------
+
+Run 176 is a working sign-off of run 175 (``signoff run signoff/frgw.toml``,
+not ``--record``) with every own check beside it. Every own check passed and
+every bad-input twin failed (TMR, TMR upset, four-state reset, scan shift
+through all eight chains, clock tree, hold area 1.35%). The sign-off run
+ended ``SIGNOFF FAIL frgw: 27 passed; failed: clocks, rebuilt, goals,
+record``::
+
+    fail slew/func/typ_1p20V_25C: 211.69 ps (at most 150), u_fab_in.route_kind[0]$_DFF_PN0_/CLK; 2 of 8850 pins over
+    fail power_mw: 15.52 (at most 15.5)
+
+``rebuilt`` failed because the views in ``views/`` were still release 1.1's,
+and ``record`` because ``runs/signoff.csv`` held release 1.1's figures. The
+views of run 175 are now committed. Run 178, ``make signoff`` of commit
+``5220557`` (``--record``) on a build folder seeded with run 175's stages
+and run 177's grade, reused every stage and recorded the figures in
+``signoff.csv``::
+
+    SIGNOFF OPEN frgw (not signed off): 28 passed; open: clocks, goals; not applicable: frozen, levels, faults, record
+    SIGNOFF OPEN frgw125 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, clocks; not applicable: levels, faults, record
+
+Every own check of release 1.4 passed again in run 178, and the grade's
+clock-tree check failed on its listed skew.
+
+The clock pin: ``u_fab_in.route_kind[0]`` lies about 260 um from its leaf
+(``clkbuf_3_4_0_u_fab_in.route_clk``, sg13g2_buf_16 at 1569.6, 241.9 um),
+whose upper net ``clknet_0_u_fab_in.route_clk`` drives 8 loads, the fanout
+limit, so the ECO's rule for registers apart from their net finds no room
+for a driver of their own. The grade misses on the same register (150.9
+ps). A driver of its own on the leaf net itself (5 loads) would serve, and
+was not tried.
+
+The power: 15.52 mW against the 15.5 mW goal that release 1.4 keeps from
+release 1.1. The flops read 7.327 mW and the clock network 7.706 mW (1.1:
+7.816 mW). The 162 added flops take about 0.13 mW at the workload's rate,
+16 of them (the behind marks) on the ungated clock. No fix was tried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - release 1.2 (run 151)
+     - run 173 (1.2 RTL, before ECO)
+     - release 1.4 (runs 175, 176)
+   * - setup, slow
+     - +0.174 ns
+     - -1.011 ns
+     - +0.103 ns
+   * - hold, fast (func / shift)
+     - +0.035 / +0.035 ns
+     - -0.034 ns
+     - +0.050 / +0.033 ns
+   * - clk_core latest, skew outside groups
+     - 2.489, 0.580 ns
+     - 3.001, 1.083 ns
+     - 2.475, 0.498 ns
+   * - clk_pe skew
+     - 0.412 ns
+     - 0.745 ns
+     - 0.373 ns
+   * - flops, synthesized cells
+     - 8,688, 44,490
+     - n/r
+     - 8,850, 45,863
+   * - placed cells (fill aside)
+     - 49,475
+     - n/r
+     - 50,354
+   * - hold buffers
+     - 1.96%
+     - n/r
+     - 1.35%
+   * - power, workload
+     - 15.35 mW
+     - n/r
+     - 15.52 mW
+   * - clock-pin slew at typical
+     - 112 ps
+     - n/r
+     - 211.69 ps, 2 pins
+   * - receive-to-transmit, copy
+     - 68, 66 cycles
+     - n/r
+     - 68, 66 cycles
+
+Models and bench
+----------------
+
+``make model``'s models were extended with the codec's result and the
+behind mark (specification, section Model checking): 5,542,436 and
+1,470,150 states, no error, 166 s and 171 s, every cover hit. The reference
+model's self-test passes 105 checks, and 10 of its 14 new checks fail on a
+copy that keeps release 1.2's rules. A bench, coverage and mutant run of the
+first bench (``signoff run --only lock,design,bench,coverage,mutants -j 4``,
+07:25 to 07:45) passed every run, 96.7% of lines, 95.0% of branches and the
+mutant bars (27 of 30, 19 of 20), with the two survivors above.
+
+The 125 MHz grade (run 177)
+---------------------------
+
+The grade carries release 1.2's RTL. Rebuilt on this machine from synthesis
+with the flow of release 1.4 (whose new defaults are the grade's own
+settings), it met in ECO round 3 at setup +0.171 ns, and its LEF and three
+Liberty views are byte for byte those of run 169.
+
+Not checked
+-----------
+
+* No directed test covers a claim decided in the exact cycle of a fetch
+  cycle move, a result across a core reset, or an unsent entry retired while
+  its stream runs (review findings 32, 33 and 36). The pipeline model covers
+  the first.
+* The bench's runs took 52 to 64 s together against the 40 s that the
+  sign-off command asks; ``retire`` adds about 7 s.
+* ``VERSION`` still reads 0x0002, as release 1.2's bench requires.
