@@ -501,3 +501,45 @@ layout run.
        a header only when the result FIFO has room.
      - ``retire`` (every sent PDU's result names its entry), ``crossings``
        in the sign-off run
+
+Release 1.4 layout
+------------------
+
+The sign-off of release 1.4's first layout (run 175) was read for the
+cause of each item it left open (findings 39 and 40). Both fixes went into
+the RTL patch and the tree stage before the next layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 36 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 39
+     - The repair's registers on ungated clocks raise the workload power
+       over the 15.5 mW goal: the sixteen behind marks (about 4 uW each)
+       and the codecs' result words (about 3 uW a bit), whose loads are
+       rare.
+     - medium
+     - The marks share one clock gate that opens when an entry is claimed
+       or first falls behind, and each codec's result word takes a gate
+       that opens when a result is loaded. The gated registers load the
+       same values in the same cycles.
+     - The bench's ten runs and ``retire`` on the gated RTL; power in the
+       sign-off run of the next layout.
+   * - 40
+     - The tree builder groups a leaf net's registers by distance alone,
+       and placement estimates do not see the macros. Two registers 180 um
+       from their leaf buffer across ``u_route_way0`` were routed round the
+       macro's east end, 1,100 um, and read 212 and 162 ps of slew at
+       typical.
+     - medium
+     - The tree stage splits a leaf net's registers into sets that reach
+       each other without going round a macro by more than 100 um. The
+       largest keeps the driver, and each other set gets a buffer of its
+       own beside it, fed from the leaf net.
+     - Clock-pin slew in the sign-off run of the next layout; the tree
+       stage's report ``clock_macro_sides.txt``.

@@ -424,7 +424,10 @@ set to the fetch cycle or the next one, so an entry whose target is neither
 is marked behind, and a PDU committed cycles after its target cycle is
 retired missed however late it comes. When the POC leaves normal active, or
 clk_pe is reset, both schedulers are reset and every entry is retired and
-logged as flushed.
+logged as flushed. A mark changes only when its entry is claimed or first
+falls behind, so the sixteen marks share one clock gate that opens on
+either, and the codec's result word, loaded once a frame, has a gate of its
+own.
 
 Fabric
 ------
@@ -1245,9 +1248,14 @@ timed. clk_pe starts at the west pin and has the same 2.7 ns cap.
 The kit's fanout limit of 8 binds clock nets too, and sign-off holds every
 register clock pin to 150 ps of slew at typical. The tree stage therefore
 clones the driver of any clock net with more than eight loads, or whose
-registers see more than 0.15 ns of slew at slow on placement estimates. The
+registers see more than 0.10 ns of slew at slow on placement estimates. The
 root buffer of each gated subtree stands beside its clock gate, because the
 sg13g2_slgcp_1 is too weak to drive the wire to the subtree's centre.
+Placement estimates do not see the macros, and the tree builder can leave
+registers on both sides of an SRAM on one leaf net, whose wire then goes
+round the macro's end. Registers that could be reached only by a detour of
+more than 100 um round a macro therefore get a buffer of their own beside
+them, one level deeper, fed from their leaf net.
 
 In shift mode scan_clk feeds all three trees through their muxes, which
 stand beside their own clock pins. Paths that cross domains in the

@@ -155,6 +155,132 @@ puts "cts: $moved_roots subtree roots moved beside their gates"
 detailed_placement
 estimate_parasitics -placement
 
+# MACROS BETWEEN
+# The tree builder groups registers by distance alone, and a leaf net may
+# hold registers on both sides of an SRAM, which its wire can only go
+# round. In run 175 two such registers, 180 um from their leaf buffer across
+# u_route_way0, were routed 1,100 um round the macro's east end, and read
+# 212 and 162 ps of slew at typical. A leaf net's registers are split into
+# sets that reach each other without going round a macro by more than
+# macro_detour_bound; the largest set keeps the driver, and each other set,
+# in groups by place, gets a buffer of its own beside its registers, one
+# level deeper, whose input then takes the long wire.
+set macro_detour_bound 100.0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  }
+}
+
+# The longest way round a macro that a wire between two points must add to
+# their Manhattan distance: two points across a macro, both within its
+# span, go round its nearer end.
+proc macro_detour {x1 y1 x2 y2} {
+  global macro_boxes
+  set worst 0.0
+  foreach box $macro_boxes {
+    lassign $box left bottom right top
+    set extra 0.0
+    if {$x1 > $left && $x1 < $right && $x2 > $left && $x2 < $right \
+        && (($y1 <= $bottom && $y2 >= $top) || ($y2 <= $bottom && $y1 >= $top))} {
+      set extra [expr {2.0 * min(min($x1, $x2) - $left, $right - max($x1, $x2))}]
+    } elseif {$y1 > $bottom && $y1 < $top && $y2 > $bottom && $y2 < $top \
+        && (($x1 <= $left && $x2 >= $right) || ($x2 <= $left && $x1 >= $right))} {
+      set extra [expr {2.0 * min(min($y1, $y2) - $bottom, $top - max($y1, $y2))}]
+    }
+    set worst [expr {max($worst, $extra)}]
+  }
+  return $worst
+}
+
+set macro_report [open [file join $report_dir clock_macro_sides.txt] w]
+set macro_buffers 0
+foreach net [clock_tree_nets] {
+  set loads [clock_net_inputs $net]
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set leaf 1
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]] || [$master getName] eq "sg13g2_slgcp_1"} {
+      set leaf 0
+      break
+    }
+  }
+  if {!$leaf} {
+    continue
+  }
+  # Sets of loads that reach each other directly, by union of pairs.
+  set count [llength $loads]
+  set points {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend points [iterm_location [lindex $loads $i]]
+    set parent($i) $i
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $points $i] xi yi
+      lassign [lindex $points $j] xj yj
+      if {[macro_detour $xi $yi $xj $yj] <= $macro_detour_bound} {
+        set a $i
+        while {$parent($a) != $a} { set a $parent($a) }
+        set b $j
+        while {$parent($b) != $b} { set b $parent($b) }
+        set parent($b) $a
+      }
+    }
+  }
+  set sets [dict create]
+  for {set i 0} {$i < $count} {incr i} {
+    set a $i
+    while {$parent($a) != $a} { set a $parent($a) }
+    dict lappend sets $a [lindex $loads $i]
+  }
+  array unset parent
+  if {[dict size $sets] < 2} {
+    continue
+  }
+  # The largest set stays; of equal sets, the one nearest the driver.
+  lassign [iterm_location [$net getFirstOutput]] dx dy
+  set ranked {}
+  dict for {root members} $sets {
+    set nearest 1e9
+    foreach iterm $members {
+      lassign [iterm_location $iterm] x y
+      set nearest [expr {min($nearest, abs($x - $dx) + abs($y - $dy))}]
+    }
+    lappend ranked [list [expr {-[llength $members]}] $nearest $members]
+  }
+  set ranked [lsort -real -index 1 $ranked]
+  set ranked [lsort -integer -index 0 $ranked]
+  foreach entry [lrange $ranked 1 end] {
+    foreach group [clock_load_groups [lindex $entry 2] $clock_group_span] {
+      set pins {}
+      foreach iterm $group {
+        lappend pins [sta::find_pin [iterm_name $iterm]]
+      }
+      lassign [load_centroid $group] x y
+      insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $clock_split_cell \
+        -location [list $x $y] -buffer_name clock_side -net_name clock_side_net
+      incr macro_buffers
+      puts $macro_report [format "%-50s %2d loads  %2d moved to a buffer at %.1f %.1f" [$net getName] $count [llength $group] $x $y]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match clock_side* [$inst getName]]} {
+    [[$inst findITerm X] getNet] setSigType CLOCK
+  }
+}
+close $macro_report
+puts "cts: $macro_buffers buffers for registers across a macro from the rest of their leaf net"
+detailed_placement
+estimate_parasitics -placement
+
 # LEAF BUFFERS
 # A leaf buffer that drives only registers moves to the middle of them, and
 # the long wire moves to its input, where the buffer restores the edge. The
