@@ -242,9 +242,20 @@ proc tree_root_driver {net} {
 # nets can take back.
 set late_branch_reach 150.0
 set late_branch_min_gain 0.05
+# Gates move in the first rounds only, so that the last moves are extracted
+# and timed in a round that moves none. A move changes the loads of two
+# tree nets and can make another gate late: in release 1.4's second layout
+# (run 179) each of rounds 3 to 5 moved a gate that an earlier move had
+# made late by up to 0.09 ns (u_deadline.g_entry[1] twice), and the stage
+# ended without a round that met.
+set late_branch_rounds 3
 set late_gates {}
 set late_nets {}
-if {$mode eq "func" && $late_branch_target ne ""} {
+set eco_round $::env(ECO_ROUND)
+if {$mode eq "func" && $late_branch_target ne "" && $eco_round > $late_branch_rounds} {
+  puts "eco: clock gates stay in round $eco_round, since gates move in rounds 1 to $late_branch_rounds"
+}
+if {$mode eq "func" && $late_branch_target ne "" && $eco_round <= $late_branch_rounds} {
   set scheduled_names {}
   foreach entry $schedule {
     foreach pattern [lindex $entry 1] {

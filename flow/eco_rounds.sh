@@ -32,7 +32,7 @@ for round in $(seq 1 "$rounds"); do
   func=11_eco_${round}_func
   output=11_eco_$round
   stage ${output}_extract ECO_STEP=extract ECO_INPUT=$input ECO_OUTPUT=$input
-  stage ${func} ECO_STEP=repair ECO_MODE=func ECO_TRIM=$trim ECO_INPUT=$input ECO_OUTPUT=$func
+  stage ${func} ECO_STEP=repair ECO_MODE=func ECO_TRIM=$trim ECO_ROUND=$round ECO_INPUT=$input ECO_OUTPUT=$func
   if [ -e $build/$func.met ]; then
     for corner in slow fast; do
       cp $build/${input}_$corner.spef $build/${func}_$corner.spef
@@ -40,7 +40,7 @@ for round in $(seq 1 "$rounds"); do
   else
     stage ${func}_extract ECO_STEP=extract ECO_INPUT=$func ECO_OUTPUT=$func
   fi
-  stage ${output}_shift ECO_STEP=repair ECO_MODE=shift ECO_TRIM=0 ECO_INPUT=$func ECO_OUTPUT=$output
+  stage ${output}_shift ECO_STEP=repair ECO_MODE=shift ECO_TRIM=0 ECO_ROUND=$round ECO_INPUT=$func ECO_OUTPUT=$output
   if [ -e $build/$func.met ] && [ -e $build/$output.met ]; then
     cp $build/$output.odb $build/11_eco.odb
     echo "eco: met in round $round"
