@@ -286,14 +286,21 @@ estimate_parasitics -placement
 # the long wire moves to its input, where the buffer restores the edge. The
 # tree builder left some 390 to 650 um from their registers in the crowded
 # area south of the middle, and routing took those leaf nets to 0.29 pF and
-# 280 ps at typical.
+# 280 ps at typical. The buffers that the rule above gave to registers
+# across a macro do not count as loads here: the driver moves to the
+# registers that it kept, which in run 179 lay across the macro from it.
 set moved_leaves 0
 foreach net [clock_tree_nets] {
   set driver [[$net getFirstOutput] getInst]
   if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
     continue
   }
-  set loads [clock_net_inputs $net]
+  set loads {}
+  foreach iterm [clock_net_inputs $net] {
+    if {![string match clock_side* [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
   if {![llength $loads]} {
     continue
   }
