@@ -147,13 +147,13 @@ The clock pin: ``u_fab_in.route_kind[0]`` lies about 260 um from its leaf
 whose upper net ``clknet_0_u_fab_in.route_clk`` drives 8 loads, the fanout
 limit, so the ECO's rule for registers apart from their net finds no room
 for a driver of their own. The grade misses on the same register (150.9
-ps). A driver of its own on the leaf net itself (5 loads) would serve, and
-was not tried.
+ps). The cause and the fix are in section Second layout.
 
 The power: 15.52 mW against the 15.5 mW goal that release 1.4 keeps from
 release 1.1. The flops read 7.327 mW and the clock network 7.706 mW (1.1:
 7.816 mW). The 162 added flops take about 0.13 mW at the workload's rate,
-16 of them (the behind marks) on the ungated clock. No fix was tried.
+16 of them (the behind marks) on the ungated clock. The fix is in section
+Second layout.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +203,62 @@ release 1.1. The flops read 7.327 mW and the clock network 7.706 mW (1.1:
      - 68, 66 cycles
      - n/r
      - 68, 66 cycles
+
+Second layout
+-------------
+
+Both items that run 178 left open were read for their cause
+(review findings 39 and 40).
+
+The power. The per-instance report of run 176 puts each flop on an
+ungated clock at 3 to 5 uW at the workload's rate, and one that a gate
+holds at under 0.1 uW. Of the 393 registers and gates that release 1.4
+adds, the sixteen behind marks take 0.067 mW and the codecs' result words
+0.05 mW, and both load rarely: a mark changes only when its entry is
+claimed or first falls behind, and a result word once a frame. The marks
+now share one clock gate whose enable is the OR of those two events over
+the entries, and each codec's result word has a gate that opens when a
+result is loaded. The gated registers load the same values in the same
+cycles, since a mark that the gate holds could only have kept its value.
+The result FIFOs' pointers and synchronizers (about 0.17 mW together) stay
+on the free-running clocks, as in every FIFO of the design. On the gated
+RTL the sign-off command's lock, design, bench, coverage and mutant checks
+passed (``make bench``, 15:33 to 15:43): every run, the mutant bars with
+the survivors 10, 18, 30 and 93 of release 1.1's draw (*Testbench notes*),
+and the own TMR and reset checks with their bad-input twins.
+
+The clock pins. Both pins over 150 ps in run 175 sit across the macro
+``u_route_way0`` (1114.56 to 1899.04 um by 268.38 to 387.16 um) from the
+rest of their leaf net. ``u_fab_in.route_kind[0]`` at 1487.5, 415.8 um is
+north of it, its leaf buffer and four other registers south; the router
+took the leaf net east along the macro's south side, up at x = 1980 um and
+back west on Metal5, about 1,100 um, and the pin read 212 ps. The
+register ``u_deadline.g_entry[12].channel_q``, south of the macro under a
+leaf on its north side, read 162 ps. The tree stage's slew rule judges leaf
+nets on placement estimates, which do not see the macros, so neither net
+was split. The tree stage now splits a leaf net's registers into sets that
+reach each other without a detour of more than 100 um round a macro; the
+largest set keeps the driver and each other set gets an sg13g2_buf_8 of its
+own beside its registers, fed from the leaf net (18 buffers in runs 179
+and 180, ``clock_macro_sides.txt``).
+
+Run 179 built the gated RTL from synthesis with that rule (start
+utilization 53.88%, global route with no overflow, setup -0.040 ns on one
+endpoint, hold +0.047 ns). Its ECO did not converge: rounds 3, 4 and 5
+each moved one clock gate to an earlier net, ``u_deadline.g_entry[1]``'s
+twice, because each move changed the loads of two tree nets and made
+another gate late by up to 0.09 ns over the 2.48 ns target, and the stage
+was stopped in its last round. Gates now move in rounds 1 to 3 only, so the
+last moves are timed in a round that moves none. Run 179's ECO, run again,
+met in round 4 at setup +0.193 ns and hold +0.051 ns. On its final
+database five registers of ``u_route.read_key`` read 173 to 174 ps at
+typical: the macro rule had given one register of their leaf net a buffer
+of its own, and the leaf-buffer rule that follows, which moves a leaf
+driver to the middle of its registers, then saw a buffer among the loads
+and left the driver at 1269.1, 412.0 um, north of the macro, while its
+five registers lay south of it. The leaf-buffer rule now leaves the macro
+rule's buffers out of a net's loads, and run 180 built the layout again
+from the tree stage.
 
 Models and bench
 ----------------
