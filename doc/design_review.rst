@@ -507,7 +507,8 @@ Release 1.4 layout
 
 The sign-off of release 1.4's first layout (run 175) was read for the
 cause of each item it left open (findings 39 and 40). Both fixes went into
-the RTL patch and the tree stage before the next layout run.
+the RTL patch and the tree stage before the next layout run. Finding 41
+came from the clock-tree check of the record run of the third layout.
 
 .. list-table::
    :header-rows: 1
@@ -528,8 +529,10 @@ the RTL patch and the tree stage before the next layout run.
        or first falls behind, and each codec's result word takes a gate
        that opens when a result is loaded. The gated registers load the
        same values in the same cycles.
-     - The bench's ten runs and ``retire`` on the gated RTL; power in the
-       sign-off run of the next layout.
+     - The bench's ten runs and ``retire`` on the gated RTL. In record run
+       182 the flops read 0.119 mW less, and the power, 15.627 mW, still
+       misses the goal, since the ECO's skew trim added 0.31 mW there
+       (run record *Release 1.4*, section Second layout).
    * - 40
      - The tree builder groups a leaf net's registers by distance alone,
        and placement estimates do not see the macros. Two registers 180 um
@@ -541,5 +544,17 @@ the RTL patch and the tree stage before the next layout run.
        each other without going round a macro by more than 100 um. The
        largest keeps the driver, and each other set gets a buffer of its
        own beside it, fed from the leaf net.
-     - Clock-pin slew in the sign-off run of the next layout; the tree
-       stage's report ``clock_macro_sides.txt``.
+     - Record run 182: clock-pin slew passed, 106.2 ps at worst at
+       typical; the tree stage's report ``clock_macro_sides.txt``.
+   * - 41
+     - The rule of finding 40 gives the largest set of a leaf net the
+       driver, and the leaf-buffer rule then moves the driver to that set.
+       When the input net lies on the side of the smaller set, the clock
+       goes round the macro twice, down to the driver and back up to the
+       smaller set's buffer: ``u_axi.hb_wdata[45]`` reached 2.821 ns, over
+       the 2.7 ns cap (run 181).
+     - high
+     - Open. The set on the side of the driver's input net keeps the
+       driver, and a set across the macro takes a copy of the driver fed
+       from the input net, at the same depth, where that net has room.
+     - Not run. The clock-tree check of run 182 fails on that sink.

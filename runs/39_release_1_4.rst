@@ -240,7 +240,7 @@ was split. The tree stage now splits a leaf net's registers into sets that
 reach each other without a detour of more than 100 um round a macro; the
 largest set keeps the driver and each other set gets an sg13g2_buf_8 of its
 own beside its registers, fed from the leaf net (18 buffers in runs 179
-and 180, ``clock_macro_sides.txt``).
+and 181, ``clock_macro_sides.txt``).
 
 Run 179 built the gated RTL from synthesis with that rule (start
 utilization 53.88%, global route with no overflow, setup -0.040 ns on one
@@ -257,8 +257,98 @@ of its own, and the leaf-buffer rule that follows, which moves a leaf
 driver to the middle of its registers, then saw a buffer among the loads
 and left the driver at 1269.1, 412.0 um, north of the macro, while its
 five registers lay south of it. The leaf-buffer rule now leaves the macro
-rule's buffers out of a net's loads, and run 180 built the layout again
+rule's buffers out of a net's loads, and run 181 built the layout again
 from the tree stage.
+
+Run 180 rebuilt the 125 MHz grade from its tree stage with the first form
+of the rule and the ECO of rounds 1 to 3, to keep its views in step with
+the flow. Its global route had no overflow, and its ECO met in round 4 at
+setup +0.080 ns and hold +0.037 ns. The leaf-buffer fix above changes its
+tree stage again, so run 180 was not judged further and its views were not
+committed. The grade is not rebuilt with the flow of this section: its
+committed views and figures stay those of run 169 (run 177 rebuilt them
+byte for byte).
+
+Run 181, from the tree stage (18 macro-side buffers, 429 leaf buffers
+moved), routed globally with no overflow at setup +0.330 ns and hold
++0.045 ns, and its ECO met in round 4::
+
+    11_eco_1_func eco: 42 clock gates with registers after 2.480 ns take an earlier net
+    11_eco_1_func eco: setup -0.506 ns, hold -0.062 ns, floors 0.020 and 0.020 ns
+    11_eco_2_func eco: setup 0.083 ns, hold 0.038 ns, floors 0.020 and 0.020 ns
+    11_eco_3_func eco: setup 0.135 ns, hold 0.031 ns, floors 0.020 and 0.020 ns
+    11_eco_4_func eco: clock gates stay in round 4, since gates move in rounds 1 to 3
+    11_eco_4_func eco: setup 0.128 ns, hold 0.051 ns, floors 0.020 and 0.020 ns
+    11_eco_4_shift eco: met on the extracted parasitics
+
+On its final database no register clock pin reads over 110 ps at typical
+(a query of every clock pin on the typical extraction). The clock-tree
+check of the record run below failed on one sink::
+
+    sram_early         7   1.322   1.487    1.400
+    copy_log_request       1   2.296   2.296    2.350
+    host_request       7   2.290   2.374    2.350
+    clk_core    6013   1.322   2.240   2.563   0.599
+    clk_cfg      687   2.239   2.381   2.821   0.582
+    clk_pe      2157   1.634   1.917   2.098   0.463
+      1 sinks over 2.7 ns
+      clk_cfg u_axi.hb_wdata[45]$_DFF_PN0_/CLK at 2.821 ns, over 2.7 ns
+    FAIL: clock tree: 2 misses
+
+The cause is the new rule itself (review finding 41). The leaf net
+``clknet_4_9_0_u_axi.hb_clk`` held four registers south of
+``u_route_way0`` and one north of it, on the side of the driver's input
+net, whose driver ``clock_clone_18`` stands at 1523, 533 um. The rule
+gave the largest set, the four in the south, the driver, which the
+leaf-buffer rule then moved south across the macro, and gave the northern
+register a buffer fed from the leaf net. The clock thus goes round the
+macro twice: from ``clock_clone_18`` down to the driver at 1718, 227 um
+(0.439 ns of slew at its input, 2.439 ns), and back to ``clock_side19085``
+at 1668.6, 636.9 um (2.798 ns). The set to keep
+is the one on the side of the driver's input net, and a set across the
+macro is better fed from that input net by a copy of the driver, at the
+same depth, where the net has room. That change was not run.
+
+Run 182 is the record of run 181: ``make synth`` and ``make signoff-frgw``
+of commit ``d4d7e94`` (``--record``) on a build folder seeded with run
+181's stages, which it reused. The 125 MHz grade was left out, since the
+tree stage's change would have rebuilt it. The pending rows for the
+clock-pin slew and the power goal had been taken out before the run, on
+the estimate of the gating's saving::
+
+    PASS  clocks       16 of 16 items passed
+            slew/func/typ_1p20V_25C: 106.2 ps (at most 150), u_route.w0_addr[1]$_DFF_PN0_/CLK; 0 of 8850 pins over
+    FAIL  goals        3 of 4 items passed
+            fail power_mw: 15.627 (at most 15.5)
+    SIGNOFF FAIL frgw (not signed off): 29 passed; failed: goals; not applicable: frozen, levels, faults, record
+
+Every other check passed: setup +0.128 ns, hold +0.051 ns, DRC, LVS, IR
+(0.104% on VSS), equivalence, gate-level simulation, bench, coverage
+(96.66% of lines, 95.04% of branches) and mutants (27 of 30, 19 of 20).
+Of the own checks, TMR, TMR upset, four-state reset, scan shift through
+all eight chains and the hold area (2.12%) passed, and each bad-input twin
+failed; the clock-tree check failed as above.
+
+The power by part against run 176 (mW)::
+
+    part                            run 176   run 182
+    tree buffers above the leaves     2.800     2.907
+    leaf buffers                      3.171     3.001
+    balancing delays                  1.099     1.126
+    skew trim buffers                 0.065     0.376   (28 and 125 buffers)
+    muxes, trunk, clones, splits      0.571     0.517
+    flops                             7.327     7.208
+    clock gates                       0.359     0.363
+    all other cells                   0.127     0.129
+    total                            15.520    15.627
+
+The gating took 0.119 mW off the flops, as estimated, and the ECO's skew
+trim put 0.31 mW more in. Its first round raises registers under a floor
+of 2.05 ns, and run 181's earliest clk_core registers arrived at 1.926 ns
+(``u_fab_out.job_clk``, 57 sinks) against 2.079 ns in run 175. Why the
+tree came out earlier there was not read. The power row is back in
+``signoff/pending`` with these figures, and a row for the clock-tree check
+beside it.
 
 Models and bench
 ----------------
@@ -282,6 +372,12 @@ Liberty views are byte for byte those of run 169.
 
 Not checked
 -----------
+
+* The fix of review finding 41 (a set across a macro fed from the leaf
+  driver's input net) was not run, and the power goal has no fix yet.
+* The 125 MHz grade was not rebuilt with the tree stage and ECO of the
+  second layout; its committed views are run 169's.
+* No release run was made for release 1.4.
 
 * No directed test covers a claim decided in the exact cycle of a fetch
   cycle move, a result across a core reset, or an unsent entry retired while

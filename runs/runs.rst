@@ -191,6 +191,10 @@ holds.
    176, 10:13, "working sign-off of run 175 (not --record) with every own check: SIGNOFF FAIL frgw (27 passed; clocks 211.69 ps at u_fab_in.route_kind[0], power 15.52 mW against 15.5, views and record not yet updated); every own check passed", 16, "50,354", +0.103, 0, +0.033, 0, 0, "1,010,013", 53.86, `39 <39_release_1_4.rst>`_
    177, 10:38, "125 MHz grade rebuilt from synthesis with release 1.4's flow: met in ECO round 3 at +0.171 ns, LEF and Liberty views equal to run 169's", 16, n/r, +0.171, 0, +0.050, 0, n/r, n/r, 53.10, `39 <39_release_1_4.rst>`_
    178, 12:40, "make signoff of 5220557 (--record) on a build folder seeded with runs 175 and 177: SIGNOFF OPEN frgw (28 passed; open: clocks 211.69 ps, goals power 15.52 mW), SIGNOFF OPEN frgw125 (26 passed; open as in run 170); every own check of release 1.4 passed, the grade's clock-tree check failed as listed", 16, "50,354", +0.103, 0, +0.033, 0, 0, "1,010,013", 53.86, `39 <39_release_1_4.rst>`_
+   179, 17:43, "release 1.4 with the behind marks and result words gated and the tree stage's rule for registers across a macro, from synthesis: global route with no overflow at setup -0.040 ns; the ECO moved a gate in each of rounds 3 to 5 and never met; with gate moves in rounds 1 to 3 it met in round 4; five u_route.read_key clock pins at 173 to 174 ps at typical", 16, "51,243", +0.193, 0, +0.051, 0, n/r, "1,025,359", 53.88, `39 <39_release_1_4.rst>`_
+   180, 17:49, "125 MHz grade from its tree stage with the first form of the macro rule: met in ECO round 4; not judged further, since the tree stage changed again", 16, n/r, +0.080, 0, +0.037, 0, n/r, n/r, n/r, `39 <39_release_1_4.rst>`_
+   181, 19:08, "release 1.4 from the tree stage with leaf drivers moved to the registers they keep: met in ECO round 4; no register clock pin over 110 ps at typical", 16, "51,193", +0.128, 0, +0.051, 0, 0, "1,023,926", 53.88, `39 <39_release_1_4.rst>`_
+   182, 19:53, "make synth and make signoff-frgw of d4d7e94 (--record) on a build folder seeded with run 181: SIGNOFF FAIL frgw (29 passed; failed: goals, power 15.627 mW, whose pending row had been taken out); clock-tree check failed on u_axi.hb_wdata[45] at 2.821 ns, every other own check passed", 16, "51,193", +0.128, 0, +0.051, 0, 0, "1,023,926", 53.88, `39 <39_release_1_4.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are

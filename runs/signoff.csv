@@ -1,19 +1,19 @@
 name,figure,value
 frgw,bench_copy_cycles,66
 frgw,bench_rx_to_tx_cycles,68
-frgw,cell_area_um2,1.01001e+06
+frgw,cell_area_um2,1.02393e+06
 frgw,core_area_um2,2.58324e+06
 frgw,die_area_um2,2.6548e+06
-frgw,excepted_endpoints,3400
+frgw,excepted_endpoints,3398
 frgw,exceptions,15
-frgw,hold_slack_ns,0.032812
+frgw,hold_slack_ns,0.051104
 frgw,max_delays_ns,8.333
 frgw,period_ns,8.333
-frgw,power_mw,15.5198
-frgw,setup_slack_ns,0.103204
-frgw,synth_cells,45863
-frgw,timed_endpoints,44445
-frgw,wire_length_um,3.67625e+06
+frgw,power_mw,15.627
+frgw,setup_slack_ns,0.128328
+frgw,synth_cells,45972
+frgw,timed_endpoints,44450
+frgw,wire_length_um,3.73628e+06
 frgw-eco1,bench_copy_cycles,66
 frgw-eco1,bench_rx_to_tx_cycles,68
 frgw-eco1,cell_area_um2,995657
