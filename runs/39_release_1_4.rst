@@ -377,7 +377,8 @@ Not checked
   driver's input net) was not run, and the power goal has no fix yet.
 * The 125 MHz grade was not rebuilt with the tree stage and ECO of the
   second layout; its committed views are run 169's.
-* No release run was made for release 1.4.
+* No release run was made for release 1.4. A local CI run of commit
+  ``4cd4b54`` with an empty HOME passed in about 500 s (run 183).
 
 * No directed test covers a claim decided in the exact cycle of a fetch
   cycle move, a result across a core reset, or an unsent entry retired while

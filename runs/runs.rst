@@ -195,6 +195,7 @@ holds.
    180, 17:49, "125 MHz grade from its tree stage with the first form of the macro rule: met in ECO round 4; not judged further, since the tree stage changed again", 16, n/r, +0.080, 0, +0.037, 0, n/r, n/r, n/r, `39 <39_release_1_4.rst>`_
    181, 19:08, "release 1.4 from the tree stage with leaf drivers moved to the registers they keep: met in ECO round 4; no register clock pin over 110 ps at typical", 16, "51,193", +0.128, 0, +0.051, 0, 0, "1,023,926", 53.88, `39 <39_release_1_4.rst>`_
    182, 19:53, "make synth and make signoff-frgw of d4d7e94 (--record) on a build folder seeded with run 181: SIGNOFF FAIL frgw (29 passed; failed: goals, power 15.627 mW, whose pending row had been taken out); clock-tree check failed on u_axi.hb_wdata[45] at 2.821 ns, every other own check passed", 16, "51,193", +0.128, 0, +0.051, 0, 0, "1,023,926", 53.88, `39 <39_release_1_4.rst>`_
+   183, 20:11, "local CI of 4cd4b54 (.ci/run with an empty HOME) from a fresh clone: passed in about 500 s", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `39 <39_release_1_4.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are
