@@ -38,6 +38,14 @@ set trim_window 0.5
 # ns), and release 1.4's first routed trial read 0.745 ns before the ECO
 # (run 173).
 set trim_windows {clk_pe 0.4}           ;# per clock, over trim_window
+# A trim stage goes in above a net whose registers all lie under the floor
+# plus trim_reach, so that a gated subtree whose leaves straddle the floor
+# takes one stage at its gate rather than one at each leaf. With the floor
+# itself as the bound, run 181's tree stage put 49 stages, most of them
+# sg13g2_buf_8, on single leaf nets under nine deadline entries' gates, of
+# 101 trim stages in all, and the 125 trim buffers of its final database
+# drew 0.376 mW. The reach stays under one stage's delay (0.11 to 0.16 ns).
+set trim_reach 0.1
 set latency_cap 2.3                     ;# 2.7 ns at every sink, less the drift seen from tree to routed
 
 # Mean register latency at the slow corner after the tree. clk_cfg is

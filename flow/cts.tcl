@@ -162,9 +162,18 @@ estimate_parasitics -placement
 # u_route_way0, were routed 1,100 um round the macro's east end, and read
 # 212 and 162 ps of slew at typical. A leaf net's registers are split into
 # sets that reach each other without going round a macro by more than
-# macro_detour_bound; the largest set keeps the driver, and each other set,
-# in groups by place, gets a buffer of its own beside its registers, one
-# level deeper, whose input then takes the long wire.
+# macro_detour_bound. The driver keeps the set on the side from which its
+# clock comes: for a leaf buffer, the driver of its input net, since the
+# buffer moves to its registers below; for a clock gate, the gate itself.
+# Of the sets on that side, the largest stays. Given the largest set
+# wherever it lay, the driver of u_axi.hb_wdata[45] moved across
+# u_route_way0 to it, and the set left on the near side took its clock
+# back round the macro from there, 2.821 ns in run 181. Each other set, in
+# groups by place, gets a copy of a leaf buffer on the buffer's input net,
+# at the same depth, while that net stays within the fanout limit and is
+# driven by a buffer; otherwise, and behind a clock gate, a buffer on the
+# leaf net beside its registers, one level deeper. Either way the long wire
+# goes round the macro once, into a buffer input.
 set macro_detour_bound 100.0
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -198,6 +207,7 @@ proc macro_detour {x1 y1 x2 y2} {
 
 set macro_report [open [file join $report_dir clock_macro_sides.txt] w]
 set macro_buffers 0
+set macro_copies 0
 foreach net [clock_tree_nets] {
   set loads [clock_net_inputs $net]
   if {[llength $loads] < 2} {
@@ -244,30 +254,67 @@ foreach net [clock_tree_nets] {
   if {[dict size $sets] < 2} {
     continue
   }
-  # The largest set stays; of equal sets, the one nearest the driver.
-  lassign [iterm_location [$net getFirstOutput]] dx dy
+  # The side of the clock's source: the input net's driver for a buffer
+  # driven by a buffer or a gate, the driver's own output otherwise.
+  set driver [[$net getFirstOutput] getInst]
+  set input_net ""
+  set source_iterm [$net getFirstOutput]
+  if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    set input_net [[$driver findITerm A] getNet]
+    if {$input_net ne "NULL" && [$input_net getFirstOutput] ne "NULL"} {
+      set source_iterm [$input_net getFirstOutput]
+    }
+  }
+  lassign [iterm_location $source_iterm] sx sy
+  # Sets that the source reaches directly come first, then the larger, then
+  # the nearer to the source.
   set ranked {}
   dict for {root members} $sets {
     set nearest 1e9
+    set detour 1e9
     foreach iterm $members {
       lassign [iterm_location $iterm] x y
-      set nearest [expr {min($nearest, abs($x - $dx) + abs($y - $dy))}]
+      set nearest [expr {min($nearest, abs($x - $sx) + abs($y - $sy))}]
+      set detour [expr {min($detour, [macro_detour $sx $sy $x $y])}]
     }
-    lappend ranked [list [expr {-[llength $members]}] $nearest $members]
+    lappend ranked [list [expr {$detour > $macro_detour_bound ? 1 : 0}] [expr {-[llength $members]}] $nearest $members]
   }
-  set ranked [lsort -real -index 1 $ranked]
+  set ranked [lsort -real -index 2 $ranked]
+  set ranked [lsort -integer -index 1 $ranked]
   set ranked [lsort -integer -index 0 $ranked]
+  # A copy needs a buffer driving the input net, not a gate, whose weak
+  # output would then take the long wire.
+  set can_copy [expr {$input_net ne "" && $input_net ne "NULL" && $source_iterm ne [$net getFirstOutput] \
+    && [string match sg13g2_buf_* [[[$source_iterm getInst] getMaster] getName]]}]
   foreach entry [lrange $ranked 1 end] {
-    foreach group [clock_load_groups [lindex $entry 2] $clock_group_span] {
-      set pins {}
-      foreach iterm $group {
-        lappend pins [sta::find_pin [iterm_name $iterm]]
-      }
+    foreach group [clock_load_groups [lindex $entry 3] $clock_group_span] {
       lassign [load_centroid $group] x y
-      insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $clock_split_cell \
-        -location [list $x $y] -buffer_name clock_side -net_name clock_side_net
-      incr macro_buffers
-      puts $macro_report [format "%-50s %2d loads  %2d moved to a buffer at %.1f %.1f" [$net getName] $count [llength $group] $x $y]
+      if {$can_copy && [llength [clock_net_inputs $input_net]] < $max_tree_fanout} {
+        incr macro_copies
+        set copy [odb::dbInst_create $block [$driver getMaster] clock_side_copy_$macro_copies]
+        set copy_net [odb::dbNet_create $block clock_side_copy_net_$macro_copies]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input_net
+        [$copy findITerm X] connect $copy_net
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $copy setPlacementStatus PLACED
+        estimate_parasitics -placement
+        set how "a copy of the driver"
+      } else {
+        set pins {}
+        foreach iterm $group {
+          lappend pins [sta::find_pin [iterm_name $iterm]]
+        }
+        insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $clock_split_cell \
+          -location [list $x $y] -buffer_name clock_side -net_name clock_side_net
+        incr macro_buffers
+        set how "a buffer"
+      }
+      puts $macro_report [format "%-50s %2d loads  %2d moved to %s at %.1f %.1f" [$net getName] $count [llength $group] $how $x $y]
     }
   }
 }
@@ -277,7 +324,7 @@ foreach inst [$block getInsts] {
   }
 }
 close $macro_report
-puts "cts: $macro_buffers buffers for registers across a macro from the rest of their leaf net"
+puts "cts: $macro_copies copies and $macro_buffers buffers for registers across a macro from the rest of their leaf net"
 detailed_placement
 estimate_parasitics -placement
 

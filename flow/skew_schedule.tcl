@@ -298,7 +298,7 @@ foreach entry $schedule {
 # full-rate leaf nets (1.33 mW), 176 of them on clk_pe, whose leaf
 # branches were early together. A net qualifies when every register below
 # it belongs to the domain and is unscheduled, and the latest of them is
-# still under the floor. Its stages go on until its earliest register
+# under the floor plus trim_reach. Its stages go on until its earliest register
 # reaches the floor, as long as its latest one stays under the domain's
 # latest; registers still early after that are taken up in the next pass,
 # lower in the tree.
@@ -398,7 +398,7 @@ if {"trim" in $schedule_steps} {
             set values {}
             foreach iterm $sinks {
               set sink_name [get_full_name [sta::find_pin [iterm_name $iterm]]]
-              if {![dict exists $latencies $sink_name] || [dict get $latencies $sink_name] >= $floor} {
+              if {![dict exists $latencies $sink_name] || [dict get $latencies $sink_name] >= $floor + $::trim_reach} {
                 set ok 0
                 break
               }
