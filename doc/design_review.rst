@@ -507,8 +507,9 @@ Release 1.4 layout
 
 The sign-off of release 1.4's first layout (run 175) was read for the
 cause of each item it left open (findings 39 and 40). Both fixes went into
-the RTL patch and the tree stage before the next layout run. Finding 41
-came from the clock-tree check of the record run of the third layout.
+the RTL patch and the tree stage before the next layout run. Findings 41
+and 42 came from the record run of the third layout (run 182), and their
+fixes went into the tree stage and the skew trim before the fourth.
 
 .. list-table::
    :header-rows: 1
@@ -531,8 +532,8 @@ came from the clock-tree check of the record run of the third layout.
        same values in the same cycles.
      - The bench's ten runs and ``retire`` on the gated RTL. In record run
        182 the flops read 0.119 mW less, and the power, 15.627 mW, still
-       misses the goal, since the ECO's skew trim added 0.31 mW there
-       (run record *Release 1.4*, section Second layout).
+       missed the goal, since the skew trim added 0.31 mW there (finding
+       42; run record *Release 1.4*, section Second layout).
    * - 40
      - The tree builder groups a leaf net's registers by distance alone,
        and placement estimates do not see the macros. Two registers 180 um
@@ -554,7 +555,29 @@ came from the clock-tree check of the record run of the third layout.
        smaller set's buffer: ``u_axi.hb_wdata[45]`` reached 2.821 ns, over
        the 2.7 ns cap (run 181).
      - high
-     - Open. The set on the side of the driver's input net keeps the
-       driver, and a set across the macro takes a copy of the driver fed
-       from the input net, at the same depth, where that net has room.
-     - Not run. The clock-tree check of run 182 fails on that sink.
+     - The set on the side from which the clock comes keeps the driver:
+       for a leaf buffer, the side of its input net's driver; for a clock
+       gate, the gate's own. Each set across the macro takes a copy of the
+       leaf buffer on its input net, at the same depth, where that net is
+       driven by a buffer and stays within the fanout limit, and otherwise
+       a buffer on the leaf net beside its registers.
+     - Layout run 184: the northern register of
+       ``clknet_4_9_0_u_axi.hb_clk`` kept the driver and the four southern
+       ones took a buffer; the clock-tree check passes, clk_cfg's latest
+       sink at 2.594 ns (run record *Release 1.4*, section Third layout).
+   * - 42
+     - The skew trim puts a stage in above a net only when every register
+       below it lies under the trim floor. A gated subtree whose leaves
+       straddle the floor therefore took one stage on each early leaf net:
+       in run 181 the tree stage put 49 such stages, most of them
+       sg13g2_buf_8, under nine deadline entries' gates, of 101 tree-stage
+       and 24 ECO trim stages, which drew 0.376 mW in all (0.065 mW in run
+       176).
+     - medium
+     - A net qualifies for a stage when its registers all lie under the
+       floor plus a reach of 0.1 ns, less than one stage's delay, so that
+       the stage goes in at the gate or higher.
+     - Layout run 184: 55 trim stages against 125, but the power rose to
+       15.664 mW, since a stage above a leaf takes its driver's size and the
+       trim's internal power went from 0.210 to 0.280 mW. The power goal
+       stays open (run record *Release 1.4*, section Third layout).

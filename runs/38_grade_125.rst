@@ -543,10 +543,12 @@ What is open
 
 * clk_core's skew outside the groups: 0.640 ns in run 169, over 0.6 ns,
   after three attempts (runs 163, 166 and 169); every sink is under the
-  2.7 ns cap since run 166 (above).
-* One register clock pin over the slew limit at typical in run 169:
-  ``u_fab_in.route_kind[0]``, 150.9 ps against 150 ps (above). It appeared
-  with the gate moves of run 166 and was not attacked on its own.
+  2.7 ns cap since run 166 (above). The grade's current layout, run 185,
+  built with release 1.4's tree stage and ECO, reads 0.692 ns (run record
+  *Release 1.4*, section Third layout).
+* The register clock pin over the slew limit at typical in run 169
+  (``u_fab_in.route_kind[0]``, 150.9 ps against 150 ps) is closed by run
+  185, whose worst pin reads 89.2 ps (record run 188).
 * The bench's ``host`` test fails at 8.0 ns: every write of its train
   lands an odd number of clk_cfg cycles from the POC state change, so none
   lands in its cycle, and its 40 tries repeat six cases (above). The bench

@@ -342,13 +342,17 @@ The power by part against run 176 (mW)::
     all other cells                   0.127     0.129
     total                            15.520    15.627
 
-The gating took 0.119 mW off the flops, as estimated, and the ECO's skew
-trim put 0.31 mW more in. Its first round raises registers under a floor
-of 2.05 ns, and run 181's earliest clk_core registers arrived at 1.926 ns
-(``u_fab_out.job_clk``, 57 sinks) against 2.079 ns in run 175. Why the
-tree came out earlier there was not read. The power row is back in
-``signoff/pending`` with these figures, and a row for the clock-tree check
-beside it.
+The gating took 0.119 mW off the flops, as estimated, and the skew trim
+put 0.31 mW more in. Of the 125 trim stages in run 181's final database,
+101 came from the tree stage and 24 from the ECO's first round (run 175:
+27 and 1); counted from the tree stage's database with its trim buffers
+taken out, and from the ECO's trim report. The tree stage's trim raised
+the gated subtrees of nine deadline entries leaf net by leaf net (49
+stages, most of them sg13g2_buf_8), because each of those subtrees held a
+leaf whose registers lay just over the floor, and a stage could only go
+in above a net whose registers were all under it (review finding 42). The
+power row is back in ``signoff/pending`` with these figures, and a row
+for the clock-tree check beside it.
 
 Models and bench
 ----------------
@@ -370,15 +374,157 @@ with the flow of release 1.4 (whose new defaults are the grade's own
 settings), it met in ECO round 3 at setup +0.171 ns, and its LEF and three
 Liberty views are byte for byte those of run 169.
 
+Third layout
+------------
+
+Both items that record run 182 left open were read for their cause
+(review findings 41 and 42), and the fixes went into the tree stage and
+the skew trim:
+
+* Registers across a macro. The set of a leaf net that the clock's source
+  reaches directly keeps the driver: for a leaf buffer, the side of its
+  input net's driver; for a clock gate, the gate's own. Each set across the
+  macro takes a copy of the leaf buffer on its input net, at the same
+  depth, where a buffer drives that net and it stays within the fanout
+  limit, and otherwise a buffer on the leaf net beside its registers.
+* Trim reach. A trim stage may go in above a net whose registers all lie
+  under the floor plus 0.1 ns, not under the floor alone, so that a gated
+  subtree whose leaves straddle the floor takes one stage at its gate.
+
+Run 182's attribution of the trim was read again first: of the 125 trim
+stages in run 181's final database, 101 came from the tree stage and 24
+from the ECO's first round (section Second layout).
+
+Run 184 built release 1.4 from the tree stage with both fixes. The macro
+rule gave 6 sets a copy of their leaf buffer and 12 a buffer
+(``clock_macro_sides.txt``). On ``clknet_4_9_0_u_axi.hb_clk`` the northern
+register, on the input net's side, kept the driver, and the four southern
+ones took a buffer at 1718.5, 230.0 um. The tree stage's trim put in 20
+stages (clk_core 3, clk_cfg 2, clk_pe 15) against 101 in run 181; the
+reach decided 4 of the nets it chose. Its late-sink step took out 26
+padding buffers against 17 in run 181, since the changed nets moved the
+latest sinks, so not all of the drop is the reach's. Global route had no
+overflow, setup +0.226 ns and hold -0.007 ns after its repair, and the ECO
+met in round 4::
+
+    11_eco_1_func eco: 24 clock gates with registers after 2.480 ns take an earlier net
+    11_eco_1_func eco: setup -0.385 ns, hold 0.005 ns, floors 0.020 and 0.020 ns
+    11_eco_2_func eco: setup 0.110 ns, hold 0.050 ns, floors 0.020 and 0.020 ns
+    11_eco_3_func eco: setup 0.086 ns, hold 0.028 ns, floors 0.020 and 0.020 ns
+    11_eco_4_func eco: setup 0.082 ns, hold 0.051 ns, floors 0.020 and 0.020 ns
+    11_eco_4_shift eco: met on the extracted parasitics
+
+The ECO's first round put in 35 trim stages (run 181: 24), 55 in all. The
+clock-tree check on the final database with its slow extraction passed::
+
+    sram_early         7   1.348   1.484    1.400
+    copy_log_request       1   2.285   2.285    2.350
+    host_request       7   2.279   2.357    2.350
+    clk_core    6013   1.348   2.225   2.497   0.571
+    clk_cfg      687   2.214   2.342   2.594   0.380
+    clk_pe      2157   1.705   1.979   2.117   0.412
+    PASS: clock tree: every sink at most 2.7 ns, skew at most 0.6 ns, groups within 0.15 ns
+
+and the hold buffers take 1.94% of the standard-cell area. A working
+sign-off of run 184 (``signoff run signoff/frgw.toml --only
+power,goals,clocks,slack``) passed slack and clocks and measured 15.664 mW,
+still over the goal. The power by part (mW)::
+
+    part                            run 182   run 184
+    tree buffers above the leaves     2.907     2.821
+    leaf buffers                      3.001     3.006
+    balancing delays                  1.126     1.086
+    skew trim buffers                 0.376     0.523   (125 and 55 buffers)
+    muxes, trunk, clones, splits      0.517     0.529
+    flops                             7.208     7.208
+    clock gates                       0.363     0.363
+    all other cells                   0.129     0.128
+    total                            15.627    15.664
+
+Fewer stages did not lower the power. A stage above a leaf takes the size
+of the net's driver and the net's wire, so the net's switching power moves
+to the stage from the driver, and the stage's own internal power is that
+of an sg13g2_buf_8 or sg13g2_buf_16: 29 and 5 of the 55 stages are those
+cells, and the trim's internal power rose from 0.210 to 0.280 mW. Read by
+cell over the free-running clock buffers of run 184 (internal power above
+1 uW), an sg13g2_buf_16 draws about 12.8 uW of internal power, an
+sg13g2_buf_8 7.1 uW, an sg13g2_buf_4 3.6 uW and an sg13g2_buf_2 2.1 uW; 57,
+220, 365 and 19 of them draw 0.732, 1.563, 1.329 and 0.039 mW. With the
+flops at 7.208 mW, the goal asks 0.165 mW off that clock network or off
+the flops.
+
+Run 185 built the 125 MHz grade from its tree stage with the same flow
+(release 1.2's RTL, its own settings). Its ECO met in round 4 at setup
++0.077 ns and hold +0.052 ns. Its clock-pin slew is 89.2 ps at worst at
+typical (a working run of the grade's slack and clocks checks), so its
+pending row for the slew went; its clock-tree check fails on clk_core's
+skew outside the groups, 0.692 ns against 0.6 ns (latest 2.512 ns; 0.640 ns
+in run 169), which stays in ``signoff/pending``. Its views and picture are
+committed.
+
+Run 186 tried a second sizing pass in the tree stage: tree buffers above
+the leaves, on free-running clocks, whose edge on the sized tree was still
+under 0.06 ns at slow went down one size more. After run 184's ECO, 50 of
+its 67 sg13g2_buf_8 balancing delays and 36 other such level buffers had
+edges under 0.06 ns. The pass took 108 buffers from sg13g2_buf_8 to
+sg13g2_buf_4; the tree's mean latency at clk_core rose from 2.478 to
+2.602 ns, and the tree stage's trim took 44 stages against 20, one of them
+a stage of 0.47 ns above a sized-down delay chain of clk_pe (342 sinks).
+At global route (setup +0.156 ns, hold +0.043 ns) the clock-tree check on
+estimates read::
+
+    run 184   clk_core 0.627 ns   clk_cfg 0.405 ns   clk_pe 0.526 ns   2 misses
+    run 186   clk_core 0.675 ns   clk_cfg 0.438 ns   clk_pe 0.964 ns   11 misses
+
+as release 1.0's trials with delays of sg13g2_buf_4 had found (the
+settings' note on clock sizing). Run 186 was stopped there, and the pass
+was not kept; the grade's rebuild in the same build folder (run 187) was
+stopped with it.
+
+Run 188 is the record of runs 184 and 185: ``make signoff`` of commit
+``7362e41`` (``--record``) in a fresh clone, on a build folder seeded with
+both runs' stages, which it reused. Before it, the pending rows for the
+clock-tree check and for the grade's clock-pin slew went, and the power
+row and the grade's skew row took the new figures::
+
+    FAIL  goals        3 of 4 items passed   (frgw: open under its pending row)
+            fail power_mw: 15.664 (at most 15.5)
+    SIGNOFF OPEN frgw (not signed off): 29 passed; open: goals; not applicable: frozen, levels, faults, record
+    SIGNOFF OPEN frgw125 (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: levels, faults, record
+
+For ``frgw`` every other check passed: setup +0.082 ns, hold +0.051 ns,
+clock-pin slew 90.8 ps at worst at typical (0 of 8,850 pins over), port
+skew 0.189 ns (clk_core, slow), DRC, LVS, IR (0.078% on VDD, 0.072% on
+VSS), equivalence, gate-level simulation, bench, coverage (96.66% of
+lines, 95.04% of branches) and mutants (27 of 30, 19 of 20); 50,975
+placed cells and 1,020,502 um2 of cell area. Of the own checks, the clock
+tree (above), TMR, TMR upset, four-state reset, scan shift through all
+eight chains and the hold area (1.94%) passed, and each bad-input twin
+failed.
+
+For the grade every check outside its pending rows passed: setup
++0.077 ns, hold +0.052 ns, clock-pin slew 89.2 ps, the rebuilt LEF and
+Liberty views equal to the committed ones, ``frozen`` (ports, pins, pin
+order, outline) and a power of 15.889 mW against its 16.15 mW goal. Its own
+clock-tree check failed on clk_core's skew outside the groups (0.692 ns),
+under its pending row, and its hold buffers take 1.94%.
+
 Not checked
 -----------
 
-* The fix of review finding 41 (a set across a macro fed from the leaf
-  driver's input net) was not run, and the power goal has no fix yet.
-* The 125 MHz grade was not rebuilt with the tree stage and ECO of the
-  second layout; its committed views are run 169's.
+* The power goal has no fix: the trim reach lowered the trim's stage
+  count and not its power, and the second sizing pass (run 186) was
+  stopped at global route. Where the power goes by cell is in section
+  Third layout; the buffers behind clock gates that the workload keeps
+  open (16 sg13g2_buf_16 on ``u_tx_sched_a.position_clk`` and
+  ``u_tx_sched_b.position_clk``, about 8.5 uW of internal power each, with
+  edges under 0.06 ns at slow) keep their size under the sizing rule and
+  were not tried smaller.
+* The 125 MHz grade's skew outside the groups (0.692 ns in run 185) was
+  not worked on.
 * No release run was made for release 1.4. A local CI run of commit
-  ``4cd4b54`` with an empty HOME passed in about 500 s (run 183).
+  ``4cd4b54`` with an empty HOME passed in about 500 s (run 183), and one
+  of the commit that records run 188 is run 189 in the run table.
 
 * No directed test covers a claim decided in the exact cycle of a fetch
   cycle move, a result across a core reset, or an unsent entry retired while

@@ -2,7 +2,7 @@ Runs
 ====
 
 These are the implementation runs of ``frgw`` on this machine, numbered in
-the order they started, on 2026-12-20, from run 79 on 2026-12-21, from run 115 on 2026-12-22, from run 139 on 2026-12-23 and from run 173 on 2026-12-24. The
+the order they started, on 2026-12-20, from run 79 on 2026-12-21, from run 115 on 2026-12-22, from run 139 on 2026-12-23 from run 173 on 2026-12-24 and from run 186 on 2026-12-25. The
 time is when each run ended. Each run that decided something has a record,
 and the figures of every run are in the table. ``signoff.csv`` holds the
 figures of the last whole sign-off run recorded with ``--record``, so the
@@ -196,6 +196,11 @@ holds.
    181, 19:08, "release 1.4 from the tree stage with leaf drivers moved to the registers they keep: met in ECO round 4; no register clock pin over 110 ps at typical", 16, "51,193", +0.128, 0, +0.051, 0, 0, "1,023,926", 53.88, `39 <39_release_1_4.rst>`_
    182, 19:53, "make synth and make signoff-frgw of d4d7e94 (--record) on a build folder seeded with run 181: SIGNOFF FAIL frgw (29 passed; failed: goals, power 15.627 mW, whose pending row had been taken out); clock-tree check failed on u_axi.hb_wdata[45] at 2.821 ns, every other own check passed", 16, "51,193", +0.128, 0, +0.051, 0, 0, "1,023,926", 53.88, `39 <39_release_1_4.rst>`_
    183, 20:11, "local CI of 4cd4b54 (.ci/run with an empty HOME) from a fresh clone: passed in about 500 s", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `39 <39_release_1_4.rst>`_
+   184, 23:45, "release 1.4 from the tree stage with the macro rule keeping the driver on its clock's side and the trim reach: met in ECO round 4; clock-tree check passes; 55 trim stages; power 15.664 mW in a working sign-off", 16, "50,975", +0.082, 0, +0.051, 0, 0, "1,020,502", 53.88, `39 <39_release_1_4.rst>`_
+   185, 23:40, "125 MHz grade from its tree stage with the same flow: met in ECO round 4; clock-pin slew 89.2 ps; clk_core skew outside the groups 0.692 ns", 16, "49,527", +0.077, 0, +0.052, 0, n/r, "995,469", n/r, `39 <39_release_1_4.rst>`_
+   186, 00:35, "trial: a second sizing pass for tree levels (108 sg13g2_buf_8 to sg13g2_buf_4); stopped at global route, clk_pe skew 0.964 ns on estimates", 16, n/r, +0.156, n/r, +0.043, n/r, n/r, n/r, 53.88, `39 <39_release_1_4.rst>`_
+   187, 00:35, "125 MHz grade from its tree stage in run 186's build folder; stopped with it in its ECO", 16, n/r, n/r, n/r, n/r, n/r, n/r, n/r, n/r, `39 <39_release_1_4.rst>`_
+   188, 01:21, "make signoff of 7362e41 (--record) on a build folder seeded with runs 184 and 185: SIGNOFF OPEN frgw (29 passed; open: goals, power 15.664 mW) and SIGNOFF OPEN frgw125 (27 passed; open: bench, coverage, mutants, gatesim); every own check of frgw passed, the grade's clock-tree check failed under its pending row", 16, "50,975", +0.082, 0, +0.051, 0, 0, "1,020,502", 53.88, `39 <39_release_1_4.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are

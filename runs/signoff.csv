@@ -1,19 +1,19 @@
 name,figure,value
 frgw,bench_copy_cycles,66
 frgw,bench_rx_to_tx_cycles,68
-frgw,cell_area_um2,1.02393e+06
+frgw,cell_area_um2,1.0205e+06
 frgw,core_area_um2,2.58324e+06
 frgw,die_area_um2,2.6548e+06
-frgw,excepted_endpoints,3398
+frgw,excepted_endpoints,3402
 frgw,exceptions,15
-frgw,hold_slack_ns,0.051104
+frgw,hold_slack_ns,0.050818
 frgw,max_delays_ns,8.333
 frgw,period_ns,8.333
-frgw,power_mw,15.627
-frgw,setup_slack_ns,0.128328
+frgw,power_mw,15.6639
+frgw,setup_slack_ns,0.081802
 frgw,synth_cells,45972
-frgw,timed_endpoints,44450
-frgw,wire_length_um,3.73628e+06
+frgw,timed_endpoints,44452
+frgw,wire_length_um,3.72518e+06
 frgw-eco1,bench_copy_cycles,66
 frgw-eco1,bench_rx_to_tx_cycles,68
 frgw-eco1,cell_area_um2,995657
@@ -31,16 +31,16 @@ frgw-eco1,timed_endpoints,43686
 frgw-eco1,wire_length_um,3.61783e+06
 frgw125,bench_copy_cycles,66
 frgw125,bench_rx_to_tx_cycles,68
-frgw125,cell_area_um2,994309
+frgw125,cell_area_um2,995469
 frgw125,core_area_um2,2.58324e+06
 frgw125,die_area_um2,2.6548e+06
 frgw125,excepted_endpoints,3214
 frgw125,exceptions,15
-frgw125,hold_slack_ns,0.050192
+frgw125,hold_slack_ns,0.051846
 frgw125,max_delays_ns,8
 frgw125,period_ns,8
-frgw125,power_mw,15.804
-frgw125,setup_slack_ns,0.171412
+frgw125,power_mw,15.8888
+frgw125,setup_slack_ns,0.076653
 frgw125,synth_cells,44490
 frgw125,timed_endpoints,43684
-frgw125,wire_length_um,3.62538e+06
+frgw125,wire_length_um,3.63141e+06

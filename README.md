@@ -12,9 +12,9 @@ level with seven SRAM macros.
 
 ![frgw release 1.4 routed, cells coloured by unit](runs/layout.png)
 
-The routed block of release 1.4 (run 181, not signed off), 1,989.60 x
+The routed block of release 1.4 (run 184, not signed off), 1,989.60 x
 1,334.34 um, with the SRAM macros in dark grey and the standard cells
-coloured by unit. The 125 MHz grade's layout (run 169) is
+coloured by unit. The 125 MHz grade's layout (run 185) is
 `runs/frgw125_layout.png`, and release 1.2's, with the cells that its ECO
 added marked, is `runs/eco1_layout.png` ([Release 1.2](runs/37_release_1_2_eco.rst)).
 Release 1.1's picture is the file at its commit.
@@ -28,23 +28,20 @@ Release 1.1's picture is the file at its commit.
 | 1.2 (PDU-drop interrupt, ECO) | `bda76b3` | run 151, `make signoff` of `e40d58a` ([Release 1.2](runs/37_release_1_2_eco.rst)) | run 153, 23 December 2026, `make signoff SIGNOFF_FLAGS=--release` from an empty build folder ([Release 1.2](runs/37_release_1_2_eco.rst)) | `SIGNOFF PASS frgw: 31 passed` and `SIGNOFF PASS frgw-eco1: 32 passed`, `frozen` judged, goals met |
 
 Release 1.4 (repair of the deadline unit and the transmit path) is **not
-signed off**. Its third layout (run 181) meets setup, hold and the
-clock-pin slew (106.2 ps at worst), and its record run (run 182,
-`make signoff-frgw` of `d4d7e94`) ended `SIGNOFF FAIL frgw: 29 passed;
-failed: goals`, with the workload power at 15.627 mW against the 15.5 mW
-goal, whose pending row had been taken out before the run and is back.
-The own clock-tree check fails on one clk_cfg register at 2.821 ns,
-over the 2.7 ns cap ([Release 1.4](runs/39_release_1_4.rst), section
-Second layout). It has no release run, and release 1.2 stays the current
-release.
+signed off**. Its fourth layout (run 184) meets setup, hold, the clock-pin
+slew and the own clock-tree check, and its record run (run 188, `make
+signoff` of `7362e41`) ended `SIGNOFF OPEN frgw: 29 passed; open: goals`:
+the workload power is 15.664 mW against the 15.5 mW goal, which stands in
+`signoff/pending` ([Release 1.4](runs/39_release_1_4.rst), section Third
+layout). It has no release run, and release 1.2 stays the current release.
 
-The 125 MHz grade (`frgw125`, planned as release 1.3) is **not signed
-off**: its record run (run 170, `make signoff` of `f87c625`) ended `SIGNOFF OPEN frgw125`, since its best layout
-(run 169) misses the clock-tree skew outside the groups on clk_core
-(0.640 ns against 0.6 ns) and the clock-pin slew at one register
-(150.9 ps against 150 ps), and the locked bench's `host` test fails at
-8.0 ns (Closed and open). It has no release run, and release 1.2 stays the
-current release.
+The 125 MHz grade (`frgw125`, planned as release 1.3) carries release
+1.2's RTL and bench and is **not signed off**: its record run (run 188,
+`make signoff` of `7362e41`) ended `SIGNOFF OPEN frgw125: 27 passed`,
+since its layout (run 185) misses the clock-tree skew outside the groups
+on clk_core (0.692 ns against 0.6 ns), and the locked bench's `host` test
+fails at 8.0 ns (Closed and open). It has no release run, and release 1.2
+stays the current release.
 
 A release is named by its commit, since a clone of the repository carries
 no tags, and every release stays buildable from its commit. The current
@@ -66,57 +63,59 @@ come from its record run (run 151, commit `e40d58a`), and its release run
 (run 153, commit `bda76b3`) measured them again. All three have the RTL frozen at commit `16160f0` with
 `DEADLINE_ENTRIES` = 16 (1.2 adds its patch in `eco/`), and 1.0 and 1.1
 the same synthesized netlist and placement. Release 1.4's come from the
-record run 182 of its layout run 181 (flow and views of commit `d4d7e94`),
-with the patches of `eco/` and `patches/` on the frozen RTL, and the
-clock-tree rows from the own check in that run; it is a layout of its own
-in the freeze's outline and pins, and it is not signed off. Setup slack is at the slow
+record run 188 of its layout run 184 (flow and views of commit `a62ae2b`,
+recorded at `7362e41`), with the patches of `eco/` and `patches/` on the
+frozen RTL, and the clock-tree rows from the own check in that run; it is
+a layout of its own in the freeze's outline and pins, and it is not signed off. Setup slack is at the slow
 corner (1.08 V, 125 C) with extracted parasitics, 5% OCV and 3% setup
 uncertainty, and hold is judged at every corner in both modes.
 
-| target | limit | 1.0 (run 114) | 1.1 (run 130) | 1.2 (run 151) | 1.4 (run 182) | verdict |
+| target | limit | 1.0 (run 114) | 1.1 (run 130) | 1.2 (run 151) | 1.4 (run 188) | verdict |
 | --- | --- | --- | --- | --- | --- | --- |
-| clk_core at 120 MHz, setup | slack >= 0 | +0.352 ns | +0.217 ns | +0.174 ns | +0.128 ns | met |
+| clk_core at 120 MHz, setup | slack >= 0 | +0.352 ns | +0.217 ns | +0.174 ns | +0.082 ns | met |
 | hold, both modes, every corner | slack >= 0 | +0.050 ns (func, fast), +0.038 ns (shift, fast) | +0.040 ns (func, fast), +0.040 ns (shift, fast) | +0.035 ns (func and shift, fast) | +0.051 ns, the worst of both modes | met |
 | electrical (slew, capacitance, fanout) | Liberty and SDC limits | no pin over | no pin over | no pin over | no pin over | met |
-| clock-pin slew at typical | <= 150 ps | 123 ps | 112 ps, 0 of 8,681 register clock pins over | 112 ps, 0 of 8,688 over | 106.2 ps, 0 of 8,850 register clock pins over | met |
-| port-register skew | <= 0.5 ns functional, <= 1.2 ns in shift | 0.128 ns functional, 0.295 ns in shift | 0.224 ns functional (clk_core, slow), 0.339 ns in shift | 0.225 ns functional, 0.341 ns in shift | 0.238 ns functional (clk_core, slow), 0.300 ns in shift | met |
-| insertion delay at every sink | <= 2.7 ns | clk_core 2.446, clk_cfg 2.223, clk_pe 2.135 ns | clk_core 2.486, clk_cfg 2.440, clk_pe 2.226 ns | clk_core 2.489, clk_cfg 2.435, clk_pe 2.232 ns | clk_core 2.563, clk_cfg 2.821, clk_pe 2.098 ns (own check) | 1.0 to 1.2 met, 1.4 missed at one clk_cfg register |
-| skew outside scheduled groups | <= 0.6 ns | 0.493, 0.244, 0.425 ns | 0.581, 0.321, 0.415 ns | 0.580, 0.313, 0.412 ns | 0.599, 0.582, 0.463 ns | met |
-| scheduled groups at slow | within 150 ps of plan | `sram_early` 1.333 to 1.420 ns against 1.4, loop groups 2.300 to 2.406 ns against 2.35 | `sram_early` 1.341 to 1.435 ns, `host_request` 2.353 to 2.396 ns, `copy_log_request` 2.486 ns | `sram_early` 1.341 to 1.436 ns, `host_request` 2.356 to 2.456 ns, `copy_log_request` 2.489 ns | `sram_early` 1.322 to 1.487 ns, `host_request` 2.290 to 2.374 ns, `copy_log_request` 2.296 ns | met |
-| hold buffers | < 8% of cell area | 1.65% | 1.97% | 1.96% | 2.12% | met |
-| static IR drop per rail | <= 3% | 0.090% VDD, 0.124% VSS | 0.079% VDD, 0.106% VSS | 0.079% VDD, 0.106% VSS | 0.068% VDD, 0.104% VSS | met |
+| clock-pin slew at typical | <= 150 ps | 123 ps | 112 ps, 0 of 8,681 register clock pins over | 112 ps, 0 of 8,688 over | 90.8 ps, 0 of 8,850 register clock pins over | met |
+| port-register skew | <= 0.5 ns functional, <= 1.2 ns in shift | 0.128 ns functional, 0.295 ns in shift | 0.224 ns functional (clk_core, slow), 0.339 ns in shift | 0.225 ns functional, 0.341 ns in shift | 0.189 ns functional (clk_core, slow), 0.229 ns in shift | met |
+| insertion delay at every sink | <= 2.7 ns | clk_core 2.446, clk_cfg 2.223, clk_pe 2.135 ns | clk_core 2.486, clk_cfg 2.440, clk_pe 2.226 ns | clk_core 2.489, clk_cfg 2.435, clk_pe 2.232 ns | clk_core 2.497, clk_cfg 2.594, clk_pe 2.117 ns (own check) | met |
+| skew outside scheduled groups | <= 0.6 ns | 0.493, 0.244, 0.425 ns | 0.581, 0.321, 0.415 ns | 0.580, 0.313, 0.412 ns | 0.571, 0.380, 0.412 ns | met |
+| scheduled groups at slow | within 150 ps of plan | `sram_early` 1.333 to 1.420 ns against 1.4, loop groups 2.300 to 2.406 ns against 2.35 | `sram_early` 1.341 to 1.435 ns, `host_request` 2.353 to 2.396 ns, `copy_log_request` 2.486 ns | `sram_early` 1.341 to 1.436 ns, `host_request` 2.356 to 2.456 ns, `copy_log_request` 2.489 ns | `sram_early` 1.348 to 1.484 ns, `host_request` 2.279 to 2.357 ns, `copy_log_request` 2.285 ns | met |
+| hold buffers | < 8% of cell area | 1.65% | 1.97% | 1.96% | 1.94% | met |
+| static IR drop per rail | <= 3% | 0.090% VDD, 0.124% VSS | 0.079% VDD, 0.106% VSS | 0.079% VDD, 0.106% VSS | 0.078% VDD, 0.072% VSS | met |
 | receive-to-transmit latency, 64 words | <= 70 cycles | 68 | 68 | 68 | 68 | met |
 | copy, 64 words, banks free | <= 66 cycles | 66 | 66 | 66 | 66 | met |
 | mutants | at least 85%, 70% in control | 90% (27 of 30), control 95% (19 of 20) | the same | 90% (27 of 30), control 95% (19 of 20), on the patched RTL | 90% (27 of 30), control 95% (19 of 20), on the patched RTL | met |
 | coverage | 90% of lines and branches | 96.66% of lines, 94.92% of branches | the same | 96.69% of lines, 95.07% of branches | 96.66% of lines, 95.04% of branches | met |
-| placed instances | about 32,000 (estimate) | 49,153 | 49,200 (fillers aside) | 49,475 | 51,193 (fillers aside) | estimate |
+| placed instances | about 32,000 (estimate) | 49,153 | 49,200 (fillers aside) | 49,475 | 50,975 (fillers aside) | estimate |
 | synthesized cells | <= 96,000 | 44,282 | 44,282 | 44,490 | 45,972 | met |
 | die area (outline of the RTL freeze) | <= 2,655,000 um2 | 2,654,803 um2 | 2,654,803 um2 | 2,654,803 um2 | 2,654,803 um2 | met |
 | DRC (kit deck), LVS | clean | no marker, LVS clean | no marker (main and extra rules), LVS clean | no marker, LVS clean | no marker, LVS clean | met |
-| power, workload run | 1.1 goal <= 15.5 mW | 19.47 mW | 15.28 mW | 15.35 mW | 15.627 mW | 1.1 and 1.2 met, 1.4 missed by 0.13 mW |
+| power, workload run | 1.1 goal <= 15.5 mW | 19.47 mW | 15.28 mW | 15.35 mW | 15.664 mW | 1.1 and 1.2 met, 1.4 missed by 0.16 mW |
 | ECO ceilings (1.2 only) | moved 0, added <= 362, removed <= 65, rerouted <= 835 |  |  | moved 0, added 342, removed 63, resized 0, rerouted 802 |  | met |
 
 The 125 MHz grade (`frgw125`, `signoff/frgw125.toml`) is not signed off.
-Its best layout is run 169, built by the flow of commit `f87c625`. The
-tree stage and the ECO changed after it, for release 1.4's second layout
-(commits `92116cc` to `d4d7e94`), and the grade was not built again with
-them, so its committed views are run 169's. Its record run (run 170, `make signoff`
-of `f87c625`) and the own checks measure ([125 MHz grade](runs/38_grade_125.rst)):
+It carries release 1.2's RTL (the patches of `eco/` on the frozen RTL),
+with its own constraints, skew schedule and settings. Its layout is run
+185, built by the flow of commit `a62ae2b` (release 1.4's tree stage and
+ECO); its committed views are run 185's, and its record run (run 188,
+`make signoff` of `7362e41`) and the own checks measure ([Release
+1.4](runs/39_release_1_4.rst), section Third layout; earlier layouts in
+[125 MHz grade](runs/38_grade_125.rst)):
 
-| target | limit | 125 MHz grade (run 170) | verdict |
+| target | limit | 125 MHz grade (run 188) | verdict |
 | --- | --- | --- | --- |
-| clk_core at 125 MHz, setup | slack >= 0 | +0.171 ns | met |
-| hold, both modes | slack >= 0 | +0.050 ns | met |
+| clk_core at 125 MHz, setup | slack >= 0 | +0.077 ns | met |
+| hold, both modes | slack >= 0 | +0.052 ns | met |
 | DRC (kit deck), LVS | clean | no marker, LVS clean | met |
 | receive-to-transmit, copy (64 words) | <= 70 and <= 66 cycles | 68 and 66 | met |
-| insertion delay at every sink | <= 2.7 ns | clk_core 2.468, clk_cfg 2.287, clk_pe 2.189 ns | met |
-| skew outside scheduled groups | <= 0.6 ns | 0.640, 0.310, 0.338 ns | missed |
-| clock-pin slew at typical | <= 150 ps | 150.9 ps at one register (`u_fab_in.route_kind[0]`) | missed |
-| scheduled groups at slow | within 150 ps of plan | `sram_early` 1.198 to 1.307 ns against 1.25, `host_request` 2.283 to 2.385 ns, `copy_log_request` 2.371 ns against 2.35 | met |
-| hold buffers | < 8% of cell area | 1.86% | met |
-| outline and pins of 1.2 | equal | equal (`frozen`, LEF above its obstructions) | met |
+| insertion delay at every sink | <= 2.7 ns | clk_core 2.512, clk_cfg 2.291, clk_pe 2.364 ns | met |
+| skew outside scheduled groups | <= 0.6 ns | 0.692, 0.322, 0.499 ns | missed |
+| clock-pin slew at typical | <= 150 ps | 89.2 ps, 0 of 8,688 register clock pins over | met |
+| scheduled groups at slow | within 150 ps of plan | `sram_early` 1.212 to 1.315 ns against 1.25, `host_request` 2.274 to 2.491 ns, `copy_log_request` 2.285 ns against 2.35 | met |
+| hold buffers | < 8% of cell area | 1.94% | met |
+| outline and pins of 1.2 | equal | equal (`frozen`) | met |
 | bench, coverage, mutants at 8.0 ns | every test passes | `host` fails | missed |
-| power, workload run | grade goal <= 16.15 mW | 15.804 mW | met |
+| power, workload run | grade goal <= 16.15 mW | 15.889 mW | met |
 
 The clock-tree rows come from `scripts/check_clock_tree.tcl` and the
 hold-buffer row from `scripts/check_hold_area.tcl`, both on the final
@@ -136,7 +135,7 @@ Closed:
 - Release 1.2 on `bda76b3`, with nothing open under the release bars, on 1.1's final database rebuilt byte for byte ([Release 1.2](runs/37_release_1_2_eco.rst), section Run 153).
 - Release 1.1 on `26e3f66`, power 15.282 mW against 1.0's 19.474 mW ([Clock power](runs/36_clock_power.rst), section Release 1.1 against 1.0).
 - Specification, interface, review table and integration notes ([doc/](doc/)).
-- Release 1.4's RTL, bench and model patches (`patches/`), the bench run `retire`, whose parts each fail on release 1.2's RTL, the extended Murphi models, and review findings 32 to 41 ([Release 1.4](runs/39_release_1_4.rst), [Design review](doc/design_review.rst), section Release 1.4).
+- Release 1.4's RTL, bench and model patches (`patches/`), the bench run `retire`, whose parts each fail on release 1.2's RTL, the extended Murphi models, review findings 32 to 42, and its layout (run 184) with every own check and every sign-off check but the power goal passing in record run 188 ([Release 1.4](runs/39_release_1_4.rst), [Design review](doc/design_review.rst), section Release 1.4).
 - Murphi models, rerun with no error, and the reference model ([Model run](runs/32_model_run.rst)).
 - RTL frozen at `16160f0` and the testbench, whose nine runs pass on the RTL and both netlists ([specification](doc/spec.rst), section Test plan).
 - Every mutant survivor has a test or a written argument ([Testbench notes](tb/notes.rst)).
@@ -148,9 +147,9 @@ Closed:
 
 Open:
 
-- Release 1.4 (repair of the deadline unit and the transmit path, `patches/`) is not signed off (record run 182: `SIGNOFF FAIL frgw`, failed: goals). Its third layout (run 181) meets setup (+0.128 ns), hold (+0.051 ns) and the clock-pin slew, and misses two targets, each in `signoff/pending`: the workload power is 15.627 mW against the 15.5 mW goal kept from release 1.1, since the ECO's skew trim added 0.31 mW while gating the repair's new registers saved 0.12 mW; and one clk_cfg register, `u_axi.hb_wdata[45]`, reaches 2.821 ns against the 2.7 ns cap, because the tree stage's rule for registers across a macro sent its clock round `u_route_way0` twice (review finding 41, fix not run). The 125 MHz grade was not rebuilt with that flow. No directed test covers a claim in the exact cycle of a fetch cycle move, a result across a core reset, or an unsent entry retired while its stream runs ([Release 1.4](runs/39_release_1_4.rst), sections Second layout and Not checked). Release 1.2 stays the current release.
+- Release 1.4 (repair of the deadline unit and the transmit path, `patches/`) is not signed off (record run 188: `SIGNOFF OPEN frgw`, open: goals). Its workload power is 15.664 mW against the 15.5 mW goal kept from release 1.1. Gating the repair's new registers took 0.12 mW off the flops, and the trim reach (review finding 42) cut the skew trim from 125 stages to 55 without lowering its power, since a stage above a leaf takes its driver's size; a second sizing pass for the tree's levels was stopped at global route, where clk_pe's skew reached 0.964 ns (run 186). No directed test covers a claim in the exact cycle of a fetch cycle move, a result across a core reset, or an unsent entry retired while its stream runs ([Release 1.4](runs/39_release_1_4.rst), sections Third layout and Not checked). Release 1.2 stays the current release.
 
-- The 125 MHz grade (`frgw125`) is not signed off (record run 170: `SIGNOFF OPEN frgw125`). clk_core's skew outside the groups is 0.640 ns against 0.6 ns, after three attempts (runs 163, 166 and 169). One register clock pin reads 150.9 ps against 150 ps at typical. The locked bench's `host` test fails at 8.0 ns, since every write of its search lands an odd number of clk_cfg cycles from the POC step; coverage, mutants and gate-level runs fail with it, and only a change to the locked bench can fix it. No release run was made, and the schedule's measured columns are empty. Each miss stands in `signoff/pending` ([125 MHz grade](runs/38_grade_125.rst), section What is open).
+- The 125 MHz grade (`frgw125`) is not signed off (record run 188: `SIGNOFF OPEN frgw125`). clk_core's skew outside the groups is 0.692 ns against 0.6 ns on its layout with release 1.4's flow (run 185; 0.640 ns in run 169, after three attempts in runs 163, 166 and 169). The locked bench's `host` test fails at 8.0 ns, since every write of its search lands an odd number of clk_cfg cycles from the POC step; coverage, mutants and gate-level runs fail with it, and only a change to the locked bench can fix it. No release run was made, and the schedule's measured columns are empty. Each miss stands in `signoff/pending` ([125 MHz grade](runs/38_grade_125.rst), section What is open; [Release 1.4](runs/39_release_1_4.rst), section Third layout).
 - Release 1.2 gives up 0.043 ns of 1.1's setup margin (+0.174 against +0.217 ns) on 1.1's own worst path, which the cones now read through an isolation buffer; the clock wiring is kept by the placed-database route (no clock net rewired in runs 151 and 153), not held by construction; the ECO's ceilings were derived a second time, after the first derivation left out the new nets ([Release 1.2](runs/37_release_1_2_eco.rst), sections Ceilings and What is open).
 - Release 1.1 keeps +0.217 ns of setup slack against 1.0's +0.352 ns, a price of the leaf sizing ([Clock power](runs/36_clock_power.rst), section Run 130).
 - Crosstalk was not analyzed ([Integrating frgw](doc/integration.rst), section Signal integrity).
@@ -215,7 +214,7 @@ KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs
 | `patches/` | release 1.4: RTL, bench and model patches on top of those of `eco/`, the bench notes of release 1.4, and `sources.mk` |
 | `scripts/` | floorplan, clock-tree, hold-area and TMR checks, power by part and of a stage database, clock wire and integration timing figures, and in `probes/` the two probes of the clock-power record |
 | `skew/` | the skew schedule hand-off file, with the planned latency of each group and the measured latency that `make update-schedule` fills in, and `frgw_skew_measured.csv`, the latencies of releases 1.1 and 1.2 side by side, and `frgw125_skew_schedule.csv`, the 125 MHz grade's schedule |
-| `views/` | the LEF and Liberty views (slow, typical, fast) of release 1.4 (run 175), copied by `make update-views`, in `views/eco1/` those of release 1.2, and in `views/frgw125/` those of the 125 MHz grade's run 169 |
+| `views/` | the LEF and Liberty views (slow, typical, fast) of release 1.4 (run 184), copied by `make update-views`, in `views/eco1/` those of release 1.2, and in `views/frgw125/` those of the 125 MHz grade's run 185 |
 | `signoff/` | sign-off configurations, locked limits and `signoff/pending` |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
