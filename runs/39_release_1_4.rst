@@ -524,7 +524,7 @@ Not checked
   not worked on.
 * No release run was made for release 1.4. A local CI run of commit
   ``4cd4b54`` with an empty HOME passed in about 500 s (run 183), and one
-  of the commit that records run 188 is run 189 in the run table.
+  ``ac3d8b3``, which records run 188, passed in 625 s (run 189).
 
 * No directed test covers a claim decided in the exact cycle of a fetch
   cycle move, a result across a core reset, or an unsent entry retired while
