@@ -201,7 +201,7 @@ holds.
    186, 00:35, "trial: a second sizing pass for tree levels (108 sg13g2_buf_8 to sg13g2_buf_4); stopped at global route, clk_pe skew 0.964 ns on estimates", 16, n/r, +0.156, n/r, +0.043, n/r, n/r, n/r, 53.88, `39 <39_release_1_4.rst>`_
    187, 00:35, "125 MHz grade from its tree stage in run 186's build folder; stopped with it in its ECO", 16, n/r, n/r, n/r, n/r, n/r, n/r, n/r, n/r, `39 <39_release_1_4.rst>`_
    188, 01:21, "make signoff of 7362e41 (--record) on a build folder seeded with runs 184 and 185: SIGNOFF OPEN frgw (29 passed; open: goals, power 15.664 mW) and SIGNOFF OPEN frgw125 (27 passed; open: bench, coverage, mutants, gatesim); every own check of frgw passed, the grade's clock-tree check failed under its pending row", 16, "50,975", +0.082, 0, +0.051, 0, 0, "1,020,502", 53.88, `39 <39_release_1_4.rst>`_
-   189, 01:53, "local CI of ac3d8b3 (.ci/run with an empty HOME) from a fresh clone: passed in 625 s", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `39 <39_release_1_4.rst>`_
+   189, 01:33, "local CI of ac3d8b3 (.ci/run with an empty HOME) from a fresh clone: passed in 625 s", n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, n/a, `39 <39_release_1_4.rst>`_
 
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) and hold is the
 worst hold slack at the fast corner. Up to detailed placement they are
